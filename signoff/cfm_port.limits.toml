@@ -1,0 +1,46 @@
+# ----------------------------------------------------------------
+# cfm_port.limits.toml
+# Sign-off limits of the port partition
+# ----------------------------------------------------------------
+
+kind  = "block"
+kit   = "asap7"
+cells = 48000
+
+[limits]
+ir_drop_pct = 1.0
+
+[routing]
+top_layer        = "M5"
+top_supply_layer = "M5"
+
+# ----------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------
+
+[timing]
+max_delay_ns = 0.8
+
+[[timing.clock]]
+name           = "clk_core"
+modes          = ["func"]
+period_ns      = 1.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name           = "rck_*"
+modes          = ["func"]
+period_ns      = 1.2797
+uncertainty_ns = [0.008, 0.040]
+
+[[timing.clock]]
+name           = "clk_core"
+modes          = ["shift"]
+period_ns      = 10.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name           = "rck_*"
+modes          = ["shift"]
+period_ns      = 10.0
+uncertainty_ns = [0.008, 0.040]

@@ -1,0 +1,95 @@
+# ----------------------------------------------------------------
+# cfm_top.limits.toml
+# Sign-off limits of the monitor top
+# ----------------------------------------------------------------
+
+kind  = "block"
+kit   = "asap7"
+cells = 30000
+
+[limits]
+ir_drop_pct = 2.0
+
+[routing]
+top_layer        = "M7"
+top_supply_layer = "M9"
+
+[power]
+macro_mw.fakeram_256x64 = 2.5
+
+# ----------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------
+
+[[timing.clock]]
+name           = "clk_core"
+modes          = ["func"]
+period_ns      = 1.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name           = "rck_*"
+modes          = ["func"]
+period_ns      = 1.2797
+uncertainty_ns = [0.008, 0.040]
+
+[[timing.clock]]
+name           = "clk_reg"
+modes          = ["func"]
+period_ns      = 10.0
+uncertainty_ns = [0.008, 0.300]
+
+[[timing.clock]]
+name           = "clk_core"
+modes          = ["shift"]
+period_ns      = 10.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name           = "rck_*"
+modes          = ["shift"]
+period_ns      = 10.0
+uncertainty_ns = [0.008, 0.040]
+
+[[timing.clock]]
+name           = "clk_reg"
+modes          = ["shift"]
+period_ns      = 10.0
+uncertainty_ns = [0.008, 0.300]
+
+# ----------------------------------------------------------------
+# Ports
+# ----------------------------------------------------------------
+
+# Mirror words are timed from the recovered clock at its pin,
+# because the PHY forwards that clock beside the data.
+[[timing.port]]
+name     = ["mir*"]
+modes    = ["func"]
+input_ns = [0.06, 0.55]
+against  = "pin"
+
+[[timing.port]]
+name      = ["evt_*", "vc_stall*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name      = ["reg_*"]
+modes     = ["func"]
+input_ns  = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+
+[[timing.port]]
+name    = ["*"]
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+# ----------------------------------------------------------------
+# Throughput
+# ----------------------------------------------------------------
+
+[[goal]]
+figure = "bench_accepted_words_per_cycle"
+min    = 1.0
