@@ -1,0 +1,199 @@
+.. ------------------------------------------------------------------
+.. design_review.rst
+.. Review findings on the plan and their fixes
+.. ------------------------------------------------------------------
+
+=================================
+Credit-Flow Monitor Design Review
+=================================
+
+The plan of the monitor was reviewed before design work by readers who had
+only the requirements and the plan. They worked concrete cases through it,
+recomputed its budgets and reported only faults that they could show with a
+failing case. The table in section 1 holds the result of that first review
+of the plan (R1 to R11) and of a second reading of the plan (C1 to C5). The
+plan was corrected for each finding, and no requirement was relaxed. Later
+work that changes the architecture is reviewed the same way and added here.
+
+The current Specification and Interface already include all fixes below.
+
+
+-------------
+1 Findings
+-------------
+
+The findings are listed below with their severity, their fix and the test or
+run that covers them. Test names are runs of the testbench (``+test=NAME``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 32 20
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - serious
+     - The deskew held back the leading direction by buffer occupancy. With
+       a tx offset of four words and a pause on tx, the last four tx words,
+       a frame start among them, stayed in the buffer while the partner's
+       credit return arrived on rx. The credit count wrapped from 0 to 4095,
+       and a healthy link showed a leak and stalls.
+     - The leading direction is delayed by time. An entry leaves once it has
+       been visible for the wait, so an idle stream drains.
+     - ``+test=skew``, with a paused stream after alignment and a return in
+       the pause
+   * - R2
+     - serious
+     - The synchronizers jitter by a cycle, so one-word marker residuals
+       appeared with either direction leading. They could only raise the
+       offsets, which climbed until a buffer overflowed. A reset of one
+       direction left a stale offset, and every later marker then measured
+       out of range.
+     - One signed skew in core cycles, changed only by residuals above one
+       cycle, bounded with a sticky error (now ±9, see C2) and cleared by a
+       reset of the core or of either direction.
+     - ``+test=skew`` (long run, drifting skew at opposite ±200 ppm),
+       ``+test=resets`` (direction reset after alignment)
+   * - R3
+     - serious
+     - After a core reset the window compare read samples from before it, so
+       a nak count of 1,500 against 0 gave a false replay storm. Before the
+       ring filled, it read power-up contents, unknown in four-state
+       simulation. The kit's SRAM model also ORs a write into the old word
+       and drives X when not enabled.
+     - A per-port fill count holds off the compare until ``W`` samples have
+       been written, ``W`` is at most 255, the prefetched word is registered
+       on the next edge, and simulation uses the project's own SRAM model.
+     - ``+test=resets`` (core reset in mid-traffic), four-state reset
+       simulation, ``+test=timeline`` (longer than one ring lap)
+   * - R4
+     - serious
+     - Register reads of a live ring took 5 to 10 ring laps for one timeline.
+       An entry read as two 32-bit halves 40 ns apart tore when the write
+       pointer passed it. Direct mapping needed all 4,096 addresses.
+     - Indirect window with a 64-bit holding register loaded by the low-half
+       read, a readable write pointer and a freeze bit per port.
+     - ``+test=timeline``, reading a frozen timeline whole and an entry at
+       the write slot
+   * - R5
+     - minor
+     - The throughput figure counted words per offered cycle, so a half-rate
+       workload also scored 1.0, and words still held at the end made a
+       correct design read 0.9998.
+     - Each stream offers a word in each cycle at +200 and -200 ppm, and
+       the buffers drain before the count.
+     - ``+test=workload``
+   * - R6
+     - serious
+     - An asynchronously asserted reset reached some bits of a Gray pointer
+       before a clock edge and others after it. The far side read a pointer
+       11 words ahead before it saw the in-reset level and popped stale
+       words. The same reset cleared half of an event word while the
+       collector was taking it.
+     - Resets act at clock edges. A side clears its pointer only after its
+       in-reset level has crossed and come back, the far side clears its own
+       pointer to zero, and each reset has a minimum length that covers the
+       round trip.
+     - ``+test=resets`` (each reset alone at its minimum length, in each
+       cycle of a transfer), ``+test=reset_all``
+   * - R7
+     - serious
+     - A core reset with 40 credits outstanding on a VC left the count at
+       4,056 once the partner returned them, so the VC's stall flag and leak
+       events fired on every idle gap until the next reset. A reset of one
+       direction alone did the same.
+     - Counters saturate at zero with a sticky underflow. A reset of any of
+       the port's domains, an overflow or a skew error clears the port's
+       tracking until software enables it again.
+     - ``+test=resets``, ``+test=credit``
+   * - R8
+     - serious
+     - Mirror inputs timed against their clock at the pin, with 0.06 ns
+       minimum delay, failed hold by about 0.27 ns at SS and 0.13 ns at FF
+       on all 584 bits, because the recovered clock reaches its registers
+       up to 350 ps later.
+     - The mirror words are captured on the falling edge of their recovered
+       clock, which centres the window with no delay cells.
+     - placed and routed timing of the partition and the top at SS and FF
+   * - R9
+     - minor
+     - Partition views written from an SDC with a driving cell on the clock
+       ports carried about 25 ps of extra latency. The top's balance was off,
+       and hold at the partition boundary read 23 ps better than in flat
+       timing.
+     - Views are written one corner per session from an SDC without a
+       driving cell on the clock ports.
+     - flat timing across the hierarchy at FF
+   * - R10
+     - minor
+     - Two SRAMs side by side in a 62 um band left the pins of the eastern
+       one facing the obstructed back of the western one.
+     - The two SRAMs face each other across a channel that holds their
+       registers, and logic reaches it over the western SRAM on M5 to M7.
+     - top placement and global route
+   * - R11
+     - minor
+     - A Gray-bus spread measured from each source flop's clock pin left out
+       80 ps of launch skew, so 180 ps of real spread passed as 100 ps.
+     - Spread is measured at arrival with the launch clock latency included,
+       and the flops of each pointer share one clock leaf.
+     - Gray-bus report at SS and FF
+   * - C1
+     - serious
+     - A retransmitted frame start was charged a credit a second time, so on
+       a link with naks and replays the credit count grew with every replay
+       and a healthy link showed a credit leak.
+     - A sequence check stage before the credit update. A start is new only
+       when its number follows the newest sent, and a start inside the
+       unacknowledged range counts as a retransmission with no credit. The
+       event latency becomes 11 cycles.
+     - ``+test=credit``, ``+test=events``
+   * - C2
+     - serious
+     - A legal skew of six words (7.68 ns) plus the difference of Gray-bus
+       delays (0.8 ns) and of clock insertion (0.35 ns) needs 9 cycles, so
+       the bound of ±8 set the skew error and stopped tracking on a healthy
+       link.
+     - The bound is ±9 cycles. The worst buffer occupancy becomes 12 of 16.
+     - ``+test=skew`` (largest legal skew and one cycle beyond), Gray-bus
+       report at SS and FF
+   * - C3
+     - serious
+     - Releasing a freeze resumed compares against samples written before
+       the freeze, so the growth over the whole frozen time counted as one
+       window and gave false replay storms.
+     - The fill count is cleared on release, and compares resume after ``W``
+       new samples.
+     - ``+test=timeline``
+   * - C4
+     - serious
+     - The 80-bit record cannot hold the state of all VCs, and the window
+       compare did not say which VC an old sample belonged to.
+     - Each record holds one VC in rotation, and ``W`` is a multiple of
+       ``VC_COUNT``, so the entry ``W`` samples back holds the same VC.
+     - ``+test=events``, ``+test=timeline``
+   * - C5
+     - serious
+     - A port enabled on a live link started from zero counts. Returns and
+       acks for frames already in flight gave underflows, and the next frame
+       start was taken as out of order.
+     - Start-value registers for each VC are loaded on enable. Software
+       pauses new traffic on the port and loads them from the link state
+       first.
+     - ``+test=enable_live``
+
+
+-----------------------------
+2 Checked and found sound
+-----------------------------
+
+The first review also recomputed the following and found them to hold: the
+elastic-buffer depth at the bounded skew, the credit loop within 1 ns at SS
+with scan flops, OCV and uncertainty, the slot schedule with one write, one
+read and 30 free cycles per SRAM and frame, the partition and top outlines
+with their pin counts, and the IR-drop shares adding to 3%. The fixes of
+the second reading keep the buffer occupancy (12 of 16 at the new bound) and
+the event latency (11 cycles against a limit of 12) within their limits.

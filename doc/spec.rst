@@ -1,0 +1,915 @@
+.. ------------------------------------------------------------------
+.. spec.rst
+.. Specification of the credit-flow monitor
+.. ------------------------------------------------------------------
+
+==================================
+Credit-Flow Monitor Specification
+==================================
+
+The credit-flow monitor watches four ports of a switch and reports, per
+virtual channel (VC), when the link's credit and retry protocol stops making
+progress. It is built in ASAP7 for 1.0 GHz, with about 111,000 placed cells
+and eight 256 x 64 SRAMs. The switch's telemetry partition holds sixteen
+monitors, one for each group of four ports.
+
+The ports, formats and registers are given in the Interface document.
+
+
+----------
+1 Design
+----------
+
+1.1 Function
+============
+
+The switch mirrors both directions of each port to the monitor. The
+transmit direction (tx) runs from the switch to its link partner and the
+receive direction (rx) runs back. Each direction delivers one 72-bit
+descriptor word with a valid bit per cycle of its recovered clock.
+
+In normal operation software programs the window and the thresholds, loads
+the start values of each port from the switch's link state and enables the
+port. From then on, for each port:
+
+#. Both directions are captured, moved into the core clock through an elastic
+   buffer, and aligned with each other by alignment markers that both streams
+   carry.
+#. Frame starts on tx and credit returns, acks and naks on rx are decoded.
+   Per VC, the partition keeps the credits outstanding, the frames in flight,
+   the newest and the acknowledged sequence numbers and the time since the
+   last progress. Per port, it counts naks and retransmissions.
+#. Every 32 core cycles the top takes an 80-bit record from the port, with
+   the state of one VC in rotation, and appends it to the port's two timeline
+   rings in SRAM.
+#. Each new record is compared with the record of the same VC taken a window
+   earlier. A stall, a credit leak or a replay storm becomes a 64-bit event on
+   the AXI4-Stream output.
+
+Per-VC stall flags leave the block beside the event stream. A four-phase
+request/acknowledge port on a separate clock reads and writes the registers,
+including an indirect window onto the timelines.
+
+1.2 Structure
+=============
+
+The design has two levels. The port partition ``cfm_port`` holds the
+capture, the elastic buffers, the deskew, the decoders, the sequence check,
+the trackers and the record builder of one port. It is hardened once and
+placed four times (``u_port0`` to ``u_port3``) in the top ``cfm_top``, which
+adds the record receive, the timelines with their eight SRAMs, the
+detectors, the event queue, the stall-flag registers and the register block.
+The top instantiates the partition with no parameter override, so the
+hardened block is the RTL as written.
+
+1.3 Size parameter
+==================
+
+``VC_COUNT`` is the number of VCs per port. It is 8 and may be set from 4 to
+16 after the first synthesis, to bring the design nearest 111,000 placed
+cells. It is defined once (``CFM_VC_COUNT`` in ``rtl/cfm_defs.vh``), and
+all units are written for any value in that range. Throughput does not depend
+on it.
+
+1.4 Performance
+===============
+
+The figures below follow from the design and hold for any ``VC_COUNT``.
+
+==========================================  ===================================
+Quantity                                    Value
+==========================================  ===================================
+Accepted words, each of eight streams       one per recovered-clock cycle
+Event latency, elastic-buffer read to       11 core cycles, all ports
+output register
+Sample period of one port                   32 core cycles
+Sample period of one VC                     32 x ``VC_COUNT`` core cycles
+Timeline depth                              256 samples (8.19 us) per port
+Window ``W``                                ``k x VC_COUNT`` samples, at most 255
+Events                                      at most one per port per 32 cycles
+==========================================  ===================================
+
+
+------------------------------
+2 Clocks, resets and modes
+------------------------------
+
+2.1 Clocks
+==========
+
+The clocks are listed below. SDC clock names equal the port names, with the
+port index appended at the top (``rck_tx0`` on ``rck_tx[0]``).
+
+=====================  ===========  ===================================  =================================
+Clock                  Period       Source and entry                     Contents
+=====================  ===========  ===================================  =================================
+``clk_core``           1.000 ns     switch clock spine, top north edge   everything not listed below
+``rck_tx[p]``,         1.2797 ns    port PHY, top west edge, in the      mirror capture (falling edge),
+``rck_rx[p]``                       band of partition p                  elastic-buffer write side
+``clk_reg``            10.0 ns      management domain, top north edge    register front end
+=====================  ===========  ===================================  =================================
+
+The recovered clocks run at 781.25 MHz ±200 ppm, and 1.2797 ns is the fast
+end. All clocks are asynchronous to each other. The recovered clocks are
+assumed to have a duty cycle from 45% to 55%, because the mirror words are
+captured on their falling edge (section 6.3). All clocks keep running while
+their domain is in reset, since a PHY holds its recovered clock on its
+reference while the link is down.
+
+2.2 Resets
+==========
+
+Each domain has an active-low reset: ``rst_core_n``, ``rst_reg_n``,
+``rst_tx_n[3:0]`` and ``rst_rx_n[3:0]`` at the top, and ``rst_core_n``,
+``rst_tx_n`` and ``rst_rx_n`` at the partition. A reset may be asserted and
+released at any time. Each one passes a two-stage synchronizer
+(``cfm_reset_sync``) in that domain, so the logic sees it change only at
+clock edges. The top passes its raw core and direction resets to the
+partitions, and each partition synchronizes them itself.
+
+Every register has a synchronous reset or none. No ASAP7 scan flop has an
+asynchronous reset, and an asynchronous assertion could change the bits of a
+Gray pointer or of an output word in different cycles.
+
+Where two domains share a crossing, the side that enters reset stops, raises
+an in-reset level to the other side and clears its pointer only when the
+other side's copy of that level has come back to it. The other side, while it
+sees the level, holds its pointer at zero, ignores the foreign pointer
+and refuses transfers. Section 3.2 gives the rule for the elastic buffer and
+section 4.7 for the register crossing. Each side also stretches its internal
+reset until its handshake is complete, so a short pulse leaves the design
+consistent, but only the minimum lengths below are specified and tested.
+
+2.3 Minimum reset lengths
+=========================
+
+A reset must last long enough for each crossing that it clears to finish
+its round trip. The derivations below count the worst case, with a
+synchronizer taking up to one cycle more than its two stages.
+
+The steps of a direction reset (``rst_tx_n[p]`` or ``rst_rx_n[p]``) are
+listed below, in cycles of the recovered clock.
+
+============================================  ==============================
+Step                                          Recovered-clock cycles
+============================================  ==============================
+Pin through the reset synchronizer            2
+In-reset level registered                     1
+Level into the core (3 core cycles, 3 ns)     3
+Core copy back to the write side              3
+Write pointer cleared                         1
+Held after the echo                           2
+Total                                         12 (15.4 ns)
+Specified                                     16 (20.5 ns, 20 core cycles)
+============================================  ==============================
+
+The core side of the buffer needs the level for one core cycle to clear its
+read pointer, the skew register and the port's tracking, and it sees the
+level for far longer than that.
+
+The steps of a core reset are listed below. It must clear the core side of
+all eight elastic buffers and of the register crossing.
+
+=============================================  ============================
+Step                                           Length
+=============================================  ============================
+Elastic buffer: synchronizer, level, and       9 core + 3 recovered
+pointer clear and hold                         cycles (12.8 ns)
+Register crossing: acknowledge level low at    5 ``clk_reg`` cycles (50 ns)
+the front end, request level seen again by
+the core, front end ready
+Specified                                      80 core cycles (80 ns),
+                                               which is 62 recovered-clock
+                                               and 8 ``clk_reg`` cycles
+=============================================  ============================
+
+The register reset must let the core side see the request level fall, drop
+its acknowledge level, and let that fall reach the front end before a new
+request is taken. That is 1 ``clk_reg`` cycle to clear the request level, 3
+core cycles into the core, 1 core cycle to drop the acknowledge level and 3
+``clk_reg`` cycles back, about 5 ``clk_reg`` cycles. The specified minimum is
+8 ``clk_reg`` cycles (80 ns, 80 core cycles).
+
+The specified minimum lengths are collected in Interface, section 3.3.
+
+2.4 Modes
+=========
+
+The design has the two modes below.
+
+=========  ========================================================================
+Mode       Setting
+=========  ========================================================================
+``func``   clocks as in section 2.1, ``scan_en`` and ``test_mode`` 0
+``shift``  all clock ports at 100 MHz (10.0 ns), ``scan_en`` and ``test_mode`` 1
+=========  ========================================================================
+
+With ``test_mode`` at 1 each reset synchronizer passes its raw pin, so the
+resets are controllable from the tester.
+
+
+----------------------
+3 Port partition
+----------------------
+
+3.1 Units
+=========
+
+Words flow west to east through the units below. Cycle numbers count core
+cycles from the elastic-buffer read.
+
+=====================  ===================  ====================  ============  ==========================================
+Unit                   Module               Instances             Clock         Function
+=====================  ===================  ====================  ============  ==========================================
+Elastic buffer (2)     ``cfm_elastic``      ``u_elastic_tx``,     rck / core    capture, 16 x 72 store, Gray pointers,
+                                            ``u_elastic_rx``                    overflow, word counter
+Deskew                 ``cfm_deskew``       ``u_deskew``          core          time-based delay of the leading
+                                                                                direction, cycle 0
+Decoders (2)           ``cfm_decode``       ``u_decode_tx``,      core          type, one-hot VC, sequence number,
+                                            ``u_decode_rx``                     count, cycle 1
+Sequence check         ``cfm_seq_check``    ``u_seq_check``       core          new frame or retransmission, ack and
+                                                                                nak in window, cycle 2
+VC tracker             ``cfm_vc_track``     ``u_vc_track``        core          credits, sequence state, idle time,
+                                                                                stall flags, cycle 3
+Replay tracker         ``cfm_replay``       ``u_replay``          core          nak and retransmission counts, cycle 3
+Record builder         ``cfm_record``       ``u_record``          core          VC rotation, 80-bit record, cycles 4, 5
+Local registers        ``cfm_port_regs``    ``u_port_regs``       core          start values, threshold, enable,
+                                                                                sticky status
+=====================  ===================  ====================  ============  ==========================================
+
+3.2 Elastic buffer and its reset crossing
+=========================================
+
+Each direction has one elastic buffer. The mirror word and its valid bit are
+registered on the falling edge of the recovered clock (section 6.3). On the
+next rising edge a valid word is written into the 16 x 72 flop store at the
+write pointer. Both pointers have five bits (four of address and a wrap bit)
+and cross as Gray code, each from a flop straight into two-stage
+synchronizers (``cfm_sync``). An entry is visible to the core once the
+synchronized write pointer covers it. The read pointer returns the same way
+for the full test.
+
+A word that arrives while the buffer is full is dropped, and an overflow
+toggle flips. The core turns each flip into the sticky ``ovf`` bit of that
+direction. A 32-bit wrapping counter in the core domain counts the words
+popped. A legal stream does not fill the buffer (section 3.3).
+
+The reset crossing follows section 2.2. A side in reset stops, raises its
+in-reset level (``wr_in_reset_q`` or ``rd_in_reset_q``) and clears its
+pointer once its level has come back through the other side. It stays in
+reset for two more cycles of its clock after that, even if its pin has been
+released. The other side, while it sees the level, holds its pointer at zero
+(it never copies the foreign pointer) and refuses transfers. A write side
+that refuses drops words without counting them or flagging an overflow, and
+a read side pops nothing. A reset of the write side also clears the word
+counter and the overflow bit of that direction.
+
+3.3 Deskew
+==========
+
+The deskew delays the leading direction by time, not by occupancy, so an
+idle stream drains. When an entry becomes visible, the core stamps it with a
+free-running 6-bit cycle counter. The head of a direction is popped in the
+first cycle in which its age reaches that direction's wait, one pop per
+direction per cycle.
+
+One signed 5-bit register ``d`` (core cycles) gives the waits. The tx wait is
+``max(d, 0)`` and the rx wait is ``max(-d, 0)``. When a marker is popped,
+the direction holds its identifier and pop time. When the other direction
+pops a marker with the same identifier, the residual ``r = t_rx - t_tx`` is
+formed modulo 64 as a signed 6-bit value and both holds are cleared. If
+``|r|`` exceeds 1, ``d`` becomes ``d + r``. A result beyond ±9 sets the
+sticky skew error and leaves ``d`` as it was. A marker that arrives while
+the same direction already holds an unmatched marker replaces it. The dead
+band of one cycle absorbs the one-cycle jitter of the synchronizers, so
+``d`` does not creep. A reset of the core or of either direction clears
+``d``.
+
+The bound follows from the largest legal skew and the unequal paths of the
+two directions, as the table below shows.
+
+=============================================  ==========
+Contribution                                   ns
+=============================================  ==========
+Six words of skew at 1.28 ns                   7.68
+Difference of Gray-bus delays (bound 0.8 ns)   0.80
+Difference of recovered-clock insertion        0.35
+Total                                          8.83
+Bound on ``|d|``                               9 cycles
+=============================================  ==========
+
+The worst occupancy of a buffer, seen from the core side, is derived below.
+
+=============================================  ==========
+Contribution                                   Entries
+=============================================  ==========
+Words arriving during a 9-cycle wait           8 (7.03)
+(9 ns at 1.2797 ns)
+Words in flight across the synchronizer        3
+Marker handling                                1
+Total                                          12 of 16
+=============================================  ==========
+
+The write side's full test also counts entries whose release has not yet
+crossed back, under 3.4 ns or three words, so it sees at most 15 of 16 and a
+legal stream loses no word.
+
+3.4 Pipeline
+============
+
+The stages below carry a word from the elastic-buffer read to the event
+output. Every port passes all of them, whatever the length of its path to
+the detectors.
+
+=====  =====================================================  ===================  =========
+Cycle  Stage                                                  Module               Level
+=====  =====================================================  ===================  =========
+0      elastic-buffer read, pop registered                    ``cfm_deskew``       partition
+1      decode of both directions                              ``cfm_decode``       partition
+2      sequence check                                         ``cfm_seq_check``    partition
+3      tracker update                                         ``cfm_vc_track``,    partition
+                                                              ``cfm_replay``
+4      record capture on ``rec_sample``                       ``cfm_record``       partition
+5      record output register                                 ``cfm_record``       partition
+6      record receive register                                ``cfm_rec_rx``       top
+7      record repeater register                               ``cfm_rec_rx``       top
+8      window compare                                         ``cfm_detect``       top
+9      event encode                                           ``cfm_detect``       top
+10     event queue write                                      ``cfm_event_queue``  top
+11     output register                                        ``cfm_event_queue``  top
+=====  =====================================================  ===================  =========
+
+The latency is therefore 11 core cycles for all ports, one under the limit
+of 12. The exact rule and its edge numbering are in Interface, section 7.3.
+
+Back-to-back credit returns on one VC put the credit update in a single
+cycle. The decoders therefore register a one-hot VC select, and the
+sequence check registers the net signed credit change of each VC. Each VC's counter has a separate 12-bit
+adder, saturation at zero and a zero flag formed from its next value, so no
+common select lies in the loop.
+
+3.5 Per-VC rules
+================
+
+Each VC ``v`` below ``VC_COUNT`` holds the 12-bit values ``credits``,
+``newest`` (newest sequence number sent), ``acked`` (newest sequence number
+acknowledged) and ``idle``. Frames in flight are ``(newest - acked) mod
+4096``. Sequence numbers follow serial-number arithmetic modulo 4096, and
+``in_window(s)`` below means ``(s - acked) mod 4096`` lies in
+1..``(newest - acked) mod 4096``.
+
+Only tx frame starts and rx credit returns, acks and naks are tracked. Frame
+starts on rx and the other messages on tx belong to the reverse traffic and
+are only counted as words. The rules are listed below.
+
+==========================  ====================  =================================================
+Message                     Condition             Action
+==========================  ====================  =================================================
+Frame start, seq ``s``      ``s == newest + 1``   new frame: ``credits += 1`` (saturating at
+                                                  4095), ``newest = s``
+Frame start                 ``in_window(s)``      retransmission count += 1, no other change
+Frame start                 otherwise             sticky ``seq_error``, then as a new frame
+Credit return, count ``n``  ``n <= credits``      ``credits -= n``
+Credit return               ``n > credits``       ``credits = 0``, sticky ``underflow``
+Ack, seq ``s``              ``in_window(s)``      ``acked = s`` (progress)
+Ack                         ``s == acked``        duplicate, ignored
+Ack                         otherwise             sticky ``underflow``, no change
+Nak, seq ``s``              ``in_window(s)``      nak count += 1, ``acked = s - 1`` (progress if
+                                                  ``acked`` moves)
+Nak                         otherwise             nak count += 1, sticky ``underflow``
+==========================  ====================  =================================================
+
+A tx frame start and an rx message on one VC can meet in one cycle. The frame
+start is applied first, and the rx message is judged against the updated
+``newest``. The credit counter then changes once by the net of ``+1`` and
+``-n``, saturating at zero with ``underflow`` if the result would be
+negative.
+
+Progress on a VC is a credit return with ``n > 0`` or an ack or nak that
+moves ``acked``. While the VC has credits outstanding or frames in flight,
+``idle`` counts in units of 16 core cycles (a free-running divider),
+saturating at 4095. Progress sets it to 0, and it stays 0 while both are
+zero. The stall flag of a VC is registered and is 1 when the port is
+tracking, ``credits`` is not zero and ``idle`` has reached ``STALL_THRESH``.
+A threshold of 0 turns the flags off.
+
+A tracked message with a VC number of ``VC_COUNT`` or more changes no state
+and sets the sticky ``bad_vc`` bit, and the VC field of other words is not
+checked. Types 6 to 15 and markers change no VC state. The nak and
+retransmission counts are 16 bits and wrap.
+
+3.6 Tracking and start values
+=============================
+
+The link does not reset with the monitor, so a reset of any of the port's
+domains, an overflow in either direction and a skew error each clear the
+port's ``tracking`` bit. While it is 0, the state of all VCs and the replay
+counts hold 0, the stall flags are 0 and no record is sent.
+
+An enable command sets ``tracking`` and loads all VCs from the start
+registers: ``newest = START_NEWEST``, ``acked = START_NEWEST -
+START_INFLIGHT``, ``credits = START_CREDITS`` and ``idle = 0``. The replay
+counts restart at 0 and the record rotation at VC 0. Software first pauses
+new traffic on the port and loads the start registers from the switch's link
+state (Integration Notes, section 4.1). The start registers reset to 0.
+
+3.7 Record builder
+==================
+
+The builder keeps a VC pointer, which is 0 after a reset or an enable. On
+each ``rec_sample`` strobe it captures the state of the VC at the pointer,
+together with the port's replay counts, skew and sticky errors, and then
+advances the pointer modulo ``VC_COUNT``. The record leaves one cycle later
+from a register at the east edge. The format is in Interface, section 6.1.
+
+
+----------
+4 Top
+----------
+
+4.1 Units
+=========
+
+The units of the top are listed below.
+
+==================  =====================  ===================================================================
+Unit                Module                 Function
+==================  =====================  ===================================================================
+Record receive      ``cfm_rec_rx``         receive and repeater registers for each port, equal for all ports
+Timeline writer     ``cfm_timeline``       slot schedule, ring pointers, fill counts, freeze, prefetch,
+                                           register reads of the rings
+SRAM wrapper        ``cfm_sram_256x64``    wraps ``fakeram_256x64``, eight instances
+Detector            ``cfm_detect``         window compare and event encode, one per port
+Event queue         ``cfm_event_queue``    16 x 64 FIFO, lost-event counter, AXI4-Stream master
+Stall flags         ``cfm_stall_out``      registers the partitions' stall flags at the east edge
+Register block      ``cfm_regs``           ``clk_reg`` front end, handshake into the core, register map
+==================  =====================  ===================================================================
+
+The SRAMs are ``u_sram_occ0`` to ``u_sram_occ3`` (occupancy ring of port p)
+and ``u_sram_rty0`` to ``u_sram_rty3`` (retry ring).
+
+4.2 Frame schedule
+==================
+
+A 5-bit slot counter divides time into frames of 32 core cycles, and a 24-bit
+frame counter counts them. Port p is sampled in slot 8p, so the four records
+do not meet on any common resource. Each SRAM has one prefetch read, one ring
+write and 30 free cycles per frame, and register reads of the rings use the
+free cycles.
+
+The table below follows the sample of port p through the frame. An entry
+happens at the clock edge that ends the slot.
+
+========  ====================================================================
+Slot      Action at the end of the slot
+========  ====================================================================
+8p        ``rec_sample`` high, the partition captures the record (cycle 4)
+8p+1      record output register (cycle 5), prefetch read of entry
+          ``wp - W`` from both SRAMs of the port
+8p+2      record receive register (cycle 6), prefetched words registered
+8p+3      repeater register (cycle 7), ring write at ``wp`` into both SRAMs,
+          ``wp`` and the fill count advance
+8p+4      window compare (cycle 8)
+8p+5      event encode (cycle 9)
+8p+6      event queue write (cycle 10)
+8p+7      output register (cycle 11)
+========  ====================================================================
+
+The occupancy and retry SRAMs of one port are always accessed in the same
+slots. The prefetch read and the ring write are two slots apart, so a
+register read waits at most one cycle for a free slot.
+
+4.3 Timelines
+=============
+
+Each port has a ring of 256 entries in each of its two SRAMs. The occupancy
+ring holds the frame number and the occupancy half of each record, and the
+retry ring holds the frame number and the retry half (Interface, section
+6.2). Per port the writer keeps an 8-bit write pointer ``wp`` (next entry), a
+9-bit fill count that saturates at 256, and a freeze bit.
+
+Each valid record of a port that is not frozen is written at ``wp``, and then
+``wp`` and the fill count advance. The freeze bit is read once per sample, in
+the slot of the ring write, and it decides both the write and the compare of
+that sample. The fill count is cleared on a core reset, while the port is not
+tracking, on an enable command to the port and when the freeze bit goes from
+1 to 0. The SRAMs are not reset, and the fill count keeps all compares away
+from entries written before the latest of these events.
+
+4.4 Window
+==========
+
+The window ``W`` is ``k x VC_COUNT`` samples, where ``k`` comes from the
+``WINDOW`` register. Because ``W`` is a multiple of ``VC_COUNT`` and the
+records rotate through the VCs, the entry written ``W`` samples earlier holds
+the same VC. ``k = 0`` turns the compares off.
+
+For each sample the writer latches ``W`` in the prefetch slot, reads entry
+``wp - W`` from both SRAMs and registers the words on the next edge, so the
+compare neither waits for the SRAM nor relies on its output holding. The
+compare of the sample takes place when the latched ``W`` is not zero, the
+fill count before the write is at least ``W`` and the port is not frozen.
+
+4.5 Detector
+============
+
+The detector compares the new record ``N`` with the old record ``O`` of the
+same port and VC. It raises the flags below, each turned off by a threshold
+of 0.
+
+============  ===============================================================
+Flag          Condition
+============  ===============================================================
+stall         stall flag set in both ``N`` and ``O``
+credit leak   ``N.credits - O.credits``, as a 12-bit signed value, is at least
+              ``LEAK_THRESH``
+replay storm  ``(N.retx - O.retx) mod 65536`` is at least ``STORM_THRESH``
+============  ===============================================================
+
+An event is encoded when any flag is set and the port's bit in
+``EVENT_ENABLE`` is 1.
+
+4.6 Event queue
+===============
+
+The queue is a 16 x 64 FIFO in front of the output register. Events arrive
+at most once per 8 cycles, one port at a time. A new event that finds the
+FIFO full is dropped, and the 16-bit saturating lost-event counter advances.
+The output register drives ``evt_tdata`` and ``evt_tvalid`` directly.
+
+4.7 Register block
+==================
+
+The front end in ``clk_reg`` registers the request (``req_level_q``) with its
+payload held stable (``hold_write_q``, ``hold_addr_q``, ``hold_wdata_q``).
+The core side synchronizes the request level, performs the access, loads
+``rdata_q`` and then raises ``ack_level_q``, which the front end synchronizes
+into ``reg_ack``. The payload and the read data are written before their
+levels rise and held until the other side has answered, so they cross as
+stable data. Writes that reach a partition (enable, clear, stall threshold
+and start values) go out on that partition's configuration bus in one core
+cycle.
+
+
+----------------
+5 Floorplan
+----------------
+
+Utilization counts the area of standard cells, SRAMs and partitions over the
+core area. All figures in this section are estimates until the first
+synthesis, and the floorplan scripts place objects by query from these
+rules.
+
+5.1 Partition
+=============
+
+The partition outline is derived below.
+
+=========================================  ===========================
+Quantity                                   Value
+=========================================  ===========================
+Cells (estimate)                           24,000 of about 0.12 um2
+Cell area                                  2,880 um2
+Core area at 58%                           4,970 um2
+Outline, width twice height                100 x 50 um (185 rows of
+                                           0.27 um)
+West-edge pins                             150 (0.33 um each)
+East-edge pins at ``VC_COUNT`` 8           206 (0.24 um each)
+=========================================  ===========================
+
+The mirror pins, clocks and direction resets lie on the west edge. The
+elastic-buffer stores and their write-side registers lie beside them, with
+the synchronizers next to the pointer flops that feed them. The deskew,
+decoders, sequence check, trackers and record builder follow eastward, and
+the record register lies at the east edge beside ``rec_data``. The signal
+pins use M4 on both edges. The partition routes on M1 to M5, and its supply
+pins are its M5 straps.
+
+5.2 Top
+=======
+
+The top outline is derived below.
+
+=========================================  ===========================
+Quantity                                   Value
+=========================================  ===========================
+Four partitions                            20,000 um2
+Eight SRAMs of 16.72 x 42 um               5,618 um2
+Own cells (estimate)                       15,000 of about 0.12 um2,
+                                           1,800 um2
+Total                                      27,420 um2
+Core area at 52%                           52,730 um2
+Outline, height 1.5 times width            188 x 281 um
+=========================================  ===========================
+
+The partitions stand in a column at the west edge, port 0 at the north,
+behind a strip about 5 um wide that holds the top's input buffers. The
+column is 4 x 50 um plus three 12 um channels, 236 um in all, which leaves
+about 22 um above it for the register block and 22 um below it for the scan
+pins. The pitch of the column, 62 um, sets one horizontal band per port.
+
+The horizontal budget east of the column is shown below.
+
+============================================  ===========
+Item                                          Width (um)
+============================================  ===========
+Input-buffer strip and partition              105
+Record receive and detector logic             about 18
+SRAM pair with its channel (16.72 + 12 +      45.4
+16.72)
+East strip: event queue, stall registers,     about 19.6
+output pins
+Total                                         188
+============================================  ===========
+
+The two SRAMs of a port stand in its band and face each other across a 12 um
+channel, the western one placed MY and the eastern one R0, so that both pin
+edges (M4) open onto the channel. The channel holds their address, data and
+prefetch registers. Logic reaches it over the western SRAM on M5 to M7, and
+the SRAM power grid leaves those tracks free. The bands leave 20 um between
+the SRAM pairs of adjacent ports. No plain channel is wider than 12 um.
+
+The event queue, the stall-flag registers and their pins lie along the east
+edge at mid-height. The register block lies at the north edge beside
+``clk_reg``, ``clk_core`` and the register pins. The top routes signals on
+M1 to M7 and power on M8 and M9.
+
+The top pins are placed by edge as listed below, at ``VC_COUNT`` 8.
+
+=====  =====  =========================================================  ==========
+Edge   Pins   Contents                                                   Layers
+=====  =====  =========================================================  ==========
+West   600    recovered clocks, direction resets and mirror words,       M4, M6
+              in the band of each partition
+North  83     ``clk_core``, ``clk_reg``, their resets, register port     M5, M7
+East   98     event stream and stall flags, at mid-height                M4, M6
+South  60     ``scan_en``, ``test_mode``, 29 scan inputs and outputs     M5, M7
+=====  =====  =========================================================  ==========
+
+
+------------------
+6 Clock trees
+------------------
+
+6.1 Budgets
+===========
+
+The budgets below hold at both corners.
+
+=============  ==========================================  ============================
+Clock          Insertion, top pin to register              Skew
+=============  ==========================================  ============================
+``clk_core``   595 ps at most, about 250 ps of it inside   80 ps within a partition,
+               the partition and up to 345 ps at the top   100 ps across the hierarchy
+``rck_*``      350 ps at most, 300 ps inside the           80 ps within a partition
+               partition and 50 ps for the top strip
+=============  ==========================================  ============================
+
+6.2 Distribution
+================
+
+``clk_core`` enters at the north edge and reaches the partition pins over
+very different distances, about 50 um for port 0 and 230 um for port 3
+(estimate). The top's tree is balanced at each partition pin against the
+partition's latency from its timing views, and the top's registers are
+balanced to the partitions' registers, with the SRAM clock pins tapped a
+little ahead of them (section 6.4). The views are
+written one corner per session from an SDC with no driving cell on the clock
+ports, because a driving cell would be counted into every arc (about 25 ps).
+
+Each recovered clock enters the west edge within a few microns of its
+partition pin and has its whole tree inside the partition. The Gray-bus and
+insertion targets therefore depend only on the partition, and one abstract
+meets them in all four placements. The flops of each Gray pointer share one
+clock leaf, so the launch skew within a bus stays small.
+
+6.3 Falling-edge capture of the mirror words
+============================================
+
+The mirror inputs are timed against their recovered clock at the pin, with a
+minimum input delay of 0.06 ns, while the clock reaches the capture flops up
+to 350 ps later. On the rising edge, hold would fail by about 0.27 ns at SS
+on all 584 mirror bits. The words are captured on the falling edge instead,
+which centres the window with no delay cells.
+
+The margins are estimated below with 150 to 300 ps of insertion, 60 ps (SS)
+and 30 ps (FF) from pin to flop, 25 ps setup and 10 ps hold, the specified
+uncertainties and 5% OCV.
+
+==============================  ==========  ==================  ==================
+Check                           Duty cycle  Insertion 150 ps    Insertion 300 ps
+==============================  ==========  ==================  ==================
+Setup at SS (estimate)          50%         0.10 ns             0.25 ns
+Setup at SS (estimate)          45%         0.04 ns             0.18 ns
+Hold at FF (estimate)           50%         0.55 ns             0.40 ns
+Hold at FF (estimate)           55%         0.49 ns             0.33 ns
+==============================  ==========  ==================  ==================
+
+The capture flop feeds the store on the next rising edge, a half-cycle path
+of at least 0.576 ns at 55% duty. The SDC covers the duty-cycle range with
+64 ps (5% of the period) of extra uncertainty on all paths between opposite
+edges of a recovered clock.
+
+6.4 SRAM clock tap
+==================
+
+The SRAM model gives 50 ps setup, 50 ps hold and 218 ps from clock to read
+data at all corners, so figures that rest on it are estimates. The SRAM
+clock pins are tapped about 60 ps ahead of the registers that drive their
+inputs. The early clock covers the 50 ps hold with no delay cells, and the
+60 ps it takes from the input paths is small against the 1 ns period.
+
+
+-----------
+7 Power
+-----------
+
+The partition has M1 rails along its rows and M5 straps, and its supply pins
+are the M5 straps. The top adds straps on M5 to M7, a grid over each SRAM
+that meets the macro's M4 supply pins, and M8 and M9 straps that are fed at
+the bumps, which are the sources for the static analysis.
+
+The static IR-drop limit of 3% per rail is divided between the levels,
+because their drops add. The shares are listed below.
+
+==========  ===========  ===============================================
+Level       Share        Measured from
+==========  ===========  ===============================================
+Partition   1.0%         its M5 supply pins
+Top         2.0%         the bumps to the partition pins and SRAM pins
+Sum         3.0%
+==========  ===========  ===============================================
+
+Each SRAM is assumed to draw 2.5 mW (about 3.6 mA at 0.7 V), 20 mW for the
+eight. The logic power comes from the workload run's activity, and the run
+records hold the measured figures.
+
+
+----------
+8 Scan
+----------
+
+Every functional flop becomes a scan flop except the synchronizers
+(``cfm_sync``) and the reset synchronizers, so no chain contains or ends on a
+synchronizer. Chains do not mix clock domains, so no lockup latches are
+needed. In each recovered-clock chain the falling-edge capture flops come
+first after the scan input, so that the only change of edge in the chain is
+from falling to rising. The clock gates (``cfm_clock_gate``) are open while
+``scan_en`` is 1.
+
+The chains are listed below.
+
+==========  ======  ==================  =====================================
+Level       Chains  Domain              Top scan bits
+==========  ======  ==================  =====================================
+Partition   1       ``rck_tx``          within ``[6p+5:6p]``
+Partition   1       ``rck_rx``          within ``[6p+5:6p]``
+Partition   4       ``clk_core``        within ``[6p+5:6p]``
+Top         4       ``clk_core``        ``[27:24]``
+Top         1       ``clk_reg``         ``[28]``
+==========  ======  ==================  =====================================
+
+Scan insertion fixes which partition chain takes which of its six bits and
+records it with the netlist. In the RTL the scan outputs are tied to 0,
+because the chains are inserted after synthesis.
+
+
+-------------------
+9 Constraints
+-------------------
+
+The constraints are written per mode (``func`` and ``shift``) and arranged
+by clock and interface. Each exception carries its reason above it.
+
+9.1 Clocks
+==========
+
+The clock settings are listed below.
+
+=============  =========  ================  ===============  =================
+Clock          ``func``   ``shift``         Setup            Hold
+                                            uncertainty      uncertainty
+=============  =========  ================  ===============  =================
+``clk_core``   1.000 ns   10.0 ns           30 ps            8 ps
+``rck_*``      1.2797 ns  10.0 ns           40 ps            8 ps
+``clk_reg``    10.0 ns    10.0 ns           300 ps           8 ps
+=============  =========  ================  ===============  =================
+
+Timing is signed off at SS (0.63 V, 100 C) for setup and hold and at FF for
+hold, with 5% OCV derates on data and clock paths. The clocks are not
+declared as asynchronous groups, since that would hide the crossings.
+
+9.2 Ports
+=========
+
+The port budgets of the top in ``func`` are listed below.
+
+=======================  =============================  =========================================
+Ports                    Budget                         Reference
+=======================  =============================  =========================================
+``mir*``                 input 0.55 ns max, 0.06 ns     its recovered clock at the pin
+                         min
+``evt_*``, ``vc_stall``  output 0.45 ns, input 0.45 ns  ``clk_core``, mean arrival at the port
+                         (``evt_tready``)               registers
+``reg_*``                input and output 4.5 ns        ``clk_reg``, mean arrival at the port
+                                                        registers
+=======================  =============================  =========================================
+
+All top ports are driven by ``BUFx4_ASAP7_75t_R`` and all outputs carry
+5 fF. The partition's port budgets are those of the top less the top's share
+of each path, with the reason beside each.
+
+9.3 Crossings
+=============
+
+Each crossing starts at a flop with no logic before the first synchronizer
+stage. Each Gray pointer bus is bounded by ``set_max_delay 0.8
+-ignore_clock_latency`` from its source flops to the first stage, with
+``set_false_path -hold``. Its bit-to-bit spread of arrival at the first
+stage, launch clock latency included, must stay within 150 ps at SS and FF,
+which a project script reports for all 16 buses. The single-bit levels, the
+overflow toggles, the store read and the register block's payload and read
+data are bounded the same way. The store words, the payload and the read
+data are written before the pointer or level that releases them and held
+until the other side answers, so the bound leaves margin. Each asynchronous
+reset pin is bounded the same way to the first stage of its synchronizer.
+
+-----------------------------------
+10 Verification and sign-off
+-----------------------------------
+
+10.1 Testbench and models
+=========================
+
+The self-checking testbench drives the top and tests each partition where it
+stands. A reference model (``model/cfm_ref.sv``) predicts the records, the
+events, the stall flags and the register contents from the mirror streams.
+Simulation uses the project's own model of ``fakeram_256x64``, in which a
+write replaces the word, the read data is registered when ``ce_in`` is 1 and
+held otherwise, and the contents power up unknown. The kit's model ORs a
+write into the old word and drives X when not enabled.
+
+The runs of the testbench are listed below.
+
+=====================  ======================================================================
+Run                    Covers
+=====================  ======================================================================
+``+test=workload``     all eight streams offering a word every cycle at +200 and -200 ppm,
+                       then draining. It prints ``FIGURE accepted_words_per_cycle``, the
+                       lowest over the streams of words counted over cycles offered, which
+                       must be at least 1.0. Its activity feeds the power analysis.
+``+test=resets``       each reset alone at its minimum length, in mid-traffic, in each cycle
+                       of a transfer between clocks, and an access in the first cycle after
+                       it ends
+``+test=reset_all``    all resets together at their minimum lengths from a random start
+``+test=skew``         drifting skew at opposite ppm, a paused stream with a return in the
+                       pause, the largest legal skew and one cycle beyond it
+``+test=credit``       back-to-back returns, a frame start and a return on one VC in one
+                       cycle, retransmissions, underflow, sequence errors, unused VCs
+``+test=events``       each flag and threshold, the window per VC, backpressure, a full
+                       queue, and the 11-cycle latency on each port
+``+test=timeline``     indirect reads, freeze and release, a read at the write slot, runs
+                       longer than one ring lap
+``+test=enable_live``  enable on a live link with start values, and an enable that meets a
+                       direction reset
+=====================  ======================================================================
+
+The link rules of section 3.5 and the tracker pipeline of section 3.4 are
+model-checked in Murphi (``make model``, outside CI) before the tracker RTL
+is written, at the smallest size at which requests collide. Each
+counterexample becomes a testbench case.
+
+10.2 Sign-off
+=============
+
+Both levels are signed off with the ``signoff`` command, the partition first,
+against the limits in ``signoff/cfm_port.limits.toml`` and
+``signoff/cfm_top.limits.toml``. The command checks the testbench on the RTL
+and the netlists, coverage and mutants, equivalence, clock-domain crossings,
+setup, hold and the other timing checks in both modes at the slow and fast
+corners with extracted parasitics and OCV, port budgets and skew at port
+registers, slew, capacitance and fanout, placement, routing, antennas, the
+power grid, static IR drop, DRC and LVS.
+
+Scripts of the project cover the targets that the command does not
+measure. They are listed below.
+
+==========================================  ========================================
+Script                                      Target
+==========================================  ========================================
+Scan shift simulation                       a pattern through each chain
+Four-state reset simulation                 no control output unknown after reset
+Flat timing across the hierarchy            setup and hold at SS and FF
+Gray-bus report                             spread and delay of each bus, SS and FF
+Clock report                                insertion and skew across the hierarchy
+Floorplan and scan check (CI)               utilization, keep-outs, pin sides, macro
+                                            orientation, chains, routing layers
+Cell mix                                    SLVT at most 28% of instances
+==========================================  ========================================
+
+The event latency is asserted by the testbench on all ports. CI runs the
+lock, design and testbench checks, the early checks on each level and the
+flow through global placement of the partition, and then proves the netlist
+of that flow equal to the RTL. ``make signoff`` rebuilds both levels from a
+clean checkout and runs the command and the scripts. The measured figures
+and any open items are kept with the runs, and no result is claimed here.
