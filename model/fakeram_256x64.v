@@ -1,0 +1,35 @@
+// ----------------------------------------------------------------
+// fakeram_256x64.v
+// Simulation model of the 256 x 64 SRAM macro
+// ----------------------------------------------------------------
+
+module fakeram_256x64 (
+  rd_out,
+  addr_in,
+  we_in,
+  wd_in,
+  clk,
+  ce_in
+);
+
+  output reg [63:0] rd_out;
+  input      [7:0]  addr_in;
+  input             we_in;
+  input      [63:0] wd_in;
+  input             clk;
+  input             ce_in;
+
+  reg [63:0] mem [0:255];
+
+  // A write replaces the word and returns the old one on rd_out, as a
+  // read of the same edge would. With ce_in low rd_out holds.
+  always @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        mem[addr_in] <= wd_in;
+      end
+      rd_out <= mem[addr_in];
+    end
+  end
+
+endmodule
