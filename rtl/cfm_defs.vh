@@ -9,7 +9,7 @@
 // ----------------------------------------------------------------
 // Sizes
 // ----------------------------------------------------------------
-`define CFM_VC_COUNT               8
+`define CFM_VC_COUNT               16
 `define CFM_WORD_WIDTH             72
 `define CFM_RECORD_WIDTH           80
 `define CFM_SEQ_WIDTH              12

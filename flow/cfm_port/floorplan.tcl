@@ -1,0 +1,118 @@
+# ----------------------------------------------------------------
+# floorplan.tcl
+# Port partition outline, pins, taps and scan flops
+# ----------------------------------------------------------------
+
+source [file join [file dirname [info script]] setup.tcl]
+
+read_kit
+read_verilog $::env(NETLIST)
+link_design $design
+read_sdc $::env(SDC_FILE)
+set_kit_rc
+report_cell_mix synth
+
+# ----------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------
+
+# The core is sized for the netlist as it is placed, scan flops
+# included, at the target utilization. The outline (core and margin)
+# has the aspect of setup.tcl (height over width), which gives the
+# core height as the root of
+#   h^2 + 2 m (1 - aspect) h - aspect A = 0.
+set row_height  0.27
+set site_width  0.054
+set cell_area   [expr {[design_area] + [scan_area_delta]}]
+set core_area   [expr {$cell_area / $utilization}]
+
+set margin      $core_margin
+set core_height [expr {-$margin * (1 - $aspect)
+                        + sqrt(pow($margin * (1 - $aspect), 2) + $aspect * $core_area)}]
+set core_height [snap $core_height [expr {2 * $row_height}]]
+set core_width  [snap [expr {$core_area / $core_height}] [expr {2 * $site_width}]]
+set die_width   [expr {$core_width + 2 * $margin}]
+set die_height  [expr {$core_height + 2 * $margin}]
+
+initialize_floorplan -site asap7sc7p5t \
+    -die_area  [list 0 0 $die_width $die_height] \
+    -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+set_layers
+
+puts [format "outline %.3f x %.3f um, core %.3f x %.3f um, cells %.1f um2" \
+          $die_width $die_height $core_width $core_height $cell_area]
+
+# ----------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------
+
+# West edge: each direction's mirror word, clock and reset, transmit in
+# the north half and receive in the south half. East edge: the rest.
+set half [expr {$die_height / 2.0}]
+set tx_pins [concat [port_names {rck_tx rst_tx_n mir_tx_valid}] [port_names mir_tx_data*]]
+set rx_pins [concat [port_names {rck_rx rst_rx_n mir_rx_valid}] [port_names mir_rx_data*]]
+set west_pins [concat $tx_pins $rx_pins]
+set east_pins {}
+foreach port [get_ports *] {
+    if {[lsearch -exact $west_pins [get_name $port]] < 0} {
+        lappend east_pins [get_name $port]
+    }
+}
+
+set_io_pin_constraint -pin_names $tx_pins -region "left:[expr {$half + 1}]-[expr {$die_height - 1}]"
+set_io_pin_constraint -pin_names $rx_pins -region "left:1-[expr {$half - 1}]"
+set_io_pin_constraint -pin_names $tx_pins -group -order
+set_io_pin_constraint -pin_names $rx_pins -group -order
+set_io_pin_constraint -pin_names $east_pins -region "right:*"
+place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 1
+
+# ----------------------------------------------------------------
+# Taps and end caps
+# ----------------------------------------------------------------
+
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell
+
+# ----------------------------------------------------------------
+# Scan flops
+# ----------------------------------------------------------------
+
+puts "scan flops: [scan_swap $scan_enable]"
+
+# ----------------------------------------------------------------
+# Placement regions
+# ----------------------------------------------------------------
+
+# Elastic-buffer stores and their write side sit at the west edge,
+# each in the half of its mirror pins. The strip is sized for half
+# density, so that the gates around the store fit beside it.
+set core_x1 $margin
+set core_y1 $margin
+set core_x2 [expr {$margin + $core_width}]
+set core_y2 [expr {$margin + $core_height}]
+
+foreach {direction y1 y2} [list tx $half $core_y2 rx $core_y1 $half] {
+    set insts [insts_under u_elastic_$direction]
+    set width [expr {[insts_area $insts] / (0.5 * ($y2 - $y1))}]
+    set width [snap [expr {min($width, 0.45 * $core_width)}] $site_width]
+    make_region elastic_$direction \
+        [list $core_x1 $y1 [expr {$core_x1 + $width}] $y2] $insts
+}
+
+# The record register lies along the east edge, beside its pins.
+set record {}
+foreach port [port_names {rec_valid rec_data*}] {
+    set register [port_register $port]
+    if {$register ne ""} {
+        lappend record $register
+    }
+}
+set width [snap [expr {max(2.0, [insts_area $record] / (0.5 * $core_height))}] $site_width]
+make_region record [list [expr {$core_x2 - $width}] $core_y1 $core_x2 $core_y2] $record
+
+# ----------------------------------------------------------------
+# Result
+# ----------------------------------------------------------------
+
+report_design_area
+write_stage floorplan

@@ -1,0 +1,210 @@
+# ----------------------------------------------------------------
+# scan_stitch.tcl
+# Scan chains by clock domain, ordered by location
+# ----------------------------------------------------------------
+
+# ----------------------------------------------------------------
+# Clock domain of a flop
+# ----------------------------------------------------------------
+
+# Follows the clock pin back through clock gates, buffers and
+# inverters to the port that clocks it.
+proc scan_clock_domain {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    for {set depth 0} {$net ne "NULL" && $depth < 32} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set cell [$driver getInst]
+        set input [$cell findITerm CLK]
+        if {$input eq "NULL"} {
+            set input [$cell findITerm A]
+        }
+        if {$input eq "NULL"} {
+            return ""
+        }
+        set net [$input getNet]
+    }
+    return ""
+}
+
+# ----------------------------------------------------------------
+# Order within a chain
+# ----------------------------------------------------------------
+
+# Falling-edge flops come first, so that each bit moves one place a
+# cycle. Each group is taken row by row, in alternate directions.
+proc scan_order {flops} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set row_pitch [expr {round(2.16 * $dbu)}]
+    set keyed {}
+    foreach inst $flops {
+        lassign [$inst getLocation] x y
+        set falling [string match SDFL* [[$inst getMaster] getName]]
+        set band [expr {$y / $row_pitch}]
+        set along [expr {($band % 2) ? -$x : $x}]
+        lappend keyed [list [expr {$falling ? 0 : 1}] $band $along $inst]
+    }
+    # lsort is stable, so the last key sorted is the first that counts.
+    set ordered [lsort -integer -index 2 $keyed]
+    set ordered [lsort -integer -index 1 $ordered]
+    set ordered [lsort -integer -index 0 $ordered]
+    return [lmap entry $ordered {lindex $entry 3}]
+}
+
+# ----------------------------------------------------------------
+# Port nets
+# ----------------------------------------------------------------
+
+proc scan_port_net {port} {
+    set bterm [[ord::get_db_block] findBTerm $port]
+    if {$bterm eq "NULL"} {
+        error "scan port $port is missing"
+    }
+    return [$bterm getNet]
+}
+
+# Moves an output port off its tie cell onto a net, and removes the
+# tie cell once it drives nothing.
+proc scan_drive_port {port net} {
+    set block [ord::get_db_block]
+    set bterm [$block findBTerm $port]
+    set old_net [$bterm getNet]
+    if {$old_net eq $net} {
+        return
+    }
+    $bterm disconnect
+    $bterm connect $net
+    if {$old_net eq "NULL"} {
+        return
+    }
+    set loads 0
+    foreach iterm [$old_net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr loads
+        }
+    }
+    if {$loads == 0 && [llength [$old_net getBTerms]] == 0} {
+        foreach iterm [$old_net getITerms] {
+            set tie [$iterm getInst]
+            if {[string match TIE* [[$tie getMaster] getName]]} {
+                odb::dbInst_destroy $tie
+            }
+        }
+        odb::dbNet_destroy $old_net
+    }
+}
+
+set scan_net_count 0
+
+# The net on a flop's output, made if the flop drives nothing else.
+proc scan_output_net {inst} {
+    set iterm [$inst findITerm QN]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create [ord::get_db_block] "scan_[incr ::scan_net_count]"]
+        $iterm connect $net
+    }
+    return $net
+}
+
+# A pin of a placed partition, and the net on it (made if needed).
+proc scan_block_pin_net {inst_name pin} {
+    set block [ord::get_db_block]
+    set inst [$block findInst $inst_name]
+    set iterm [$inst findITerm $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "${inst_name}_[string map {[ _ ] {}} $pin]"]
+        $iterm connect $net
+    }
+    return $net
+}
+
+# ----------------------------------------------------------------
+# Stitch
+# ----------------------------------------------------------------
+
+# chains: domain and count pairs, in the order of the scan ports,
+# starting at scan_in[first]. Writes the chains to a file and
+# returns their lengths.
+proc scan_stitch {chains first report} {
+    set block [ord::get_db_block]
+
+    set by_domain [dict create]
+    foreach inst [$block getInsts] {
+        if {![string match SDF* [[$inst getMaster] getName]]} {
+            continue
+        }
+        dict lappend by_domain [scan_clock_domain $inst] $inst
+    }
+    foreach domain [dict keys $by_domain] {
+        if {![dict exists $chains $domain]} {
+            error "scan flops on clock $domain have no chain"
+        }
+    }
+
+    set channel [open $report w]
+    set index $first
+    set lengths {}
+    foreach {domain count} $chains {
+        if {![dict exists $by_domain $domain]} {
+            error "no scan flops on clock $domain"
+        }
+
+        # Split the domain into columns of equal size, west to east.
+        set flops [lsort -command scan_compare_x [dict get $by_domain $domain]]
+        set total [llength $flops]
+        for {set part 0} {$part < $count} {incr part} {
+            set begin [expr {$part * $total / $count}]
+            set end   [expr {($part + 1) * $total / $count - 1}]
+            set chain [scan_order [lrange $flops $begin $end]]
+
+            set previous [scan_port_net "scan_in\[$index\]"]
+            foreach inst $chain {
+                [$inst findITerm SI] connect $previous
+                set previous [scan_output_net $inst]
+            }
+            scan_drive_port "scan_out\[$index\]" $previous
+
+            puts $channel "chain $index $domain [llength $chain]"
+            foreach inst $chain {
+                puts $channel "  [$inst getName]"
+            }
+            lappend lengths [llength $chain]
+            incr index
+        }
+    }
+    close $channel
+    return $lengths
+}
+
+# Brings the chains of a placed partition to the top's scan ports,
+# scan_in[first] upwards.
+proc scan_route_block {inst_name first count} {
+    set block [ord::get_db_block]
+    set inst [$block findInst $inst_name]
+    for {set chain 0} {$chain < $count} {incr chain} {
+        set input [$inst findITerm "scan_in\[$chain\]"]
+        set port_net [scan_port_net "scan_in\[[expr {$first + $chain}]\]"]
+        if {[$input getNet] ne $port_net} {
+            $input disconnect
+            $input connect $port_net
+        }
+        scan_drive_port "scan_out\[[expr {$first + $chain}]\]" \
+            [scan_block_pin_net $inst_name "scan_out\[$chain\]"]
+    }
+}
+
+proc scan_compare_x {a b} {
+    return [expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}]
+}
