@@ -32,12 +32,42 @@
       "target_ns": 1.0
     },
     {
-      "port": "rck_tx",
+      "port": "rck_tx[0]",
       "period_ns": 1.2797,
       "target_ns": 1.2797
     },
     {
-      "port": "rck_rx",
+      "port": "rck_tx[1]",
+      "period_ns": 1.2797,
+      "target_ns": 1.2797
+    },
+    {
+      "port": "rck_tx[2]",
+      "period_ns": 1.2797,
+      "target_ns": 1.2797
+    },
+    {
+      "port": "rck_tx[3]",
+      "period_ns": 1.2797,
+      "target_ns": 1.2797
+    },
+    {
+      "port": "rck_rx[0]",
+      "period_ns": 1.2797,
+      "target_ns": 1.2797
+    },
+    {
+      "port": "rck_rx[1]",
+      "period_ns": 1.2797,
+      "target_ns": 1.2797
+    },
+    {
+      "port": "rck_rx[2]",
+      "period_ns": 1.2797,
+      "target_ns": 1.2797
+    },
+    {
+      "port": "rck_rx[3]",
       "period_ns": 1.2797,
       "target_ns": 1.2797
     },

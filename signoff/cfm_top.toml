@@ -1,0 +1,103 @@
+# ----------------------------------------------------------------
+# cfm_top.toml
+# Sign-off configuration of the monitor top
+# ----------------------------------------------------------------
+
+include  = "signoff/cfm_top.limits.toml"
+design   = "design.json"
+patience = 2
+
+# An early run of the top can point this at views of a placed
+# partition (-D port_views=FOLDER), so that paths into it are judged.
+[vars]
+port_views = "build/cfm_port/views"
+
+[files]
+synth = "build/cfm_top/synth.v"
+def   = "build/cfm_top/final.def"
+gds   = "build/cfm_top/final.gds"
+
+# ----------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/cfm_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/cfm_top.shift.sdc"]
+
+# ----------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------
+
+# The kit's model ORs each write into the old word; this one replaces it.
+[[macro]]
+name  = "fakeram_256x64"
+model = ["model/fakeram_256x64.v"]
+
+[[macro]]
+name = "cfm_port"
+lef  = "$port_views/cfm_port.lef"
+gds  = "build/cfm_port/final.gds"
+lib  = { slow = "$port_views/cfm_port_SS.lib", typical = "$port_views/cfm_port_TT.lib", fast = "$port_views/cfm_port_FF.lib" }
+
+# ----------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------
+
+# The tester's share is 30% of the clock period. Scan flops time their
+# scan inputs in every mode, so the scan ports keep it in func too.
+[[timing.port]]
+name       = ["scan_in", "scan_out"]
+input_pct  = [0.0, 30.0]
+output_pct = [0.0, 30.0]
+
+[[timing.port]]
+name       = ["*"]
+modes      = ["shift"]
+input_pct  = [0.0, 30.0]
+output_pct = [0.0, 30.0]
+
+# ----------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_core_n", "rst_tx_n", "rst_rx_n"]
+to     = ["u_port*"]
+reason = "raw reset pins passed to the partitions, each of which synchronizes them in the clock domain that they reset"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n", "rst_reg_n"]
+modes  = ["func"]
+reason = "asynchronous reset pins, each into the top's own two-stage reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.req_level_q", "u_regs.ack_level_q"]
+reason = "four-phase request and acknowledge levels of the register port, each held until the far side answers"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.reg_in_reset_q", "u_regs.core_in_reset_q", "u_regs.reg_echo_core_reset_q", "u_regs.core_echo_reg_reset_q"]
+reason = "in-reset levels of the register front end and the core, and their echoes, held until seen"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.hold_write_q", "u_regs.hold_addr_q", "u_regs.hold_wdata_q", "u_regs.rdata_q"]
+reason = "request payload and read data, loaded before their level rises, held until it is answered, and taken only after the synchronized level"
+
+# ----------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and chains are put in after synthesis; scan_en and test_mode are 0 in functional operation"
