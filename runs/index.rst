@@ -1,0 +1,33 @@
+..
+   ----------------------------------------------------------------
+   index.rst
+   Table of implementation runs
+   ----------------------------------------------------------------
+
+=================
+Run records
+=================
+
+Every run that decided something is listed below, failed ones too, with
+its own record beside this file. Slacks are at the slow corner (SS,
+0.63 V, 100 C) in picoseconds, with 5% OCV and the specification's
+uncertainties. Before the clock tree, clocks are ideal and parasitics are
+estimated from placement. A dash means that the stage did not reach the
+figure. Area is the placed cell area (standard cells, taps and buffers,
+without macros or partitions).
+
+.. table:: Runs
+
+   ======  =================================  ===========  =========  ==========  ===========  ==========  =========  ===========  ============
+   Run     Purpose                            Level        Stage      WNS (ps)    TNS (ps)     Hold (ps)   Overflow   DRC count    Area (um2)
+   ======  =================================  ===========  =========  ==========  ===========  ==========  =========  ===========  ============
+   01      First synthesis, VC_COUNT choice   cfm_port     synthesis  -63         -5,989       --          --         --           1,742
+   01      First synthesis, VC_COUNT choice   cfm_top      synthesis  +5          --           --          --         --           7,110
+   02      First placement at VC_COUNT 16     cfm_port     placement  +8.3        0            not run     not run    not run      2,982
+   02      First placement at VC_COUNT 16     cfm_top      placement  -74.4       -142.8       not run     not run    not run      29,326 [#top]_
+   03      Scan-port share 10% (reverted)     cfm_port     placement  +9.2        0            not run     not run    not run      2,985
+   03      Scan-port share 10% (reverted)     cfm_top      placement  -31.4       -31.4        not run     not run    not run      29,331 [#top]_
+   ======  =================================  ===========  =========  ==========  ===========  ==========  =========  ===========  ============
+
+.. [#top] The top's figure counts the core's whole cell area, partitions and
+   SRAMs included, as the placer reports it.
