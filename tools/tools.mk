@@ -30,6 +30,11 @@ pnr_run         = $(PNR) -threads $(THREADS) -no_splash -exit
 # Fails a stage whose log shows a constraint that matched nothing.
 pnr_check_log   = tools/check_stage_log.sh
 
+# Options of the clock tree builder beyond OpenROAD's. Without a skew
+# limit the builder spends skew on setup, which the partition's 80 ps
+# budget can't afford; 40 ps leaves room for routing.
+CTS_ARGS       := -max_skew 40
+
 # ----------------------------------------------------------------
 # Equivalence
 # ----------------------------------------------------------------
@@ -46,3 +51,10 @@ equiv_run       = $(EQUIV) --config
 # ----------------------------------------------------------------
 
 SIM            := poppy
+
+# One four-state run of a testbench. The check scripts fill in {top},
+# {include} (a folder of include files) and {files} (a file list).
+SIM_RUN        = $(SIM) sim --seed 1 --top {top} -I {include} -f {files}
+
+# The same for a netlist with the kit's cell models, without their timing.
+SIM_GATE_RUN   = $(SIM_RUN) -nospecify
