@@ -1,0 +1,191 @@
+# ----------------------------------------------------------------
+# checks.mk
+# Design checks beyond sign-off, and their failure runs
+# ----------------------------------------------------------------
+
+.PHONY: checks checks-faults check-flat-timing check-clock-tree check-utilization \
+        check-gray check-latency check-slvt check-xprop check-scan-shift
+
+# ----------------------------------------------------------------
+# Inputs
+# ----------------------------------------------------------------
+
+# CHECK_STAGE=final reads the routed databases and their extracted
+# parasitics (SS with max RC, FF with min RC). CHECK_STAGE=early reads
+# the stages named by CHECK_PORT_STAGE and CHECK_TOP_STAGE (place or
+# cts), with netlists written from their databases and parasitics
+# estimated from the placement, so that the checks can run before
+# routing.
+CHECK_STAGE        ?= final
+CHECKS             := $(BUILD)/checks
+
+ifeq ($(CHECK_STAGE),early)
+CHECK_PORT_STAGE   ?= place
+CHECK_TOP_STAGE    ?= place
+CHECK_PORT_NETLIST ?= $(CHECKS)/stage/cfm_port.$(CHECK_PORT_STAGE).v
+CHECK_TOP_NETLIST  ?= $(CHECKS)/stage/cfm_top.$(CHECK_TOP_STAGE).v
+CHECK_PORT_DEF     ?= $(PORT)/$(CHECK_PORT_STAGE).def
+CHECK_TOP_DEF      ?= $(TOP)/$(CHECK_TOP_STAGE).def
+CHECK_PORT_SPEF    ?= $(CHECKS)/stage/cfm_port.$(CHECK_PORT_STAGE).spef $(CHECKS)/stage/cfm_port.$(CHECK_PORT_STAGE).spef
+CHECK_TOP_SPEF     ?= $(CHECKS)/stage/cfm_top.$(CHECK_TOP_STAGE).spef $(CHECKS)/stage/cfm_top.$(CHECK_TOP_STAGE).spef
+CHECK_TREE_BUILT   ?= $(if $(filter cts,$(CHECK_PORT_STAGE)),$(if $(filter cts,$(CHECK_TOP_STAGE)),1,0),0)
+CHECK_STAGE_FILES   = $(CHECK_PORT_NETLIST) $(CHECK_TOP_NETLIST)
+else
+CHECK_PORT_NETLIST ?= $(PORT)/final.v
+CHECK_TOP_NETLIST  ?= $(TOP)/final.v
+CHECK_PORT_DEF     ?= $(PORT)/final.def
+CHECK_TOP_DEF      ?= $(TOP)/final.def
+CHECK_PORT_SPEF    ?= $(PORT)/final.spef $(PORT)/final.spef
+CHECK_TOP_SPEF     ?= $(TOP)/final.spef $(TOP)/final.spef
+CHECK_TREE_BUILT   ?= 1
+CHECK_STAGE_FILES   =
+endif
+
+CHECK_PORT_CHAINS  ?= $(PORT)/scan_chains.txt
+CHECK_TOP_CHAINS   ?= $(TOP)/scan_chains.txt
+
+# Insertion that the placement stage assumes on the recovered clocks'
+# registers before the tree is built (flow/<level>/setup.tcl).
+CHECK_IDEAL_RCK_PS ?= 150
+
+CELL_MODELS        := $(CHECKS)/models/cells.v
+SRAM_MODEL         := model/fakeram_256x64.v
+KIT_CELL_MODELS    := $(PLATFORM_DIR)/verilog/stdcell
+
+# Every check and its inputs run on four threads, since the machine
+# is shared with other jobs.
+CHECK_TARGETS := check-utilization check-slvt check-latency check-flat-timing check-clock-tree \
+                 check-gray check-xprop check-scan-shift
+
+$(CHECK_TARGETS) checks checks-faults: THREADS = 4
+$(CHECKS)/stage/%: THREADS = 4
+
+FLAT_ARGS       = --router '$(pnr_run)' --platform $(PLATFORM_DIR) --constraints constraints \
+                  --top-netlist $(CHECK_TOP_NETLIST) --port-netlist $(CHECK_PORT_NETLIST) \
+                  --top-spef $(CHECK_TOP_SPEF) --port-spef $(CHECK_PORT_SPEF) \
+                  --clock-tree-built $(CHECK_TREE_BUILT) --ideal-recovered-latency $(CHECK_IDEAL_RCK_PS)
+UTIL_ARGS       = --level cfm_port $(CHECK_PORT_DEF) --level cfm_top $(CHECK_TOP_DEF) \
+                  --lef $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF) $(PORT)/views/cfm_port.lef
+LATENCY_ARGS    = --top-netlist $(CHECK_TOP_NETLIST) --liberty $(LIBS_SS) $(SRAM_LIB)
+XPROP_ARGS      = --sram-model $(SRAM_MODEL) --cell-models $(CELL_MODELS) --bench tests/xprop_tb.sv \
+                  --rtl-simulator '$(SIM_RUN)' --gate-simulator '$(SIM_GATE_RUN)'
+SCAN_ARGS       = --port-chains $(CHECK_PORT_CHAINS) --cell-models $(CELL_MODELS) --sram-model $(SRAM_MODEL) \
+                  --bench tests/scan_shift_tb.sv --simulator '$(SIM_GATE_RUN)'
+
+# Runs one check with its output in a log, shown afterwards.
+define run_check
+	@mkdir -p $(CHECKS)/$(1)
+	@python3 scripts/$(2) > $(CHECKS)/$(1)/check.log 2>&1; status=$$?; \
+	 cat $(CHECKS)/$(1)/check.log; exit $$status
+endef
+
+# A failure run passes only when the check reports misses (exit 1);
+# a check that could not run (2) or crashed (3) fails it.
+define expect_miss
+	@mkdir -p $(CHECKS)/faults
+	@python3 scripts/$(2) > $(CHECKS)/faults/$(1).log 2>&1; status=$$?; \
+	 grep -E "^(MISS|ERROR)" $(CHECKS)/faults/$(1).log | head -3; \
+	 if [ $$status -eq 1 ]; then echo "fault $(1): failed as expected"; \
+	 else echo "fault $(1): exit $$status, expected 1 (log $(CHECKS)/faults/$(1).log)"; exit 1; fi
+endef
+
+need_simulator = @test -n '$(SIM_GATE_RUN)' -a -n '$(SIM_RUN)' \
+                   || { echo "tools/tools.mk defines no SIM_RUN and SIM_GATE_RUN"; exit 1; }
+
+# ----------------------------------------------------------------
+# Run-time inputs
+# ----------------------------------------------------------------
+
+$(CELL_MODELS): scripts/cell_models.py
+	@python3 scripts/cell_models.py --kit-models $(KIT_CELL_MODELS) --output $@
+
+# Written anew on every run from whatever database is there, so that
+# no flow stage is remade from here.
+$(CHECKS)/stage/cfm_port.%.v $(CHECKS)/stage/cfm_port.%.spef: FORCE
+	@mkdir -p $(@D)
+	@DATABASE=$(PORT)/$*.odb NETLIST_FILE=$(CHECKS)/stage/cfm_port.$*.v SPEF_FILE=$(CHECKS)/stage/cfm_port.$*.spef \
+	  PLATFORM_DIR=$(PLATFORM_DIR) LIB_FILES='$(LIBS_SS) $(SRAM_LIB)' \
+	  $(pnr_run) scripts/estimate_parasitics.tcl > $(@D)/cfm_port.$*.log 2>&1 \
+	  || { tail -20 $(@D)/cfm_port.$*.log; exit 1; }
+
+$(CHECKS)/stage/cfm_top.%.v $(CHECKS)/stage/cfm_top.%.spef: FORCE
+	@mkdir -p $(@D)
+	@DATABASE=$(TOP)/$*.odb NETLIST_FILE=$(CHECKS)/stage/cfm_top.$*.v SPEF_FILE=$(CHECKS)/stage/cfm_top.$*.spef \
+	  PLATFORM_DIR=$(PLATFORM_DIR) LIB_FILES='$(LIBS_SS) $(SRAM_LIB) $(PORT)/views/cfm_port_SS.lib' \
+	  $(pnr_run) scripts/estimate_parasitics.tcl > $(@D)/cfm_top.$*.log 2>&1 \
+	  || { tail -20 $(@D)/cfm_top.$*.log; exit 1; }
+
+CHECK_INPUTS     = $(sort $(CHECK_STAGE_FILES) $(if $(CHECK_STAGE_FILES),$(CHECK_PORT_SPEF) $(CHECK_TOP_SPEF)))
+
+# ----------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------
+
+# Every check runs, also after one has failed.
+checks:
+	@$(MAKE) --no-print-directory -k -f $(firstword $(MAKEFILE_LIST)) $(CHECK_TARGETS)
+
+check-flat-timing: $(CHECK_INPUTS)
+	$(call run_check,flat_timing,check_flat_timing.py $(FLAT_ARGS) --out $(CHECKS)/flat_timing)
+
+check-clock-tree: $(CHECK_INPUTS)
+	$(call run_check,clock_tree,check_clock_tree.py $(FLAT_ARGS) --out $(CHECKS)/clock_tree)
+
+# The bus table is a deliverable of the run records.
+check-gray: $(CHECK_INPUTS)
+	$(call run_check,gray,check_gray.py $(FLAT_ARGS) --out $(CHECKS)/gray --table $(CHECKS)/gray/gray_bus.txt)
+
+check-utilization: $(CHECK_INPUTS)
+	$(call run_check,utilization,check_utilization.py $(UTIL_ARGS))
+
+check-latency: $(CHECK_INPUTS)
+	$(call run_check,latency,check_latency.py --port-netlist $(CHECK_PORT_NETLIST) $(LATENCY_ARGS) \
+	  --report $(CHECKS)/latency/paths.txt)
+
+check-slvt: $(CHECK_INPUTS)
+	$(call run_check,slvt,check_slvt.py --port-netlist $(CHECK_PORT_NETLIST) --top-netlist $(CHECK_TOP_NETLIST))
+
+check-xprop: $(CELL_MODELS) $(CHECK_INPUTS)
+	$(need_simulator)
+	$(call run_check,xprop,check_xprop.py $(XPROP_ARGS) --port-netlist $(CHECK_PORT_NETLIST) \
+	  --top-netlist $(CHECK_TOP_NETLIST) --out $(CHECKS)/xprop)
+
+check-scan-shift: $(CELL_MODELS) $(CHECK_INPUTS)
+	$(need_simulator)
+	$(call run_check,scan_shift/cfm_port,check_scan_shift.py --level cfm_port $(SCAN_ARGS) \
+	  --port-netlist $(CHECK_PORT_NETLIST) --out $(CHECKS)/scan_shift/cfm_port)
+	$(call run_check,scan_shift/cfm_top,check_scan_shift.py --level cfm_top $(SCAN_ARGS) \
+	  --port-netlist $(CHECK_PORT_NETLIST) --top-netlist $(CHECK_TOP_NETLIST) --top-chains $(CHECK_TOP_CHAINS) \
+	  --out $(CHECKS)/scan_shift/cfm_top)
+
+# ----------------------------------------------------------------
+# Failure runs
+# ----------------------------------------------------------------
+
+# Each check once on a bad input: a tightened limit where the fault
+# lies in the layout, a mutated copy of a netlist where it lies in
+# the logic. Every run must end with misses.
+FAULTS := $(CHECKS)/faults
+
+checks-faults: $(CHECK_INPUTS) $(CELL_MODELS)
+	$(need_simulator)
+	@mkdir -p $(FAULTS)
+	$(call expect_miss,flat_timing,check_flat_timing.py $(FLAT_ARGS) --modes func --corners SS \
+	  --min-slack 1000 --out $(FAULTS)/flat_timing)
+	$(call expect_miss,clock_tree,check_clock_tree.py $(FLAT_ARGS) --corners SS \
+	  --hierarchy-skew 0 --partition-skew 0 --out $(FAULTS)/clock_tree)
+	$(call expect_miss,gray,check_gray.py $(FLAT_ARGS) --corners FF --max-spread 1 --max-delay 20 \
+	  --out $(FAULTS)/gray --table $(FAULTS)/gray/gray_bus.txt)
+	$(call expect_miss,utilization,check_utilization.py $(UTIL_ARGS) --max 0.50)
+	$(call expect_miss,latency,check_latency.py --port-netlist $(CHECK_PORT_NETLIST) $(LATENCY_ARGS) \
+	  --max-cycles 10)
+	@sed 's/_ASAP7_75t_R /_ASAP7_75t_SL /' $(CHECK_PORT_NETLIST) > $(FAULTS)/port_slvt.v
+	$(call expect_miss,slvt,check_slvt.py --port-netlist $(FAULTS)/port_slvt.v --top-netlist $(CHECK_TOP_NETLIST))
+	@python3 scripts/mutate_netlist.py $(CHECK_TOP_NETLIST) $(FAULTS)/top_xprop.v \
+	  --instance 'u_event_queue.tvalid_q*' --pin D
+	$(call expect_miss,xprop,check_xprop.py $(XPROP_ARGS) --port-netlist $(CHECK_PORT_NETLIST) \
+	  --top-netlist $(FAULTS)/top_xprop.v --out $(FAULTS)/xprop)
+	@python3 scripts/mutate_netlist.py $(CHECK_PORT_NETLIST) $(FAULTS)/port_scan.v \
+	  --instance 'u_decode_rx.ack_q*' --pin SE --tie 0
+	$(call expect_miss,scan_shift,check_scan_shift.py --level cfm_port $(SCAN_ARGS) \
+	  --port-netlist $(FAULTS)/port_scan.v --out $(FAULTS)/scan_shift)
