@@ -365,9 +365,21 @@ module cfm_port #(
   // Outputs
   // ----------------------------------------------------------------
 
+  // The OR of every stall flag is registered, so the status output
+  // leaves the partition straight from a flop.
+  reg stall_any_q;
+
+  always @(posedge clk_core) begin
+    if (!core_rst_n) begin
+      stall_any_q <= 1'b0;
+    end else begin
+      stall_any_q <= |stall;
+    end
+  end
+
   assign vc_stall  = stall;
   assign sts_skew  = skew;
-  assign sts_flags = {|stall, bad_vc, seq_error, underflow, skew_error, ovf_rx, ovf_tx, tracking};
+  assign sts_flags = {stall_any_q, bad_vc, seq_error, underflow, skew_error, ovf_rx, ovf_tx, tracking};
 
   // Scan chains are stitched after synthesis.
   assign scan_out  = 6'd0;

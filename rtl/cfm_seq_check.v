@@ -71,10 +71,16 @@ module cfm_seq_check #(
       wire [11:0] rx_offset = rx_seq_before - acked_q;
 
       // frame start
+      // A retransmission can also reach the monitor after the ack of its
+      // own frame (held in the switch's output register, or reordered by
+      // the one cycle of skew the deskew leaves), so a start at or behind
+      // the acknowledged point, within half the sequence space, is still
+      // a retransmission and not an out-of-order start.
       wire new_frame     = (tx_seq_before == newest_q);
       wire tx_in_flight  = (tx_offset < inflight);
-      wire retransmitted = frame_here && !new_frame && tx_in_flight;
-      wire out_of_order  = frame_here && !new_frame && !tx_in_flight;
+      wire tx_behind     = (tx_window == 12'd0) || (tx_window > 12'd2048);
+      wire retransmitted = frame_here && !new_frame && (tx_in_flight || tx_behind);
+      wire out_of_order  = frame_here && !new_frame && !tx_in_flight && !tx_behind;
       wire frame_counted = frame_here && !retransmitted;
 
       // The receive message is judged after the frame start, so both
@@ -84,10 +90,17 @@ module cfm_seq_check #(
       wire rx_in_flight  = frame_counted ? rx_in_new : rx_in_old;
       wire rx_duplicate  = (rx_seq == acked_q);
 
+      // A nak may name the frame after the newest one sent: the partner
+      // naks n+1 when a replayed copy of an accepted frame n arrives
+      // corrupt, so the nak window reaches one past the newest frame.
+      wire nak_in_old    = (rx_offset <= inflight);
+      wire nak_in_new    = (rx_offset <= tx_window);
+      wire nak_in_window = frame_counted ? nak_in_new : nak_in_old;
+
       wire ack_advance   = ack_here && rx_in_flight;
       wire ack_bad       = ack_here && !rx_in_flight && !rx_duplicate;
-      wire nak_advance   = nak_here && rx_in_flight;
-      wire nak_bad       = nak_here && !rx_in_flight;
+      wire nak_advance   = nak_here && nak_in_window;
+      wire nak_bad       = nak_here && !nak_in_window;
       wire nak_progress  = nak_advance && (rx_seq_before != acked_q);
 
       // both credit changes are formed ahead of the frame start decision
