@@ -33,7 +33,9 @@ module cfm_record #(
   localparam [3:0]  LAST_VC = VC_LAST[3:0];
 
   wire run    = rst_n && tracking;
-  wire sample = run && rec_sample;
+  // A sample on the load edge would record the state from before the
+  // start values, so it is skipped and the next one records VC 0.
+  wire sample = run && rec_sample && !start_load;
 
   // VC rotation
   reg [3:0] vc_ptr_q;

@@ -3,6 +3,8 @@
 // Sample schedule, timeline rings and window prefetch
 // ----------------------------------------------------------------
 
+`include "cfm_defs.vh"
+
 module cfm_timeline (
   input  wire         clk,
   input  wire         rst_n,
@@ -130,6 +132,9 @@ module cfm_timeline (
   // ----------------------------------------------------------------
   // Per-port rings
   // ----------------------------------------------------------------
+  localparam [31:0] VC_LAST = `CFM_VC_COUNT - 1;
+  localparam [3:0]  LAST_VC = VC_LAST[3:0];
+
   genvar p;
 
   generate
@@ -149,13 +154,29 @@ module cfm_timeline (
       wire       fill_clear;
       wire       tl_here;
       wire [7:0] access_addr;
+      reg  [3:0] last_vc_q;
+      wire [3:0] record_vc      = record_data[p * 80 + 75 +: 4];
+      wire [3:0] expected_vc    = (last_vc_q == LAST_VC) ? 4'd0 : last_vc_q + 4'd1;
+      wire       rotation_break = record_slot & record_valid[p] & (record_vc != expected_vc);
 
       assign prefetch_slot  = (slot_q == PREFETCH_SLOT);
       assign record_slot    = (slot_q == RECORD_SLOT);
       assign prefetch_issue = prefetch_slot & (window_size != 8'd0) & ~freeze[p];
       assign write_record   = record_slot & record_valid[p] & ~freeze[p];
-      assign fill_clear     = ~tracking_q | (freeze_prev_q & ~freeze[p]);
+      assign fill_clear     = ~tracking_q | (freeze_prev_q & ~freeze[p]) | rotation_break;
       assign tl_here        = tl_issue & (tl_port == p);
+
+      // Record rotation
+      // An enable while tracking restarts the partition's VC rotation at 0,
+      // so a record whose VC does not follow the previous one restarts
+      // the fill count, and no compare pairs two different VCs.
+      always @(posedge clk) begin
+        if (!rst_n || !tracking_q) begin
+          last_vc_q <= LAST_VC;
+        end else if (record_slot & record_valid[p]) begin
+          last_vc_q <= record_vc;
+        end
+      end
 
       // Status copies
       always @(posedge clk) begin

@@ -120,7 +120,7 @@ module cfm_vc_track #(
       assign inflight[vc*12 +: 12] = inflight_q;
       assign idle[vc*12 +: 12]     = idle_q;
       assign stall[vc]             = stall_q;
-      assign underflow_vc[vc]      = run && !start_load && credit_negative;
+      assign underflow_vc[vc]      = run && credit_negative;
     end
   endgenerate
 
