@@ -12,10 +12,16 @@ only the requirements and the plan. They worked concrete cases through it,
 recomputed its budgets and reported only faults that they could show with a
 failing case. The table in section 1 holds the result of that first review
 of the plan (R1 to R11) and of a second reading of the plan (C1 to C5). The
-plan was corrected for each finding, and no requirement was relaxed. Later
-work that changes the architecture is reviewed the same way and added here.
+plan was corrected for each finding, and no requirement was relaxed.
 
-The current Specification and Interface already include all fixes below.
+Once the RTL of the partition was written, the sequence and credit rules
+were model-checked (Specification, section 10.2). The findings M1 to M6 were
+found by the link and tracker models, and each one led to a rule that the
+RTL now follows. Later work that changes the architecture is reviewed the
+same way and added here.
+
+The current Specification, Interface and Integration Notes include all fixes
+below.
 
 
 -------------
@@ -55,8 +61,8 @@ run that covers them. Test names are runs of the testbench (``+test=NAME``).
      - One signed skew in core cycles, changed only by residuals above one
        cycle, bounded with a sticky error (now ±9, see C2) and cleared by a
        reset of the core or of either direction.
-     - ``+test=skew`` (long run, drifting skew at opposite ±200 ppm),
-       ``+test=resets`` (direction reset after alignment)
+     - ``+test=workload`` (long run, drifting skew at opposite ±200 ppm),
+       ``+test=skew`` (direction reset after alignment)
    * - R3
      - serious
      - After a core reset the window compare read samples from before it, so
@@ -67,8 +73,8 @@ run that covers them. Test names are runs of the testbench (``+test=NAME``).
      - A per-port fill count holds off the compare until ``W`` samples have
        been written, ``W`` is at most 255, the prefetched word is registered
        on the next edge, and simulation uses the project's own SRAM model.
-     - ``+test=resets`` (core reset in mid-traffic), four-state reset
-       simulation, ``+test=timeline`` (longer than one ring lap)
+     - ``+test=timeline`` (core reset in mid-traffic), four-state reset
+       simulation, ``+test=workload`` (longer than one ring lap)
    * - R4
      - serious
      - Register reads of a live ring took 5 to 10 ring laps for one timeline.
@@ -97,8 +103,9 @@ run that covers them. Test names are runs of the testbench (``+test=NAME``).
        in-reset level has crossed and come back, the far side clears its own
        pointer to zero, and each reset has a minimum length that covers the
        round trip.
-     - ``+test=resets`` (each reset alone at its minimum length, in each
-       cycle of a transfer), ``+test=reset_all``
+     - ``+test=reset_alone`` (each reset alone at its minimum length),
+       ``+test=reset_phase`` (resets in each cycle of a transfer, all resets
+       together)
    * - R7
      - serious
      - A core reset with 40 credits outstanding on a VC left the count at
@@ -108,7 +115,7 @@ run that covers them. Test names are runs of the testbench (``+test=NAME``).
      - Counters saturate at zero with a sticky underflow. A reset of any of
        the port's domains, an overflow or a skew error clears the port's
        tracking until software enables it again.
-     - ``+test=resets``, ``+test=credit``
+     - ``+test=reset_alone``, ``+test=protocol``
    * - R8
      - serious
      - Mirror inputs timed against their clock at the pin, with 0.06 ns
@@ -150,7 +157,7 @@ run that covers them. Test names are runs of the testbench (``+test=NAME``).
        when its number follows the newest sent, and a start inside the
        unacknowledged range counts as a retransmission with no credit. The
        event latency becomes 11 cycles.
-     - ``+test=credit``, ``+test=events``
+     - ``+test=protocol``, ``+test=detect``
    * - C2
      - serious
      - A legal skew of six words (7.68 ns) plus the difference of Gray-bus
@@ -174,7 +181,7 @@ run that covers them. Test names are runs of the testbench (``+test=NAME``).
        compare did not say which VC an old sample belonged to.
      - Each record holds one VC in rotation, and ``W`` is a multiple of
        ``VC_COUNT``, so the entry ``W`` samples back holds the same VC.
-     - ``+test=events``, ``+test=timeline``
+     - ``+test=detect``, ``+test=timeline``
    * - C5
      - serious
      - A port enabled on a live link started from zero counts. Returns and
@@ -182,8 +189,69 @@ run that covers them. Test names are runs of the testbench (``+test=NAME``).
        start was taken as out of order.
      - Start-value registers for each VC are loaded on enable. Software
        pauses new traffic on the port and loads them from the link state
-       first.
-     - ``+test=enable_live``
+       first (now with the procedure of M6).
+     - ``+test=protocol`` (start values on a live link near the sequence
+       wrap), ``+test=workload``
+
+   * - M1
+     - serious
+     - The partner held the ack of frame n, the replay timer resent n and
+       the copy arrived corrupt, so the partner naked n+1, its expected
+       number. With ``newest`` at n that nak lay outside the window, and a
+       healthy link set ``underflow``.
+     - The nak window reaches one past the newest frame. A nak of
+       ``newest + 1`` acknowledges every frame and asks for none.
+     - ``+test=protocol``
+   * - M2
+     - serious
+     - A retransmission of frame n waited in the switch's output register
+       while the ack of n was received. The monitor saw the ack first, took
+       the frame start as out of order, set ``seq_error`` and charged a
+       credit that was never returned. The residual cycle of skew reorders
+       the two in the same way.
+     - A frame start at or behind ``acked``, within half the sequence space,
+       counts as a retransmission with no other change. The cases are tried
+       in the order new frame, retransmission in flight, overtaken
+       retransmission, out of order.
+     - ``+test=protocol``
+   * - M3
+     - minor
+     - At 4095 credits a new frame start and a return of 1 met on one VC.
+       The net update kept 4095, while the reference applied the two one
+       after the other and gave 4094.
+     - The net update stands and is clamped to 0..4095, with ``underflow``
+       below 0. The reference model and the testbench apply a same-cycle
+       pair as one net change.
+     - ``+test=protocol``
+   * - M4
+     - serious
+     - An enable while tracking met a new frame start in cycle 2. The start
+       values were loaded, and one edge later the frame start, checked
+       against the old tables, added a credit to them.
+     - The pair in cycle 2 on the load edge is dropped. The pair in cycle 3
+       completes, the start values then replace its credits and its sticky
+       status stands. An enable while tracking leaves the replay counts and
+       the sticky bits unchanged.
+     - ``+test=protocol``
+   * - M5
+     - minor
+     - The rules did not say whether a message still in the pipeline when
+       tracking is lost sets its sticky status, so an underflowing return in
+       cycle 3 could be lost with the clear.
+     - The pair in cycle 3 on the edge at which tracking is lost still sets
+       its sticky status.
+     - ``+test=reset_alone``, ``+test=skew``
+   * - M6
+     - serious
+     - Software paused new traffic and read one credit outstanding, and the
+       credit came back before the enable. The monitor started one credit
+       high for good, and an ack in the same gap left frames in flight high.
+       With no start values at all, the first return set ``underflow``.
+     - Software reads the link state again after the enable and, if any
+       VC's credits outstanding or acknowledged number changed, loads the
+       start values and enables again until two readings agree. The enable
+       must reach the port later than any word received before the reading.
+     - ``+test=protocol``, ``+test=workload``
 
 
 -----------------------------

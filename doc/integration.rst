@@ -9,9 +9,9 @@ Credit-Flow Monitor Integration Notes
 
 The monitor is delivered as the hardened top ``cfm_top``, which contains
 four placements of the hardened partition ``cfm_port`` and eight
-``fakeram_256x64`` SRAMs. It is about 188 x 281 um (an estimate until the
-first routed run) and is placed with its west edge facing the port PHYs and
-its east edge facing the telemetry collector. The ports, formats and
+``fakeram_256x64`` SRAMs. Its outline is 197.1 x 293.76 um (Specification,
+section 5.2), and it is placed with its west edge facing the port PHYs and
+its east edge facing the telemetry collector. The ports, formats, rules and
 registers are given in the Interface document.
 
 
@@ -47,8 +47,8 @@ build is signed off.
 ------------------------------------
 
 The four partitions share one abstract and one timing model. They stand in a
-column on the west edge, all in orientation R0, port 0 at the north and 12 um
-apart. The recovered clocks, the Gray buses and the mirror capture lie inside
+column on the west edge, all in orientation R0, port 0 at the north and about
+10 um apart. The recovered clocks, the Gray buses and the mirror capture lie inside
 the partition, so each placement meets the same Gray-bus and insertion
 figures. The placements differ only as listed below.
 
@@ -98,23 +98,32 @@ the block's port registers. The register port has 4.5 ns each way against
 4 Programming sequences
 ------------------------------
 
-All register numbers below are word addresses (Interface, section 8.2).
+All register numbers below are word addresses (Interface, section 9.2).
 
 4.1 Enabling a port on a live link
 ==================================
 
 A port enabled with no start values would see returns and acks for frames
-that it never saw start. The port is enabled as follows:
+that it never saw start. Returns and acks can still arrive while new traffic
+is paused, so one reading of the link state may be stale by the time the
+enable takes effect. The port is enabled as follows:
 
 #. Pause new frame starts on the port's transmit side.
-#. Wait until the link state of the port stops changing, so that no credit
-   return or ack is still on its way.
 #. For each VC, read from the switch the credits outstanding, the frames in
-   flight and the newest sequence number sent, and write them to
-   ``START_CREDITS``, ``START_INFLIGHT`` and ``START_NEWEST``.
+   flight, the newest sequence number sent and the newest acknowledged, and
+   write the first three to ``START_CREDITS``, ``START_INFLIGHT`` and
+   ``START_NEWEST``.
 #. Clear the port's sticky bits by writing 0x7E to ``PORT_STATUS``.
 #. Write bit p of ``ENABLE``.
+#. Read the link state again. If any VC's credits outstanding or
+   acknowledged number has changed, write the start values of the new
+   reading and bit p of ``ENABLE`` again, and repeat this step.
 #. Read ``ENABLE`` and check that bit p is 1, then resume traffic.
+
+With new traffic paused, both values move one way only, so two equal
+readings mean that nothing was received in between. An enable while the
+port is tracking reloads the start values and keeps the replay counts and
+sticky bits. The procedure relies on the timing condition listed in section 6.
 
 The same sequence restarts a port after a reset of any of its domains, an
 overflow or a skew error, each of which clears its tracking. After a core
@@ -145,8 +154,8 @@ then whole, but entries may be overwritten between reads.
 The window and the thresholds are set as follows:
 
 #. Write ``WINDOW`` with ``k``. The window is ``k x VC_COUNT`` samples,
-   which is ``k x VC_COUNT x 32`` core cycles (256 ns per step of ``k`` at
-   ``VC_COUNT`` 8, up to 7.9 us).
+   which is ``k x VC_COUNT x 32`` core cycles (512 ns per step of ``k`` at
+   ``VC_COUNT`` 16, up to 7.68 us at ``k`` = 15).
 #. Write ``STALL_THRESH`` in units of 16 core cycles. A VC's stall flag rises
    once it has credits outstanding and no progress for that long.
 #. Write ``LEAK_THRESH`` (credit growth over the window) and
@@ -163,11 +172,12 @@ off, which is the reset state.
 --------------------
 
 The collector must be an AXI4-Stream sink on ``clk_core`` (Interface,
-section 7.1). Each transfer is one 64-bit event, with no ``TLAST`` or other
+section 8.4). Each transfer is one 64-bit event, with no ``TLAST`` or other
 side signals. The monitor gives at most one event per port in 32 cycles, so
 a collector that accepts one event every 8 cycles loses none. Under
-longer backpressure the queue holds 16 events plus the one in the output
-register, and further events are dropped and counted in ``EVENT_STATUS``.
+longer backpressure the queue holds 17 events, 16 in its FIFO and one in the
+output register, and further events are dropped and counted in
+``EVENT_STATUS``.
 The collector should read that counter to know that its view is incomplete.
 
 Events carry only 15 bits of the frame number, which wrap every 32,768
@@ -181,9 +191,11 @@ registered levels, which may be sampled in any ``clk_core`` cycle.
 
 The limits below are part of the design.
 
-* Returns or acks that arrive between reading the link state and the enable
-  are missed. The pause in section 4.1 must therefore last until the link
-  state is steady.
+* The procedure of section 4.1 needs each enable to reach the port later
+  than any word that the switch received before the reading of the link
+  state reaches the port's sequence check. The mirror path from the
+  switch's tap to the monitor must therefore be shorter than the path from
+  that reading through the register port to the partition.
 * No register turns tracking off. A port is silenced with ``EVENT_ENABLE``
   or ``FREEZE``, and only a reset stops its tracking.
 * A recovered clock that stops during a reset of its direction or of the
@@ -193,7 +205,7 @@ The limits below are part of the design.
   the reset, or lost with it.
 * The SRAMs are not reset, and entries not yet written since power-up read
   as unknown data.
-* The window is at most 255 samples (248 at ``VC_COUNT`` 8).
+* The window is at most 240 samples at ``VC_COUNT`` 16.
 * Figures marked as estimates in the Specification rest on the planned cell
   counts or on the one-corner SRAM model. The run records hold the measured
   figures.

@@ -1,6 +1,6 @@
 .. ------------------------------------------------------------------
 .. interface.rst
-.. Ports, formats and registers of the monitor
+.. Ports, formats, rules and registers of the monitor
 .. ------------------------------------------------------------------
 
 ==============================
@@ -9,11 +9,12 @@ Credit-Flow Monitor Interface
 
 The monitor takes the mirrored tx and rx descriptor streams of four switch
 ports on the west edge, a register port on the north edge and scan on the
-south edge, and sends events and per-VC stall flags out of the east edge. The
-function behind these ports is described in the Specification. In this
-document ``p`` is a port number (0 to 3) and ``v`` a VC number below
-``VC_COUNT`` (8 unless changed after the first synthesis). Bit fields are
-given as ``[msb:lsb]``.
+south edge, and sends events and per-VC stall flags out of the east edge.
+This document gives every port, format, tracking rule, timing and register
+that can be observed from outside. The Specification describes how the design
+implements them. In this document ``p`` is a port number (0 to 3) and ``v`` a
+VC number below ``VC_COUNT``, which is 16. Bit fields are given as
+``[msb:lsb]``, and sequence arithmetic is modulo 4096.
 
 
 -------------
@@ -53,12 +54,15 @@ Port                                 Dir    Width                Clock          
 Port p's stall flags are ``vc_stall[p*VC_COUNT +: VC_COUNT]``. Scan bits
 ``[6p+5:6p]`` belong to partition p, bits ``[27:24]`` to the top's core
 chains and bit 28 to its ``clk_reg`` chain. In the functional mode
-``scan_en`` and ``test_mode`` are 0.
+``scan_en`` and ``test_mode`` are 0, and ``scan_out`` is 0 in the RTL.
 
 
 --------------------
 2 Partition ports
 --------------------
+
+2.1 Ports
+=========
 
 The ports of ``cfm_port`` are listed below. The mirror words are captured on
 the falling edge of their clock.
@@ -85,10 +89,16 @@ Port                                Dir    Width           Clock           Edge
                                     out
 ==================================  =====  ==============  ==============  =====
 
-The top drives ``rec_sample`` high for one cycle in slot 8p (section 7.3).
-The partition captures the record at the edge that samples ``rec_sample``
-high and presents it with ``rec_valid`` at 1 for one cycle after the next
-edge. ``rec_valid`` stays 0 while the port is not tracking.
+2.2 Record handshake
+====================
+
+The top drives ``rec_sample`` high for one cycle in slot 8p (section 8.1).
+During a core reset the top holds ``rec_sample`` of port 0 high, and the
+partition, being in reset, ignores it. The partition captures a record at
+each edge that samples ``rec_sample`` high while the port is tracking, and
+presents it with ``rec_valid`` at 1 for one cycle from the next edge. If
+tracking has fallen by that edge, ``rec_valid`` stays 0. ``rec_data`` holds
+the last record between pulses and is 0 after a core reset.
 
 
 ---------------------
@@ -111,7 +121,9 @@ released.
 sampled 1. After edge ``R+1+j`` (``j`` at least 0) the slot counter holds
 ``j mod 32`` and the frame counter holds ``j div 32``. For a direction reset,
 ``Rd`` is the first rising edge of that recovered clock at which its reset
-pin is sampled 1.
+pin is sampled 1. An edge numbered ``X`` below is an edge of ``clk_core``,
+and a value "after ``X``" is the value a register holds from edge ``X`` to
+edge ``X+1``.
 
 3.3 Minimum reset lengths
 =========================
@@ -144,10 +156,11 @@ transfer while the logic behind it is in reset.
    * - ``rst_core_n``
      - All ``clk_core`` state of the top and the partitions: slot and frame
        counters, ring pointers, fill counts, freeze bits, the event queue, the
-       lost-event counter, the registers of section 8 (to their reset
+       lost-event counter, the registers of section 9 (to their reset
        values), tracking, sticky status, start values, word counters and the
        skew ``d``. The core side of each elastic buffer and of the register
-       crossing goes through its reset handshake. SRAM contents are kept.
+       crossing goes through its reset handshake. SRAM contents and the
+       timeline holding register are kept.
      - ``evt_tvalid``, ``vc_stall`` and ``rec_valid`` are 0 and
        ``evt_tready`` is ignored. Mirror words are dropped without being
        counted. A register request waits with ``reg_ack`` at 0 and is served
@@ -162,7 +175,7 @@ transfer while the logic behind it is in reset.
        stays untracked until the next enable. Other directions and ports are
        not affected.
    * - ``rst_reg_n``
-     - The register front end.
+     - The register front end and ``reg_rdata``.
      - ``reg_ack`` is 0 and ``reg_req`` is ignored. A request already seen by
        the core is completed there. After the reset a request is taken once
        the front end has seen the core's acknowledge level low, which the
@@ -188,27 +201,196 @@ Bits       Field
 [27:0]     payload, ignored
 =========  ===========================================================================
 
-Every valid word is counted, whatever its type. The monitor tracks the
-frame starts on tx and the credit returns, acks and naks on rx (Specification,
-section 3.5). Markers carry the same identifier sequence in both directions.
-A tracked message with a VC number of ``VC_COUNT`` or more sets ``bad_vc``
-and changes no state. The VC field of other words is not checked.
+Every valid word is counted, whatever its type. The monitor tracks the frame
+starts on tx and the credit returns, acks and naks on rx, and these are the
+tracked messages below. Frame starts on rx and the other messages on tx
+belong to the reverse traffic and are only counted. Markers carry the same
+identifier sequence in both directions. Types 6 to 15 change no state.
+
+
+-------------------
+5 Tracking rules
+-------------------
+
+5.1 Alignment of the two directions
+===================================
+
+Each port holds a signed skew ``d`` in core cycles, shown on ``sts_skew``.
+Words of tx wait ``max(d, 0)`` core cycles after they become visible in the
+core, and words of rx wait ``max(-d, 0)`` cycles, so an idle stream drains.
+
+When one direction pops a marker, the port holds its identifier and pop
+time. When the other direction pops a marker with the same identifier, the
+residual ``r = t_rx - t_tx`` is formed modulo 64 as a signed value and both
+holds are cleared. Markers matched in the same cycle give ``r = 0``. If
+``|r|`` is more than 1, ``d`` becomes ``d + r``, unless the result lies
+outside -9..9, in which case ``d`` is unchanged and the sticky
+``skew_error`` is set. A marker that arrives while its own direction already
+holds an unmatched marker replaces it. A reset of the core or of either
+direction clears ``d``. Markers are matched whether or not the port is
+tracking.
+
+5.2 Per-VC state and messages
+=============================
+
+Each VC holds four 12-bit values: ``credits`` (credits outstanding),
+``newest`` (newest sequence number sent), ``acked`` (newest sequence number
+acknowledged) and ``idle``. Frames in flight are ``F = newest - acked``. The
+rules apply only while the port is tracking, and they are listed below in
+the order in which they are tried for each message.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 34 48
+
+   * - Message
+     - Condition
+     - Action
+   * - Frame start ``s``
+     - ``s == newest + 1``
+     - New frame: ``credits + 1``, ``newest = s``
+   * - Frame start ``s``
+     - ``s - acked`` in 1..``F``
+     - Retransmission in flight: retransmission count + 1, no other change
+   * - Frame start ``s``
+     - ``acked - s`` in 0..2047
+     - Retransmission overtaken by its ack: retransmission count + 1, no
+       other change
+   * - Frame start ``s``
+     - otherwise
+     - Out of order: sticky ``seq_error``, then as a new frame
+   * - Credit return ``n``
+     - ``n <= credits``
+     - ``credits - n``, progress if ``n > 0``
+   * - Credit return ``n``
+     - ``n > credits``
+     - ``credits = 0``, sticky ``underflow``, progress
+   * - Ack ``s``
+     - ``s - acked`` in 1..``F``
+     - ``acked = s``, progress
+   * - Ack ``s``
+     - ``s == acked``
+     - Duplicate, ignored
+   * - Ack ``s``
+     - otherwise
+     - Sticky ``underflow``, no change
+   * - Nak ``s``
+     - ``s - acked`` in 1..``F + 1``
+     - Nak count + 1, ``acked = s - 1``, progress if ``acked`` changes
+   * - Nak ``s``
+     - otherwise
+     - Nak count + 1, sticky ``underflow``, no change
+
+The nak window reaches one past the newest frame, because a partner naks
+``newest + 1`` when a replayed copy of a frame that it has already accepted
+arrives corrupt. Such a nak acknowledges every frame and asks for none. A
+frame start at or behind ``acked`` occurs when a retransmission waits in the
+switch's output register while the ack of its frame passes, or when the one
+cycle of residual skew reorders the two.
+
+A frame start on tx and a message on rx can meet on one VC in one cycle.
+The frame start is applied first, and the rx message is judged against the
+``newest`` it leaves. ``credits`` then changes once by the net amount
+``+1 - n``, and the result is clamped to 0..4095. Below 0 it sets sticky
+``underflow`` and gives 0, and at the top a new frame and a return of 1
+leave 4095. A new frame alone also leaves 4095 at 4095.
+
+A tracked message with a VC number of ``VC_COUNT`` or more changes no state
+and sets the sticky ``bad_vc`` bit, whether or not the port is tracking. The
+VC field of other words is not checked. With ``VC_COUNT`` at 16 no VC number
+is out of range.
+
+5.3 Idle time and stall flags
+=============================
+
+While a VC has credits outstanding or frames in flight, ``idle`` counts in
+units of 16 core cycles, taken from a free-running divider, and saturates at
+4095. Progress sets it to 0, and it stays 0 while both are zero.
+
+The stall flag of a VC is a register that is updated at the same edges as
+the VC's state. After edge ``X`` it is 1 when the port is tracking,
+``STALL_THRESH`` is not 0, ``credits`` after ``X`` is not 0 and ``idle``
+after ``X`` has reached ``STALL_THRESH``. The partition drives it on
+``vc_stall`` after ``X``, and the top registers it once more, so it reaches
+the top pins after ``X+1``. ``sts_flags[7]`` (``stall_any``) is the OR of
+the port's stall flags, registered one cycle after them.
+
+5.4 Tracking and start values
+=============================
+
+A port tracks from an enable command until a stop condition. The stop
+conditions are a reset of the core or of either direction, an overflow in
+either direction and a skew error. While the port is not tracking, all
+per-VC state and the replay counts hold 0, the stall flags are 0, no record
+is sent and the VC rotation holds at VC 0.
+
+An enable command is a configuration write of ``CTRL`` with ``ENABLE`` set
+(section 6). For the write that the partition samples at edge ``T``:
+
+* ``tracking`` (``sts_flags[0]``) is 1 after ``T+1``.
+* At ``T+2`` every VC loads ``newest = START_NEWEST``, ``acked =
+  START_NEWEST - START_INFLIGHT``, ``credits = START_CREDITS`` and ``idle
+  = 0``, and the VC rotation restarts at VC 0.
+* Frames in flight, as the records show them, follow the start values after
+  ``T+3``.
+
+Words whose pop is registered at edge ``T+1`` or later act on the start
+values. The word popped at ``T``, whose sequence check falls on ``T+2``, is
+dropped with no change to any table, credit, count or sticky bit. A stop
+condition in the same cycle as the enable wins, and tracking stays 0 with no
+start values loaded.
+
+An enable while the port is already tracking reloads the start values in the
+same way. The word popped at ``T-1`` completes, its credit change is then
+replaced by the start values, and its counts and sticky bits stand. The
+replay counts and the sticky bits are left as they are.
+
+When tracking falls at edge ``X``, the pair of messages whose tracker update
+falls on ``X`` still sets its sticky bits. The pair one stage behind it
+still sets ``seq_error`` or ``underflow`` for a sequence error or for an ack
+or nak outside its window, while a credit return in it sets nothing. All
+per-VC state and the replay counts are 0 after ``X+1``.
+
+The start values must describe the link as it stands when the enable takes
+effect. Integration Notes, section 4.1, gives the procedure that software
+follows.
+
+5.5 Counts and sticky status
+============================
+
+The nak count and the retransmission count of a port are 16 bits and wrap.
+The nak count counts naks on a VC below ``VC_COUNT`` while the port is
+tracking, and the retransmission count counts both kinds of retransmission.
+
+The six sticky bits are ``ovf_tx``, ``ovf_rx``, ``skew_error``,
+``underflow``, ``seq_error`` and ``bad_vc``. ``ovf_tx`` and ``ovf_rx`` are
+set when a word of that direction is dropped because its buffer is full,
+``skew_error`` as in section 5.1, ``bad_vc`` as in section 5.2, and
+``underflow`` and ``seq_error`` only while tracking. The sticky bits are
+cleared by ``CLEAR`` and by a core reset, and ``ovf_tx`` and ``ovf_rx``
+also by a reset of their direction. A sticky event in the cycle of a
+``CLEAR`` wins, and its bit stays 1.
+
+The word counters count the words popped from each direction, one edge after
+the pop, in 32 bits that wrap.
 
 
 --------------------------------------
-5 Partition configuration and status
+6 Partition configuration and status
 --------------------------------------
 
 A write on the configuration bus is one cycle of ``cfg_valid`` with
-``cfg_addr`` and ``cfg_data``. The local registers are listed below, and
-other addresses ignore writes.
+``cfg_addr`` and ``cfg_data``. The partition registers the bus at its edge,
+so a write sampled at edge ``T`` changes its register at ``T+1``. The
+effects of an enable follow section 5.4. The local registers are listed
+below, and other addresses ignore writes.
 
 ==============  ===================  ===========================================================
 ``cfg_addr``    Register             Fields
 ==============  ===================  ===========================================================
 0x00            ``CTRL``             [0] ``ENABLE``: start tracking and load the start values.
                                      [1] ``CLEAR``: clear the six sticky bits. Both may be set.
-0x01            ``STALL_THRESH``     [11:0]
+0x01            ``STALL_THRESH``     [11:0], in units of 16 core cycles
 0x10 + v        ``START_CREDITS``    [11:0]
 0x20 + v        ``START_INFLIGHT``   [11:0]
 0x30 + v        ``START_NEWEST``     [11:0]
@@ -226,26 +408,25 @@ Output               Contents
 ``sts_flags[4]``     ``underflow``, sticky
 ``sts_flags[5]``     ``seq_error``, sticky
 ``sts_flags[6]``     ``bad_vc``, sticky
-``sts_flags[7]``     ``stall_any``, OR of the port's stall flags
-``sts_words_tx``,    words popped from each direction, 32 bits, wrapping
+``sts_flags[7]``     ``stall_any``, registered OR of the port's stall flags
+``sts_words_tx``,    words popped from each direction (section 5.5)
 ``sts_words_rx``
 ``sts_skew``         skew ``d`` in core cycles, two's complement
 ===================  ================================================================
 
-The sticky bits are cleared by ``CLEAR`` and by a core reset. ``ovf_tx`` and
-``ovf_rx`` are also cleared by a reset of their direction.
-
 
 -----------
-6 Formats
+7 Formats
 -----------
 
-6.1 Record
+7.1 Record
 ==========
 
-Each record holds one VC, chosen in rotation (Specification, section 3.7).
-Its fields are listed below. Bits [79:40] form the occupancy half and bits
-[39:0] the retry half.
+Each record holds one VC, chosen in rotation. The VC pointer is 0 after a
+reset and after the load edge of an enable, and it advances by one modulo
+``VC_COUNT`` after each record. A record captured at edge ``E`` holds the
+state after ``E-1``. Its fields are listed below. Bits [79:40] form the
+occupancy half and bits [39:0] the retry half.
 
 =========  ====================================================
 Bits       Field
@@ -259,12 +440,12 @@ Bits       Field
 [39:24]    nak count of the port
 [23:8]     retransmission count of the port
 [7:3]      skew ``d``, two's complement
-[2]        skew error, sticky
-[1]        underflow, sticky
+[2]        ``skew_error``, sticky
+[1]        ``underflow``, sticky
 [0]        stall flag of the VC
 =========  ====================================================
 
-6.2 Timeline entries
+7.2 Timeline entries
 ====================
 
 Both rings of port p hold 64-bit entries, listed below. ``frame`` is the
@@ -279,7 +460,7 @@ Retry (1)         ``frame``        record bits [39:0]
 
 Entries that have not been written since power-up read as unknown data.
 
-6.3 Event word
+7.3 Event word
 ==============
 
 The 64-bit event word is listed below. ``N`` is the new record and ``O`` the
@@ -300,11 +481,82 @@ Bits       Field
 =========  ==============================================================
 
 
-------------------------------
-7 Event and stall outputs
-------------------------------
+------------------------------------
+8 Samples, timelines and events
+------------------------------------
 
-7.1 Event stream
+8.1 Sample schedule
+===================
+
+``rec_sample`` for port p is high in the cycle in which the slot counter
+holds 8p, and the partition samples it at the next edge. With the numbering
+of section 3.2, for frame ``n`` that edge is
+
+    ``E(n, p) = R + 32n + 8p + 2``
+
+The record holds the effect of every word popped from the elastic buffers at
+or before edge ``E - 4``, and of none popped later. The sample then passes
+the slots below. Each action takes place at the edge that ends the slot.
+
+========  ====================================================================
+Slot      Action at the end of the slot
+========  ====================================================================
+8p        record captured in the partition
+8p+1      record output register, prefetch address and ``W`` latched
+8p+2      record receive register, prefetch read of entry ``wp - W``
+8p+3      record repeater register, prefetched words registered
+8p+4      window compare, ring write address and data latched, ``wp`` and
+          the fill count advance
+8p+5      ring write into both SRAMs of the port, event encode
+8p+6      event queue write
+8p+7      output register, edge ``E + 7 = R + 32n + 8p + 9``
+========  ====================================================================
+
+The SRAMs of port p are read in slot 8p+2 and written in slot 8p+5. Register
+reads of a ring use any other slot and wait at most one cycle.
+
+8.2 Timelines
+=============
+
+Each port has a ring of 256 entries in each of its two SRAMs, with a write
+pointer ``wp`` (next entry), a fill count from 0 to 256 that saturates, and a
+freeze bit from ``FREEZE``. Each valid record of a port whose freeze bit is 0
+in slot 8p+4 is written at ``wp`` in both rings, and ``wp`` and the fill
+count then advance.
+
+The fill count is held at 0 in every cycle in which the port's tracking
+status is 0 and by a core reset. It is also cleared in the first cycle in
+which a released freeze bit reads 0. If a record is written in that cycle,
+the clear comes first and the fill count becomes 1.
+
+8.3 Window compare
+==================
+
+The window ``W`` is ``k x VC_COUNT`` samples, where ``k`` is the ``WINDOW``
+register. ``W`` is latched in slot 8p+1 together with the prefetch of entry
+``wp - W``, and the sample uses it for both its prefetch and its compare. No
+prefetch is made, and the latched ``W`` is 0, while ``k`` is 0 or the port
+is frozen in that slot. A new record is compared when it is written, the
+latched ``W`` is not 0, the port is tracking and the fill count before the
+write is at least ``W``.
+
+A compare of the new record ``N`` with the old record ``O`` raises the flags
+below, each turned off by a threshold of 0.
+
+============  ===============================================================
+Flag          Condition
+============  ===============================================================
+stall         stall flag set in both ``N`` and ``O``
+credit leak   ``N.credits - O.credits``, as a 12-bit signed value, is at least
+              ``LEAK_THRESH``
+replay storm  ``(N.retx - O.retx) mod 65536`` is at least ``STORM_THRESH``
+============  ===============================================================
+
+An event is queued when any flag is set and the port's bit in
+``EVENT_ENABLE`` is 1. The thresholds and ``EVENT_ENABLE`` are used as they
+stand in slot 8p+5.
+
+8.4 Event stream
 ================
 
 The event output is an AXI4-Stream master with ``evt_tdata``,
@@ -315,62 +567,48 @@ and each transfer carries one event. Once ``evt_tvalid`` is 1 it stays 1, and
 depend on ``evt_tready``, and both outputs come straight from registers.
 Events leave in the order in which they were queued.
 
-The queue holds 16 events in front of the output register. While it is
-full, a new event is dropped and the lost-event counter advances, up to
-65535.
+When the queue is empty and ``evt_tready`` is 1, ``evt_tvalid`` of the event
+from the sample at ``E`` becomes 1 just after edge ``E + 7``. That is 11
+core cycles from the elastic-buffer read at ``E - 4``, the same for all
+ports. A queued event ahead of it or backpressure delays it, and nothing
+makes it earlier.
 
-7.2 Stall flags
-===============
-
-Each flag of ``vc_stall`` is a registered level. The flag that the tracker
-state after edge ``X`` implies is registered in the partition at ``X+1`` and
-on the top pin at ``X+2``. The flags are 0 while the port is not tracking.
-
-7.3 Event latency
-=================
-
-``rec_sample`` for port p is high in the cycle in which the slot counter
-holds 8p, and the partition samples it at the next edge. With the numbering
-of section 3.2, for frame ``n`` that edge is
-
-    ``E(n, p) = R + 32n + 8p + 2``
-
-The record holds the effect of every word popped from the elastic buffers at
-or before edge ``E - 4``, and of none popped later. When the event queue is
-empty and ``evt_tready`` is 1, ``evt_tvalid`` of the resulting event becomes
-1 just after edge ``E + 7 = R + 32n + 8p + 9``. That is 11 core cycles from
-the elastic-buffer read, the same for all ports. A queued event ahead of it
-or backpressure delays it, and nothing makes it earlier.
+A 16-entry FIFO stands in front of the output register, so the queue holds
+17 events under backpressure. An event that arrives while the FIFO holds 16
+is dropped, even if the output register takes the head at the same edge, and
+the lost-event counter advances. The counter saturates at 65535 and is
+cleared only by a core reset.
 
 
 -----------------
-8 Register port
+9 Register port
 -----------------
 
-8.1 Protocol
+9.1 Protocol
 ============
 
 The register port uses a four-phase handshake in the ``clk_reg`` domain:
 
 #. The master raises ``reg_req`` with ``reg_write``, ``reg_addr`` and
    ``reg_wdata``, and holds all four steady while ``reg_req`` is 1.
-#. The block performs the access in the core and raises ``reg_ack``. For a
-   read, ``reg_rdata`` is valid while ``reg_ack`` is 1. For a write it is 0.
+#. The block performs the access in the core and raises ``reg_ack``.
 #. The master drops ``reg_req``.
 #. The block drops ``reg_ack``. The next request may start once ``reg_ack``
    is 0.
 
-``reg_ack`` comes from a register. While the core is out of reset,
-``reg_ack`` rises within 8 ``clk_reg`` cycles of ``reg_req``. A write has
-taken effect in the core when ``reg_ack`` rises, so a later access sees it.
-While the core is in reset a request waits. ``reg_addr`` is a word address.
+``reg_ack`` comes from a register. While the core is out of reset, a read
+takes about 6 to 7 ``clk_reg`` cycles, and ``reg_ack`` rises within 8
+``clk_reg`` cycles of ``reg_req``. A write has taken effect in the core when
+``reg_ack`` rises, so a later access sees it. ``reg_rdata`` changes only when
+``reg_ack`` rises, to the value read or to 0 after a write, and holds until
+the next access. A request waits while the core is in reset. ``reg_addr`` is
+a word address.
 
-8.2 Register map
+9.2 Register map
 ================
 
 The registers are listed below. Bits not listed read 0 and ignore writes.
-Unmapped addresses read 0 and ignore writes, and so do start registers of
-VCs at or above ``VC_COUNT``. All registers reset to 0 except
+Unmapped addresses read 0 and ignore writes. All registers reset to 0 except
 ``EVENT_ENABLE``. The per-port block of port p starts at ``0x100 + 0x40*p``.
 
 .. list-table::
@@ -384,29 +622,27 @@ VCs at or above ``VC_COUNT``. All registers reset to 0 except
    * - 0x000
      - ``ID``
      - RO
-     - [31:16] 0xCF40, [15:8] ``VC_COUNT``, [7:0] version 1
+     - [31:16] 0xCF40, [15:8] ``VC_COUNT``, [7:0] version 1, so 0xCF401001
    * - 0x001
      - ``ENABLE``
      - W1S
-     - [3:0] writing 1 to bit p sends an enable command to port p. A read
+     - [3:0] writing 1 to bit p sends ``CTRL`` 0x0001 to port p. A read
        returns the ``tracking`` bit of each port.
    * - 0x002
      - ``FREEZE``
      - RW
-     - [3:0] freeze bit of each port. While it is 1 the port's rings are not
-       written and no compare is made. Changing it from 1 to 0 clears the
-       port's fill count.
+     - [3:0] freeze bit of each port (section 8.2)
    * - 0x003
      - ``WINDOW``
      - RW
      - [7:0] ``k``, with ``W = k x VC_COUNT`` samples. ``k = 0`` turns the
-       compares off. A value with ``k x VC_COUNT`` above 255 is stored as
-       ``floor(255 / VC_COUNT)``.
+       compares off. A value above ``floor(255 / VC_COUNT)``, which is 15,
+       is stored as 15.
    * - 0x004
      - ``STALL_THRESH``
      - RW
      - [11:0] in units of 16 core cycles, sent to all four partitions in one
-       cycle. 0 turns the stall flags off.
+       cycle as ``cfg_addr`` 0x01. 0 turns the stall flags off.
    * - 0x005
      - ``LEAK_THRESH``
      - RW
@@ -419,9 +655,8 @@ VCs at or above ``VC_COUNT``. All registers reset to 0 except
    * - 0x007
      - ``EVENT_STATUS``
      - RO
-     - [15:0] lost events, saturating, cleared by a core reset only.
-       [20:16] events in the queue, 0 to 16, not counting the output
-       register.
+     - [15:0] lost events (section 8.4). [20:16] events in the FIFO, 0 to
+       16, not counting the output register.
    * - 0x008
      - ``EVENT_ENABLE``
      - RW
@@ -442,13 +677,13 @@ VCs at or above ``VC_COUNT``. All registers reset to 0 except
    * - 0x012
      - ``TL_DATA_HI``
      - RO
-     - [31:0] bits [63:32] of the holding register, which a core reset
-       clears
+     - [31:0] bits [63:32] of the holding register, which is not reset
    * - base + 0x00
      - ``PORT_STATUS``
      - RO, W1C
-     - [7:0] ``sts_flags`` (section 5), [12:8] skew ``d``. Writing 1 to any
-       of bits [6:1] clears all six sticky bits of the port.
+     - [7:0] ``sts_flags`` (section 6), [12:8] skew ``d``. A write with any
+       of bits [6:1] set sends ``CTRL`` 0x0002, which clears all six sticky
+       bits of the port.
    * - base + 0x01
      - ``WORDS_TX``
      - RO
@@ -474,11 +709,13 @@ VCs at or above ``VC_COUNT``. All registers reset to 0 except
      - WO
      - [11:0] newest sequence number sent at enable, read as 0
 
-Each read of a multi-bit status register samples it in one core cycle.
+A start-value write is forwarded to the partition's register of the same
+offset (``cfg_addr`` 0x10 to 0x3F) in one cycle. Each read of a multi-bit
+status register samples it in one core cycle.
 
 
 -------------------------------------
-9 Requests that meet
+10 Requests that meet
 -------------------------------------
 
 The outcome wherever two requests can meet on one address or resource is
@@ -494,7 +731,7 @@ changes at it.
    * - ``TL_DATA_LO`` read of the entry at the port's write slot in the frame
        in which it is written
      - The whole old or the whole new entry, never a mix, because the
-       register read and the ring write use different cycles. Its ``frame``
+       register read and the ring write use different slots. Its ``frame``
        field shows which.
    * - ``TL_DATA_HI`` read after a ``TL_SELECT`` write with no
        ``TL_DATA_LO`` read in between
@@ -503,19 +740,19 @@ changes at it.
      - They use different slots. The register read waits for the next free
        slot, at most one cycle.
    * - ``FREEZE`` write while a sample is in flight
-     - The freeze bit in the ring-write slot (8p+3) decides both the write
-       and the compare of that sample. A write applied at the edge that ends
-       that slot counts for the next sample.
-   * - ``FREEZE`` released (1 to 0)
-     - The fill count is cleared at the edge that applies the write, and
-       compares resume once ``W`` new samples have been written.
+     - The freeze bit in slot 8p+4 decides the ring write. The compare also
+       needs the port unfrozen in slot 8p+1. A write applied at the edge
+       that ends slot 8p+4 counts for the next sample.
+   * - ``FREEZE`` released (1 to 0) and a record written in the same cycle
+     - The fill count is cleared first and then counts the record, so it
+       becomes 1. Compares resume once ``W`` new samples have been written.
    * - ``WINDOW`` write while a sample is in flight
-     - ``W`` is latched in the prefetch slot (8p+1), and the sample uses that
-       value for both its prefetch and its compare.
+     - ``W`` is latched in slot 8p+1. A write applied between the prefetch
+       and the ring write takes effect from the next record.
    * - Threshold or ``EVENT_ENABLE`` write near a compare
-     - Each compare uses the thresholds in its compare cycle and the enable
-       in its encode cycle. Which sample first sees a new value depends on
-       the crossing, so the order is free.
+     - Each sample uses the values that stand in its encode slot (8p+5).
+       Which sample first sees a new value depends on the crossing, so the
+       order is free.
    * - ``ENABLE`` in the cycle in which the core first sees a direction
        reset of the port, or while it sees it
      - The reset wins. Tracking stays 0, no start values are loaded, and the
@@ -523,28 +760,26 @@ changes at it.
    * - ``ENABLE`` in the cycle of an overflow or a skew error of the port
      - The error wins. Tracking stays 0 and the sticky bit is set.
    * - ``ENABLE`` while the port is tracking
-     - A restart: start values loaded, replay counts cleared, rotation at
-       VC 0, fill count cleared.
-   * - ``ENABLE`` applied at the edge that samples ``rec_sample``
-     - That sample finds the port not tracking and gives no record. The next
-       record holds VC 0.
+     - Start values reloaded as in section 5.4. Replay counts and sticky
+       bits are unchanged, and the rotation restarts at VC 0.
+   * - ``ENABLE`` of a port that is not tracking, with its tracking edge
+       (``T+1``) sampling ``rec_sample``
+     - That sample finds the port not tracking and gives no record.
    * - ``ENABLE`` and messages in the partition pipeline
-     - A message whose tracker update falls on the enable edge is discarded.
-       Later messages act on the start values.
+     - As in section 5.4. The word whose sequence check falls on the load
+       edge is dropped, and later words act on the start values.
    * - ``CLEAR`` (``PORT_STATUS`` write) in the cycle in which a sticky error
        is raised
      - The error wins and its bit stays 1. The other sticky bits clear.
    * - ``ENABLE`` and ``CLEAR`` in one configuration write
-     - Both take effect.
+     - Both take effect. The top never sends both in one write.
    * - Frame start on tx and a credit return, ack or nak on rx, one VC, one
        cycle
-     - The frame start is applied first. The rx message is judged against
-       the updated ``newest``, and the credit count changes once by the net
-       amount (Specification, section 3.5).
-   * - New event while the queue holds 16 events
-     - The event is dropped and the lost-event counter advances. Fullness is
-       judged before the edge, so an event leaving the queue at that edge
-       makes no room for it.
+     - The frame start is applied first, and the credit count changes once
+       by the net amount, clamped to 0..4095 (section 5.2).
+   * - New event while the FIFO holds 16 events
+     - The event is dropped and the lost-event counter advances, even if
+       the output register takes the head at that edge.
    * - Events of two ports
      - They cannot meet, since the ports' slots lie 8 cycles apart.
    * - Marker identifiers matched in one cycle
@@ -553,8 +788,10 @@ changes at it.
      - Stored for the next enable, with no effect on tracking.
    * - Register access while the core enters reset
      - The access may be performed once more after the core leaves reset, or
-       its effect may be lost with the reset. Software repeats the enable
-       sequence after a core reset.
+       its effect may be lost with the reset. ``reg_ack`` may still rise up
+       to about 3 ``clk_reg`` cycles after ``rst_core_n`` falls, for an
+       access that the core completed before its reset. Software repeats
+       the enable sequence after a core reset.
    * - Core reset and a direction reset together
      - Both clear. Each side leaves reset when all of its resets and
        handshakes have ended.

@@ -9,11 +9,13 @@ Credit-Flow Monitor Specification
 
 The credit-flow monitor watches four ports of a switch and reports, per
 virtual channel (VC), when the link's credit and retry protocol stops making
-progress. It is built in ASAP7 for 1.0 GHz, with about 111,000 placed cells
-and eight 256 x 64 SRAMs. The switch's telemetry partition holds sixteen
-monitors, one for each group of four ports.
+progress. It is built in ASAP7 for 1.0 GHz with 16 VCs per port and eight
+256 x 64 SRAMs, and its first placement holds 88,473 cells (Run 02). The
+switch's telemetry partition holds sixteen monitors, one for each group of
+four ports.
 
-The ports, formats and registers are given in the Interface document.
+The ports, formats, tracking rules and registers are given in the Interface
+document, which is the reference for verification.
 
 
 ----------
@@ -65,16 +67,18 @@ hardened block is the RTL as written.
 1.3 Size parameter
 ==================
 
-``VC_COUNT`` is the number of VCs per port. It is 8 and may be set from 4 to
-16 after the first synthesis, to bring the design nearest 111,000 placed
-cells. It is defined once (``CFM_VC_COUNT`` in ``rtl/cfm_defs.vh``), and
-all units are written for any value in that range. Throughput does not depend
-on it.
+``VC_COUNT`` is the number of VCs per port. It is defined once
+(``CFM_VC_COUNT`` in ``rtl/cfm_defs.vh``), and every unit is written for any
+value from 4 to 16. The plan set it to 8 and left it open until the first
+synthesis, which was to bring the design nearest 111,000 placed cells. That
+synthesis (Run 01) gave 53,520 cells at 8 and 77,527 at 16, well under the
+plan's estimates, so ``VC_COUNT`` is 16, the value in range nearest the aim.
+Throughput does not depend on it.
 
 1.4 Performance
 ===============
 
-The figures below follow from the design and hold for any ``VC_COUNT``.
+The figures below follow from the design at ``VC_COUNT`` 16.
 
 ==========================================  ===================================
 Quantity                                    Value
@@ -83,9 +87,9 @@ Accepted words, each of eight streams       one per recovered-clock cycle
 Event latency, elastic-buffer read to       11 core cycles, all ports
 output register
 Sample period of one port                   32 core cycles
-Sample period of one VC                     32 x ``VC_COUNT`` core cycles
+Sample period of one VC                     512 core cycles
 Timeline depth                              256 samples (8.19 us) per port
-Window ``W``                                ``k x VC_COUNT`` samples, at most 255
+Window ``W``                                16 to 240 samples in steps of 16
 Events                                      at most one per port per 32 cycles
 ==========================================  ===================================
 
@@ -136,7 +140,7 @@ an in-reset level to the other side and clears its pointer only when the
 other side's copy of that level has come back to it. The other side, while it
 sees the level, holds its pointer at zero, ignores the foreign pointer
 and refuses transfers. Section 3.2 gives the rule for the elastic buffer and
-section 4.7 for the register crossing. Each side also stretches its internal
+section 4.6 for the register crossing. Each side also stretches its internal
 reset until its handshake is complete, so a short pulse leaves the design
 consistent, but only the minimum lengths below are specified and tested.
 
@@ -208,6 +212,8 @@ With ``test_mode`` at 1 each reset synchronizer passes its raw pin, so the
 resets are controllable from the tester.
 
 
+
+
 ----------------------
 3 Port partition
 ----------------------
@@ -252,7 +258,10 @@ for the full test.
 A word that arrives while the buffer is full is dropped, and an overflow
 toggle flips. The core turns each flip into the sticky ``ovf`` bit of that
 direction. A 32-bit wrapping counter in the core domain counts the words
-popped. A legal stream does not fill the buffer (section 3.3).
+popped, one edge after each pop. A legal stream does not fill the buffer
+(section 3.3). Synthesis removes the store bits that are never read, the
+payload and on tx also the count field, so the flops keep 44 bits of each
+rx word and 36 of each tx word (Run 01).
 
 The reset crossing follows section 2.2. A side in reset stops, raises its
 in-reset level (``wr_in_reset_q`` or ``rd_in_reset_q``) and clears its
@@ -273,17 +282,10 @@ free-running 6-bit cycle counter. The head of a direction is popped in the
 first cycle in which its age reaches that direction's wait, one pop per
 direction per cycle.
 
-One signed 5-bit register ``d`` (core cycles) gives the waits. The tx wait is
-``max(d, 0)`` and the rx wait is ``max(-d, 0)``. When a marker is popped,
-the direction holds its identifier and pop time. When the other direction
-pops a marker with the same identifier, the residual ``r = t_rx - t_tx`` is
-formed modulo 64 as a signed 6-bit value and both holds are cleared. If
-``|r|`` exceeds 1, ``d`` becomes ``d + r``. A result beyond ±9 sets the
-sticky skew error and leaves ``d`` as it was. A marker that arrives while
-the same direction already holds an unmatched marker replaces it. The dead
-band of one cycle absorbs the one-cycle jitter of the synchronizers, so
-``d`` does not creep. A reset of the core or of either direction clears
-``d``.
+One signed 5-bit register ``d`` (core cycles) gives the waits, and matched
+markers update it by the rule in Interface, section 5.1. The waits follow
+``d`` one cycle later. The dead band of one cycle absorbs the one-cycle
+jitter of the synchronizers, so ``d`` does not creep.
 
 The bound follows from the largest legal skew and the unequal paths of the
 two directions, as the table below shows.
@@ -340,87 +342,70 @@ Cycle  Stage                                                  Module            
 =====  =====================================================  ===================  =========
 
 The latency is therefore 11 core cycles for all ports, one under the limit
-of 12. The exact rule and its edge numbering are in Interface, section 7.3.
+of 12. The exact rule and its edge numbering are in Interface, section 8.4.
 
 Back-to-back credit returns on one VC put the credit update in a single
 cycle. The decoders therefore register a one-hot VC select, and the
-sequence check registers the net signed credit change of each VC. Each VC's counter has a separate 12-bit
-adder, saturation at zero and a zero flag formed from its next value, so no
-common select lies in the loop.
+sequence check registers the net signed credit change of each VC. Each VC's
+counter has a separate 12-bit adder, clamping at 0 and 4095 and a zero flag
+formed from its next value, so no common select lies in the loop.
 
-3.5 Per-VC rules
-================
 
-Each VC ``v`` below ``VC_COUNT`` holds the 12-bit values ``credits``,
-``newest`` (newest sequence number sent), ``acked`` (newest sequence number
-acknowledged) and ``idle``. Frames in flight are ``(newest - acked) mod
-4096``. Sequence numbers follow serial-number arithmetic modulo 4096, and
-``in_window(s)`` below means ``(s - acked) mod 4096`` lies in
-1..``(newest - acked) mod 4096``.
+3.5 Sequence check and trackers
+===============================
 
-Only tx frame starts and rx credit returns, acks and naks are tracked. Frame
-starts on rx and the other messages on tx belong to the reverse traffic and
-are only counted as words. The rules are listed below.
+The per-VC rules, the idle time and the stall flags are given in Interface,
+sections 5.2 and 5.3. The sequence check of cycle 2 holds ``newest`` and
+``acked`` of every VC. For each message it forms the offsets from
+``acked`` and tries the cases of a frame start in the order new frame,
+retransmission in flight, retransmission overtaken by its ack and out of
+order. The nak window reaches ``newest + 1``. The decoders register the
+sequence number less one beside it, so each window test is a single compare
+against the frames in flight.
 
-==========================  ====================  =================================================
-Message                     Condition             Action
-==========================  ====================  =================================================
-Frame start, seq ``s``      ``s == newest + 1``   new frame: ``credits += 1`` (saturating at
-                                                  4095), ``newest = s``
-Frame start                 ``in_window(s)``      retransmission count += 1, no other change
-Frame start                 otherwise             sticky ``seq_error``, then as a new frame
-Credit return, count ``n``  ``n <= credits``      ``credits -= n``
-Credit return               ``n > credits``       ``credits = 0``, sticky ``underflow``
-Ack, seq ``s``              ``in_window(s)``      ``acked = s`` (progress)
-Ack                         ``s == acked``        duplicate, ignored
-Ack                         otherwise             sticky ``underflow``, no change
-Nak, seq ``s``              ``in_window(s)``      nak count += 1, ``acked = s - 1`` (progress if
-                                                  ``acked`` moves)
-Nak                         otherwise             nak count += 1, sticky ``underflow``
-==========================  ====================  =================================================
+A frame start and an rx message on one VC in the same cycle are the only
+bypass in the pipeline. The check forms both windows of the rx message, one
+against the old ``newest`` and one against the frame start's number, and the
+frame start picks one. It registers one net credit change of ``+1 - n`` per
+VC, and the tracker of cycle 3 adds it once and clamps the result to
+0..4095. Adding the two messages one after the other would give one less at
+4095.
 
-A tx frame start and an rx message on one VC can meet in one cycle. The frame
-start is applied first, and the rx message is judged against the updated
-``newest``. The credit counter then changes once by the net of ``+1`` and
-``-n``, saturating at zero with ``underflow`` if the result would be
-negative.
-
-Progress on a VC is a credit return with ``n > 0`` or an ack or nak that
-moves ``acked``. While the VC has credits outstanding or frames in flight,
-``idle`` counts in units of 16 core cycles (a free-running divider),
-saturating at 4095. Progress sets it to 0, and it stays 0 while both are
-zero. The stall flag of a VC is registered and is 1 when the port is
-tracking, ``credits`` is not zero and ``idle`` has reached ``STALL_THRESH``.
-A threshold of 0 turns the flags off.
-
-A tracked message with a VC number of ``VC_COUNT`` or more changes no state
-and sets the sticky ``bad_vc`` bit, and the VC field of other words is not
-checked. Types 6 to 15 and markers change no VC state. The nak and
-retransmission counts are 16 bits and wrap.
+The idle counters step on a tick from a free-running divider by 16. Each
+counter prepares its next value one cycle ahead, so the saturating increment
+stays out of the credit loop. The stall flags are registered with the
+credits they depend on, and ``stall_any`` is registered once more before it
+leaves the partition, one cycle after the flags.
 
 3.6 Tracking and start values
 =============================
 
 The link does not reset with the monitor, so a reset of any of the port's
 domains, an overflow in either direction and a skew error each clear the
-port's ``tracking`` bit. While it is 0, the state of all VCs and the replay
-counts hold 0, the stall flags are 0 and no record is sent.
+port's ``tracking`` bit. While it is 0, the tables, the credits, the replay
+counts and the VC pointer are held at 0.
 
-An enable command sets ``tracking`` and loads all VCs from the start
-registers: ``newest = START_NEWEST``, ``acked = START_NEWEST -
-START_INFLIGHT``, ``credits = START_CREDITS`` and ``idle = 0``. The replay
-counts restart at 0 and the record rotation at VC 0. Software first pauses
-new traffic on the port and loads the start registers from the switch's link
-state (Integration Notes, section 4.1). The start registers reset to 0.
+The configuration bus is registered at the partition's edge. An enable
+sampled at edge ``T`` sets ``tracking`` and a one-cycle load pulse at
+``T+1``, the tables and credits load the start values at ``T+2`` and the
+frames in flight follow at ``T+3``. The load pulse clears the pair of
+messages that the sequence check would register at ``T+2``, so a frame start
+checked against the old tables cannot charge the loaded credits. The pair
+already in cycle 3 completes, and the start values then replace its credits.
+An enable while tracking leaves the replay counts and the sticky bits as
+they are. Interface, section 5.4, gives the exact behaviour, including the
+sticky bits set when tracking is lost. Software loads the start values from
+the switch's link state by the procedure in Integration Notes, section 4.1.
 
 3.7 Record builder
 ==================
 
-The builder keeps a VC pointer, which is 0 after a reset or an enable. On
-each ``rec_sample`` strobe it captures the state of the VC at the pointer,
-together with the port's replay counts, skew and sticky errors, and then
-advances the pointer modulo ``VC_COUNT``. The record leaves one cycle later
-from a register at the east edge. The format is in Interface, section 6.1.
+The builder keeps a VC pointer, which is 0 after a reset and on the load
+edge of an enable. On each ``rec_sample`` strobe it captures the state of the
+VC at the pointer, together with the port's replay counts, skew and sticky
+errors, and then advances the pointer modulo ``VC_COUNT``. The record leaves
+one cycle later from a register at the east edge, which holds it until the
+next record. The format is in Interface, section 7.1.
 
 
 ----------
@@ -438,9 +423,11 @@ Unit                Module                 Function
 Record receive      ``cfm_rec_rx``         receive and repeater registers for each port, equal for all ports
 Timeline writer     ``cfm_timeline``       slot schedule, ring pointers, fill counts, freeze, prefetch,
                                            register reads of the rings
-SRAM wrapper        ``cfm_sram_256x64``    wraps ``fakeram_256x64``, eight instances
+SRAM wrapper        ``cfm_sram_256x64``    wraps ``fakeram_256x64`` with input and read-data registers,
+                                           eight instances
 Detector            ``cfm_detect``         window compare and event encode, one per port
-Event queue         ``cfm_event_queue``    16 x 64 FIFO, lost-event counter, AXI4-Stream master
+Event queue         ``cfm_event_queue``    16 x 64 FIFO, output register, lost-event counter,
+                                           AXI4-Stream master
 Stall flags         ``cfm_stall_out``      registers the partitions' stall flags at the east edge
 Register block      ``cfm_regs``           ``clk_reg`` front end, handshake into the core, register map
 ==================  =====================  ===================================================================
@@ -453,31 +440,19 @@ and ``u_sram_rty0`` to ``u_sram_rty3`` (retry ring).
 
 A 5-bit slot counter divides time into frames of 32 core cycles, and a 24-bit
 frame counter counts them. Port p is sampled in slot 8p, so the four records
-do not meet on any common resource. Each SRAM has one prefetch read, one ring
-write and 30 free cycles per frame, and register reads of the rings use the
-free cycles.
+do not meet on any common resource and the events of different ports never
+reach the queue in the same cycle. The slot of each step of a sample is
+given in Interface, section 8.1.
 
-The table below follows the sample of port p through the frame. An entry
-happens at the clock edge that ends the slot.
-
-========  ====================================================================
-Slot      Action at the end of the slot
-========  ====================================================================
-8p        ``rec_sample`` high, the partition captures the record (cycle 4)
-8p+1      record output register (cycle 5), prefetch read of entry
-          ``wp - W`` from both SRAMs of the port
-8p+2      record receive register (cycle 6), prefetched words registered
-8p+3      repeater register (cycle 7), ring write at ``wp`` into both SRAMs,
-          ``wp`` and the fill count advance
-8p+4      window compare (cycle 8)
-8p+5      event encode (cycle 9)
-8p+6      event queue write (cycle 10)
-8p+7      output register (cycle 11)
-========  ====================================================================
-
-The occupancy and retry SRAMs of one port are always accessed in the same
-slots. The prefetch read and the ring write are two slots apart, so a
-register read waits at most one cycle for a free slot.
+Every SRAM input comes from a register in its wrapper, and the read data is
+registered again in the cycle after a read. A request presented in slot
+``s`` therefore reaches the macro in slot ``s+1``. The prefetch is presented
+in slot 8p+1 and reads the macro in slot 8p+2, and the ring write is
+presented in slot 8p+4 and writes in slot 8p+5. The occupancy and retry
+SRAMs of one port are always accessed together. Each SRAM has one read, one
+write and 30 free cycles per frame. A register read of a ring is held off
+only in slots 8p+1 and 8p+4 of the selected port, so it waits at most one
+cycle.
 
 4.3 Timelines
 =============
@@ -485,59 +460,36 @@ register read waits at most one cycle for a free slot.
 Each port has a ring of 256 entries in each of its two SRAMs. The occupancy
 ring holds the frame number and the occupancy half of each record, and the
 retry ring holds the frame number and the retry half (Interface, section
-6.2). Per port the writer keeps an 8-bit write pointer ``wp`` (next entry), a
-9-bit fill count that saturates at 256, and a freeze bit.
+7.2). Per port the writer keeps an 8-bit write pointer, a 9-bit fill count
+and a registered copy of the port's tracking and freeze bits. The fill count
+keeps all compares away from entries written before a core reset, a loss of
+tracking or a freeze, since the SRAMs are not reset. Interface, section 8.2,
+gives the rules.
 
-Each valid record of a port that is not frozen is written at ``wp``, and then
-``wp`` and the fill count advance. The freeze bit is read once per sample, in
-the slot of the ring write, and it decides both the write and the compare of
-that sample. The fill count is cleared on a core reset, while the port is not
-tracking, on an enable command to the port and when the freeze bit goes from
-1 to 0. The SRAMs are not reset, and the fill count keeps all compares away
-from entries written before the latest of these events.
+4.4 Window and detector
+=======================
 
-4.4 Window
-==========
+Because ``W`` is a multiple of ``VC_COUNT`` and the records rotate through
+the VCs, the entry written ``W`` samples earlier holds the same VC. For each
+sample the writer latches ``W`` in the prefetch slot, reads entry ``wp - W``
+from both SRAMs and registers the words, so the compare neither waits for
+the SRAM nor relies on its output holding. The detector registers the
+differences in the compare slot and applies the thresholds and the event
+enable in the encode slot. The compare condition and the flags are given in
+Interface, section 8.3.
 
-The window ``W`` is ``k x VC_COUNT`` samples, where ``k`` comes from the
-``WINDOW`` register. Because ``W`` is a multiple of ``VC_COUNT`` and the
-records rotate through the VCs, the entry written ``W`` samples earlier holds
-the same VC. ``k = 0`` turns the compares off.
-
-For each sample the writer latches ``W`` in the prefetch slot, reads entry
-``wp - W`` from both SRAMs and registers the words on the next edge, so the
-compare neither waits for the SRAM nor relies on its output holding. The
-compare of the sample takes place when the latched ``W`` is not zero, the
-fill count before the write is at least ``W`` and the port is not frozen.
-
-4.5 Detector
-============
-
-The detector compares the new record ``N`` with the old record ``O`` of the
-same port and VC. It raises the flags below, each turned off by a threshold
-of 0.
-
-============  ===============================================================
-Flag          Condition
-============  ===============================================================
-stall         stall flag set in both ``N`` and ``O``
-credit leak   ``N.credits - O.credits``, as a 12-bit signed value, is at least
-              ``LEAK_THRESH``
-replay storm  ``(N.retx - O.retx) mod 65536`` is at least ``STORM_THRESH``
-============  ===============================================================
-
-An event is encoded when any flag is set and the port's bit in
-``EVENT_ENABLE`` is 1.
-
-4.6 Event queue
+4.5 Event queue
 ===============
 
-The queue is a 16 x 64 FIFO in front of the output register. Events arrive
-at most once per 8 cycles, one port at a time. A new event that finds the
-FIFO full is dropped, and the 16-bit saturating lost-event counter advances.
-The output register drives ``evt_tdata`` and ``evt_tvalid`` directly.
+The queue is a 16 x 64 FIFO in front of the output register, so it holds 17
+events under backpressure. Events arrive at most once per 8 cycles, one port
+at a time, and the merge is a plain AND-OR. The FIFO level that
+``EVENT_STATUS`` shows counts the FIFO only. The output register drives
+``evt_tdata`` and ``evt_tvalid`` directly, and its data is loaded through a
+clock gate, so ``evt_tready`` reaches one enable pin rather than 64
+multiplexers.
 
-4.7 Register block
+4.6 Register block
 ==================
 
 The front end in ``clk_reg`` registers the request (``req_level_q``) with its
@@ -546,9 +498,14 @@ The core side synchronizes the request level, performs the access, loads
 ``rdata_q`` and then raises ``ack_level_q``, which the front end synchronizes
 into ``reg_ack``. The payload and the read data are written before their
 levels rise and held until the other side has answered, so they cross as
-stable data. Writes that reach a partition (enable, clear, stall threshold
-and start values) go out on that partition's configuration bus in one core
-cycle.
+stable data. The read data is not reset, because the front end may take it
+just as a core reset begins.
+
+Writes that reach a partition go out on that partition's configuration bus
+in one core cycle. An enable sends ``CTRL`` 0x0001, a ``PORT_STATUS`` write
+with any of bits 1 to 6 set sends ``CTRL`` 0x0002, ``STALL_THRESH`` goes to
+all four partitions as address 0x01, and a start value goes to the
+partition's register of the same offset.
 
 
 ----------------
@@ -556,14 +513,14 @@ cycle.
 ----------------
 
 Utilization counts the area of standard cells, SRAMs and partitions over the
-core area. All figures in this section are estimates until the first
-synthesis, and the floorplan scripts place objects by query from these
-rules.
+core area. The outlines below were first derived from the plan's estimates,
+and the floorplan scripts derive them in the same way from the synthesized
+cell area. Objects are placed by query from these rules.
 
 5.1 Partition
 =============
 
-The partition outline is derived below.
+The partition outline is derived below from the plan's estimates.
 
 =========================================  ===========================
 Quantity                                   Value
@@ -573,9 +530,24 @@ Cell area                                  2,880 um2
 Core area at 58%                           4,970 um2
 Outline, width twice height                100 x 50 um (185 rows of
                                            0.27 um)
-West-edge pins                             150 (0.33 um each)
-East-edge pins at ``VC_COUNT`` 8           206 (0.24 um each)
+West-edge pins                             150
+East-edge pins at ``VC_COUNT`` 16          214
 =========================================  ===========================
+
+The partition as built is listed below. The cell count came out well under
+the estimate, and the outline came out close to it.
+
+=========================================  ===========================  ==========
+Quantity                                   Value                        Source
+=========================================  ===========================  ==========
+Synthesized cells at ``VC_COUNT`` 16       17,090, of them 4,161 flops  Run 01
+Placed cells, taps and buffers included    18,260                       Run 02
+Placed cell area                           2,982 um2                    Run 02
+Outline                                    102.5 x 51.3 um (aspect      Run 02
+                                           2.0)
+Utilization                                58.3%                        Run 02
+Pin pitch, west and east edges             0.34 um and 0.24 um          derived
+=========================================  ===========================  ==========
 
 The mirror pins, clocks and direction resets lie on the west edge. The
 elastic-buffer stores and their write-side registers lie beside them, with
@@ -588,7 +560,7 @@ pins are its M5 straps.
 5.2 Top
 =======
 
-The top outline is derived below.
+The top outline is derived below from the plan's estimates.
 
 =========================================  ===========================
 Quantity                                   Value
@@ -602,13 +574,32 @@ Core area at 52%                           52,730 um2
 Outline, height 1.5 times width            188 x 281 um
 =========================================  ===========================
 
-The partitions stand in a column at the west edge, port 0 at the north,
-behind a strip about 5 um wide that holds the top's input buffers. The
-column is 4 x 50 um plus three 12 um channels, 236 um in all, which leaves
-about 22 um above it for the register block and 22 um below it for the scan
-pins. The pitch of the column, 62 um, sets one horizontal band per port.
+The top as built is listed below. Its outline came out about 10% larger in
+area than the estimate.
 
-The horizontal budget east of the column is shown below.
+=========================================  ===========================  ==========
+Quantity                                   Value                        Source
+=========================================  ===========================  ==========
+Own cells, synthesized                     9,167                        Run 01
+Own cells placed, taps and buffers         15,433                       Run 02
+included
+Whole design placed                        88,473 cells                 Run 02
+Placed area, partitions and SRAMs          29,326 um2                   Run 02
+included
+Utilization                                52% to 53%                   Run 02
+Outline of the floorplan                   197.1 x 293.76 um, with a    floorplan
+                                           2.16 um margin
+=========================================  ===========================  ==========
+
+The partitions stand in a column at the west edge, port 0 at the north,
+behind a strip about 5 um wide that holds the top's input buffers. They stand
+about 10 um apart, on a 2.16 um grid in height so that their M4 pins meet
+the top's M4 tracks. The column is 4 x 51.3 um plus three gaps, about 235 um
+in all, which leaves about 27 um above it for the register block and as much
+below it for the scan pins. The pitch of the column sets one horizontal band
+per port.
+
+The horizontal budget of the plan is shown below.
 
 ============================================  ===========
 Item                                          Width (um)
@@ -626,15 +617,16 @@ The two SRAMs of a port stand in its band and face each other across a 12 um
 channel, the western one placed MY and the eastern one R0, so that both pin
 edges (M4) open onto the channel. The channel holds their address, data and
 prefetch registers. Logic reaches it over the western SRAM on M5 to M7, and
-the SRAM power grid leaves those tracks free. The bands leave 20 um between
-the SRAM pairs of adjacent ports. No plain channel is wider than 12 um.
+the SRAM power grid leaves those tracks free. The bands leave about 20 um
+between the SRAM pairs of adjacent ports. No plain channel is wider than
+12 um.
 
 The event queue, the stall-flag registers and their pins lie along the east
 edge at mid-height. The register block lies at the north edge beside
 ``clk_reg``, ``clk_core`` and the register pins. The top routes signals on
-M1 to M7 and power on M8 and M9.
+M2 to M7 and power on M8 and M9.
 
-The top pins are placed by edge as listed below, at ``VC_COUNT`` 8.
+The top pins are placed by edge as listed below, at ``VC_COUNT`` 16.
 
 =====  =====  =========================================================  ==========
 Edge   Pins   Contents                                                   Layers
@@ -642,7 +634,7 @@ Edge   Pins   Contents                                                   Layers
 West   600    recovered clocks, direction resets and mirror words,       M4, M6
               in the band of each partition
 North  83     ``clk_core``, ``clk_reg``, their resets, register port     M5, M7
-East   98     event stream and stall flags, at mid-height                M4, M6
+East   130    event stream and stall flags, at mid-height                M4, M6
 South  60     ``scan_en``, ``test_mode``, 29 scan inputs and outputs     M5, M7
 =====  =====  =========================================================  ==========
 
@@ -838,48 +830,121 @@ reset pin is bounded the same way to the first stage of its synchronizer.
 10 Verification and sign-off
 -----------------------------------
 
-10.1 Testbench and models
-=========================
+10.1 Testbench
+==============
 
 The self-checking testbench drives the top and tests each partition where it
 stands. A reference model (``model/cfm_ref.sv``) predicts the records, the
-events, the stall flags and the register contents from the mirror streams.
-Simulation uses the project's own model of ``fakeram_256x64``, in which a
-write replaces the word, the read data is registered when ``ce_in`` is 1 and
-held otherwise, and the contents power up unknown. The kit's model ORs a
-write into the old word and drives X when not enabled.
+events, the stall flags and the register contents from the mirror streams,
+by the rules of the Interface document. Simulation uses the project's own
+model of ``fakeram_256x64``, in which a write replaces the word, the read data
+is registered when ``ce_in`` is 1 and held otherwise, and the contents power
+up unknown. The kit's model ORs a write into the old word and drives X when
+not enabled.
 
-The runs of the testbench are listed below.
+The runs of the testbench are listed below. Each is selected with
+``+test=NAME``, and ``protocol`` is the default.
 
-=====================  ======================================================================
-Run                    Covers
-=====================  ======================================================================
-``+test=workload``     all eight streams offering a word every cycle at +200 and -200 ppm,
-                       then draining. It prints ``FIGURE accepted_words_per_cycle``, the
-                       lowest over the streams of words counted over cycles offered, which
-                       must be at least 1.0. Its activity feeds the power analysis.
-``+test=resets``       each reset alone at its minimum length, in mid-traffic, in each cycle
-                       of a transfer between clocks, and an access in the first cycle after
-                       it ends
-``+test=reset_all``    all resets together at their minimum lengths from a random start
-``+test=skew``         drifting skew at opposite ppm, a paused stream with a return in the
-                       pause, the largest legal skew and one cycle beyond it
-``+test=credit``       back-to-back returns, a frame start and a return on one VC in one
-                       cycle, retransmissions, underflow, sequence errors, unused VCs
-``+test=events``       each flag and threshold, the window per VC, backpressure, a full
-                       queue, and the 11-cycle latency on each port
-``+test=timeline``     indirect reads, freeze and release, a read at the write slot, runs
-                       longer than one ring lap
-``+test=enable_live``  enable on a live link with start values, and an enable that meets a
-                       direction reset
-=====================  ======================================================================
+=========================  ======================================================================
+Run                        Covers
+=========================  ======================================================================
+``+test=protocol``         every register and unmapped addresses, start values on a live link
+                           near the sequence wrap, frames, returns, acks, naks and
+                           retransmissions, unexpected acks and naks, credit underflow,
+                           out-of-order starts, the clear bits of ``PORT_STATUS``, VC numbers
+                           beyond ``VC_COUNT`` when it is below 16
+``+test=detect``           stall, credit leak and replay storm against their thresholds on all
+                           four ports, and the 11-cycle latency on each port
+``+test=backpressure``     a full queue with ``evt_tready`` low, lost events, then random
+                           backpressure
+``+test=timeline``         a frozen timeline read whole while traffic goes on, freeze release,
+                           a core reset in mid-traffic, reads at the write slot at stepped
+                           offsets
+``+test=skew``             the largest legal skew either way and one cycle beyond, a paused
+                           stream with a return in the pause, a direction reset after
+                           alignment, a skew error on a tracking port, an overflow
+``+test=workload``         all eight streams offering a word every cycle at +200 and -200 ppm
+                           on live links with start values, markers, naks and random
+                           backpressure, then draining. It prints ``FIGURE
+                           accepted_words_per_cycle``, the lowest over the streams of words
+                           counted over cycles offered, which must be at least 1.0. Its
+                           activity feeds the power analysis.
+``+test=reset_alone``      each reset alone at its minimum length in mid-traffic, direction
+                           and core resets with credits outstanding, a register reset during
+                           a read
+``+test=reset_phase``      resets released in random order with a request held across them,
+                           a register reset in each cycle of a handshake, direction resets at
+                           stepped phases, a core reset in each phase of a register write, all
+                           resets together
+=========================  ======================================================================
 
-The link rules of section 3.5 and the tracker pipeline of section 3.4 are
-model-checked in Murphi (``make model``, outside CI) before the tracker RTL
-is written, at the smallest size at which requests collide. Each
-counterexample becomes a testbench case.
+10.2 Protocol models
+====================
 
-10.2 Sign-off
+The per-VC sequence and credit rules were model-checked before the tracker
+RTL was written (``make model``, outside CI). Two models are used:
+
+* The link model holds a switch-side sender with per-VC credits and a
+  go-back-N replay buffer, an output register, one ordered wire in each
+  direction and a partner that accepts, drops or naks frames, frees its
+  buffers, returns credits and acks cumulatively. The monitor sees every
+  word at the switch's tap. Software pauses new traffic, loads start values
+  and enables tracking, and tracking can be lost in any state.
+* The tracker model follows the pipeline edge by edge, with the sequence
+  check of cycle 2, the credit adders of cycle 3, a word from each direction
+  in every cycle, enables with start values and loss of tracking. An
+  unpipelined reference takes each cycle's pair of messages whole, frame
+  start first.
+
+Both run at the smallest size at which requests collide: two VCs, 3-bit
+(link) or 2-bit (tracker) sequence numbers with the serial-number window
+scaled to match, and credit counters that saturate at the top of their
+range. The link model requires that a healthy link never sets a sticky error,
+that the monitor's credits, newest number, frames in flight and counts equal
+the sender's at the tap once the start procedure has completed, that all
+state is zero while not tracking and that the link can always drain. The
+tracker model requires that the tables, the credits and the sticky pulses
+equal the reference's after every edge.
+
+With the rules of the Interface document, the full runs of both models and
+the drain check find no error. Each counterexample that led to a rule is
+kept in the models as a switch, and the run with the old rule must still
+stop at it. The findings and their rules are listed below.
+
+====  ====================================================  ==========================================
+No.   Counterexample                                        Rule and where it is stated
+====  ====================================================  ==========================================
+M1    a replayed copy of an accepted frame arrives          nak window one past the newest frame
+      corrupt, and the partner naks ``newest + 1``          (Interface, section 5.2)
+M2    a retransmission waits in the output register while   a frame start at or behind ``acked`` is a
+      the ack of its frame passes                           retransmission (Interface, section 5.2)
+M3    a new frame and a return of 1 at 4095 credits, one    one net update clamped to 0..4095
+      after the other, give one less than the net update    (Interface, section 5.2)
+M4    an enable with a frame start in cycle 2 charges the   the pair in cycle 2 is dropped, replay
+      loaded credits                                        counts and sticky bits are kept
+                                                            (Interface, section 5.4)
+M5    tracking is lost with an underflowing return in       the pair in cycle 3 still sets its
+      cycle 3                                               sticky bits (Interface, section 5.4)
+M6    a credit return between the reading of the link       start values read again after the enable
+      state and the enable, or no start values at all       and reloaded until two readings agree
+                                                            (Integration Notes, section 4.1)
+====  ====================================================  ==========================================
+
+The models leave the following out:
+
+* In the link model the second VC sends one error-free frame, and the drain
+  check runs with one VC only.
+* Markers, the deskew and time are not modelled, and the tap sees a word in
+  the step in which the switch sends or receives it. Mirror latency is
+  covered only by the timing condition of the start procedure.
+* Only frames are corrupted, and acks, naks and returns are never lost.
+* Reverse traffic, ``bad_vc``, ``CLEAR``, the word counters, idle time,
+  stall flags and the record are not modelled.
+* The tracker model loads one set of start values.
+
+The Design Review lists the testbench run that covers each finding.
+
+10.3 Sign-off
 =============
 
 Both levels are signed off with the ``signoff`` command, the partition first,
@@ -912,4 +977,5 @@ lock, design and testbench checks, the early checks on each level and the
 flow through global placement of the partition, and then proves the netlist
 of that flow equal to the RTL. ``make signoff`` rebuilds both levels from a
 clean checkout and runs the command and the scripts. The measured figures
-and any open items are kept with the runs, and no result is claimed here.
+and the open items are kept in the run records, and this document quotes
+only figures that name their run.
