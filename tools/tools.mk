@@ -35,6 +35,10 @@ pnr_check_log   = tools/check_stage_log.sh
 # budget can't afford; 40 ps leaves room for routing.
 CTS_ARGS       := -max_skew 40
 
+# The partition's abstract keeps its real shapes within 1 um of the
+# edge, so that the top can reach its pins, and closes the rest.
+ABSTRACT_ARGS  := -edge_detail 1.0
+
 # ----------------------------------------------------------------
 # Equivalence
 # ----------------------------------------------------------------
