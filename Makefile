@@ -6,10 +6,11 @@
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
-.PHONY: all synth-port place-port views-port synth-top place-top model \
+.PHONY: all synth-port place-port cts-port route-port final-port views-port \
+        synth-top place-top cts-top route-top final-top handoff layout model \
         equiv-port check-port check-top images ci-flow clean FORCE
 
-all: place-top
+all: layout
 
 # ----------------------------------------------------------------
 # Kit
@@ -21,6 +22,8 @@ TECH_LEF       := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 CELL_LEFS      := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 SRAM_LEF       := $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 SRAM_LIB       := $(KIT_LIB)/fakeram_256x64.lib
+CELL_GDS       := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+LAYER_MAP      := $(PLATFORM_DIR)/KLayout/asap7.lyt
 
 # Liberty of one corner (SS, TT, FF) for all three thresholds. Synthesis
 # and repair mix them freely; each stage reports the SLVT share, which
@@ -32,6 +35,7 @@ corner_libs     = $(foreach vt,RVT LVT SLVT, \
                     $(KIT_LIB)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
                     $(KIT_LIB)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
 LIBS_SS        := $(strip $(call corner_libs,SS))
+LIBS_FF        := $(strip $(call corner_libs,FF))
 
 # Plain flops must map to DFFHQN/DFFLQN, whose scan twins are SDFH/SDFL.
 # The scan flops themselves come in only by the scan swap.
@@ -60,7 +64,16 @@ PORT_SDC_ALL   := $(PORT_SDC) $(wildcard constraints/cfm_common.sdc constraints/
 TOP_SDC_ALL    := $(TOP_SDC) $(wildcard constraints/cfm_common.sdc constraints/cfm_top.*.sdc)
 SDC_HELPERS    := /opt/signoff
 
-COMMON_FLOW    := $(filter-out flow/common/picture.tcl,$(wildcard flow/common/*.tcl))
+LATE_COMMON    := flow/common/corners.tcl flow/common/eco_round.tcl
+COMMON_FLOW    := $(filter-out flow/common/picture.tcl $(LATE_COMMON),$(wildcard flow/common/*.tcl))
+LATE_FLOW      := $(COMMON_FLOW) flow/common/corners.tcl
+ECO_FLOW       := $(LATE_FLOW) flow/common/eco_round.tcl
+
+# The GDS is merged from the final DEF and the cells' layouts by
+# KLayout's Python module.
+LAYOUT_PYTHON  ?= $(or $(PYTHON_EXE),python3)
+GDS_MERGE      := flow/common/merge_gds.py
+gds_merge       = $(LAYOUT_PYTHON) $(GDS_MERGE)
 
 space          := $(subst ,, )
 comma          := ,
@@ -79,10 +92,13 @@ define stamp
 endef
 
 KIT_SETTINGS    = $(PLATFORM_DIR) $(LIBS_SS) $(DONT_USE) $(THREADS)
+LATE_SETTINGS   = $(KIT_SETTINGS) $(LIBS_FF) $(CTS_ARGS)
 
-# Environment of the layout scripts.
+# Environment of the layout scripts. The stages from the clock tree on
+# also load the fast corner.
 layout_env      = PLATFORM_DIR='$(PLATFORM_DIR)' TECH_LEF='$(TECH_LEF)' \
-                  CELL_LEFS='$(CELL_LEFS)' LIB_FILES='$(LIBS_SS)' DONT_USE='$(DONT_USE)'
+                  CELL_LEFS='$(CELL_LEFS)' LIB_FILES='$(LIBS_SS)' DONT_USE='$(DONT_USE)' \
+                  LIB_FILES_FF='$(LIBS_FF)' CTS_ARGS='$(CTS_ARGS)' ABSTRACT_ARGS='$(ABSTRACT_ARGS)'
 
 # ----------------------------------------------------------------
 # Port partition
@@ -122,6 +138,41 @@ $(PORT)/%.odb $(PORT)/%.def: $(PORT)/%.sha
 $(PORT)/place.v: $(PORT)/place.odb
 
 # ----------------------------------------------------------------
+# Port partition, clock tree to GDS
+# ----------------------------------------------------------------
+
+# The router's own check must find no marker in the final layout.
+check_markers   = @n=$$(grep -c 'violation type' $(1)/reports/final.drc.rpt) || true; \
+                  if [ "$$n" != 0 ]; then echo "router check: $$n markers in $(1)/reports/final.drc.rpt"; exit 1; fi
+
+cts-port: $(PORT)/cts.odb
+route-port: $(PORT)/route.odb
+final-port: $(PORT)/final.gds
+	$(call check_markers,$(PORT))
+
+$(PORT)/cts.sha: $(PORT)/place.odb $(PORT_SDC_ALL) flow/cfm_port/setup.tcl flow/cfm_port/cts.tcl $(LATE_FLOW) FORCE
+	$(call stamp,$(PNR_VERSION) $(LATE_SETTINGS))
+$(PORT)/route.sha: $(PORT)/cts.odb $(PORT_SDC_ALL) flow/cfm_port/setup.tcl flow/cfm_port/route.tcl $(LATE_FLOW) FORCE
+	$(call stamp,$(PNR_VERSION) $(LATE_SETTINGS))
+$(PORT)/eco.sha: $(PORT)/route.odb $(PORT_SDC_ALL) flow/cfm_port/setup.tcl flow/cfm_port/eco.tcl $(ECO_FLOW) FORCE
+	$(call stamp,$(PNR_VERSION) $(LATE_SETTINGS))
+$(PORT)/final.sha: $(PORT)/eco.odb $(PORT_SDC_ALL) flow/cfm_port/setup.tcl flow/cfm_port/finish.tcl $(LATE_FLOW) FORCE
+	$(call stamp,$(PNR_VERSION) $(LATE_SETTINGS))
+
+# The finishing script is named for its step, not for its outputs.
+$(PORT)/final.odb $(PORT)/final.def $(PORT)/final.v $(PORT)/final.spef: $(PORT)/final.sha
+	@echo "layout cfm_port finish: $(PORT)/logs/final.log"
+	@$(PORT_ENV) $(pnr_run) flow/cfm_port/finish.tcl > $(PORT)/logs/final.log 2>&1 \
+	  || { tail -20 $(PORT)/logs/final.log; rm -f $(PORT)/final.odb $(PORT)/final.def; exit 1; }
+	@$(pnr_check_log) $(PORT)/logs/final.log || { rm -f $(PORT)/final.odb $(PORT)/final.def; exit 1; }
+
+$(PORT)/final.gds: $(PORT)/final.def $(GDS_MERGE) $(CELL_GDS) $(LAYER_MAP)
+	@echo "stream cfm_port: $(PORT)/logs/stream.log"
+	@$(gds_merge) --def $< --top cfm_port --out $@ --tech $(LAYER_MAP) --lef $(TECH_LEF) $(CELL_LEFS) \
+	  --gds $(CELL_GDS) --pin-metal > $(PORT)/logs/stream.log 2>&1 \
+	  || { tail -20 $(PORT)/logs/stream.log; rm -f $@; exit 1; }
+
+# ----------------------------------------------------------------
 # Partition views for the top
 # ----------------------------------------------------------------
 
@@ -131,8 +182,8 @@ PORT_VIEWS     := $(PORT)/views/cfm_port.lef $(foreach corner,SS TT FF,$(PORT)/v
 
 views-port: $(PORT_VIEWS)
 
-$(PORT)/views.sha: $(PORT)/place.odb $(PORT_SDC_ALL) $(PORT_VIEWS_SDC) flow/cfm_port/setup.tcl flow/cfm_port/views.tcl $(COMMON_FLOW) FORCE
-	$(call stamp,$(PNR_VERSION) $(KIT_SETTINGS))
+$(PORT)/views.sha: $(PORT)/final.odb $(PORT_SDC_ALL) $(PORT_VIEWS_SDC) flow/cfm_port/setup.tcl flow/cfm_port/views.tcl $(COMMON_FLOW) FORCE
+	$(call stamp,$(PNR_VERSION) $(KIT_SETTINGS) $(ABSTRACT_ARGS))
 
 # The views' constraints leave the clock ports without a driver.
 VIEWS_ENV       = $(PORT_ENV) SDC_FILE=$(PORT_VIEWS_SDC)
@@ -156,8 +207,10 @@ $(PORT)/views/cfm_port_%.lib: $(PORT)/views.sha
 
 TOP_MACRO_LEFS  = $(SRAM_LEF) $(PORT)/views/cfm_port.lef
 TOP_MACRO_LIBS  = $(SRAM_LIB) $(PORT)/views/cfm_port_SS.lib
+TOP_MACRO_FF    = $(SRAM_LIB) $(PORT)/views/cfm_port_FF.lib
 TOP_ENV         = $(layout_env) BUILD_DIR=$(TOP) NETLIST=$(TOP)/synth.v SDC_FILE=$(TOP_SDC) \
-                  MACRO_LEFS='$(TOP_MACRO_LEFS)' MACRO_LIBS='$(TOP_MACRO_LIBS)'
+                  MACRO_LEFS='$(TOP_MACRO_LEFS)' MACRO_LIBS='$(TOP_MACRO_LIBS)' \
+                  MACRO_LIBS_FF='$(TOP_MACRO_FF)'
 
 synth-top: $(TOP)/synth.v
 
@@ -189,6 +242,63 @@ $(TOP)/%.odb $(TOP)/%.def: $(TOP)/%.sha
 	@$(TOP_ENV) $(pnr_run) flow/cfm_top/$*.tcl > $(TOP)/logs/$*.log 2>&1 \
 	  || { tail -20 $(TOP)/logs/$*.log; rm -f $(TOP)/$*.odb $(TOP)/$*.def; exit 1; }
 	@$(pnr_check_log) $(TOP)/logs/$*.log || { rm -f $(TOP)/$*.odb $(TOP)/$*.def; exit 1; }
+
+# ----------------------------------------------------------------
+# Top, clock tree to GDS
+# ----------------------------------------------------------------
+
+cts-top: $(TOP)/cts.odb
+route-top: $(TOP)/route.odb
+final-top: $(TOP)/final.gds
+	$(call check_markers,$(TOP))
+
+$(TOP)/cts.sha: $(TOP)/place.odb $(PORT_VIEWS) $(TOP_SDC_ALL) flow/cfm_top/setup.tcl flow/cfm_top/cts.tcl $(LATE_FLOW) FORCE
+	$(call stamp,$(PNR_VERSION) $(LATE_SETTINGS))
+$(TOP)/route.sha: $(TOP)/cts.odb $(TOP_SDC_ALL) flow/cfm_top/setup.tcl flow/cfm_top/route.tcl $(LATE_FLOW) FORCE
+	$(call stamp,$(PNR_VERSION) $(LATE_SETTINGS))
+$(TOP)/eco.sha: $(TOP)/route.odb $(TOP_SDC_ALL) flow/cfm_top/setup.tcl flow/cfm_top/eco.tcl $(ECO_FLOW) FORCE
+	$(call stamp,$(PNR_VERSION) $(LATE_SETTINGS))
+$(TOP)/final.sha: $(TOP)/eco.odb $(TOP_SDC_ALL) flow/cfm_top/setup.tcl flow/cfm_top/finish.tcl $(LATE_FLOW) FORCE
+	$(call stamp,$(PNR_VERSION) $(LATE_SETTINGS))
+
+$(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef $(TOP)/final.lef: $(TOP)/final.sha
+	@echo "layout cfm_top finish: $(TOP)/logs/final.log"
+	@$(TOP_ENV) $(pnr_run) flow/cfm_top/finish.tcl > $(TOP)/logs/final.log 2>&1 \
+	  || { tail -20 $(TOP)/logs/final.log; rm -f $(TOP)/final.odb $(TOP)/final.def; exit 1; }
+	@$(pnr_check_log) $(TOP)/logs/final.log || { rm -f $(TOP)/final.odb $(TOP)/final.def; exit 1; }
+
+# The SRAMs have no layout and stay black boxes; the partition comes
+# in whole from its own GDS.
+$(TOP)/final.gds: $(TOP)/final.def $(PORT)/final.gds $(GDS_MERGE) $(CELL_GDS) $(LAYER_MAP)
+	@echo "stream cfm_top: $(TOP)/logs/stream.log"
+	@$(gds_merge) --def $< --top cfm_top --out $@ --tech $(LAYER_MAP) \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(TOP_MACRO_LEFS) --gds $(CELL_GDS) $(PORT)/final.gds \
+	  --empty fakeram_256x64 > $(TOP)/logs/stream.log 2>&1 \
+	  || { tail -20 $(TOP)/logs/stream.log; rm -f $@; exit 1; }
+
+# ----------------------------------------------------------------
+# Hand-off
+# ----------------------------------------------------------------
+
+# Each level's GDS, abstract, netlist, parasitics and constraints (the
+# written SDC of the functional mode and the mode files it came from);
+# the partition's Liberty at each corner too.
+HANDOFF        := $(BUILD)/handoff
+
+layout: final-port views-port final-top
+
+handoff: layout
+	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/cfm_port/sdc $(HANDOFF)/cfm_top/sdc
+	cp $(PORT)/final.gds $(PORT)/final.v $(PORT)/final.spef $(PORT_VIEWS) $(HANDOFF)/cfm_port/
+	cp $(PORT)/final.sdc $(HANDOFF)/cfm_port/cfm_port.sdc
+	cp $(sort $(PORT_SDC_ALL)) $(HANDOFF)/cfm_port/sdc/
+	cp $(TOP)/final.gds $(TOP)/final.v $(TOP)/final.spef $(HANDOFF)/cfm_top/
+	cp $(TOP)/final.lef $(HANDOFF)/cfm_top/cfm_top.lef
+	cp $(TOP)/final.sdc $(HANDOFF)/cfm_top/cfm_top.sdc
+	cp $(sort $(TOP_SDC_ALL)) $(HANDOFF)/cfm_top/sdc/
+	@cd $(HANDOFF) && for level in cfm_port cfm_top; do \
+	  for file in final.gds final.v final.spef; do mv $$level/$$file $$level/$$level.$${file#final.}; done; done
+	@find $(HANDOFF) -type f | sort
 
 # ----------------------------------------------------------------
 # Equivalence of the placed partition
@@ -237,17 +347,23 @@ check-top: $(TOP)/place.def
 # ----------------------------------------------------------------
 
 VIEWER         := openroad
-IMAGES         := doc/images/cfm_port_place.png doc/images/cfm_top_place.png
+IMAGES         := doc/images/cfm_port_place.png doc/images/cfm_top_place.png \
+                  doc/images/cfm_port_route.png doc/images/cfm_top_route.png
 
 images: $(IMAGES)
 
+picture         = @mkdir -p $(@D); echo "picture $*: $@"; \
+                  QT_QPA_PLATFORM=offscreen TECH_LEF='$(TECH_LEF)' CELL_LEFS='$(CELL_LEFS)' \
+                  MACRO_LEFS='$(if $(filter cfm_top,$*),$(TOP_MACRO_LEFS))' DEF_FILE=$(abspath $<) IMAGE=$(abspath $@) \
+                  $(VIEWER) -no_splash -exit flow/common/picture.tcl > $(BUILD)/$*/logs/picture_$(1).log 2>&1 \
+                  || { tail -20 $(BUILD)/$*/logs/picture_$(1).log; exit 1; }
+
 doc/images/%_place.png: $(BUILD)/%/place.def flow/common/picture.tcl
-	@mkdir -p $(@D)
-	@echo "picture $*: $@"
-	@QT_QPA_PLATFORM=offscreen TECH_LEF='$(TECH_LEF)' CELL_LEFS='$(CELL_LEFS)' \
-	MACRO_LEFS='$(if $(filter cfm_top,$*),$(TOP_MACRO_LEFS))' DEF_FILE=$(abspath $<) IMAGE=$(abspath $@) \
-	  $(VIEWER) -no_splash -exit flow/common/picture.tcl > $(BUILD)/$*/logs/picture.log 2>&1 \
-	  || { tail -20 $(BUILD)/$*/logs/picture.log; exit 1; }
+	$(call picture,place)
+
+# The routed layout, as filled and written for sign-off.
+doc/images/%_route.png: $(BUILD)/%/final.def flow/common/picture.tcl
+	$(call picture,route)
 
 # ----------------------------------------------------------------
 # Protocol models
@@ -270,3 +386,5 @@ ci-flow: place-port
 
 clean:
 	rm -rf $(PORT) $(TOP)
+
+-include scripts/checks.mk

@@ -83,9 +83,48 @@ puts "scan flops: [scan_swap $scan_enable]"
 # Placement regions
 # ----------------------------------------------------------------
 
+# The read multiplexer of a store is flattened by synthesis and keeps
+# no module name. Its gates (the logic cone of the popped word, back
+# to the store flops) join the store's region: left outside, they
+# piled up at the region's east edge, where every store output and
+# multiplexer output crossed it on the two horizontal layers, and
+# global routing overflowed by 13,000 tracks.
+proc read_mux_cells {register_pattern} {
+    set found [dict create]
+    set front {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match "$register_pattern*" [$inst getName]]} {
+            lappend front $inst
+        }
+    }
+    while {[llength $front] > 0} {
+        set next {}
+        foreach inst $front {
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+                    continue
+                }
+                foreach driver [$net getITerms] {
+                    set cell [$driver getInst]
+                    if {![$driver isOutputSignal] || [[$cell getMaster] isSequential]
+                        || [dict exists $found [$cell getName]]} {
+                        continue
+                    }
+                    dict set found [$cell getName] $cell
+                    lappend next $cell
+                }
+            }
+        }
+        set front $next
+    }
+    return [dict values $found]
+}
+
 # Elastic-buffer stores and their write side sit at the west edge,
 # each in the half of its mirror pins. The strip is sized for half
-# density, so that the gates around the store fit beside it.
+# density of the registers, so that the read multiplexer fits beside
+# them.
 set core_x1 $margin
 set core_y1 $margin
 set core_x2 [expr {$margin + $core_width}]
@@ -96,7 +135,8 @@ foreach {direction y1 y2} [list tx $half $core_y2 rx $core_y1 $half] {
     set width [expr {[insts_area $insts] / (0.5 * ($y2 - $y1))}]
     set width [snap [expr {min($width, 0.45 * $core_width)}] $site_width]
     make_region elastic_$direction \
-        [list $core_x1 $y1 [expr {$core_x1 + $width}] $y2] $insts
+        [list $core_x1 $y1 [expr {$core_x1 + $width}] $y2] \
+        [lsort -unique [concat $insts [read_mux_cells u_elastic_$direction.pop_data_q]]]
 }
 
 # The record register lies along the east edge, beside its pins.

@@ -23,6 +23,11 @@ set block [ord::get_db_block]
 set row_height  0.27
 set site_width  0.054
 
+# Blocks stand on a multiple of 2.16 um in y, where a row pair meets an
+# M4 track (0.048 um pitch), so that their M4 pins lie on the top's
+# tracks. Off track, the router finds no access to them.
+set block_step  2.16
+
 set sram_insts {}
 set block_insts {}
 foreach inst [$block getInsts] {
@@ -78,7 +83,7 @@ set column_top [expr {$core_y2 - ($core_height - $column_height) / 2.0}]
 foreach name $partitions {
     set index [string index $name end]
     set y [expr {$column_top - ($index + 1) * $block_height - $index * $partition_gap}]
-    set y [expr {floor($y / (2 * $row_height)) * 2 * $row_height}]
+    set y [expr {floor($y / $block_step) * $block_step}]
     place_macro -macro_name $name -location [list $block_x $y] -orientation R0 -exact
     dict set block_bottom $index $y
 }
@@ -107,7 +112,7 @@ set sram_east_x [snap [expr {$sram_west_x + $sram_width + $sram_channel}] $site_
 foreach port {0 1 2 3} {
     set band_y [dict get $block_bottom $port]
     set y [expr {$band_y + ($block_height - $sram_height) / 2.0}]
-    set y [expr {floor($y / $row_height) * $row_height}]
+    set y [expr {floor($y / $block_step) * $block_step}]
     place_macro -macro_name u_sram_occ$port.u_macro -location [list $sram_west_x $y] \
         -orientation MY -exact
     place_macro -macro_name u_sram_rty$port.u_macro -location [list $sram_east_x $y] \

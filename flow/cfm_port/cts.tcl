@@ -1,0 +1,117 @@
+# ----------------------------------------------------------------
+# cts.tcl
+# Port partition clock trees, capture taps and repair
+# ----------------------------------------------------------------
+
+source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/common/corners.tcl
+
+read_db $::env(BUILD_DIR)/place.odb
+read_corner_timing
+read_sdc $::env(SDC_FILE)
+set_kit_rc
+set_layers
+set_dont_use $::env(DONT_USE)
+
+# ----------------------------------------------------------------
+# Trees
+# ----------------------------------------------------------------
+
+# RVT buffers only, so that the tree tracks the registers' own
+# threshold at both corners.
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+
+clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12_ASAP7_75t_R \
+    {*}[env_list CTS_ARGS]
+
+# ----------------------------------------------------------------
+# Gray pointers on one leaf
+# ----------------------------------------------------------------
+
+# Each pointer's flops are moved onto the leaf that clocks most of
+# them, so that the bits leave their flops together and the spread at
+# the synchronizers is that of the data paths alone.
+proc share_leaf {pattern} {
+    set flops [get_cells $pattern]
+    set counts [dict create]
+    foreach flop $flops {
+        dict incr counts [get_name [get_nets -of_objects [get_pins [get_name $flop]/CLK]]]
+    }
+    set leaf [lindex [lsort -stride 2 -index 1 -integer -decreasing $counts] 0]
+    set leaf_net [[ord::get_db_block] findNet $leaf]
+    set moved 0
+    foreach flop $flops {
+        set iterm [[[ord::get_db_block] findInst [get_name $flop]] findITerm CLK]
+        if {[[$iterm getNet] getName] ne $leaf} {
+            $iterm disconnect
+            $iterm connect $leaf_net
+            incr moved
+        }
+    }
+    puts [format "leaf %-28s %-24s %d flops, %d moved" $pattern $leaf [llength $flops] $moved]
+}
+
+foreach direction {tx rx} {
+    share_leaf u_elastic_$direction.wr_gray_q*
+    share_leaf u_elastic_$direction.rd_gray_q*
+}
+
+# ----------------------------------------------------------------
+# Mirror capture flops
+# ----------------------------------------------------------------
+
+# The falling-edge capture flops sit next to the clock pins and come
+# out of the tree earliest. Their leaves get delay stages so that they
+# are clocked after the domain's mean arrival, which gives the mirror
+# words and the first scan bit (a half-cycle path from the east edge)
+# their setup margin. Hold is not at risk, since every path into or
+# out of them spans half a cycle.
+set capture_stages 1
+set capture_buffer BUFx2_ASAP7_75t_R
+
+foreach direction {tx rx} {
+    set loads [dict create]
+    foreach pin [get_pins u_elastic_$direction.capture_*/CLK] {
+        set net [get_name [get_nets -of_objects $pin]]
+        dict lappend loads $net [get_full_name $pin]
+    }
+    set index 0
+    dict for {net pins} $loads {
+        for {set stage 0} {$stage < $capture_stages} {incr stage} {
+            set buffer [insert_buffer -buffer_cell $capture_buffer -load_pins $pins \
+                            -buffer_name capture_delay_${direction}_${index}_$stage \
+                            -net_name capture_clk_${direction}_${index}_$stage]
+            set_dont_touch $buffer
+        }
+        incr index
+    }
+    puts "capture flops of $direction: [dict size $loads] leaves delayed by $capture_stages stages"
+}
+
+# ----------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------
+
+read_constraints_again
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin 20
+repair_timing -hold -hold_margin 15
+detailed_placement
+
+# ----------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------
+
+global_connect
+check_placement -verbose
+check_supplies
+
+# ----------------------------------------------------------------
+# Result
+# ----------------------------------------------------------------
+
+estimate_parasitics -placement
+report_corner_timing cts
+report_cell_mix cts
+write_stage cts
