@@ -109,7 +109,15 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=protocol +seed=1",
+      "+test=detect +seed=2",
+      "+test=backpressure +seed=3",
+      "+test=timeline +seed=4",
+      "+test=skew +seed=5",
+      "+test=workload +seed=6",
+      "+test=reset_alone +seed=7",
+      "+test=reset_phase +seed=8",
+      "+test=reset_phase +seed=9"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1,0 +1,2049 @@
+// ----------------------------------------------------------------
+// cfm_tb.sv
+// Self-checking testbench of the monitor top
+// ----------------------------------------------------------------
+
+`timescale 1ns/1fs
+
+`ifndef CFM_VC_COUNT
+`include "cfm_defs.vh"
+`endif
+
+module cfm_tb;
+
+  import cfm_ref::*;
+
+  // ----------------------------------------------------------------
+  // Constants
+  // ----------------------------------------------------------------
+  localparam int  VC         = `CFM_VC_COUNT;
+  localparam int  STREAMS    = 8;
+  localparam real RCK_NOM    = 1.2797;
+  localparam real RCK_FAST   = 1.279744;
+  localparam real RCK_SLOW   = 1.280256;
+  localparam real REG_PERIOD = 10.0;
+  localparam real REG_OFFSET = 0.25;
+
+  localparam bit [11:0] A_ID           = 12'h000;
+  localparam bit [11:0] A_ENABLE       = 12'h001;
+  localparam bit [11:0] A_FREEZE       = 12'h002;
+  localparam bit [11:0] A_WINDOW       = 12'h003;
+  localparam bit [11:0] A_STALL        = 12'h004;
+  localparam bit [11:0] A_LEAK         = 12'h005;
+  localparam bit [11:0] A_STORM        = 12'h006;
+  localparam bit [11:0] A_EVENT_STATUS = 12'h007;
+  localparam bit [11:0] A_EVENT_ENABLE = 12'h008;
+  localparam bit [11:0] A_FRAME        = 12'h009;
+  localparam bit [11:0] A_TL_SELECT    = 12'h010;
+  localparam bit [11:0] A_TL_LO        = 12'h011;
+  localparam bit [11:0] A_TL_HI        = 12'h012;
+
+  localparam int O_STATUS   = 6'h00;
+  localparam int O_WORDS_TX = 6'h01;
+  localparam int O_WORDS_RX = 6'h02;
+  localparam int O_RING     = 6'h03;
+  localparam int O_CREDITS  = 6'h10;
+  localparam int O_INFLIGHT = 6'h20;
+  localparam int O_NEWEST   = 6'h30;
+
+  localparam int PLACE_ANY  = 0;
+  localparam int PLACE_PART = 1;
+  localparam int PLACE_TOP  = 2;
+  localparam int PLACE_AT   = 3;
+
+  function automatic bit [11:0] port_addr(int p, int offset);
+    return 12'h100 + 12'h040 * p[1:0] + offset[5:0];
+  endfunction
+
+  // ----------------------------------------------------------------
+  // Run control
+  // ----------------------------------------------------------------
+  string     test_name;
+  int        seed;
+  int        errors        = 0;
+  int        checks        = 0;
+  int        reads_checked = 0;
+  real       core_period;
+  real       watchdog_ns;
+  bit        output_checks = 1'b0;
+  bit        run_started   = 1'b0;
+  bit        trace_registers = 1'b0;
+  bit        model_trace     = 1'b0;
+  cfm_model  model;
+
+  function automatic void error(string text);
+    errors++;
+    if (errors <= 40) $display("%.1f ns  mismatch: %s", $realtime, text);
+  endfunction
+
+  // ----------------------------------------------------------------
+  // Design under test
+  // ----------------------------------------------------------------
+  logic            clk_core;
+  logic            clk_reg;
+  logic            rst_core_n;
+  logic            rst_reg_n;
+  logic            reg_req;
+  logic            reg_write;
+  logic [11:0]     reg_addr;
+  logic [31:0]     reg_wdata;
+  wire             reg_ack;
+  wire  [31:0]     reg_rdata;
+  logic [3:0]      rst_tx_n;
+  logic [3:0]      rst_rx_n;
+  wire  [63:0]     evt_tdata;
+  wire             evt_tvalid;
+  logic            evt_tready;
+  wire  [4*VC-1:0] vc_stall;
+  wire  [28:0]     scan_out;
+
+  // stream s = 2 * port + direction
+  logic            rck_line  [STREAMS];
+  logic            mir_valid [STREAMS];
+  logic [71:0]     mir_data  [STREAMS];
+
+  cfm_top dut (
+    .clk_core      (clk_core),
+    .rst_core_n    (rst_core_n),
+    .clk_reg       (clk_reg),
+    .rst_reg_n     (rst_reg_n),
+    .reg_req       (reg_req),
+    .reg_write     (reg_write),
+    .reg_addr      (reg_addr),
+    .reg_wdata     (reg_wdata),
+    .reg_ack       (reg_ack),
+    .reg_rdata     (reg_rdata),
+    .rck_tx        ({rck_line[6], rck_line[4], rck_line[2], rck_line[0]}),
+    .rck_rx        ({rck_line[7], rck_line[5], rck_line[3], rck_line[1]}),
+    .rst_tx_n      (rst_tx_n),
+    .rst_rx_n      (rst_rx_n),
+    .mir0_tx_valid (mir_valid[0]),
+    .mir0_tx_data  (mir_data[0]),
+    .mir0_rx_valid (mir_valid[1]),
+    .mir0_rx_data  (mir_data[1]),
+    .mir1_tx_valid (mir_valid[2]),
+    .mir1_tx_data  (mir_data[2]),
+    .mir1_rx_valid (mir_valid[3]),
+    .mir1_rx_data  (mir_data[3]),
+    .mir2_tx_valid (mir_valid[4]),
+    .mir2_tx_data  (mir_data[4]),
+    .mir2_rx_valid (mir_valid[5]),
+    .mir2_rx_data  (mir_data[5]),
+    .mir3_tx_valid (mir_valid[6]),
+    .mir3_tx_data  (mir_data[6]),
+    .mir3_rx_valid (mir_valid[7]),
+    .mir3_rx_data  (mir_data[7]),
+    .evt_tdata     (evt_tdata),
+    .evt_tvalid    (evt_tvalid),
+    .evt_tready    (evt_tready),
+    .vc_stall      (vc_stall),
+    .scan_en       (1'b0),
+    .test_mode     (1'b0),
+    .scan_in       (29'd0),
+    .scan_out      (scan_out)
+  );
+
+  // ----------------------------------------------------------------
+  // Clocks
+  // ----------------------------------------------------------------
+  bit  clocks_go = 1'b0;
+  real rck_period [STREAMS];
+  real rck_duty   [STREAMS];
+  real rck_start  [STREAMS];
+  real rck_extra  [STREAMS];
+  real cur_period [STREAMS];
+  real cur_duty   [STREAMS];
+  real cur_extra  [STREAMS];
+  real rise_time  [STREAMS];
+
+  initial begin : core_clock
+    clk_core = 1'b0;
+    wait (clocks_go);
+    #(core_period / 2.0);
+    forever begin
+      clk_core = 1'b1;
+      #(core_period / 2.0);
+      clk_core = 1'b0;
+      #(core_period / 2.0);
+    end
+  end
+
+  // clk_reg rises REG_OFFSET after a clk_core edge, so its phase to the core is fixed.
+  initial begin : reg_clock
+    clk_reg = 1'b0;
+    wait (clocks_go);
+    #(core_period / 2.0 + REG_OFFSET);
+    forever begin
+      clk_reg = 1'b1;
+      #(REG_PERIOD / 2.0);
+      clk_reg = 1'b0;
+      #(REG_PERIOD / 2.0);
+    end
+  end
+
+  // ----------------------------------------------------------------
+  // Mirror streams
+  // ----------------------------------------------------------------
+  typedef struct {
+    bit [71:0] data;
+    real       cap_min;
+    real       cap_max;
+  } item_t;
+
+  item_t   stream_q      [STREAMS][$];
+  bit      fill_idle     [STREAMS];
+  bit      junk_payload;
+  longint  offered       [STREAMS];
+  longint  offered_total [STREAMS];
+  real     last_capture  [STREAMS];
+  longint  captured      [STREAMS] = '{default: 0};
+
+  function automatic bit [71:0] idle_word(int dir);
+    int        pick = $urandom_range(0, 99);
+    bit [3:0]  kind;
+    bit [27:0] payload = $urandom;
+    if (pick < 70) kind = KIND_IDLE;
+    else if (pick < 82) kind = 4'($urandom_range(6, 15));
+    else if (dir == TX) kind = 4'($urandom_range(2, 4));
+    else kind = KIND_FRAME;
+    return make_word(kind, $urandom_range(0, VC - 1), $urandom, $urandom, $urandom, payload);
+  endfunction
+
+  function automatic void next_word(int s, output bit valid, output bit [71:0] data);
+    int  p         = s / 2;
+    int  dir       = s % 2;
+    real t_capture = $realtime + cur_period[s] * cur_duty[s];
+    real t_write   = $realtime + cur_period[s] + cur_extra[s];
+    if (stream_q[s].size() != 0 && stream_q[s][0].cap_min <= t_capture) begin
+      item_t item = stream_q[s].pop_front();
+      last_capture[s] = t_capture;
+      captured[s]++;
+      if (t_capture > item.cap_max)
+        error($sformatf("stream %0d word %h offered late (%.3f > %.3f)", s, item.data,
+                        t_capture, item.cap_max));
+      valid = 1'b1;
+      data  = item.data;
+    end else if (fill_idle[s]) begin
+      valid = 1'b1;
+      data  = idle_word(dir);
+    end else begin
+      valid = 1'b0;
+      data  = {$urandom, $urandom, $urandom};
+    end
+    if (valid) begin
+      offered[s]++;
+      offered_total[s]++;
+      model.offer(p, dir, data, t_capture, t_write);
+    end
+  endfunction
+
+  for (genvar s = 0; s < STREAMS; s++) begin : g_stream
+    initial begin
+      rck_line[s]  = 1'b0;
+      mir_valid[s] = 1'b0;
+      mir_data[s]  = '0;
+      wait (clocks_go);
+      #(rck_start[s]);
+      forever begin
+        cur_period[s] = rck_period[s];
+        cur_duty[s]   = rck_duty[s];
+        cur_extra[s]  = rck_extra[s];
+        rck_extra[s]  = 0.0;
+        rise_time[s]  = $realtime;
+        rck_line[s]   = 1'b1;
+        #(cur_period[s] * cur_duty[s]);
+        rck_line[s]   = 1'b0;
+        #(cur_period[s] * (1.0 - cur_duty[s]) + cur_extra[s]);
+      end
+    end
+
+    // Words change on the rising edge and are captured on the falling one.
+    always @(posedge rck_line[s]) begin
+      bit        valid;
+      bit [71:0] data;
+      next_word(s, valid, data);
+      mir_valid[s] = valid;
+      mir_data[s]  = data;
+    end
+  end
+
+  // ----------------------------------------------------------------
+  // Core-side monitor
+  // ----------------------------------------------------------------
+  longint cycle;
+  longint r_edge;
+  bit     core_low_seen;
+  int     tready_mode;
+  int     tready_percent;
+  longint events_seen = 0;
+  longint event_rise_edge;
+  int     latency_seen [4];
+  bit     prev_tvalid = 1'b0;
+
+  localparam int TREADY_HIGH   = 0;
+  localparam int TREADY_LOW    = 1;
+  localparam int TREADY_RANDOM = 2;
+
+  always @(posedge clk_core) begin
+    cycle = cycle + 1;
+    if (cycle == 1) model.edge_base = $realtime - core_period;
+    if (rst_core_n !== 1'b1) begin
+      if (!core_low_seen) model.core_reset_assert(cycle);
+      core_low_seen = 1'b1;
+    end else if (core_low_seen) begin
+      core_low_seen = 1'b0;
+      r_edge = cycle;
+      model.core_reset_release(cycle, $realtime);
+    end
+    if (evt_tvalid === 1'b1 && evt_tready === 1'b1) events_seen++;
+    model.step(cycle, evt_tready);
+  end
+
+  // Outputs are compared half a cycle after each edge.
+  always @(negedge clk_core) begin
+    if (output_checks && cycle > 2) check_outputs();
+    case (tready_mode)
+      TREADY_HIGH:   evt_tready = 1'b1;
+      TREADY_LOW:    evt_tready = 1'b0;
+      default:       evt_tready = ($urandom_range(0, 99) < tready_percent);
+    endcase
+  end
+
+  function automatic void check_outputs();
+    bit judge = !model.core_in_reset || (cycle >= model.core_reset_edge + 4);
+    if (!judge) return;
+    checks++;
+    if ($isunknown(evt_tvalid) || $isunknown(vc_stall))
+      error($sformatf("unknown control output: evt_tvalid %b vc_stall %b", evt_tvalid, vc_stall));
+    if (evt_tvalid !== model.out_valid)
+      error($sformatf("evt_tvalid %b, expected %b", evt_tvalid, model.out_valid));
+    else if (evt_tvalid && evt_tdata !== model.out_data)
+      error($sformatf("evt_tdata %h, expected %h (%s)", evt_tdata, model.out_data,
+                      event_text(model.out_data)));
+    if (evt_tvalid === 1'b1 && prev_tvalid !== 1'b1) note_latency(evt_tdata);
+    prev_tvalid = evt_tvalid;
+    for (int p = 0; p < 4; p++)
+      for (int v = 0; v < VC; v++) begin
+        int expect_bit = model.stall_expect(p, v);
+        if (expect_bit != UNKNOWN && vc_stall[p * VC + v] !== expect_bit[0])
+          error($sformatf("vc_stall port %0d vc %0d is %b, expected %0d", p, v,
+                          vc_stall[p * VC + v], expect_bit));
+      end
+  endfunction
+
+  // Latency from the elastic-buffer read of the last word in the sample.
+  function automatic void note_latency(bit [63:0] data);
+    int     p     = data[60:59];
+    longint frame = data[14:0];
+    longint e;
+    longint base  = (cycle - r_edge - 1) / 32;
+    frame = (base & ~longint'(16'h7FFF)) | frame;
+    if (frame > base) frame -= 32768;
+    e = r_edge + 32 * frame + 8 * p + 2;
+    if (cycle - e == 7 && latency_seen[p] == 0) latency_seen[p] = int'(cycle - (e - 4));
+  endfunction
+
+  function automatic string event_text(bit [63:0] e);
+    return $sformatf("storm %0d leak %0d stall %0d port %0d vc %0d credits %0d growth %0d retx %0d frame %0d",
+                     e[63], e[62], e[61], e[60:59], e[58:55], e[54:43], e[42:31], e[30:15], e[14:0]);
+  endfunction
+
+  // ----------------------------------------------------------------
+  // Register master
+  // ----------------------------------------------------------------
+  int  cal_lo;
+  int  cal_hi;
+  bit  calibrated = 1'b0;
+  int  place_lo;
+  int  place_hi;
+  longint place_target_lo;
+  longint place_target_hi;
+  bit  reg_abort  = 1'b0;
+  int   requests_raised = 0;
+  bit        rq_pending = 1'b0;
+  int        rq_asked   = 0;
+  int        rq_served  = 0;
+  bit        rq_write;
+  bit [11:0] rq_addr;
+  bit [31:0] rq_wdata;
+  bit [31:0] rq_rdata;
+  int        rq_place;
+  int        rq_port;
+  bit        rq_check;
+  bit        rq_loose;
+
+  function automatic int slot_offset(longint e, int p);
+    longint d = e - r_edge - 8 * p - 2;
+    return int'(((d % 32) + 32) % 32);
+  endfunction
+
+  // True when an access seen by the core at edge x suits the placement.
+  function automatic bit placement_ok(longint x, int place, int p);
+    longint first, last;
+    case (place)
+      PLACE_PART: begin
+        first = x - PART_WRITE_LO - 1;
+        last  = x + (cal_hi - cal_lo) + PART_WRITE_HI + 1;
+        for (longint e = first; e <= last; e++) begin
+          int o = slot_offset(e, p);
+          if (o >= 26 || o <= 2) return 1'b0;
+        end
+      end
+      PLACE_TOP: begin
+        first = x - TOP_WRITE_LO - 1;
+        last  = x + (cal_hi - cal_lo) + TOP_WRITE_HI + 1;
+        for (longint e = first; e <= last; e++) begin
+          int o = slot_offset(e, p);
+          if (o >= 30 || o <= 10) return 1'b0;
+        end
+      end
+      PLACE_AT: return x >= place_target_lo && x <= place_target_hi;
+      default: ;
+    endcase
+    return 1'b1;
+  endfunction
+
+  task automatic wait_reg_ack(bit level, int limit, output bit ok);
+    int n = 0;
+    ok = 1'b1;
+    while (reg_ack !== level) begin
+      @(negedge clk_reg);
+      n++;
+      if (reg_abort) begin
+        ok = 1'b0;
+        return;
+      end
+      if (n > limit || (n > 20 && rst_reg_n !== 1'b1 && limit < 1000)) begin
+        if (rst_reg_n === 1'b1) error($sformatf("register handshake: reg_ack stuck at %b", reg_ack));
+        ok = 1'b0;
+        return;
+      end
+    end
+  endtask
+
+  // One four-phase access, served by the register master below. With check
+  // set, a read is compared with the model and a write is passed to it.
+  task automatic reg_access(input bit write, input bit [11:0] addr, input bit [31:0] wdata,
+                            output bit [31:0] rdata, input int place = PLACE_ANY,
+                            input int place_port = 0, input bit check = 1'b1,
+                            input bit loose = 1'b0);
+    int ticket;
+    while (rq_pending) @(posedge clk_core);
+    rq_pending = 1'b1;
+    rq_write   = write;
+    rq_addr    = addr;
+    rq_wdata   = wdata;
+    rq_place   = place;
+    rq_port    = place_port;
+    rq_check   = check;
+    rq_loose   = loose;
+    rq_asked++;
+    ticket = rq_asked;
+    while (rq_served != ticket) @(posedge clk_core);
+    rdata      = rq_rdata;
+    rq_pending = 1'b0;
+  endtask
+
+  initial begin : register_master
+    longint    p_edge;
+    longint    x;
+    read_check rc;
+    bit        ok;
+    int        tries;
+    string     text;
+    forever begin
+      wait (rq_asked != rq_served);
+      rq_rdata = 32'd0;
+      tries    = 0;
+      @(negedge clk_reg);
+      wait_reg_ack(1'b0, 400, ok);
+      if (ok) begin
+        forever begin
+          p_edge = model.edge_floor($realtime + REG_PERIOD / 2.0);
+          x      = p_edge + cal_lo;
+          if (!calibrated || placement_ok(x, rq_place, rq_port)) break;
+          tries++;
+          if (tries > 64) begin
+            error($sformatf("no clk_reg edge suits placement %0d of port %0d", rq_place, rq_port));
+            break;
+          end
+          @(negedge clk_reg);
+        end
+        reg_write = rq_write;
+        reg_addr  = rq_addr;
+        reg_wdata = rq_wdata;
+        reg_req   = 1'b1;
+        requests_raised++;
+        rc = null;
+        if (rq_check && calibrated) begin
+          if (rq_write) model.reg_write(rq_addr, rq_wdata, x);
+          else rc = model.read_open(rq_addr, x, rq_loose);
+        end
+        wait_reg_ack(1'b1, model.core_in_reset ? 4000 : 400, ok);
+        if (!ok && !reg_abort && rst_core_n !== 1'b1) wait_reg_ack(1'b1, 4000, ok);
+        rq_rdata = reg_rdata;
+        reg_req  = 1'b0;
+        if (trace_registers)
+          $display("%.1f ns  %s %h data %h ack %0d x %0d", $realtime, rq_write ? "write" : "read ",
+                   rq_addr, rq_write ? rq_wdata : rq_rdata, ok, x);
+        if (!ok) begin
+          if (!reg_abort) error($sformatf("access to %h never acknowledged", rq_addr));
+        end else begin
+          if (!rq_write && ^reg_rdata === 1'bx)
+            error($sformatf("read of %h returned unknown bits %h", rq_addr, reg_rdata));
+          if (rc != null) begin
+            while (model.now <= rc.to_edge) @(posedge clk_core);
+            text = model.read_verify(rc, rq_rdata);
+            reads_checked++;
+            if (text != "") error(text);
+          end
+          wait_reg_ack(1'b0, 400, ok);
+        end
+      end
+      rq_served = rq_asked;
+    end
+  end
+
+  task automatic wait_request();
+    int seen = requests_raised;
+    while (requests_raised == seen) @(negedge clk_reg);
+  endtask
+
+  task automatic reg_wr(bit [11:0] addr, bit [31:0] data, int place = PLACE_ANY, int port = 0);
+    bit [31:0] unused;
+    reg_access(1'b1, addr, data, unused, place, port);
+  endtask
+
+  task automatic reg_rd(bit [11:0] addr, output bit [31:0] data, input bit loose = 1'b0);
+    reg_access(1'b0, addr, 32'd0, data, PLACE_ANY, 0, 1'b1, loose);
+  endtask
+
+  task automatic reg_check(bit [11:0] addr);
+    bit [31:0] unused;
+    reg_access(1'b0, addr, 32'd0, unused);
+  endtask
+
+  // The core sees a request a fixed number of edges after clk_reg samples it,
+  // because the two clocks keep one phase. Each FRAME read is started where a
+  // frame boundary splits the remaining candidates, so a few reads pin that
+  // number down to the two edges that one clk_reg phase cannot tell apart.
+  task automatic frame_read(longint target, output longint p_edge, output bit [31:0] value);
+    bit ok;
+    int tries = 0;
+    @(negedge clk_reg);
+    wait_reg_ack(1'b0, 400, ok);
+    forever begin
+      p_edge = model.edge_floor($realtime + REG_PERIOD / 2.0);
+      if (target < 0 || tries > 40) break;
+      if ((((p_edge + target - r_edge - 1) % 32) + 32) % 32 <= 1) break;
+      tries++;
+      @(negedge clk_reg);
+    end
+    reg_write = 1'b0;
+    reg_addr  = A_FRAME;
+    reg_wdata = 32'd0;
+    reg_req   = 1'b1;
+    wait_reg_ack(1'b1, 400, ok);
+    value   = reg_rdata;
+    reg_req = 1'b0;
+    wait_reg_ack(1'b0, 400, ok);
+  endtask
+
+  task automatic calibrate();
+    int         lo = 1;
+    int         hi = 100;
+    bit [31:0]  value;
+    longint     p_edge;
+    calibrated = 1'b0;
+    while (rq_pending) @(posedge clk_core);
+    rq_pending = 1'b1;
+    frame_read(-1, p_edge, value);
+    for (int c = lo; c <= hi; c++) begin
+      if (model.frame_of_edge(p_edge + c) != value[23:0]) begin
+        if (c == lo) lo++;
+      end
+    end
+    for (int i = 0; i < 24 && hi - lo > 1; i++) begin
+      int mid = (lo + hi + 1) / 2;
+      frame_read(mid, p_edge, value);
+      for (int c = hi; c >= lo; c--)
+        if (model.frame_of_edge(p_edge + c) != value[23:0]) begin
+          if (c == hi) hi--;
+        end
+      for (int c = lo; c <= hi; c++)
+        if (model.frame_of_edge(p_edge + c) != value[23:0]) begin
+          if (c == lo) lo++;
+        end
+    end
+    rq_pending = 1'b0;
+    cal_lo = lo;
+    cal_hi = hi;
+    if (hi < lo || hi - lo > 1) begin
+      error($sformatf("FRAME reads fit no fixed access latency (%0d..%0d)", lo, hi));
+      cal_lo = 4;
+      cal_hi = 4;
+    end
+    calibrated = 1'b1;
+    $display("%.1f ns  register access reaches the core %0d..%0d edges after clk_reg samples it",
+             $realtime, cal_lo, cal_hi);
+  endtask
+
+  // ----------------------------------------------------------------
+  // Reset pins
+  // ----------------------------------------------------------------
+  task automatic core_reset_pulse(int length);
+    @(negedge clk_core);
+    rst_core_n = 1'b0;
+    repeat (length) @(negedge clk_core);
+    rst_core_n = 1'b1;
+    @(posedge clk_core);
+    @(posedge clk_core);
+  endtask
+
+  // Asserted a quarter period after a rising edge, held for length cycles.
+  task automatic dir_reset_pulse(int p, int dir, int length);
+    int  s = 2 * p + dir;
+    real t_assert;
+    #(rise_time[s] + cur_period[s] * 1.25 - $realtime);
+    t_assert = $realtime;
+    if (dir == TX) rst_tx_n[p] = 1'b0;
+    else rst_rx_n[p] = 1'b0;
+    model.dir_reset(p, dir, t_assert, t_assert + rck_period[s] * length, rck_period[s]);
+    #(rck_period[s] * length);
+    if (dir == TX) rst_tx_n[p] = 1'b1;
+    else rst_rx_n[p] = 1'b1;
+  endtask
+
+  task automatic reg_reset_pulse(int length);
+    @(negedge clk_reg);
+    rst_reg_n = 1'b0;
+    reg_abort = 1'b1;
+    reg_req   = 1'b0;
+    repeat (length) @(negedge clk_reg);
+    rst_reg_n = 1'b1;
+    reg_abort = 1'b0;
+  endtask
+
+  // ----------------------------------------------------------------
+  // Start of a run
+  // ----------------------------------------------------------------
+  task automatic set_clock(int s, real period, real duty, real start);
+    rck_period[s] = period;
+    rck_duty[s]   = duty;
+    rck_start[s]  = start;
+    rck_extra[s]  = 0.0;
+  endtask
+
+  task automatic power_up(bit random_start);
+    rst_core_n = 1'b0;
+    rst_reg_n  = 1'b0;
+    rst_tx_n   = 4'h0;
+    rst_rx_n   = 4'h0;
+    reg_req    = 1'b0;
+    reg_write  = 1'b0;
+    reg_addr   = 12'd0;
+    reg_wdata  = 32'd0;
+    evt_tready = 1'b1;
+    if (random_start) begin
+      reg_req   = 1'b1;
+      reg_addr  = A_ID;
+      for (int s = 0; s < STREAMS; s++) fill_idle[s] = 1'b1;
+    end
+    clocks_go = 1'b1;
+    output_checks = 1'b1;
+    #(100.0 + $urandom_range(0, 50));
+    if (random_start) begin
+      int order = $urandom_range(0, 2);
+      for (int step = 0; step < 3; step++) begin
+        int which = (order + step) % 3;
+        #($urandom_range(0, 30));
+        if (which == 0) begin
+          rst_tx_n = 4'hF;
+          rst_rx_n = 4'hF;
+        end else if (which == 1) begin
+          @(negedge clk_reg);
+          rst_reg_n = 1'b1;
+        end else begin
+          @(negedge clk_core);
+          rst_core_n = 1'b1;
+        end
+      end
+    end else begin
+      rst_tx_n = 4'hF;
+      rst_rx_n = 4'hF;
+      @(negedge clk_reg);
+      rst_reg_n = 1'b1;
+      @(negedge clk_core);
+      rst_core_n = 1'b1;
+    end
+    while (model.core_in_reset) @(posedge clk_core);
+    repeat (40) @(posedge clk_core);
+    if (random_start) begin
+      bit ok;
+      wait_reg_ack(1'b1, 400, ok);
+      if (!ok) error("request held across the power-up resets never completed");
+      else if (reg_rdata !== {16'hCF40, 8'(VC), 8'h01})
+        error($sformatf("request held across the power-up resets read %h", reg_rdata));
+      reg_req = 1'b0;
+      wait_reg_ack(1'b0, 400, ok);
+    end
+    calibrate();
+  endtask
+
+  // ----------------------------------------------------------------
+  // Words and windows
+  // ----------------------------------------------------------------
+  function automatic bit [71:0] w_frame(int vc, int seq);
+    return make_word(KIND_FRAME, vc, seq, $urandom, $urandom, $urandom);
+  endfunction
+
+  function automatic bit [71:0] w_credit(int vc, int count);
+    return make_word(KIND_CREDIT, vc, $urandom, count, $urandom, $urandom);
+  endfunction
+
+  function automatic bit [71:0] w_ack(int vc, int seq);
+    return make_word(KIND_ACK, vc, seq, $urandom, $urandom, $urandom);
+  endfunction
+
+  function automatic bit [71:0] w_nak(int vc, int seq);
+    return make_word(KIND_NAK, vc, seq, $urandom, $urandom, $urandom);
+  endfunction
+
+  function automatic bit [71:0] w_marker(int id);
+    return make_word(KIND_MARKER, 0, $urandom, $urandom, id, $urandom);
+  endfunction
+
+  // Earliest frame whose capture windows on both directions start after t.
+  function automatic longint next_window(int p, real t);
+    longint n = model.frame_of_edge(model.edge_ceil(t)) ;
+    forever begin
+      if (model.capture_lo(p, TX, n) > t && model.capture_lo(p, RX, n) > t) return n;
+      n++;
+    end
+  endfunction
+
+  function automatic int window_room(int p, int dir, longint n);
+    real lo = model.capture_lo(p, dir, n);
+    real hi = model.capture_hi(p, dir, n);
+    return $rtoi((hi - lo) / rck_period[2 * p + dir]) - 1;
+  endfunction
+
+  // Queues the words for capture inside the window of frame n of port p.
+  task automatic place_words(int p, longint n, bit [71:0] tx[$], bit [71:0] rx[$]);
+    bit [71:0] words[$];
+    for (int dir = 0; dir < 2; dir++) begin
+      int  s  = 2 * p + dir;
+      real lo = model.capture_lo(p, dir, n);
+      real hi = model.capture_hi(p, dir, n);
+      words = (dir == TX) ? tx : rx;
+      if (words.size() > window_room(p, dir, n))
+        error($sformatf("bench: %0d words do not fit the window of port %0d", words.size(), p));
+      foreach (words[i]) begin
+        item_t item;
+        item.data    = words[i];
+        item.cap_min = lo;
+        item.cap_max = hi;
+        stream_q[s].push_back(item);
+      end
+    end
+  endtask
+
+  // Sends one burst in the next free window of port p and returns its frame.
+  task automatic send(int p, bit [71:0] tx[$], bit [71:0] rx[$], output longint n);
+    while (stream_q[2 * p].size() != 0 || stream_q[2 * p + 1].size() != 0) @(posedge clk_core);
+    n = next_window(p, $realtime + 2.0 * RCK_SLOW + 1.0);
+    place_words(p, n, tx, rx);
+  endtask
+
+  // Sends a burst and waits for the sample that includes it.
+  task automatic send_wait(int p, bit [71:0] tx[$], bit [71:0] rx[$]);
+    longint n;
+    send(p, tx, rx, n);
+    wait_edge(model.sample_edge(p, n) + 1);
+  endtask
+
+  task automatic wait_edge(longint e);
+    while (cycle < e) @(posedge clk_core);
+  endtask
+
+  task automatic wait_cycles(int n);
+    repeat (n) @(posedge clk_core);
+  endtask
+
+  task automatic wait_quiet(int p);
+    while (model.pending[p].size() != 0 || stream_q[2 * p].size() != 0 ||
+           stream_q[2 * p + 1].size() != 0 || cycle <= model.port_unsure_until[p] + 2 ||
+           cycle <= model.track_unsure_until[p] + 2)
+      @(posedge clk_core);
+    wait_cycles(12);
+  endtask
+
+  // ----------------------------------------------------------------
+  // Register helpers
+  // ----------------------------------------------------------------
+  task automatic enable_port(int p);
+    reg_wr(A_ENABLE, 32'(1) << p, PLACE_PART, p);
+  endtask
+
+  task automatic set_start(int p, int v, int credits, int inflight, int newest);
+    reg_wr(port_addr(p, O_CREDITS + v), credits);
+    reg_wr(port_addr(p, O_INFLIGHT + v), inflight);
+    reg_wr(port_addr(p, O_NEWEST + v), newest);
+  endtask
+
+  task automatic clear_status(int p);
+    reg_wr(port_addr(p, O_STATUS), 32'h7E, PLACE_PART, p);
+  endtask
+
+  task automatic set_freeze(int p, bit on);
+    int value = 0;
+    for (int q = 0; q < 4; q++) value[q] = model.freeze[q];
+    value[p] = on;
+    reg_wr(A_FREEZE, value, PLACE_TOP, p);
+  endtask
+
+  task automatic check_status(int p);
+    wait_quiet(p);
+    reg_check(port_addr(p, O_STATUS));
+  endtask
+
+  function automatic int status_bits(int p);
+    int value = 0;
+    value[0] = model.tracking[p];
+    value[1] = model.ovf[p][0];
+    value[2] = model.ovf[p][1];
+    value[3] = model.skew_error[p];
+    value[4] = model.underflow[p];
+    value[5] = model.seq_error[p];
+    value[6] = model.bad_vc[p];
+    return value;
+  endfunction
+
+  // Reads both rings' copies of one entry through the indirect window.
+  task automatic read_entry(int p, int ring_sel, int entry);
+    bit [31:0] unused;
+    reg_wr(A_TL_SELECT, (entry << 8) | (ring_sel << 4) | p);
+    reg_access(1'b0, A_TL_LO, 32'd0, unused);
+    reg_access(1'b0, A_TL_HI, 32'd0, unused);
+  endtask
+
+  // Waits for the next sample of VC v on port p and reads it back.
+  task automatic check_sample(int p, int v);
+    longint seen = model.last_sample_edge[p][v];
+    int     limit = 0;
+    while (model.last_sample_edge[p][v] == seen) begin
+      @(posedge clk_core);
+      limit++;
+      if (limit > 40 * 32 * VC) begin
+        error($sformatf("no sample of port %0d vc %0d", p, v));
+        return;
+      end
+    end
+    read_entry(p, 0, model.last_sample_entry[p][v]);
+    read_entry(p, 1, model.last_sample_entry[p][v]);
+  endtask
+
+  task automatic configure(int window_k, int stall, int leak, int storm, int event_enable);
+    reg_wr(A_WINDOW, window_k);
+    reg_wr(A_STALL, stall);
+    reg_wr(A_LEAK, leak);
+    reg_wr(A_STORM, storm);
+    reg_wr(A_EVENT_ENABLE, event_enable);
+  endtask
+
+  // ----------------------------------------------------------------
+  // Link traffic
+  // ----------------------------------------------------------------
+  // Each port runs a small link: frames go out on tx, the partner answers
+  // on rx only for frames of earlier windows, and a nak is followed by
+  // retransmissions in later windows.
+  int  link_newest   [4][16];
+  int  link_acked    [4][16];
+  int  link_owed     [4][16];
+  int  link_replay   [4][16];
+  int  link_replay_to[4][16];
+  int  link_marker   [4];
+  bit  link_stop     [4];
+  int  link_active   [4];
+  int  link_marker_every;
+  int  link_rx_delay [4];
+  int  link_nak_percent;
+  int  link_return_percent;
+  int  link_tx_words;
+  int  link_rx_words;
+
+  // VCs below four start at base_seq, so a live link can be loaded with few writes.
+  task automatic link_init(int p, int base_seq);
+    for (int v = 0; v < 16; v++) begin
+      link_newest[p][v]    = (v < 4) ? ((base_seq + 37 * v) & 4095) : 0;
+      link_acked[p][v]     = link_newest[p][v];
+      link_owed[p][v]      = 0;
+      link_replay[p][v]    = -1;
+      link_replay_to[p][v] = 0;
+    end
+  endtask
+
+  task automatic link_load_start(int p);
+    for (int v = 0; v < VC; v++)
+      if (link_newest[p][v] != 0) reg_wr(port_addr(p, O_NEWEST + v), link_newest[p][v]);
+  endtask
+
+  task automatic link_window(int p, int index, output longint n_used);
+    bit [71:0] tx[$];
+    bit [71:0] rx[$];
+    int        prev_newest [16];
+    int        prev_owed   [16];
+    int        ntx = $urandom_range(1, link_tx_words);
+    int        nrx = $urandom_range(1, link_rx_words);
+    // A replay finished in an earlier window may be answered from now on.
+    for (int v = 0; v < VC; v++) begin
+      prev_newest[v] = link_newest[p][v];
+      prev_owed[v]   = link_owed[p][v];
+      if (link_replay[p][v] == -2) link_replay[p][v] = -1;
+    end
+    if (link_marker_every != 0 && index % link_marker_every == 0) begin
+      link_marker[p]++;
+      tx.push_back(w_marker(link_marker[p]));
+      for (int i = 0; i < link_rx_delay[p]; i++) rx.push_back(idle_word(RX));
+      rx.push_back(w_marker(link_marker[p]));
+    end
+    for (int i = 0; i < ntx; i++) begin
+      int v = $urandom_range(0, VC - 1);
+      if (link_replay[p][v] >= 0) begin
+        tx.push_back(w_frame(v, link_replay[p][v]));
+        if (link_replay[p][v] == link_replay_to[p][v]) link_replay[p][v] = -2;
+        else link_replay[p][v] = (link_replay[p][v] + 1) & 4095;
+      end else if ($urandom_range(0, 9) < 8) begin
+        link_newest[p][v] = (link_newest[p][v] + 1) & 4095;
+        link_owed[p][v]++;
+        tx.push_back(w_frame(v, link_newest[p][v]));
+      end else
+        tx.push_back(idle_word(TX));
+    end
+    for (int i = 0; i < nrx; i++) begin
+      int v    = $urandom_range(0, VC - 1);
+      int pick = $urandom_range(0, 99);
+      int span = (prev_newest[v] - link_acked[p][v]) & 4095;
+      if (pick < link_return_percent && prev_owed[v] > 0) begin
+        int count = $urandom_range(1, (prev_owed[v] < 4) ? prev_owed[v] : 4);
+        prev_owed[v]    -= count;
+        link_owed[p][v] -= count;
+        rx.push_back(w_credit(v, count));
+      end else if (pick < 80 && span > 0 && link_replay[p][v] == -1) begin
+        int seq = (link_acked[p][v] + $urandom_range(1, span)) & 4095;
+        link_acked[p][v] = seq;
+        rx.push_back(w_ack(v, seq));
+      end else if (pick < 80 + link_nak_percent && span > 0 && link_replay[p][v] == -1) begin
+        int seq = (link_acked[p][v] + $urandom_range(1, span)) & 4095;
+        link_acked[p][v]     = (seq - 1) & 4095;
+        link_replay[p][v]    = seq;
+        link_replay_to[p][v] = prev_newest[v];
+        rx.push_back(w_nak(v, seq));
+      end else
+        rx.push_back(idle_word(RX));
+    end
+    send(p, tx, rx, n_used);
+  endtask
+
+  task automatic link_run(int p, int windows);
+    longint n;
+    link_active[p]++;
+    for (int i = 0; i < windows && !link_stop[p]; i++) begin
+      link_window(p, i, n);
+      wait_edge(model.sample_edge(p, n) - 20);
+    end
+    link_active[p]--;
+  endtask
+
+  // ----------------------------------------------------------------
+  // Common test steps
+  // ----------------------------------------------------------------
+  task automatic all_fill(bit on);
+    for (int s = 0; s < STREAMS; s++) fill_idle[s] = on;
+  endtask
+
+  task automatic wait_next_sample(int p, int v);
+    longint seen  = model.last_sample_edge[p][v];
+    int     limit = 0;
+    while (model.last_sample_edge[p][v] == seen) begin
+      @(posedge clk_core);
+      limit++;
+      if (limit > 40 * 32 * VC) begin
+        error($sformatf("no sample of port %0d vc %0d", p, v));
+        return;
+      end
+    end
+  endtask
+
+  // Sends first on one direction and second on the other, captured gap ns later.
+  task automatic send_pair(int p, int first_dir, bit [71:0] first, bit [71:0] second,
+                           real gap, output longint n);
+    int     s1 = 2 * p + first_dir;
+    int     s2 = 2 * p + 1 - first_dir;
+    real    lo1, hi1, lo2, hi2;
+    longint seen_before;
+    item_t  item;
+    while (stream_q[2 * p].size() != 0 || stream_q[2 * p + 1].size() != 0) @(posedge clk_core);
+    n   = next_window(p, $realtime + 2.0 * RCK_SLOW + 1.0);
+    lo1 = model.capture_lo(p, first_dir, n);
+    hi1 = model.capture_hi(p, first_dir, n);
+    lo2 = model.capture_lo(p, 1 - first_dir, n);
+    hi2 = model.capture_hi(p, 1 - first_dir, n);
+    if (lo2 - gap > lo1) lo1 = lo2 - gap;
+    item.data    = first;
+    item.cap_min = lo1;
+    item.cap_max = hi1;
+    seen_before = captured[s1];
+    stream_q[s1].push_back(item);
+    item.data    = second;
+    item.cap_max = hi2;
+    if (gap < 2.5) begin
+      item.cap_min = lo1 + gap - 0.005;
+      stream_q[s2].push_back(item);
+    end else begin
+      while (captured[s1] == seen_before) @(posedge clk_core);
+      item.cap_min = last_capture[s1] + gap - 0.005;
+      stream_q[s2].push_back(item);
+    end
+  endtask
+
+  // Markers with the receive copy captured delta ns after the transmit copy.
+  task automatic align(int p, int id, real delta);
+    longint n;
+    if (delta >= 0.0) send_pair(p, TX, w_marker(id), w_marker(id), delta, n);
+    else send_pair(p, RX, w_marker(id), w_marker(id), -delta, n);
+    wait_edge(model.sample_edge(p, n) + 1);
+    wait_quiet(p);
+  endtask
+
+  function automatic longint next_sample_after(int p, longint e);
+    longint n = 0;
+    if (e >= r_edge) n = (e - r_edge) / 32;
+    while (model.sample_edge(p, n) <= e) n++;
+    return model.sample_edge(p, n);
+  endfunction
+
+  task automatic expect_skew(int p, int lo, int hi);
+    if (model.d_lo[p] < lo || model.d_hi[p] > hi)
+      error($sformatf("bench: port %0d skew came out %0d..%0d, meant %0d..%0d", p,
+                      model.d_lo[p], model.d_hi[p], lo, hi));
+  endtask
+
+  // ----------------------------------------------------------------
+  // Register map, sequence and credit rules
+  // ----------------------------------------------------------------
+  task automatic test_protocol();
+    bit [71:0] tx[$];
+    bit [71:0] rx[$];
+    bit [11:0] unmapped[$];
+    int        a = 1;
+    int        b = 3;
+    power_up(1'b0);
+    all_fill(1'b1);
+
+    // register map
+    reg_check(A_ID);
+    reg_check(A_EVENT_ENABLE);
+    reg_check(A_EVENT_STATUS);
+    reg_check(A_FRAME);
+    reg_check(A_ENABLE);
+    reg_check(A_WINDOW);
+    reg_wr(A_STALL, 32'hFFFF_FFFF);
+    reg_check(A_STALL);
+    reg_wr(A_LEAK, 32'hFFFF_FFFF);
+    reg_check(A_LEAK);
+    reg_wr(A_STORM, 32'hFFFF_FFFF);
+    reg_check(A_STORM);
+    reg_wr(A_WINDOW, 32'hFFFF_FFFF);
+    reg_check(A_WINDOW);
+    reg_wr(A_WINDOW, 32'h0000_0105);
+    reg_check(A_WINDOW);
+    reg_wr(A_EVENT_ENABLE, 32'hFFFF_FFF5);
+    reg_check(A_EVENT_ENABLE);
+    reg_wr(A_FREEZE, 32'hFFFF_FFFA);
+    reg_check(A_FREEZE);
+    reg_wr(A_FREEZE, 32'h0);
+    reg_check(A_FREEZE);
+    reg_wr(A_TL_SELECT, 32'hFFFF_FFFF);
+    reg_check(A_TL_SELECT);
+    reg_wr(A_TL_SELECT, 32'h0000_A512);
+    reg_check(A_TL_SELECT);
+    reg_wr(A_ID, 32'h1234_5678);
+    reg_check(A_ID);
+    reg_wr(A_FRAME, 32'hFFFF_FFFF);
+    reg_check(A_FRAME);
+    reg_wr(A_EVENT_STATUS, 32'hFFFF_FFFF);
+    reg_check(A_EVENT_STATUS);
+    unmapped = {12'h00A, 12'h00F, 12'h013, 12'h0FF, 12'h104, 12'h13F, 12'h1C8, 12'h200, 12'hFFF};
+    foreach (unmapped[i]) begin
+      reg_wr(unmapped[i], 32'hFFFF_FFFF);
+      reg_check(unmapped[i]);
+    end
+    for (int p = 0; p < 4; p++) begin
+      reg_check(port_addr(p, O_STATUS));
+      reg_check(port_addr(p, O_RING));
+      reg_check(port_addr(p, O_WORDS_TX));
+      reg_check(port_addr(p, O_WORDS_RX));
+      reg_check(port_addr(p, O_CREDITS + p));
+      reg_check(port_addr(p, O_INFLIGHT + 2 * p));
+      reg_check(port_addr(p, O_NEWEST + VC - 1 - p));
+    end
+    configure(1, 0, 0, 0, 4'hF);
+
+    // live link near the sequence wrap
+    set_start(b, 0, 5, 2, 4094);
+    set_start(b, 1, 0, 0, 4095);
+    set_start(b, 2, 3, 1, 0);
+    reg_check(port_addr(b, O_NEWEST));
+    enable_port(a);
+    enable_port(b);
+    wait_quiet(a);
+    wait_quiet(b);
+    reg_check(A_ENABLE);
+
+    // frames, returns, acks, a nak and its retransmission
+    tx = {w_frame(0, 1), w_frame(0, 2), w_frame(0, 3), w_frame(1, 1), w_frame(2, 1)};
+    rx = {};
+    send_wait(a, tx, rx);
+    tx = {};
+    rx = {w_credit(0, 2), w_ack(0, 2), w_ack(1, 1)};
+    send_wait(a, tx, rx);
+    rx = {w_ack(0, 2), w_nak(0, 3)};
+    send_wait(a, tx, rx);
+    tx = {w_frame(0, 3)};
+    rx = {};
+    send_wait(a, tx, rx);
+    check_sample(a, 0);
+    tx = {};
+    rx = {w_ack(0, 3), w_credit(0, 1), w_credit(1, 1), w_ack(2, 1), w_credit(2, 1)};
+    send_wait(a, tx, rx);
+    check_sample(a, 0);
+    check_sample(a, 1);
+    check_status(a);
+
+    // unexpected ack; only bits 1..6 clear the sticky status
+    rx = {w_ack(1, 7)};
+    send_wait(a, tx, rx);
+    check_status(a);
+    reg_wr(port_addr(a, O_STATUS), 32'hFFFF_FF81, PLACE_PART, a);
+    check_status(a);
+    reg_wr(port_addr(a, O_STATUS), 32'h0000_0010, PLACE_PART, a);
+    check_status(a);
+
+    // credit underflow saturates at zero
+    tx = {w_frame(3, 1)};
+    rx = {};
+    send_wait(a, tx, rx);
+    tx = {};
+    rx = {w_credit(3, 4)};
+    send_wait(a, tx, rx);
+    check_sample(a, 3);
+    check_status(a);
+    reg_wr(port_addr(a, O_STATUS), 32'h0000_0002, PLACE_PART, a);
+    check_status(a);
+
+    // nak of a frame not in flight
+    rx = {w_nak(4, 9)};
+    send_wait(a, tx, rx);
+    check_status(a);
+    clear_status(a);
+
+    // out-of-order start
+    tx = {w_frame(5, 1), w_frame(5, 9)};
+    rx = {};
+    send_wait(a, tx, rx);
+    check_sample(a, 5);
+    check_status(a);
+    reg_wr(port_addr(a, O_STATUS), 32'h0000_0040, PLACE_PART, a);
+    check_status(a);
+
+    // VC numbers beyond VC_COUNT
+    if (VC < 16) begin
+      tx = {w_frame(VC, 1)};
+      rx = {w_credit(15, 1)};
+      send_wait(a, tx, rx);
+      check_status(a);
+      clear_status(a);
+      check_status(a);
+    end
+
+    // nak with progress, go-back retransmission, nak of an acknowledged frame
+    tx = {w_frame(6, 1), w_frame(6, 2), w_frame(6, 3), w_frame(6, 4)};
+    rx = {};
+    send_wait(a, tx, rx);
+    tx = {};
+    rx = {w_nak(6, 3)};
+    send_wait(a, tx, rx);
+    tx = {w_frame(6, 3), w_frame(6, 4)};
+    rx = {};
+    send_wait(a, tx, rx);
+    check_sample(a, 6);
+    tx = {};
+    rx = {w_ack(6, 4), w_credit(6, 4)};
+    send_wait(a, tx, rx);
+    rx = {w_nak(6, 4)};
+    send_wait(a, tx, rx);
+    check_sample(a, 6);
+    check_status(a);
+    clear_status(a);
+
+    // live link across the wrap
+    check_sample(b, 0);
+    tx = {w_frame(0, 4095), w_frame(0, 0), w_frame(1, 0), w_frame(2, 1)};
+    rx = {};
+    send_wait(b, tx, rx);
+    tx = {w_frame(0, 4095)};
+    rx = {w_ack(0, 4094)};
+    send_wait(b, tx, rx);
+    check_sample(b, 0);
+    tx = {};
+    rx = {w_ack(0, 0), w_nak(2, 1)};
+    send_wait(b, tx, rx);
+    tx = {w_frame(2, 1)};
+    rx = {};
+    send_wait(b, tx, rx);
+    tx = {};
+    rx = {w_ack(2, 1), w_credit(0, 7), w_ack(1, 0), w_credit(1, 1), w_credit(2, 4)};
+    send_wait(b, tx, rx);
+    check_sample(b, 0);
+    check_sample(b, 1);
+    check_sample(b, 2);
+    check_status(b);
+    check_status(a);
+    for (int p = 0; p < 4; p++) begin
+      reg_check(port_addr(p, O_WORDS_TX));
+      reg_check(port_addr(p, O_WORDS_RX));
+      reg_check(port_addr(p, O_RING));
+    end
+  endtask
+
+  // ----------------------------------------------------------------
+  // Stall, credit leak and replay storm against their thresholds
+  // ----------------------------------------------------------------
+  task automatic detect_port(int p);
+    bit [71:0] tx[$];
+    bit [71:0] rx[$];
+    int        sv = 1;
+    int        lv = (2 + 2 * (p % 2)) % VC;
+    int        rv = (3 + 2 * (p / 2)) % VC;
+
+    // stall: one frame that is never answered
+    wait_next_sample(p, sv);
+    tx = {w_frame(sv, 1)};
+    rx = {};
+    send_wait(p, tx, rx);
+    wait_cycles(80);
+    check_status(p);
+
+    // leak: growth of 3, then of 4, between samples of the VC
+    wait_next_sample(p, lv);
+    tx = {w_frame(lv, 1), w_frame(lv, 2), w_frame(lv, 3)};
+    rx = {};
+    send_wait(p, tx, rx);
+    tx = {};
+    rx = {w_ack(lv, 3)};
+    send_wait(p, tx, rx);
+    wait_next_sample(p, lv);
+    tx = {w_frame(lv, 4), w_frame(lv, 5), w_frame(lv, 6), w_frame(lv, 7)};
+    rx = {};
+    send_wait(p, tx, rx);
+    tx = {};
+    rx = {w_ack(lv, 7)};
+    send_wait(p, tx, rx);
+
+    // storm: two retransmissions, then two more inside one window
+    wait_next_sample(p, rv);
+    tx = {w_frame(rv, 1), w_frame(rv, 2), w_frame(rv, 3), w_frame(rv, 4)};
+    rx = {};
+    send_wait(p, tx, rx);
+    tx = {};
+    rx = {w_nak(rv, 1)};
+    send_wait(p, tx, rx);
+    tx = {w_frame(rv, 1), w_frame(rv, 2)};
+    rx = {};
+    send_wait(p, tx, rx);
+    wait_cycles(40);
+    tx = {w_frame(rv, 3), w_frame(rv, 4)};
+    send_wait(p, tx, rx);
+    wait_cycles(32 * VC * 2);
+
+    // answers end each stall
+    wait_next_sample(p, rv);
+    tx = {};
+    rx = {w_ack(rv, 4), w_credit(rv, 4)};
+    send_wait(p, tx, rx);
+    wait_next_sample(p, sv);
+    rx = {w_ack(sv, 1), w_credit(sv, 1)};
+    send_wait(p, tx, rx);
+    wait_next_sample(p, lv);
+    rx = {w_credit(lv, 7)};
+    send_wait(p, tx, rx);
+    wait_cycles(32 * VC * 2);
+  endtask
+
+  task automatic test_detect();
+    power_up(1'b0);
+    all_fill(1'b1);
+    configure(1, 2, 4, 3, 4'hF);
+    for (int p = 0; p < 4; p++) enable_port(p);
+    fork
+      detect_port(0);
+      detect_port(1);
+      detect_port(2);
+      detect_port(3);
+    join
+    wait_cycles(64);
+    for (int p = 0; p < 4; p++) begin
+      $display("event latency of port %0d: %0d core cycles from the elastic-buffer read",
+               p, latency_seen[p]);
+      if (latency_seen[p] != 11)
+        error($sformatf("event latency of port %0d is %0d, the specification gives 11",
+                        p, latency_seen[p]));
+    end
+    for (int p = 0; p < 4; p++) check_status(p);
+    reg_check(A_EVENT_STATUS);
+  endtask
+
+  // ----------------------------------------------------------------
+  // Event queue under backpressure
+  // ----------------------------------------------------------------
+  task automatic stall_all(int p, int seq);
+    bit [71:0] tx[$];
+    bit [71:0] rx[$];
+    rx = {};
+    for (int v = 0; v < VC; v++) begin
+      wait_next_sample(p, v);
+      tx = {w_frame(v, seq)};
+      send_wait(p, tx, rx);
+    end
+  endtask
+
+  task automatic answer_all(int p, int seq);
+    bit [71:0] tx[$];
+    bit [71:0] rx[$];
+    tx = {};
+    for (int v = 0; v < VC; v++) begin
+      wait_next_sample(p, v);
+      rx = {w_ack(v, seq), w_credit(v, 1)};
+      send_wait(p, tx, rx);
+    end
+  endtask
+
+  task automatic test_backpressure();
+    bit [71:0] tx[$];
+    bit [71:0] rx[$];
+    power_up(1'b0);
+    all_fill(1'b1);
+    configure(1, 1, 0, 0, 4'hF);
+    reg_wr(A_FREEZE, 32'hF);
+    for (int p = 0; p < 4; p++) enable_port(p);
+    tready_mode = TREADY_LOW;
+    fork
+      begin
+        for (int p = 0; p < 4; p++) begin
+          tx = {};
+          for (int v = 0; v < VC; v++) tx.push_back(w_frame(v, 1));
+          rx = {};
+          send_wait(p, tx, rx);
+        end
+      end
+    join
+    wait_cycles(100);
+    for (int p = 0; p < 4; p++) set_freeze(p, 1'b0);
+    while (model.lost < 12) @(posedge clk_core);
+    reg_check(A_EVENT_STATUS);
+    reg_check(port_addr(2, O_STATUS));
+    fork
+      answer_all(0, 1);
+      answer_all(1, 1);
+      answer_all(2, 1);
+      answer_all(3, 1);
+    join
+    wait_cycles(32 * VC + 64);
+    reg_check(A_EVENT_STATUS);
+    $display("%.1f ns  queue holds %0d events behind the output register, %0d lost", $realtime,
+             model.fifo.size(), model.lost);
+    if (model.fifo.size() != QUEUE_DEPTH || !model.out_valid)
+      error("bench: the queue did not fill");
+    tready_mode = TREADY_HIGH;
+    wait_cycles(40);
+    reg_check(A_EVENT_STATUS);
+
+    // random backpressure
+    tready_mode    = TREADY_RANDOM;
+    tready_percent = 55;
+    fork
+      stall_all(0, 2);
+      stall_all(1, 2);
+      stall_all(2, 2);
+      stall_all(3, 2);
+    join
+    wait_cycles(32 * VC * 2);
+    fork
+      answer_all(0, 2);
+      answer_all(1, 2);
+      answer_all(2, 2);
+      answer_all(3, 2);
+    join
+    wait_cycles(32 * VC + 64);
+    tready_mode = TREADY_HIGH;
+    wait_cycles(40);
+    reg_check(A_EVENT_STATUS);
+  endtask
+
+  // ----------------------------------------------------------------
+  // Timelines: frozen reads, write-slot reads, freeze release, core reset
+  // ----------------------------------------------------------------
+  task automatic read_frozen_ring(int p);
+    int first = (model.wp[p] - model.fill[p]) & 255;
+    int count = model.fill[p];
+    reg_check(port_addr(p, O_RING));
+    for (int i = 0; i < count; i++) begin
+      read_entry(p, 0, (first + i) & 255);
+      read_entry(p, 1, (first + i) & 255);
+    end
+    reg_check(port_addr(p, O_RING));
+  endtask
+
+  // Reads the entry that port p is about to write, with the access landing
+  // offset edges from that write.
+  task automatic read_write_slot(int p, int ring_sel, int offset);
+    bit [31:0] unused;
+    longint    e_first = next_sample_after(p, cycle + 200);
+    longint    e_next  = next_sample_after(p, cycle);
+    int        entry   = (model.wp[p] + int'((e_first - e_next) / 32)) & 255;
+    int        old_frame = model.ring[p][ring_sel][entry].frame;
+    if (!model.ring[p][ring_sel][entry].known)
+      error($sformatf("bench: entry %0d of port %0d holds nothing known before the write-slot read",
+                      entry, p));
+    reg_wr(A_TL_SELECT, (entry << 8) | (ring_sel << 4) | p);
+    place_target_lo = e_first + offset;
+    place_target_hi = e_first + offset + 9;
+    reg_access(1'b0, A_TL_LO, 32'd0, unused, PLACE_AT, p);
+    reg_access(1'b0, A_TL_HI, 32'd0, unused);
+    if (model.holding.size() == 1)
+      $display("%.1f ns  write-slot read of entry %0d at offset %0d returned the %s word", $realtime,
+               entry, offset, (model.holding[0].frame == old_frame) ? "old" : "new");
+  endtask
+
+  task automatic test_timeline();
+    power_up(1'b0);
+    all_fill(1'b1);
+    configure(1, 0, 0, 10, 4'hF);
+    link_init(1, 0);
+    link_nak_percent = 15;
+    enable_port(1);
+    enable_port(2);
+    link_init(2, 0);
+    fork
+      link_run(1, 14);
+      link_run(2, 14);
+    join
+
+    // frozen timeline, read whole while retransmissions go on
+    set_freeze(1, 1'b1);
+    wait_cycles(64);
+    link_nak_percent = 40;
+    fork
+      read_frozen_ring(1);
+      link_run(1, 12);
+    join
+
+    // release: compares resume only after W new samples
+    set_freeze(1, 1'b0);
+    reg_check(port_addr(1, O_RING));
+    link_nak_percent = 0;
+    fork
+      link_run(1, 16);
+      link_run(2, 16);
+    join
+    reg_check(port_addr(1, O_RING));
+    reg_check(A_EVENT_STATUS);
+
+    // core reset mid-traffic, then no compare against the old ring
+    link_nak_percent = 20;
+    fork
+      link_run(1, 1000);
+      begin
+        wait_cycles(2400);
+        core_reset_pulse(80);
+        link_stop[1] = 1'b1;
+      end
+    join
+    reg_check(A_ID);
+    wait_cycles(200);
+    reg_check(port_addr(1, O_RING));
+    configure(1, 0, 0, 10, 4'hF);
+    link_stop[1] = 1'b0;
+    link_init(1, 0);
+    link_nak_percent = 10;
+    enable_port(1);
+    fork
+      link_run(1, 40);
+      begin
+        wait_cycles(100);
+        for (int i = 0; i < 8; i++) read_write_slot(1, i % 2, -12 + 3 * i);
+      end
+    join
+    reg_check(A_EVENT_STATUS);
+    check_status(1);
+  endtask
+
+  // ----------------------------------------------------------------
+  // Skew between the directions
+  // ----------------------------------------------------------------
+  // A frame start and its answer with the answer gap ns behind in link time.
+  task automatic skewed_exchange(int p, int v, int seq, real gap);
+    bit [71:0] tx[$];
+    bit [71:0] rx[$];
+    longint    n;
+    real       lead_ns = real'(model.d_lo[p]) * core_period;
+    wait_next_sample(p, v);
+    if (lead_ns + gap >= 0.0)
+      send_pair(p, TX, w_frame(v, seq), w_credit(v, 1), lead_ns + gap, n);
+    else
+      send_pair(p, RX, w_credit(v, 1), w_frame(v, seq), -(lead_ns + gap), n);
+    wait_edge(model.sample_edge(p, n) + 1);
+    tx = {};
+    rx = {w_ack(v, seq)};
+    send_wait(p, tx, rx);
+    check_sample(p, v);
+  endtask
+
+  task automatic test_skew();
+    real t0 = 0.313;
+    bit [71:0] tx[$];
+    bit [71:0] rx[$];
+    longint    n;
+    // receive clock of port 0 lags 0.0421 ns, so 7 words make exactly 9 ns
+    set_clock(0, RCK_NOM, 0.5, t0);
+    set_clock(1, RCK_NOM, 0.5, t0 + 0.0421);
+    set_clock(2, RCK_NOM, 0.5, t0 + 0.5 + 0.0421);
+    set_clock(3, RCK_NOM, 0.5, t0 + 0.5);
+    set_clock(4, RCK_NOM, 0.5, t0 + 0.21);
+    set_clock(5, RCK_NOM, 0.5, t0 + 0.21);
+    set_clock(6, RCK_NOM, 0.5, t0 + 0.77);
+    set_clock(7, RCK_NOM, 0.5, t0 + 0.77);
+    power_up(1'b0);
+    all_fill(1'b1);
+    configure(1, 0, 0, 0, 4'hF);
+
+    // +9 and -9 cycles are accepted
+    align(0, 0, 7.0 * RCK_NOM + 0.0421);
+    align(1, 0, -(7.0 * RCK_NOM + 0.0421));
+    expect_skew(0, 9, 9);
+    expect_skew(1, -9, -9);
+    check_status(0);
+    check_status(1);
+    enable_port(0);
+    enable_port(1);
+    skewed_exchange(0, 2, 1, 3.0);
+    skewed_exchange(1, 2, 1, 3.0);
+
+    // back to zero, then eight words on port 0 is beyond the range
+    align(0, 2, 0.0421);
+    expect_skew(0, 0, 1);
+    align(0, 3, 8.0 * RCK_NOM + 0.0421);
+    check_status(0);
+    if (!model.skew_error[0]) error("bench: no skew error on port 0");
+    clear_status(0);
+    check_status(0);
+
+    // six words either way on port 2, a paused stream and a direction reset
+    align(2, 1, 6.0 * RCK_NOM);
+    expect_skew(2, 7, 8);
+    check_status(2);
+    enable_port(2);
+    fill_idle[4] = 1'b0;
+    skewed_exchange(2, 3, 1, 4.0);
+    skewed_exchange(2, 4, 1, 5.0);
+    fill_idle[4] = 1'b1;
+    check_status(2);
+    align(2, 2, -6.0 * RCK_NOM);
+    expect_skew(2, -8, -7);
+    check_status(2);
+    skewed_exchange(2, 3, 2, 4.0);
+    dir_reset_pulse(2, RX, 16);
+    reg_check(port_addr(2, O_STATUS));
+    wait_quiet(2);
+    check_status(2);
+    align(2, 2, -6.0 * RCK_NOM);
+    expect_skew(2, -8, -7);
+    check_status(2);
+    enable_port(2);
+    fill_idle[5] = 1'b0;
+    skewed_exchange(2, 5, 1, 4.0);
+    fill_idle[5] = 1'b1;
+    check_status(2);
+
+    // ten words on a tracking port
+    enable_port(3);
+    tx = {w_frame(1, 1)};
+    rx = {};
+    send_wait(3, tx, rx);
+    align(3, 1, 10.0 * RCK_NOM);
+    check_status(3);
+    if (model.tracking[3] || !model.skew_error[3]) error("bench: port 3 kept tracking");
+    clear_status(3);
+
+    // overflow of the receive buffer of port 3 from a clock far above its range
+    begin
+      real t_from = $realtime;
+      model.expect_overflow(3, RX, t_from, t_from + 400.0);
+      rck_period[7] = 0.5;
+      wait_cycles(120);
+      rck_period[7] = RCK_NOM;
+      wait_cycles(200);
+      check_status(3);
+      reg_check(port_addr(3, O_WORDS_RX));
+      clear_status(3);
+      check_status(3);
+    end
+    enable_port(3);
+    tx = {w_frame(2, 1)};
+    rx = {};
+    send_wait(3, tx, rx);
+    check_sample(3, 2);
+    for (int p = 0; p < 4; p++) check_status(p);
+  endtask
+
+  // ----------------------------------------------------------------
+  // Sustained workload at +200 and -200 ppm
+  // ----------------------------------------------------------------
+  task automatic drift_port0(int windows);
+    longint n;
+    for (int i = 0; i < windows; i++) begin
+      int phase = (i / 16) % 8;
+      link_rx_delay[0] = (phase < 4) ? phase : 8 - phase;
+      link_window(0, i, n);
+      wait_edge(model.sample_edge(0, n) - 20);
+    end
+  endtask
+
+  task automatic test_workload();
+    real  ratio;
+    real  lowest = 1.0e9;
+    bit [31:0] words;
+    set_clock(0, RCK_FAST, 0.5, 0.31);
+    set_clock(1, RCK_SLOW, 0.5, 0.77);
+    set_clock(2, RCK_SLOW, 0.5, 0.12);
+    set_clock(3, RCK_FAST, 0.5, 0.95);
+    set_clock(4, RCK_FAST, 0.5, 0.44);
+    set_clock(5, RCK_FAST, 0.5, 0.58);
+    set_clock(6, RCK_SLOW, 0.5, 0.26);
+    set_clock(7, RCK_SLOW, 0.5, 1.03);
+    power_up(1'b0);
+    all_fill(1'b1);
+    for (int p = 1; p < 4; p++) model.set_skew_hint(p, -3, 3);
+    model.set_skew_hint(0, -3, 10);
+    configure(1, 0, 6, 8, 4'hD);
+    for (int p = 0; p < 4; p++) begin
+      link_init(p, 4000 + 17 * p);
+      link_load_start(p);
+      enable_port(p);
+    end
+    link_marker_every   = 4;
+    link_nak_percent    = 4;
+    link_return_percent = 40;
+    link_tx_words       = 6;
+    link_rx_words       = 6;
+    tready_mode    = TREADY_RANDOM;
+    tready_percent = 85;
+    for (int s = 0; s < STREAMS; s++) offered[s] = 0;
+    fork
+      drift_port0(300);
+      link_run(1, 300);
+      link_run(2, 300);
+      link_run(3, 300);
+    join
+
+    // stop offering and drain
+    all_fill(1'b0);
+    wait_cycles(200);
+    tready_mode = TREADY_HIGH;
+    for (int p = 0; p < 4; p++) begin
+      for (int dir = 0; dir < 2; dir++) begin
+        int s = 2 * p + dir;
+        reg_rd(port_addr(p, dir == TX ? O_WORDS_TX : O_WORDS_RX), words);
+        ratio = real'(words) / real'(offered_total[s]);
+        $display("stream %0d: %0d words offered, %0d counted", s, offered_total[s], words);
+        if (ratio < lowest) lowest = ratio;
+      end
+      check_status(p);
+    end
+    reg_check(A_EVENT_STATUS);
+    $display("FIGURE accepted_words_per_cycle %.4f", lowest);
+    $display("FIGURE cycles %0d", cycle);
+    if (lowest < 1.0) error($sformatf("accepted words per offered cycle %.4f is below 1.0", lowest));
+  endtask
+
+  // ----------------------------------------------------------------
+  // Each reset alone, at its minimum length, in mid-traffic
+  // ----------------------------------------------------------------
+  // Waits until a reset asserted now keeps clear of the samples of port p.
+  task automatic wait_reset_slot(int p, int dir);
+    real span = 3.0 * rck_period[2 * p + dir] + 8.0;
+    forever begin
+      @(posedge clk_core);
+      begin
+        bit ok = 1'b1;
+        for (longint e = cycle - 2; e <= cycle + $rtoi(span) + 4; e++) begin
+          int o = slot_offset(e, p);
+          if (o >= 26 || o <= 2) ok = 1'b0;
+        end
+        if (ok) return;
+      end
+    end
+  endtask
+
+  task automatic owe_credits(int p, int v, int count);
+    bit [71:0] tx[$];
+    bit [71:0] rx[$];
+    rx = {};
+    for (int i = 0; i < count; i += 8) begin
+      tx = {};
+      for (int j = i; j < i + 8 && j < count; j++) tx.push_back(w_frame(v, j + 1));
+      send_wait(p, tx, rx);
+    end
+  endtask
+
+  task automatic return_credits(int p, int v, int count);
+    bit [71:0] tx[$];
+    bit [71:0] rx[$];
+    tx = {};
+    rx = {};
+    for (int i = 0; i < count; i += 4) rx.push_back(w_credit(v, (count - i < 4) ? count - i : 4));
+    rx.push_back(w_ack(v, count));
+    send_wait(p, tx, rx);
+  endtask
+
+  task automatic test_reset_alone();
+    bit [31:0] value;
+    bit [71:0] tx[$];
+    bit [71:0] rx[$];
+    real duty = 0.45 + 0.1 * ($urandom_range(0, 100) / 100.0);
+    for (int s = 0; s < STREAMS; s++) set_clock(s, RCK_NOM, duty, 0.1 + 0.173 * (s / 2));
+    power_up(1'b0);
+    all_fill(1'b1);
+    configure(1, 0, 5, 6, 4'hF);
+    for (int p = 0; p < 4; p++) begin
+      link_init(p, 0);
+      enable_port(p);
+    end
+    fork
+      link_run(0, 1000);
+      link_run(2, 1000);
+      begin
+
+        // transmit reset of port 1 with 24 credits outstanding and a replay
+        owe_credits(1, 3, 24);
+        tx = {};
+        rx = {w_nak(3, 23)};
+        send_wait(1, tx, rx);
+        tx = {w_frame(3, 23), w_frame(3, 24)};
+        rx = {};
+        send_wait(1, tx, rx);
+        check_sample(1, 3);
+        wait_quiet(1);
+        wait_reset_slot(1, TX);
+        dir_reset_pulse(1, TX, 16);
+        reg_check(port_addr(1, O_STATUS));
+        check_status(1);
+        enable_port(1);
+        return_credits(1, 3, 24);
+        check_sample(1, 3);
+        check_status(1);
+        clear_status(1);
+
+        // receive reset of port 3 with 16 credits outstanding
+        owe_credits(3, 5, 16);
+        wait_quiet(3);
+        wait_reset_slot(3, RX);
+        dir_reset_pulse(3, RX, 16);
+        reg_check(port_addr(3, O_STATUS));
+        reg_check(port_addr(3, O_WORDS_RX));
+        check_status(3);
+        enable_port(3);
+        return_credits(3, 5, 16);
+        check_sample(3, 5);
+        check_status(3);
+        reg_check(port_addr(3, O_WORDS_RX));
+
+        // register reset during a read; the core runs on
+        fork
+          begin
+            bit [31:0] unused;
+            reg_access(1'b0, A_LEAK, 32'd0, unused, PLACE_ANY, 0, 1'b0);
+          end
+          begin
+            wait_request();
+            repeat (2) @(negedge clk_reg);
+            reg_reset_pulse(8);
+          end
+        join
+        reg_check(A_LEAK);
+        reg_check(A_ID);
+
+        // core reset with credits outstanding on port 1
+        link_nak_percent = 0;
+        owe_credits(1, 3, 40);
+        fork
+          begin
+            core_reset_pulse(80);
+          end
+          begin
+            while (rst_core_n !== 1'b0) @(posedge clk_core);
+            while (rst_core_n !== 1'b1) @(posedge clk_core);
+            reg_check(A_ID);
+          end
+        join
+        link_stop[0] = 1'b1;
+        link_stop[2] = 1'b1;
+      end
+    join
+    wait_cycles(100);
+    for (int p = 0; p < 4; p++) begin
+      check_status(p);
+      reg_check(port_addr(p, O_WORDS_TX));
+      reg_check(port_addr(p, O_WORDS_RX));
+    end
+    reg_check(A_STORM);
+    configure(1, 2, 5, 6, 4'hF);
+    enable_port(1);
+    return_credits(1, 3, 40);
+    check_sample(1, 3);
+    check_status(1);
+    wait_cycles(32 * VC * 2);
+    tx = {w_frame(3, 41)};
+    rx = {};
+    wait_next_sample(1, 3);
+    send_wait(1, tx, rx);
+    wait_cycles(32 * VC * 2);
+    tx = {};
+    rx = {w_ack(3, 41), w_credit(3, 1)};
+    wait_next_sample(1, 3);
+    send_wait(1, tx, rx);
+    check_sample(1, 3);
+    check_status(1);
+  endtask
+
+  // ----------------------------------------------------------------
+  // Resets from a random start and across clock-crossing transfers
+  // ----------------------------------------------------------------
+  task automatic restart_link(int p);
+    while (link_active[p] != 0) @(posedge clk_core);
+    link_stop[p] = 1'b0;
+    link_init(p, 0);
+    enable_port(p);
+  endtask
+
+  task automatic test_reset_phase();
+    bit [31:0] value;
+    for (int s = 0; s < STREAMS; s++)
+      set_clock(s, (s / 2 == 0) ? RCK_FAST : ((s / 2 == 1) ? RCK_SLOW : RCK_NOM),
+                0.45 + 0.1 * ($urandom_range(0, 100) / 100.0), 0.05 + 0.211 * (s / 2));
+    power_up(1'b1);
+    configure(1, 0, 5, 6, 4'hF);
+    for (int p = 0; p < 4; p++) restart_link(p);
+    fork
+      link_run(0, 2000);
+      link_run(1, 2000);
+      link_run(2, 2000);
+      link_run(3, 2000);
+      begin
+
+        // register reset in each clk_reg cycle of a handshake
+        for (int i = 0; i < 8; i++) begin
+          fork
+            begin
+              bit [31:0] unused;
+              reg_access(1'b0, A_STORM, 32'd0, unused, PLACE_ANY, 0, 1'b0);
+            end
+            begin
+              wait_request();
+              repeat (i) @(negedge clk_reg);
+              reg_reset_pulse(8);
+            end
+          join
+          reg_check(A_ID);
+          reg_check(A_STORM);
+        end
+
+        // direction resets at stepped phases against the words in flight
+        for (int i = 0; i < 8; i++) begin
+          int p   = i % 4;
+          int dir = (i / 4) % 2;
+          link_stop[p] = 1'b1;
+          wait_quiet(p);
+          wait_reset_slot(p, dir);
+          #(0.37 * real'(i));
+          dir_reset_pulse(p, dir, 16);
+          reg_check(port_addr(p, O_STATUS));
+          reg_check(port_addr(p, dir == TX ? O_WORDS_TX : O_WORDS_RX));
+          restart_link(p);
+          fork
+            automatic int q = p;
+            link_run(q, 2000);
+          join_none
+        end
+        for (int p = 0; p < 4; p++) link_stop[p] = 1'b1;
+      end
+    join
+    for (int p = 0; p < 4; p++) wait_quiet(p);
+
+    // core reset in each phase of a register write
+    for (int i = 0; i < 10; i++) begin
+      int k = 1 + i % 3;
+      fork
+        begin
+          bit [31:0] unused;
+          reg_access(1'b1, A_WINDOW, k, unused, PLACE_ANY, 0, 1'b0);
+        end
+        begin
+          wait_request();
+          repeat (2 + 5 * i) @(negedge clk_core);
+          core_reset_pulse(80);
+        end
+      join
+      reg_access(1'b0, A_WINDOW, 32'd0, value, PLACE_ANY, 0, 1'b0);
+      if (value != 0 && value != k)
+        error($sformatf("WINDOW after a core reset during its write reads %0d, not 0 or %0d", value, k));
+      model.reg_write(A_WINDOW, value, cycle);
+      reg_check(A_ID);
+      reg_check(A_WINDOW);
+      reg_check(port_addr(i % 4, O_WORDS_TX));
+      reg_check(port_addr(i % 4, O_WORDS_RX));
+    end
+
+    // every reset together in mid-traffic
+    configure(1, 0, 5, 6, 4'hF);
+    for (int p = 0; p < 4; p++) restart_link(p);
+    fork
+      link_run(0, 40);
+      link_run(1, 40);
+      link_run(2, 40);
+      link_run(3, 40);
+      begin
+        wait_cycles(400 + $urandom_range(0, 31));
+        fork
+          begin
+            bit [31:0] unused;
+            reg_access(1'b0, A_LEAK, 32'd0, unused, PLACE_ANY, 0, 1'b0);
+          end
+          begin
+            wait_request();
+            #(real'($urandom_range(0, 8)) + 0.1);
+            rst_core_n = 1'b0;
+            rst_reg_n  = 1'b0;
+            reg_abort  = 1'b1;
+            reg_req    = 1'b0;
+            for (int p = 0; p < 4; p++) begin
+              model.dir_reset(p, TX, $realtime, $realtime + 16.0 * rck_period[2 * p], rck_period[2 * p]);
+              model.dir_reset(p, RX, $realtime, $realtime + 16.0 * rck_period[2 * p + 1], rck_period[2 * p + 1]);
+            end
+            rst_tx_n = 4'h0;
+            rst_rx_n = 4'h0;
+            #(16.0 * RCK_SLOW + 0.01);
+            rst_tx_n = 4'hF;
+            rst_rx_n = 4'hF;
+            @(negedge clk_reg);
+            @(negedge clk_reg);
+            repeat (7) @(negedge clk_reg);
+            rst_reg_n = 1'b1;
+            reg_abort = 1'b0;
+            @(negedge clk_core);
+            rst_core_n = 1'b1;
+          end
+        join
+        for (int p = 0; p < 4; p++) link_stop[p] = 1'b1;
+      end
+    join
+    reg_check(A_ID);
+    for (int p = 0; p < 4; p++) begin
+      wait_quiet(p);
+      check_status(p);
+    end
+    configure(1, 0, 5, 6, 4'hF);
+    for (int p = 0; p < 4; p++) restart_link(p);
+    fork
+      link_run(0, 24);
+      link_run(1, 24);
+      link_run(2, 24);
+      link_run(3, 24);
+    join
+    for (int p = 0; p < 4; p++) check_status(p);
+  endtask
+
+  // ----------------------------------------------------------------
+  // Main
+  // ----------------------------------------------------------------
+  initial begin
+    real period_arg;
+    errors        = 0;
+    checks        = 0;
+    cycle         = 0;
+    core_period   = 1.0;
+    core_low_seen = 1'b0;
+    tready_mode   = TREADY_HIGH;
+    tready_percent = 100;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "protocol";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    trace_registers = $test$plusargs("trace_registers");
+    model_trace     = $test$plusargs("trace_model");
+    watchdog_ns = 80000.0;
+    if ($value$plusargs("period_ns=%f", period_arg)) core_period = period_arg;
+    void'($urandom(seed));
+    model = new(VC, core_period);
+    model.trace = model_trace;
+    for (int s = 0; s < STREAMS; s++) begin
+      set_clock(s, RCK_NOM, 0.5, 0.11);
+      fill_idle[s]     = 1'b0;
+      offered[s]       = 0;
+      offered_total[s] = 0;
+    end
+    for (int p = 0; p < 4; p++) begin
+      latency_seen[p]  = 0;
+      link_marker[p]   = -1;
+      link_stop[p]     = 0;
+      link_active[p]   = 0;
+      link_rx_delay[p] = 0;
+    end
+    link_marker_every   = 0;
+    link_nak_percent    = 5;
+    link_return_percent = 45;
+    link_tx_words       = 6;
+    link_rx_words       = 6;
+    $display("test %s seed %0d core period %.4f ns vc_count %0d", test_name, seed, core_period, VC);
+    run_started = 1'b1;
+    case (test_name)
+      "protocol":     test_protocol();
+      "detect":       test_detect();
+      "backpressure": test_backpressure();
+      "timeline":     test_timeline();
+      "skew":         test_skew();
+      "workload":     test_workload();
+      "reset_alone":  test_reset_alone();
+      "reset_phase":  test_reset_phase();
+      default:        error($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+  initial begin : watchdog
+    wait (run_started);
+    #(watchdog_ns);
+    error($sformatf("watchdog after %.0f ns", watchdog_ns));
+    finish_run();
+  end
+
+  task automatic finish_run();
+    foreach (model.faults[i])
+      error($sformatf("bench placement: %s", model.faults[i]));
+    $display("%0d output checks, %0d register reads checked, %0d events taken, %0d compares",
+             checks, reads_checked, events_seen, model.compares);
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL (%0d errors)", errors);
+    $finish;
+  endtask
+
+endmodule
