@@ -388,3 +388,22 @@ clean:
 	rm -rf $(PORT) $(TOP)
 
 -include scripts/checks.mk
+
+# ----------------------------------------------------------------
+# Continuous integration and sign-off
+# ----------------------------------------------------------------
+
+.PHONY: ci signoff
+
+ci:
+	scripts/ci.sh
+
+# A clean rebuild of every level to GDS, a whole sign-off run of the
+# partition and then of the top, and the project's own checks. Each
+# sign-off run writes build/signoff/<level>/ and its verdict line.
+signoff:
+	$(MAKE) clean
+	$(MAKE) layout handoff
+	signoff run signoff/cfm_port.toml -j $(THREADS)
+	signoff run signoff/cfm_top.toml -j $(THREADS)
+	$(MAKE) checks

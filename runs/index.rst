@@ -27,7 +27,19 @@ without macros or partitions).
    02      First placement at VC_COUNT 16     cfm_top      placement  -74.4       -142.8       not run     not run    not run      29,326 [#top]_
    03      Scan-port share 10% (reverted)     cfm_port     placement  +9.2        0            not run     not run    not run      2,985
    03      Scan-port share 10% (reverted)     cfm_top      placement  -31.4       -31.4        not run     not run    not run      29,331 [#top]_
+   04      First layout to GDS                cfm_port     GDS        +27.2       0            +12.4 (FF)  0 [#ovf]_  0 [#drc]_    3,261
+   04      First layout to GDS                cfm_top      GDS        +52.9       0            +7.6 (FF)   0 [#ovf]_  0 [#drc]_    30,526 [#top]_
    ======  =================================  ===========  =========  ==========  ===========  ==========  =========  ===========  ============
 
 .. [#top] The top's figure counts the core's whole cell area, partitions and
    SRAMs included, as the placer reports it.
+
+.. [#ovf] Global routing ended without overflow. After the repair's
+   incremental pass 28 gcell edges (partition) and 6 (top) were one or two
+   tracks over, which detailed routing resolved.
+
+.. [#drc] Router markers, and the kit's DRC deck beyond the rules that stock
+   blocks break.
+
+From run 04 on, WNS and hold are the sign-off command's own figures with
+extracted parasitics and propagated clocks (setup at SS, hold at FF).

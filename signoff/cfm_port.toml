@@ -99,6 +99,25 @@ modes  = ["func"]
 reason = "asynchronous reset pins, each into its own two-stage reset synchronizer"
 
 # ----------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["mir_tx_data[0]", "mir_tx_data[1]", "mir_tx_data[2]", "mir_tx_data[3]", "mir_tx_data[4]", "mir_tx_data[5]", "mir_tx_data[6]", "mir_tx_data[7]", "mir_tx_data[8]", "mir_tx_data[9]", "mir_tx_data[10]", "mir_tx_data[11]", "mir_tx_data[12]", "mir_tx_data[13]", "mir_tx_data[14]", "mir_tx_data[15]", "mir_tx_data[16]", "mir_tx_data[17]", "mir_tx_data[18]", "mir_tx_data[19]", "mir_tx_data[20]", "mir_tx_data[21]", "mir_tx_data[22]", "mir_tx_data[23]", "mir_tx_data[24]", "mir_tx_data[25]", "mir_tx_data[26]", "mir_tx_data[27]", "mir_rx_data[0]", "mir_rx_data[1]", "mir_rx_data[2]", "mir_rx_data[3]", "mir_rx_data[4]", "mir_rx_data[5]", "mir_rx_data[6]", "mir_rx_data[7]", "mir_rx_data[8]", "mir_rx_data[9]", "mir_rx_data[10]", "mir_rx_data[11]", "mir_rx_data[12]", "mir_rx_data[13]", "mir_rx_data[14]", "mir_rx_data[15]", "mir_rx_data[16]", "mir_rx_data[17]", "mir_rx_data[18]", "mir_rx_data[19]", "mir_rx_data[20]", "mir_rx_data[21]", "mir_rx_data[22]", "mir_rx_data[23]", "mir_rx_data[24]", "mir_rx_data[25]", "mir_rx_data[26]", "mir_rx_data[27]"]
+reason = "descriptor payload, bits 27 to 0 of each mirror word, which the monitor carries in the word but never reads"
+
+[[allow]]
+what   = "unread_input"
+names  = ["mir_tx_data[44]", "mir_tx_data[45]", "mir_tx_data[46]", "mir_tx_data[47]", "mir_tx_data[48]", "mir_tx_data[49]", "mir_tx_data[50]", "mir_tx_data[51]"]
+reason = "count field of the transmit direction, which only credit returns carry and which the monitor reads on the receive direction alone"
+
+[[allow]]
+what   = "unread_input"
+names  = ["cfg_data[12]", "cfg_data[13]", "cfg_data[14]", "cfg_data[15]"]
+reason = "no configuration register of the partition is wider than 12 bits"
+
+# ----------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------
 

@@ -93,6 +93,15 @@ from   = ["u_regs.hold_write_q", "u_regs.hold_addr_q", "u_regs.hold_wdata_q", "u
 reason = "request payload and read data, loaded before their level rises, held until it is answered, and taken only after the synchronized level"
 
 # ----------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "the register port is 32 bits wide, and no writable register is wider than 16 bits"
+
+# ----------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------
 
