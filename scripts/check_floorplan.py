@@ -433,8 +433,11 @@ def check_scan(level, design, macros):
         synchronizers = [inst for inst in chain if SYNCHRONIZER.search(inst)]
         if synchronizers:
             problems.append(f"chain {index}: synchronizer {synchronizers[0]}")
+        # Falling-edge flops form one block ahead of the rising-edge ones,
+        # which one rising-edge flop at the scan input may lead.
         edges = [design["components"][inst]["master"].startswith("SDFL") for inst in chain]
-        if edges != sorted(edges, reverse=True):
+        body = edges[1:] if len(edges) > 1 and not edges[0] and edges[1] else edges
+        if body != sorted(body, reverse=True):
             problems.append(f"chain {index}: a falling-edge flop after a rising-edge one")
         print(f"      chain {index:2d} {domain:9s} {len(chain):5d} flops")
 

@@ -13,15 +13,17 @@ set_propagated_clock [all_clocks]
 # Sinks of each clock
 # ----------------------------------------------------------------
 
-# Register clock pins and the SRAMs' clock pins. Clock gates are no
-# sinks. The arrival is that of the edge the sink is triggered by,
-# taken late, less the time of that edge at the clock's port.
+# Register clock pins and the SRAMs' clock pins, the latter in a group
+# of their own. Clock gates are no sinks. The arrival is that of the
+# edge the sink is triggered by, taken late, less the time of that edge
+# at the clock's port.
 set sram_clock_pins {}
 foreach cell [get_cells *] {
     if {[get_property $cell ref_name] eq "fakeram_256x64"} {
         lappend sram_clock_pins [get_pins [get_full_name $cell]/clk]
     }
 }
+set sram_pin_names [lmap pin $sram_clock_pins {get_full_name $pin}]
 if {[llength $sram_clock_pins] != 8} {
     error "expected 8 SRAMs at the top, found [llength $sram_clock_pins]"
 }
@@ -49,6 +51,8 @@ foreach clock [all_clocks] {
         set group top
         if {[regexp {^(u_port[0-3])/} $name -> partition]} {
             set group $partition
+        } elseif {[lsearch -exact $::sram_pin_names $name] >= 0} {
+            set group sram
         }
         if {![dict exists $groups $group]} {
             dict set groups $group [list 0 1e30 "" -1e30 ""]

@@ -42,23 +42,42 @@ proc scan_clock_domain {inst} {
 # ----------------------------------------------------------------
 
 # Falling-edge flops come first, so that each bit moves one place a
-# cycle. Each group is taken row by row, in alternate directions.
-proc scan_order {flops} {
+# cycle, and each group is taken row by row, in alternate directions.
+# Where a chain holds both edges, the rising-edge flop nearest its scan
+# input leads it: the scan input then has a full cycle to cross the
+# level, and the half-cycle step to the falling-edge flops stays within
+# the domain's own region.
+proc scan_order {flops port_x port_y} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     set row_pitch [expr {round(2.16 * $dbu)}]
     set keyed {}
+    set lead ""
+    set lead_distance 0
+    set falling_count 0
     foreach inst $flops {
         lassign [$inst getLocation] x y
         set falling [string match SDFL* [[$inst getMaster] getName]]
         set band [expr {$y / $row_pitch}]
         set along [expr {($band % 2) ? -$x : $x}]
         lappend keyed [list [expr {$falling ? 0 : 1}] $band $along $inst]
+        set distance [expr {abs($x - $port_x) + abs($y - $port_y)}]
+        if {$falling} {
+            incr falling_count
+        } elseif {$lead eq "" || $distance < $lead_distance} {
+            set lead $inst
+            set lead_distance $distance
+        }
     }
     # lsort is stable, so the last key sorted is the first that counts.
     set ordered [lsort -integer -index 2 $keyed]
     set ordered [lsort -integer -index 1 $ordered]
     set ordered [lsort -integer -index 0 $ordered]
-    return [lmap entry $ordered {lindex $entry 3}]
+    set ordered [lmap entry $ordered {lindex $entry 3}]
+    if {$falling_count == 0 || $lead eq ""} {
+        return $ordered
+    }
+    set position [lsearch -exact $ordered $lead]
+    return [linsert [lreplace $ordered $position $position] 0 $lead]
 }
 
 # ----------------------------------------------------------------
@@ -167,7 +186,10 @@ proc scan_stitch {chains first report} {
         for {set part 0} {$part < $count} {incr part} {
             set begin [expr {$part * $total / $count}]
             set end   [expr {($part + 1) * $total / $count - 1}]
-            set chain [scan_order [lrange $flops $begin $end]]
+            set port_box [[$block findBTerm "scan_in\[$index\]"] getBBox]
+            set chain [scan_order [lrange $flops $begin $end] \
+                           [expr {([$port_box xMin] + [$port_box xMax]) / 2}] \
+                           [expr {([$port_box yMin] + [$port_box yMax]) / 2}]]
 
             set previous [scan_port_net "scan_in\[$index\]"]
             foreach inst $chain {
