@@ -30,25 +30,6 @@ puts "scan chains: $lengths"
 
 buffer_ports
 
-# The mirror words go straight from their pins to the capture flops
-# beside them. A port buffer there took 16 ps of the half cycle at FF,
-# where the capture had no more than 5 ps to spare.
-set mirror_ports [port_names {mir_tx_valid mir_tx_data* mir_rx_valid mir_rx_data*}]
-set mirror_buffers {}
-foreach port $mirror_ports {
-    foreach iterm [[[[ord::get_db_block] findBTerm $port] getNet] getITerms] {
-        set inst [$iterm getInst]
-        if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
-            lappend mirror_buffers [$inst getName]
-        }
-    }
-}
-# Called without instances, remove_buffers strips every buffer.
-if {[llength $mirror_buffers] > 0} {
-    remove_buffers {*}$mirror_buffers
-}
-puts "mirror inputs: [llength $mirror_buffers] of [llength $mirror_ports] port buffers removed"
-
 global_placement -incremental -timing_driven -density $place_density
 estimate_parasitics -placement
 repair_design
