@@ -70,6 +70,8 @@
     "seconds": 40,
     "plusargs": [
       "+test=protocol +seed=1",
+      "+test=rules +seed=10",
+      "+test=ranges +seed=11",
       "+test=detect +seed=2",
       "+test=backpressure +seed=3",
       "+test=timeline +seed=4",

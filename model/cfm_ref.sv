@@ -56,6 +56,7 @@ package cfm_ref;
     int idle_hi;
     int naks;
     int retx;
+    int retx_slack;
     int d_lo;
     int d_hi;
     bit skew_error;
@@ -77,6 +78,7 @@ package cfm_ref;
     longint    pop_min;
     longint    pop_max;
     real       nominal;
+    bit        pair;
   } word_t;
 
   typedef struct {
@@ -169,7 +171,13 @@ package cfm_ref;
     end else begin
       d_field = signed5(word[7:3]);
       if (word[39:24] != e.rec.naks[15:0]) return 1'b0;
-      if (word[23:8] != e.rec.retx[15:0]) return 1'b0;
+      if (e.rec.retx_slack == 0) begin
+        if (word[23:8] != e.rec.retx[15:0]) return 1'b0;
+      end else begin
+        int diff = (int'(word[23:8]) - e.rec.retx) & 16'hFFFF;
+        if (diff >= 32768) diff -= 65536;
+        if (diff > e.rec.retx_slack || diff < -e.rec.retx_slack) return 1'b0;
+      end
       if (d_field < e.rec.d_lo || d_field > e.rec.d_hi) return 1'b0;
       if (word[2] != e.rec.skew_error) return 1'b0;
       if (word[1] != e.rec.underflow) return 1'b0;
@@ -252,6 +260,8 @@ package cfm_ref;
     longint  enable_unsure_until;
     int      naks            [PORTS];
     int      retx            [PORTS];
+    int      retx_slack      [PORTS];
+    int      last_vc         [PORTS];
     bit      ovf             [PORTS][2];
     bit      skew_error      [PORTS];
     bit      underflow       [PORTS];
@@ -380,6 +390,8 @@ package cfm_ref;
       end
       naks[p] = 0;
       retx[p] = 0;
+      retx_slack[p] = 0;
+      last_vc[p] = vc_count - 1;
     endfunction
 
     function void core_reset_assert(longint k);
@@ -509,6 +521,11 @@ package cfm_ref;
       hint_hi[p] = hi;
     endfunction
 
+    // The bench lets words meet an enable on purpose, so the count may be off.
+    function void allow_retx_slack(int p, int slack);
+      retx_slack[p] = slack;
+    endfunction
+
     function void set_skew(int p, int d);
       d_lo[p] = d;
       d_hi[p] = d;
@@ -557,7 +574,8 @@ package cfm_ref;
     endfunction
 
     // A word offered on a mirror stream, captured at t_capture.
-    function void offer(int p, int dir, bit [71:0] data, real t_capture, real t_write);
+    function void offer(int p, int dir, bit [71:0] data, real t_capture, real t_write,
+                       bit pair = 1'b0);
       flight_t f;
       word_t   w;
       int      i;
@@ -581,6 +599,7 @@ package cfm_ref;
       w.t_write   = t_write;
       w.pop_min   = f.pop_min;
       w.pop_max   = f.pop_max;
+      w.pair      = pair;
       w.nominal   = t_capture + (LAT_MIN + LAT_MAX) / 2.0 +
                     period * real'(wait_lo(p, dir) + wait_hi(p, dir)) / 2.0;
       i = pending[p].size();
@@ -599,6 +618,17 @@ package cfm_ref;
       int delta    = (seq - acked[p][v]) & 4095;
       int inflight = (newest[p][v] - acked[p][v]) & 4095;
       return delta >= 1 && delta <= inflight;
+    endfunction
+
+    // A nak may name the frame after the newest one.
+    function bit in_nak_window(int p, int v, int seq);
+      int delta    = (seq - acked[p][v]) & 4095;
+      int inflight = (newest[p][v] - acked[p][v]) & 4095;
+      return delta >= 1 && delta <= inflight + 1;
+    endfunction
+
+    function bit behind_acked(int p, int v, int seq);
+      return ((acked[p][v] - seq) & 4095) <= 2047;
     endfunction
 
     function void apply_marker(int p, word_t w);
@@ -655,46 +685,30 @@ package cfm_ref;
       end
     endfunction
 
-    function void apply_word(int p, word_t w);
+    // Table changes of one tracked message. The credit change is returned in
+    // delta and applied once by settle, so a same-cycle pair is one net update.
+    function void apply_message(int p, word_t w, inout int delta, inout bit progress);
       bit [3:0] kind  = w.data[71:68];
       int       v     = w.data[67:64];
       int       seq   = w.data[63:52];
       int       count = w.data[51:44];
-      bit       was_active, now_active, progress;
       int       next_acked;
-      if (trace) $display("model edge %0d: port %0d %s word %h pop %0d..%0d", now, p,
-                          w.dir == TX ? "tx" : "rx", w.data[71:44], w.pop_min, w.pop_max);
-      if (kind == KIND_MARKER) begin
-        apply_marker(p, w);
-        return;
-      end
-      if (!tracking[p]) return;
-      if (v >= vc_count) begin
-        bad_vc[p] = 1'b1;
-        return;
-      end
-      was_active   = active(p, v);
-      progress = 1'b0;
       case (kind)
         KIND_FRAME: begin
           if (seq == ((newest[p][v] + 1) & 4095)) begin
-            credits[p][v] = (credits[p][v] < 4095) ? credits[p][v] + 1 : 4095;
-            newest[p][v]  = seq;
-          end else if (in_window(p, v, seq)) begin
+            delta++;
+            newest[p][v] = seq;
+          end else if (in_window(p, v, seq) || behind_acked(p, v, seq)) begin
             retx[p] = (retx[p] + 1) & 16'hFFFF;
           end else begin
-            seq_error[p]  = 1'b1;
-            credits[p][v] = (credits[p][v] < 4095) ? credits[p][v] + 1 : 4095;
-            newest[p][v]  = seq;
+            seq_error[p] = 1'b1;
+            delta++;
+            newest[p][v] = seq;
           end
         end
         KIND_CREDIT: begin
-          if (count > credits[p][v]) begin
-            credits[p][v] = 0;
-            underflow[p]  = 1'b1;
-          end else
-            credits[p][v] -= count;
-          progress = (count > 0);
+          delta   -= count;
+          progress = progress || (count > 0);
         end
         KIND_ACK: begin
           if (in_window(p, v, seq)) begin
@@ -705,24 +719,84 @@ package cfm_ref;
         end
         KIND_NAK: begin
           naks[p] = (naks[p] + 1) & 16'hFFFF;
-          if (in_window(p, v, seq)) begin
+          if (in_nak_window(p, v, seq)) begin
             next_acked  = (seq - 1) & 4095;
-            progress    = (next_acked != acked[p][v]);
+            progress    = progress || (next_acked != acked[p][v]);
             acked[p][v] = next_acked;
           end else
             underflow[p] = 1'b1;
         end
         default: ;
       endcase
-      now_active = active(p, v);
-      if (!now_active)
+    endfunction
+
+    function void settle(int p, int v, int delta, bit was_active, bit progress,
+                         longint pop_min, longint pop_max);
+      int net = credits[p][v] + delta;
+      if (net < 0) begin
+        credits[p][v] = 0;
+        underflow[p]  = 1'b1;
+      end else
+        credits[p][v] = (net > 4095) ? 4095 : net;
+      if (!active(p, v))
         idle_run[p][v] = 1'b0;
       else if (progress || !was_active) begin
         idle_run[p][v]     = 1'b1;
-        idle_from_lo[p][v] = w.pop_min + 3;
-        idle_from_hi[p][v] = w.pop_max + 3;
+        idle_from_lo[p][v] = pop_min + 3;
+        idle_from_hi[p][v] = pop_max + 3;
       end
-      mark_vc_unsure(p, v, w.pop_min + 1, w.pop_max + STALL_LAG);
+      mark_vc_unsure(p, v, pop_min + 1, pop_max + STALL_LAG);
+    endfunction
+
+    function bit tracked_here(int p, word_t w);
+      if (w.data[71:68] == KIND_MARKER || !tracking[p]) return 1'b0;
+      if (w.data[67:64] >= vc_count) begin
+        bad_vc[p] = 1'b1;
+        return 1'b0;
+      end
+      return 1'b1;
+    endfunction
+
+    function void apply_word(int p, word_t w);
+      int v     = w.data[67:64];
+      int delta = 0;
+      bit was_active;
+      bit progress = 1'b0;
+      if (trace) $display("model edge %0d: port %0d %s word %h pop %0d..%0d", now, p,
+                          w.dir == TX ? "tx" : "rx", w.data[71:44], w.pop_min, w.pop_max);
+      if (w.data[71:68] == KIND_MARKER) begin
+        apply_marker(p, w);
+        return;
+      end
+      if (!tracked_here(p, w)) return;
+      was_active = active(p, v);
+      apply_message(p, w, delta, progress);
+      settle(p, v, delta, was_active, progress, w.pop_min, w.pop_max);
+    endfunction
+
+    // A frame start and an rx message that the bench lines up in one cycle.
+    function void apply_pair(int p, word_t first, word_t second);
+      word_t tx_word = (first.dir == TX) ? first : second;
+      word_t rx_word = (first.dir == TX) ? second : first;
+      int    v       = tx_word.data[67:64];
+      int    delta   = 0;
+      bit    was_active;
+      bit    progress = 1'b0;
+      if (trace) $display("model edge %0d: port %0d pair %h %h", now, p, tx_word.data[71:44],
+                          rx_word.data[71:44]);
+      if (tx_word.dir == rx_word.dir || rx_word.data[67:64] != v ||
+          tx_word.data[71:68] != KIND_FRAME || rx_word.data[71:68] == KIND_MARKER) begin
+        fault($sformatf("port %0d pair %h %h is no frame start and rx message of one VC", p,
+                        first.data[71:44], second.data[71:44]));
+        apply_word(p, first);
+        apply_word(p, second);
+        return;
+      end
+      if (!tracked_here(p, tx_word) || !tracked_here(p, rx_word)) return;
+      was_active = active(p, v);
+      apply_message(p, tx_word, delta, progress);
+      apply_message(p, rx_word, delta, progress);
+      settle(p, v, delta, was_active, progress, tx_word.pop_min, tx_word.pop_max);
     endfunction
 
     function void idle_bounds(int p, int v, longint k, output int lo, output int hi);
@@ -795,6 +869,7 @@ package cfm_ref;
       end
       r.naks       = naks[p];
       r.retx       = retx[p];
+      r.retx_slack = retx_slack[p];
       r.d_lo       = d_lo[p];
       r.d_hi       = d_hi[p];
       r.skew_error = skew_error[p];
@@ -817,10 +892,17 @@ package cfm_ref;
       if (freeze_unsure_until[p] >= e - 1 && freeze_unsure_from[p] <= e + 8 && snap_valid[p])
         fault($sformatf("port %0d freeze change near the record at edge %0d", p, e));
       if (!snap_valid[p]) begin
-        if (!snap_tracking[p]) fill[p] = 0;
+        if (!snap_tracking[p]) begin
+          fill[p]    = 0;
+          last_vc[p] = vc_count - 1;
+        end
         return;
       end
       n = snap[p];
+
+      // an enable while tracking restarts the rotation, and with it the fill count
+      if (n.vc != (last_vc[p] + 1) % vc_count) fill[p] = 0;
+      last_vc[p] = n.vc;
       if (!freeze[p] && w_size > 0 && fill[p] >= w_size) begin
         o = ring[p][0][(wp[p] - w_size) & 255];
         if (!o.known) fault($sformatf("port %0d compare against an unknown entry", p));
@@ -842,6 +924,8 @@ package cfm_ref;
         if ((leak || storm || stall_flag == 1) &&
             enable_unsure_until >= e + 2 && enable_unsure_from <= e + 7)
           fault($sformatf("port %0d event near an EVENT_ENABLE change at edge %0d", p, e));
+        if ((leak || storm || stall_flag == 1) && event_enable[p] && n.retx_slack != 0)
+          fault($sformatf("port %0d event while its retransmission count is not known", p));
         if ((leak || storm || stall_flag == 1) && event_enable[p]) begin
           event_t ev;
           bit [11:0] credits_bits = n.credits[11:0];
@@ -1224,7 +1308,18 @@ package cfm_ref;
       for (int p = 0; p < PORTS; p++) begin
         while (pending[p].size() != 0 && pending[p][0].pop_max <= k) begin
           word_t w = pending[p].pop_front();
-          apply_word(p, w);
+          int    mate = -1;
+          if (w.pair)
+            for (int i = 0; i < pending[p].size() && mate < 0; i++)
+              if (pending[p][i].pair && pending[p][i].dir != w.dir) mate = i;
+          if (mate >= 0) begin
+            word_t m = pending[p][mate];
+            pending[p].delete(mate);
+            apply_pair(p, w, m);
+          end else begin
+            if (w.pair) fault($sformatf("port %0d paired word %h has no mate", p, w.data[71:44]));
+            apply_word(p, w);
+          end
         end
         pend_marker_min[p] = 64'h7FFF_FFFF_FFFF;
         for (int v = 0; v < MAX_VC; v++) pend_vc_min[p][v] = 64'h7FFF_FFFF_FFFF;

@@ -110,3 +110,12 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are put in after synthesis; scan_en and test_mode are 0 in functional operation"
+
+# ----------------------------------------------------------------
+# Coverage
+# ----------------------------------------------------------------
+
+[[coverage.exclude]]
+module = "cfm_regs"
+text   = ["default: begin"]
+reason = "core_state_q resets to CORE_IDLE and is only ever assigned the six named states, so codes 6 and 7 cannot occur"

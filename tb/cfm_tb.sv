@@ -50,6 +50,7 @@ module cfm_tb;
   localparam int PLACE_PART = 1;
   localparam int PLACE_TOP  = 2;
   localparam int PLACE_AT   = 3;
+  localparam int PLACE_SLOT = 4;
 
   function automatic bit [11:0] port_addr(int p, int offset);
     return 12'h100 + 12'h040 * p[1:0] + offset[5:0];
@@ -188,6 +189,7 @@ module cfm_tb;
     bit [71:0] data;
     real       cap_min;
     real       cap_max;
+    bit        pair;
   } item_t;
 
   item_t   stream_q      [STREAMS][$];
@@ -210,6 +212,7 @@ module cfm_tb;
   endfunction
 
   function automatic void next_word(int s, output bit valid, output bit [71:0] data);
+    bit  pair      = 1'b0;
     int  p         = s / 2;
     int  dir       = s % 2;
     real t_capture = $realtime + cur_period[s] * cur_duty[s];
@@ -223,6 +226,7 @@ module cfm_tb;
                         t_capture, item.cap_max));
       valid = 1'b1;
       data  = item.data;
+      pair  = item.pair;
     end else if (fill_idle[s]) begin
       valid = 1'b1;
       data  = idle_word(dir);
@@ -233,7 +237,7 @@ module cfm_tb;
     if (valid) begin
       offered[s]++;
       offered_total[s]++;
-      model.offer(p, dir, data, t_capture, t_write);
+      model.offer(p, dir, data, t_capture, t_write, pair);
     end
   endfunction
 
@@ -358,8 +362,11 @@ module cfm_tb;
   int  place_hi;
   longint place_target_lo;
   longint place_target_hi;
+  int  place_slot_lo;
+  int  place_slot_hi;
   bit  reg_abort  = 1'b0;
   int   requests_raised = 0;
+  longint request_edge;
   bit        rq_pending = 1'b0;
   int        rq_asked   = 0;
   int        rq_served  = 0;
@@ -398,6 +405,7 @@ module cfm_tb;
         end
       end
       PLACE_AT: return x >= place_target_lo && x <= place_target_hi;
+      PLACE_SLOT: return slot_offset(x, p) >= place_slot_lo && slot_offset(x, p) <= place_slot_hi;
       default: ;
     endcase
     return 1'b1;
@@ -473,6 +481,7 @@ module cfm_tb;
         reg_addr  = rq_addr;
         reg_wdata = rq_wdata;
         reg_req   = 1'b1;
+        request_edge = x;
         requests_raised++;
         rc = null;
         if (rq_check && calibrated) begin
@@ -743,6 +752,7 @@ module cfm_tb;
         item.data    = words[i];
         item.cap_min = lo;
         item.cap_max = hi;
+        item.pair    = 1'b0;
         stream_q[s].push_back(item);
       end
     end
@@ -977,7 +987,7 @@ module cfm_tb;
 
   // Sends first on one direction and second on the other, captured gap ns later.
   task automatic send_pair(int p, int first_dir, bit [71:0] first, bit [71:0] second,
-                           real gap, output longint n);
+                           real gap, output longint n, input bit pair = 1'b0);
     int     s1 = 2 * p + first_dir;
     int     s2 = 2 * p + 1 - first_dir;
     real    lo1, hi1, lo2, hi2;
@@ -993,11 +1003,15 @@ module cfm_tb;
     item.data    = first;
     item.cap_min = lo1;
     item.cap_max = hi1;
+    item.pair    = pair;
     seen_before = captured[s1];
     stream_q[s1].push_back(item);
     item.data    = second;
     item.cap_max = hi2;
-    if (gap < 2.5) begin
+    if (pair) begin
+      item.cap_min = lo1;
+      stream_q[s2].push_back(item);
+    end else if (gap < 2.5) begin
       item.cap_min = lo1 + gap - 0.005;
       stream_q[s2].push_back(item);
     end else begin
@@ -1387,6 +1401,15 @@ module cfm_tb;
     join
     wait_cycles(32 * VC + 64);
     tready_mode = TREADY_HIGH;
+    wait_cycles(40);
+    reg_check(A_EVENT_STATUS);
+
+    // core reset with an event waiting in the output register
+    tready_mode = TREADY_LOW;
+    stall_all(0, 3);
+    while (!model.out_valid) @(posedge clk_core);
+    wait_cycles(5);
+    core_reset_pulse(80);
     wait_cycles(40);
     reg_check(A_EVENT_STATUS);
   endtask
@@ -1975,6 +1998,292 @@ module cfm_tb;
   endtask
 
   // ----------------------------------------------------------------
+  // Cases found by the protocol models
+  // ----------------------------------------------------------------
+  // A frame start and an rx message of one VC, captured on one edge of the
+  // port's two clocks, which the bench runs in phase.
+  task automatic send_paired(int p, bit [71:0] tx_word, bit [71:0] rx_word);
+    longint n;
+    send_pair(p, TX, tx_word, rx_word, 0.0, n, 1'b1);
+    wait_edge(model.sample_edge(p, n) + 1);
+  endtask
+
+  // Frame starts that are new to the old tables and behind the loaded
+  // acked point, captured from lead ns around the core edge of the enable.
+  task automatic enable_burst(int p, int v, int credits, int newest, real lead);
+    int     first = (model.newest[p][v] + 1) & 4095;
+    int     seen;
+    item_t  item;
+    set_start(p, v, credits, 0, newest);
+    wait_quiet(p);
+    model.allow_retx_slack(p, 10);
+    place_slot_lo = 4;
+    place_slot_hi = 8;
+    seen = requests_raised;
+    fork
+      reg_wr(A_ENABLE, 32'(1) << p, PLACE_SLOT, p);
+      begin
+        while (requests_raised == seen) @(posedge clk_core);
+        for (int i = 0; i < 10; i++) begin
+          item.data    = w_frame(v, first + i);
+          item.cap_min = model.edge_time(request_edge) + lead;
+          item.cap_max = item.cap_min + 40.0;
+          item.pair    = 1'b0;
+          stream_q[2 * p].push_back(item);
+        end
+      end
+    join
+    wait_quiet(p);
+    check_sample(p, v);
+  endtask
+
+  task automatic test_rules();
+    bit [71:0] tx[$];
+    bit [71:0] rx[$];
+    bit [71:0] none[$];
+    longint    n;
+    power_up(1'b0);
+    all_fill(1'b1);
+    configure(1, 0, 0, 0, 4'hF);
+    enable_port(0);
+
+    // nak of newest+1 after a replayed copy, and the window's far edge
+    tx = {w_frame(1, 1)};
+    rx = {};
+    send_wait(0, tx, rx);
+    send_wait(0, tx, rx);
+    tx = {};
+    rx = {w_nak(1, 2)};
+    send_wait(0, tx, rx);
+    check_sample(0, 1);
+    check_status(0);
+    rx = {w_nak(1, 3)};
+    send_wait(0, tx, rx);
+    check_sample(0, 1);
+    check_status(0);
+    clear_status(0);
+
+    // retransmissions at and behind the acked point
+    tx = {w_frame(2, 1), w_frame(2, 2), w_frame(2, 3)};
+    rx = {};
+    send_wait(0, tx, rx);
+    tx = {};
+    rx = {w_ack(2, 2)};
+    send_wait(0, tx, rx);
+    send_pair(0, RX, w_ack(2, 3), w_frame(2, 3), 1.3, n);
+    wait_edge(model.sample_edge(0, n) + 1);
+    tx = {w_frame(2, 2), w_frame(2, (3 - 2047) & 4095)};
+    rx = {};
+    send_wait(0, tx, rx);
+    check_sample(0, 2);
+    check_status(0);
+    tx = {w_frame(2, (3 - 2048) & 4095)};
+    send_wait(0, tx, rx);
+    check_sample(0, 2);
+    check_status(0);
+    clear_status(0);
+    for (int first = 3; first < VC; first += 6) begin
+      int last = (first + 5 < VC - 1) ? first + 5 : VC - 1;
+      tx = {};
+      rx = {};
+      for (int v = first; v <= last; v++) begin
+        tx.push_back(w_frame(v, 1));
+        tx.push_back(w_frame(v, 2));
+        rx.push_back(w_ack(v, 2));
+      end
+      send_wait(0, tx, none);
+      send_wait(0, none, rx);
+      tx = {};
+      for (int v = first; v <= last; v++) tx.push_back(w_frame(v, 1));
+      send_wait(0, tx, none);
+    end
+    check_status(0);
+
+    // start values read, a return and an ack slip in, the procedure redone
+    tx = {w_frame(0, 1), w_frame(0, 2), w_frame(0, 3), w_frame(0, 4), w_frame(0, 5)};
+    rx = {};
+    send_wait(1, tx, rx);
+    set_start(1, 0, 5, 5, 5);
+    tx = {};
+    rx = {w_credit(0, 2), w_ack(0, 2)};
+    send_wait(1, tx, rx);
+    enable_port(1);
+    wait_quiet(1);
+    tx = {w_frame(0, 3)};
+    rx = {w_ack(0, 9)};
+    send_wait(1, tx, rx);
+    check_sample(1, 0);
+    check_status(1);
+    set_start(1, 0, 3, 3, 5);
+    enable_port(1);
+    wait_quiet(1);
+    check_sample(1, 0);
+    check_status(1);
+    reg_check(port_addr(1, O_RING));
+    tx = {};
+    rx = {w_credit(0, 3), w_ack(0, 5)};
+    send_wait(1, tx, rx);
+    check_sample(1, 0);
+    check_status(1);
+    clear_status(1);
+
+    // enable with no start values while a credit is outstanding
+    tx = {w_frame(3, 1)};
+    rx = {};
+    send_wait(2, tx, rx);
+    enable_port(2);
+    wait_quiet(2);
+    tx = {};
+    rx = {w_credit(3, 1)};
+    send_wait(2, tx, rx);
+    check_status(2);
+    tx = {w_frame(3, 2)};
+    rx = {};
+    send_wait(2, tx, rx);
+    check_status(2);
+    clear_status(2);
+
+    // frame start and rx message of one VC in one cycle
+    set_start(3, 4, 4095, 1, 10);
+    enable_port(3);
+    wait_quiet(3);
+    send_paired(3, w_frame(4, 11), w_credit(4, 1));
+    send_paired(3, w_frame(5, 1), w_credit(5, 1));
+    send_paired(3, w_frame(6, 1), w_ack(6, 1));
+    send_paired(3, w_frame(7, 1), w_nak(7, 2));
+    send_paired(3, w_frame(4, 12), w_credit(4, 0));
+    check_sample(3, 4);
+    check_sample(3, 5);
+    check_sample(3, 6);
+    check_sample(3, 7);
+    check_status(3);
+    send_paired(3, w_frame(8, 1), w_credit(8, 2));
+    send_paired(3, w_frame(9, 1), w_ack(9, 2));
+    check_sample(3, 8);
+    check_status(3);
+    clear_status(3);
+    send_paired(3, w_frame(9, 2), w_nak(9, 3));
+    for (int v = 10; v < VC; v++) send_paired(3, w_frame(v, 1), w_nak(v, 2));
+    check_sample(3, 9);
+    check_status(3);
+
+    // enable with frame starts in the pipeline
+    enable_burst(2, 9, 7, 1000, -4.0);
+    enable_burst(2, 10, 6, 1500, -3.4);
+    enable_burst(2, 11, 5, 2000, -2.8);
+    check_status(2);
+    for (int v = 0; v < 4; v++) begin
+      tx = {w_frame(v, 1), w_frame(v, 2), w_frame(v, 3)};
+      rx = {};
+      send_wait(2, tx, rx);
+      tx = {};
+      rx = {w_ack(v, 1)};
+      send_wait(2, tx, rx);
+      wait_cycles(400);
+      rx = {w_nak(v, 2)};
+      send_wait(2, tx, rx);
+      check_sample(2, v);
+    end
+    check_status(2);
+
+    // tracking lost with an underflowing return or a bad ack just ahead
+    tx = {w_marker(7)};
+    rx = {};
+    for (int i = 0; i < 9; i++) rx.push_back(idle_word(RX));
+    rx.push_back(w_credit(2, 5));
+    rx.push_back(idle_word(RX));
+    rx.push_back(w_marker(7));
+    send_wait(1, tx, rx);
+    check_status(1);
+    if (model.tracking[1] || !model.underflow[1]) error("bench: port 1 kept tracking");
+    clear_status(1);
+    enable_port(1);
+    wait_quiet(1);
+    tx = {w_marker(8)};
+    rx = {};
+    for (int i = 0; i < 10; i++) rx.push_back(idle_word(RX));
+    rx.push_back(w_ack(3, 9));
+    rx.push_back(w_marker(8));
+    send_wait(1, tx, rx);
+    check_status(1);
+    clear_status(1);
+    for (int p = 0; p < 4; p++) check_status(p);
+  endtask
+
+  // ----------------------------------------------------------------
+  // Wide values: skew at six words, long windows, idle at its limit
+  // ----------------------------------------------------------------
+  task automatic hold_skew(int p, int first, real delta);
+    for (int i = 0; i < 48; i++) begin
+      align(p, first + i, delta);
+      reg_check(port_addr(p, O_STATUS));
+    end
+    expect_skew(p, (delta > 0.0) ? 7 : -8, (delta > 0.0) ? 8 : -7);
+  endtask
+
+  task automatic test_ranges();
+    bit [71:0] tx[$];
+    bit [71:0] rx[$];
+    bit [71:0] none[$];
+    power_up(1'b0);
+    all_fill(1'b1);
+    configure(0, 4095, 0, 0, 4'hF);
+
+    // markers pass every buffer entry while either direction waits
+    fork
+      hold_skew(0, 0, -6.0 * RCK_NOM);
+      hold_skew(3, 0, 6.0 * RCK_NOM);
+    join
+    check_status(0);
+    check_status(3);
+    fork
+      hold_skew(0, 48, 6.0 * RCK_NOM);
+      hold_skew(3, 48, -6.0 * RCK_NOM);
+    join
+    align(0, 96, 0.0);
+    align(3, 96, 0.0);
+    check_status(0);
+    check_status(3);
+
+    // frames in flight and credits far above one byte on every VC
+    for (int v = 0; v < VC; v++) begin
+      set_start(0, v, 300 + 7 * v, 300 + v, 300 + v);
+      set_start(3, v, 3000 + 7 * v, 2400 + v, 2400 + v);
+    end
+    enable_port(0);
+    enable_port(3);
+    wait_quiet(0);
+    wait_quiet(3);
+    for (int half = 0; half < 2; half++) begin
+      tx = {};
+      rx = {};
+      for (int v = 8 * half; v < 8 * half + 8; v++) rx.push_back(w_ack(v, 280 + v));
+      send_wait(0, tx, rx);
+      for (int v = 8 * half; v < 8 * half + 8; v++) tx.push_back(w_frame(v, 2401 + v));
+      send_wait(3, tx, none);
+      tx = {};
+      rx = {};
+      for (int v = 8 * half; v < 8 * half + 8; v++) rx.push_back(w_ack(v, 2380 + v));
+      send_wait(3, tx, rx);
+    end
+    check_sample(0, 13);
+    check_sample(3, 13);
+    check_status(0);
+    check_status(3);
+
+    // no progress until idle saturates and the stall flags rise at the top threshold
+    wait_cycles(16 * 4096 + 600);
+    check_sample(0, 10);
+    check_sample(3, 10);
+    check_sample(3, 2);
+    tx = {};
+    rx = {w_credit(10, 255), w_ack(10, 2400 + 10)};
+    send_wait(3, tx, rx);
+    check_sample(3, 10);
+    for (int p = 0; p < 4; p++) check_status(p);
+  endtask
+
+  // ----------------------------------------------------------------
   // Main
   // ----------------------------------------------------------------
   initial begin
@@ -1990,7 +2299,7 @@ module cfm_tb;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     trace_registers = $test$plusargs("trace_registers");
     model_trace     = $test$plusargs("trace_model");
-    watchdog_ns = 80000.0;
+    watchdog_ns = (test_name == "ranges") ? 160000.0 : 80000.0;
     if ($value$plusargs("period_ns=%f", period_arg)) core_period = period_arg;
     void'($urandom(seed));
     model = new(VC, core_period);
@@ -2015,18 +2324,92 @@ module cfm_tb;
     link_rx_words       = 6;
     $display("test %s seed %0d core period %.4f ns vc_count %0d", test_name, seed, core_period, VC);
     run_started = 1'b1;
-    case (test_name)
-      "protocol":     test_protocol();
-      "detect":       test_detect();
-      "backpressure": test_backpressure();
-      "timeline":     test_timeline();
-      "skew":         test_skew();
-      "workload":     test_workload();
-      "reset_alone":  test_reset_alone();
-      "reset_phase":  test_reset_phase();
-      default:        error($sformatf("unknown test %s", test_name));
-    endcase
-    finish_run();
+    if (!(test_name inside {"protocol", "rules", "ranges", "detect", "backpressure", "timeline", "skew",
+                            "workload", "reset_alone", "reset_phase"})) begin
+      error($sformatf("unknown test %s", test_name));
+      finish_run();
+    end
+  end
+
+  // Each test has its own process, which keeps the simulator's coroutines small.
+  initial begin : run_protocol
+    wait (run_started);
+    if (test_name == "protocol") begin
+      test_protocol();
+      finish_run();
+    end
+  end
+
+  initial begin : run_rules
+    wait (run_started);
+    if (test_name == "rules") begin
+      test_rules();
+      finish_run();
+    end
+  end
+
+  initial begin : run_ranges
+    wait (run_started);
+    if (test_name == "ranges") begin
+      test_ranges();
+      finish_run();
+    end
+  end
+
+  initial begin : run_detect
+    wait (run_started);
+    if (test_name == "detect") begin
+      test_detect();
+      finish_run();
+    end
+  end
+
+  initial begin : run_backpressure
+    wait (run_started);
+    if (test_name == "backpressure") begin
+      test_backpressure();
+      finish_run();
+    end
+  end
+
+  initial begin : run_timeline
+    wait (run_started);
+    if (test_name == "timeline") begin
+      test_timeline();
+      finish_run();
+    end
+  end
+
+  initial begin : run_skew
+    wait (run_started);
+    if (test_name == "skew") begin
+      test_skew();
+      finish_run();
+    end
+  end
+
+  initial begin : run_workload
+    wait (run_started);
+    if (test_name == "workload") begin
+      test_workload();
+      finish_run();
+    end
+  end
+
+  initial begin : run_reset_alone
+    wait (run_started);
+    if (test_name == "reset_alone") begin
+      test_reset_alone();
+      finish_run();
+    end
+  end
+
+  initial begin : run_reset_phase
+    wait (run_started);
+    if (test_name == "reset_phase") begin
+      test_reset_phase();
+      finish_run();
+    end
   end
 
   initial begin : watchdog
