@@ -424,7 +424,11 @@ Output               Contents
 
 Each record holds one VC, chosen in rotation. The VC pointer is 0 after a
 reset and after the load edge of an enable, and it advances by one modulo
-``VC_COUNT`` after each record. A record captured at edge ``E`` holds the
+``VC_COUNT`` after each record. A ``rec_sample`` that falls on the load edge
+gives no record, so the next record holds VC 0. The top restarts a port's
+fill count whenever a record's VC does not follow the VC of the port's
+previous record, and that record then counts as the first of the window, so
+a compare never pairs two different VCs after an enable while tracking. A record captured at edge ``E`` holds the
 state after ``E-1``. Its fields are listed below. Bits [79:40] form the
 occupancy half and bits [39:0] the retry half.
 

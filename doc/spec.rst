@@ -716,10 +716,16 @@ inputs. The early clock covers the 50 ps hold with no delay cells, and the
 7 Power
 -----------
 
-The partition has M1 rails along its rows and M5 straps, and its supply pins
-are the M5 straps. The top adds straps on M5 to M7, a grid over each SRAM
-that meets the macro's M4 supply pins, and M8 and M9 straps that are fed at
-the bumps, which are the sources for the static analysis.
+The partition has M1 and M2 rails along its rows and M5 straps at a pitch of
+2.976 um, and its supply pins are the M5 straps. The top adds M5 straps at
+2.7 um, M6 at 5.4 um and M7 at 21.6 um, a grid over each SRAM that meets the
+macro's M4 supply pins, and M8 and M9 straps at 21.6 um, which are the top's
+supply pins. The M5 pitch is set by the M2 rails, which carry each cell's
+current to the nearest M5 strap: at 10.8 um they alone dropped 5 to 7 mV
+over the logic east of the partitions (Run 05). The static analysis feeds
+each net over its M9 straps. The bumps of the chip are not part of this
+design, so the drop from a bump to the straps is left to the chip's own
+analysis.
 
 The static IR-drop limit of 3% per rail is divided between the levels,
 because their drops add. The shares are listed below.
@@ -744,10 +750,16 @@ records hold the measured figures.
 Every functional flop becomes a scan flop except the synchronizers
 (``cfm_sync``) and the reset synchronizers, so no chain contains or ends on a
 synchronizer. Chains do not mix clock domains, so no lockup latches are
-needed. In each recovered-clock chain the falling-edge capture flops come
-first after the scan input, so that the only change of edge in the chain is
-from falling to rising. The clock gates (``cfm_clock_gate``) are open while
-``scan_en`` is 1.
+needed. Each recovered-clock chain starts on the rising-edge flop nearest
+its scan input, followed by the falling-edge capture flops and then the other
+rising-edge flops. The scan input therefore has a whole cycle in the
+functional mode, where the tester's 30% share and the wire from the south
+edge leave too little of the half cycle into a capture flop (Run 04). Note
+that the leading flop and the first capture flop take the same bit on every
+shift, because the capture flop samples half a cycle after the leading flop
+has changed, so a pattern cannot set those two flops to different values. A
+lockup latch between them would make them independent, and is not built.
+The clock gates (``cfm_clock_gate``) are open while ``scan_en`` is 1.
 
 The chains are listed below.
 
