@@ -113,7 +113,7 @@ package cfm_ref;
   localparam int ACT_START      = 9;
 
   // ----------------------------------------------------------------
-  // Helpers
+  // Utility functions
   // ----------------------------------------------------------------
   function automatic bit [71:0] make_word(bit [3:0] kind, int vc, int seq, int count,
                                           int marker, bit [27:0] payload);
