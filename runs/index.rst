@@ -29,6 +29,10 @@ without macros or partitions).
    03      Scan-port share 10% (reverted)     cfm_top      placement  -31.4       -31.4        not run     not run    not run      29,331 [#top]_
    04      First layout to GDS                cfm_port     GDS        +27.2       0            +12.4 (FF)  0 [#ovf]_  0 [#drc]_    3,261
    04      First layout to GDS                cfm_top      GDS        +52.9       0            +7.6 (FF)   0 [#ovf]_  0 [#drc]_    30,526 [#top]_
+   05      First whole sign-off               cfm_port     sign-off   +5.8 (FF)   0            +12.4 (FF)  0          0            3,215
+   05      First whole sign-off               cfm_top      sign-off   +29.9 (FF)  0            +7.6 (FF)   0          0            30,526 [#top]_
+   06      Rebuild: clock, scan, grid fixes   cfm_port     sign-off   -0.9 (FF)   -0.9         +10.0 (FF)  0          0            3,213
+   06      Rebuild: clock, scan, grid fixes   cfm_top      sign-off   +28.3 (FF)  0            +7.9 (FF)   0          0            30,326 [#top]_
    ======  =================================  ===========  =========  ==========  ===========  ==========  =========  ===========  ============
 
 .. [#top] The top's figure counts the core's whole cell area, partitions and
@@ -42,4 +46,5 @@ without macros or partitions).
    blocks break.
 
 From run 04 on, WNS and hold are the sign-off command's own figures with
-extracted parasitics and propagated clocks (setup at SS, hold at FF).
+extracted parasitics and propagated clocks, at the corner named. Run 07 records the RTL changes and the freeze, and made no
+layout.
