@@ -201,7 +201,7 @@ run that covers them. Test names are runs of the testbench (``+test=NAME``).
        healthy link set ``underflow``.
      - The nak window reaches one past the newest frame. A nak of
        ``newest + 1`` acknowledges every frame and asks for none.
-     - ``+test=protocol``
+     - ``+test=rules`` (case 5.1)
    * - M2
      - serious
      - A retransmission of frame n waited in the switch's output register
@@ -213,7 +213,7 @@ run that covers them. Test names are runs of the testbench (``+test=NAME``).
        counts as a retransmission with no other change. The cases are tried
        in the order new frame, retransmission in flight, overtaken
        retransmission, out of order.
-     - ``+test=protocol``
+     - ``+test=rules`` (case 5.2)
    * - M3
      - minor
      - At 4095 credits a new frame start and a return of 1 met on one VC.
@@ -222,7 +222,7 @@ run that covers them. Test names are runs of the testbench (``+test=NAME``).
      - The net update stands and is clamped to 0..4095, with ``underflow``
        below 0. The reference model and the testbench apply a same-cycle
        pair as one net change.
-     - ``+test=protocol``
+     - ``+test=rules`` (case 5.5)
    * - M4
      - serious
      - An enable while tracking met a new frame start in cycle 2. The start
@@ -232,7 +232,7 @@ run that covers them. Test names are runs of the testbench (``+test=NAME``).
        completes, the start values then replace its credits and its sticky
        status stands. An enable while tracking leaves the replay counts and
        the sticky bits unchanged.
-     - ``+test=protocol``
+     - ``+test=rules`` (cases 5.3 and 5.6)
    * - M5
      - minor
      - The rules did not say whether a message still in the pipeline when
@@ -240,7 +240,7 @@ run that covers them. Test names are runs of the testbench (``+test=NAME``).
        cycle 3 could be lost with the clear.
      - The pair in cycle 3 on the edge at which tracking is lost still sets
        its sticky status.
-     - ``+test=reset_alone``, ``+test=skew``
+     - ``+test=rules`` (case 5.7)
    * - M6
      - serious
      - Software paused new traffic and read one credit outstanding, and the
@@ -251,7 +251,8 @@ run that covers them. Test names are runs of the testbench (``+test=NAME``).
        VC's credits outstanding or acknowledged number changed, loads the
        start values and enables again until two readings agree. The enable
        must reach the port later than any word received before the reading.
-     - ``+test=protocol``, ``+test=workload``
+     - ``+test=rules`` (cases 5.3 and 5.4)
+
 
 
 -----------------------------
