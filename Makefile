@@ -400,10 +400,18 @@ ci:
 
 # A clean rebuild of every level to GDS, a whole sign-off run of the
 # partition and then of the top, and the project's own checks. Each
-# sign-off run writes build/signoff/<level>/ and its verdict line.
+# sign-off run writes build/signoff/<level>/ and its verdict line, and
+# renews that level's row of runs/signoff.csv. The top and the checks
+# run even when the partition is open, so that every miss is seen; the
+# target fails at the end if any step failed.
+SIGNOFF_ARGS   ?= --record
+
 signoff:
 	$(MAKE) clean
 	$(MAKE) layout handoff
-	signoff run signoff/cfm_port.toml -j $(THREADS)
-	signoff run signoff/cfm_top.toml -j $(THREADS)
-	$(MAKE) checks
+	@failed=""; \
+	 signoff run signoff/cfm_port.toml -j $(THREADS) $(SIGNOFF_ARGS) || failed="$$failed cfm_port"; \
+	 signoff run signoff/cfm_top.toml -j $(THREADS) $(SIGNOFF_ARGS) || failed="$$failed cfm_top"; \
+	 $(MAKE) checks || failed="$$failed checks"; \
+	 if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	 echo "make signoff: every step passed"

@@ -11,6 +11,24 @@ read_corner_timing
 read_sdc $::env(SDC_FILE)
 set_kit_rc
 set_layers
+
+# ----------------------------------------------------------------
+# Mirror capture flops
+# ----------------------------------------------------------------
+
+# The falling-edge capture flops are made SLVT before the scan flops
+# go under dont_use. Their setup time is about 5 ps shorter than
+# RVT's at FF, where the clock's insertion is least and the 580 ps
+# input budget does not shrink with the corner (run 08). They are 584
+# of the design's instances, 0.6% of the SLVT share.
+foreach flop [get_cells u_elastic_*.capture_*] {
+    set master [get_property [get_lib_cells -of_objects $flop] name]
+    regsub {_ASAP7_75t_(R|L|SL)$} $master _ASAP7_75t_SL slvt_master
+    if {$slvt_master ne $master} {
+        replace_cell $flop $slvt_master
+    }
+}
+
 set_dont_use $::env(DONT_USE)
 
 # ----------------------------------------------------------------
@@ -57,7 +75,7 @@ foreach direction {tx rx} {
 }
 
 # ----------------------------------------------------------------
-# Mirror capture flops
+# Mirror capture taps
 # ----------------------------------------------------------------
 
 # The falling-edge capture flops sit next to the clock pins and come
