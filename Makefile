@@ -64,10 +64,13 @@ PORT_SDC_ALL   := $(PORT_SDC) $(wildcard constraints/cfm_common.sdc constraints/
 TOP_SDC_ALL    := $(TOP_SDC) $(wildcard constraints/cfm_common.sdc constraints/cfm_top.*.sdc)
 SDC_HELPERS    := /opt/signoff
 
-LATE_COMMON    := flow/common/corners.tcl flow/common/eco_round.tcl
+STAGE_COMMON   := flow/common/route_stage.tcl flow/common/eco_stage.tcl flow/common/finish_stage.tcl
+LATE_COMMON    := flow/common/corners.tcl flow/common/eco_round.tcl $(STAGE_COMMON)
 COMMON_FLOW    := $(filter-out flow/common/picture.tcl $(LATE_COMMON),$(wildcard flow/common/*.tcl))
 LATE_FLOW      := $(COMMON_FLOW) flow/common/corners.tcl
-ECO_FLOW       := $(LATE_FLOW) flow/common/eco_round.tcl
+ROUTE_FLOW     := $(LATE_FLOW) flow/common/route_stage.tcl
+ECO_FLOW       := $(LATE_FLOW) flow/common/eco_round.tcl flow/common/eco_stage.tcl
+FINISH_FLOW    := $(LATE_FLOW) flow/common/finish_stage.tcl
 
 # The GDS is merged from the final DEF and the cells' layouts by
 # KLayout's Python module.
@@ -152,11 +155,11 @@ final-port: $(PORT)/final.gds
 
 $(PORT)/cts.sha: $(PORT)/place.odb $(PORT_SDC_ALL) flow/cfm_port/setup.tcl flow/cfm_port/cts.tcl $(LATE_FLOW) FORCE
 	$(call stamp,$(PNR_VERSION) $(LATE_SETTINGS))
-$(PORT)/route.sha: $(PORT)/cts.odb $(PORT_SDC_ALL) flow/cfm_port/setup.tcl flow/cfm_port/route.tcl $(LATE_FLOW) FORCE
+$(PORT)/route.sha: $(PORT)/cts.odb $(PORT_SDC_ALL) flow/cfm_port/setup.tcl flow/cfm_port/route.tcl $(ROUTE_FLOW) FORCE
 	$(call stamp,$(PNR_VERSION) $(LATE_SETTINGS))
 $(PORT)/eco.sha: $(PORT)/route.odb $(PORT_SDC_ALL) flow/cfm_port/setup.tcl flow/cfm_port/eco.tcl $(ECO_FLOW) FORCE
 	$(call stamp,$(PNR_VERSION) $(LATE_SETTINGS))
-$(PORT)/final.sha: $(PORT)/eco.odb $(PORT_SDC_ALL) flow/cfm_port/setup.tcl flow/cfm_port/finish.tcl $(LATE_FLOW) FORCE
+$(PORT)/final.sha: $(PORT)/eco.odb $(PORT_SDC_ALL) flow/cfm_port/setup.tcl flow/cfm_port/finish.tcl $(FINISH_FLOW) FORCE
 	$(call stamp,$(PNR_VERSION) $(LATE_SETTINGS))
 
 # The finishing script is named for its step, not for its outputs.
@@ -254,11 +257,11 @@ final-top: $(TOP)/final.gds
 
 $(TOP)/cts.sha: $(TOP)/place.odb $(PORT_VIEWS) $(TOP_SDC_ALL) flow/cfm_top/setup.tcl flow/cfm_top/cts.tcl $(LATE_FLOW) FORCE
 	$(call stamp,$(PNR_VERSION) $(LATE_SETTINGS))
-$(TOP)/route.sha: $(TOP)/cts.odb $(TOP_SDC_ALL) flow/cfm_top/setup.tcl flow/cfm_top/route.tcl $(LATE_FLOW) FORCE
+$(TOP)/route.sha: $(TOP)/cts.odb $(TOP_SDC_ALL) flow/cfm_top/setup.tcl flow/cfm_top/route.tcl $(ROUTE_FLOW) FORCE
 	$(call stamp,$(PNR_VERSION) $(LATE_SETTINGS))
 $(TOP)/eco.sha: $(TOP)/route.odb $(TOP_SDC_ALL) flow/cfm_top/setup.tcl flow/cfm_top/eco.tcl $(ECO_FLOW) FORCE
 	$(call stamp,$(PNR_VERSION) $(LATE_SETTINGS))
-$(TOP)/final.sha: $(TOP)/eco.odb $(TOP_SDC_ALL) flow/cfm_top/setup.tcl flow/cfm_top/finish.tcl $(LATE_FLOW) FORCE
+$(TOP)/final.sha: $(TOP)/eco.odb $(TOP_SDC_ALL) flow/cfm_top/setup.tcl flow/cfm_top/finish.tcl $(FINISH_FLOW) FORCE
 	$(call stamp,$(PNR_VERSION) $(LATE_SETTINGS))
 
 $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef $(TOP)/final.lef: $(TOP)/final.sha

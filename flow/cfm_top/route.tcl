@@ -34,35 +34,4 @@ foreach inst [[ord::get_db_block] getInsts] {
 
 set_global_routing_layer_adjustment M2-M7 0.25
 
-global_route -congestion_report_file $reports/route.congestion.rpt
-
-# ----------------------------------------------------------------
-# Repair on global routes
-# ----------------------------------------------------------------
-
-global_route -start_incremental
-estimate_parasitics -global_routing
-repair_design
-repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 10
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/route.congestion.rpt
-
-estimate_parasitics -global_routing
-report_corner_timing route_global
-
-# ----------------------------------------------------------------
-# Detailed route
-# ----------------------------------------------------------------
-
-detailed_route -output_drc $reports/route.drc.rpt -verbose 1
-
-# ----------------------------------------------------------------
-# Result
-# ----------------------------------------------------------------
-
-global_connect
-check_placement -verbose
-extract_routed
-report_corner_timing route
-write_stage route
+source $flow_dir/common/route_stage.tcl
