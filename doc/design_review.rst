@@ -254,7 +254,6 @@ run that covers them. Test names are runs of the testbench (``+test=NAME``).
      - ``+test=rules`` (cases 5.3 and 5.4)
 
 
-
 -----------------------------
 2 Checked and found sound
 -----------------------------

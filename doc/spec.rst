@@ -212,8 +212,6 @@ With ``test_mode`` at 1 each reset synchronizer passes its raw pin, so the
 resets are controllable from the tester.
 
 
-
-
 ----------------------
 3 Port partition
 ----------------------
@@ -701,6 +699,14 @@ The capture flop feeds the store on the next rising edge, a half-cycle path
 of at least 0.576 ns at 55% duty. The SDC covers the duty-cycle range with
 64 ps (5% of the period) of extra uncertainty on all paths between opposite
 edges of a recovered clock.
+
+In the layout the capture flops stand beside the clock pins and come out of
+the tree first. Each of their leaves is given one buffer, so that they are
+clocked after the domain's mean arrival, and the flops are SLVT scan flops,
+whose setup time at FF is about 5 ps shorter than that of the RVT flop. The
+least margin is at FF, where the insertion is smallest while the
+partition's input budget of 580 ps (the top's 550 ps and up to 30 ps for
+the top's buffer and wire at SS) is the same at every corner (Run 08).
 
 6.4 SRAM clock tap
 ==================
