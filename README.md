@@ -29,24 +29,20 @@ runs/.
 
 ## Status
 
-The design is **not signed off**. Both levels are built at full size from
-RTL to GDS on the designed floorplan (run 06). RTL freeze was declared at
-commit 1e1efa1 (run 07); later RTL changes need a reason from a report, a
-review or a failing test. The open items stand in signoff/pending with their
-figures:
+Both levels are signed off: one `make signoff` run from a clean checkout
+of commit 138c950 rebuilt the partition and the top from RTL to GDS, and
+the sign-off command gave SIGNOFF PASS at both levels, with every own
+check passing (run 08). RTL freeze was declared at commit 1e1efa1
+(run 07); later RTL changes need a reason from a report, a review or a
+failing test. signoff/pending is empty.
 
-- The whole sign-off run ends SIGNOFF OPEN at both levels (run 06). At the
-  partition, one mirror-capture endpoint misses setup at FF by 0.9 ps,
-  because the partition's input budget counts the top's path at its slow
-  value at every corner. Flat timing across the hierarchy, which times
-  the real path, meets it by +29.3 ps.
-- The top's level check stays open until the partition's own run passes.
-- runs/signoff.csv, which the record check compares with, is not written.
-- `make signoff` has not been run as one target from a clean checkout. Its
-  steps were run one by one on a fresh build folder.
+Two weaknesses are known and listed in the run record and the
+specification. Some mutants survive at both levels, although the shares
+caught are above the limits, and the leading flop and the first capture flop of each
+recovered-clock scan chain always take the same bit.
 
-The figures below come from run 06 (layout of commit abf7fb2, testbench of
-commit 126ed4f) unless the table names another run.
+The figures below come from run 08 (layout and testbench of commit
+138c950) unless the table names another run.
 
 ## Targets and results
 
@@ -57,25 +53,30 @@ in scripts/ (`make checks`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, clk_core, 1.0 GHz | setup slack >= 0 at SS and FF | +33.6 ps (partition), +83.2 ps (top); at FF **-0.9 ps** and +28.3 ps | 06 |
-| Hold at FF | >= 0 | +10.0 ps (partition), +7.9 ps (top) | 06 |
-| Flat timing across the hierarchy | >= 0 | setup +17.2 ps (SS), hold +7.0 ps (FF) | 06 |
-| Throughput | >= 1.0 accepted word per cycle | 1.0000 | 06 |
-| Event latency | equal for all ports, <= 12 cycles | 11 on every port | 06 |
-| Gray-bus spread, SS / FF | <= 150 ps | 44.9 / 20.1 ps | 06 |
-| Gray-bus delay, SS / FF | <= 800 ps | 170.0 / 77.4 ps | 06 |
-| clk_core insertion from the top pin | <= 595 ps | 419.5 ps (SS) | 06 |
-| Recovered-clock insertion from the top pin | <= 350 ps | 267.0 ps (SS) | 06 |
-| Skew within a partition, per domain | <= 80 ps | 73.2 ps (rck_rx, SS) | 06 |
-| clk_core skew across the hierarchy | <= 100 ps | 46.0 ps (SS), 43.2 ps (FF) | 06 |
-| SLVT share | <= 28% of instances | 10.4% | 06 |
+| Clock, clk_core, 1.0 GHz | setup slack >= 0 at SS and FF | +53.3 / +12.7 ps (partition), +52.3 / +39.4 ps (top) | 08 |
+| Hold at FF | >= 0 | +12.6 ps (partition), +6.5 ps (top) | 08 |
+| Flat timing across the hierarchy | >= 0 | setup +43.9 ps (SS), +40.1 ps (FF); hold +7.6 ps (FF) | 08 |
+| Throughput | >= 1.0 accepted word per cycle | 1.0000 | 08 |
+| Event latency | equal for all ports, <= 12 cycles | 11 on every port | 08 |
+| Gray-bus spread, SS / FF | <= 150 ps | 41.5 / 18.2 ps | 08 |
+| Gray-bus delay, SS / FF | <= 800 ps | 175.2 / 79.4 ps | 08 |
+| clk_core insertion from the top pin | <= 595 ps | 437.4 ps (SS) | 08 |
+| Recovered-clock insertion from the top pin | <= 350 ps | 269.5 ps (SS) | 08 |
+| Skew within a partition, per domain | <= 80 ps | 76.6 ps (rck_rx, SS) | 08 |
+| clk_core skew across the hierarchy | <= 100 ps | 47.0 ps (SS), 39.9 ps (FF) | 08 |
+| SLVT share | <= 28% of instances | 10.7% | 08 |
 | Starting utilization | 58% partition, 52% top | 58.3%, 52.0% | 02 |
 | Channels between partitions | <= 12 um | 10.3 um | 02 |
-| Static IR drop | 1.0% partition, 2.0% top | 0.12% (partition), 1.55% (top) | 06 |
-| DRC, LVS | no error beyond a stock block's | 0 beyond stock rules, LVS pass, at both levels | 06 |
-| Coverage, lines / branches | >= 90% | 100 / 99.4% (partition), 100 / 99.7% (top) | 06 |
-| Mutants caught, all / control | >= 85% / 70% | 90 / 95% (partition), 96.7 / 90% (top) | 06 |
-| Size | about 111,000 placed cells | 105,514 instances, taps and fill included | 06 |
+| Static IR drop | 1.0% partition, 2.0% top | 0.15% (partition), 1.56% (top) | 08 |
+| DRC, LVS | no error beyond a stock block's | 0 beyond stock rules, LVS pass, at both levels | 08 |
+| Coverage, lines / branches | >= 90% | 100 / 99.4% (partition), 100 / 99.7% (top) | 08 |
+| Mutants caught, all / control | >= 85% / 70% | 90 / 95% (partition), 96.7 / 90% (top) | 08 |
+| Size | about 111,000 placed cells | 105,368 instances, taps and fill included | 08 |
+
+The top's slack is timed through the partition's timing views, and its
+paths into the SRAMs rest on the SRAM's typical-only view, so the top's
+figures are estimates. Flat timing across the hierarchy times the
+partitions' insides with the top.
 
 ## Using the repository
 
@@ -93,7 +94,7 @@ and the synthesis, layout, simulation and equivalence tools named in
 | `make checks` | the project's own checks on the final layouts |
 | `make checks-faults` | each own check on its bad input, where it must fail |
 | `make model` | the two protocol models (outside CI, about five minutes) |
-| `make signoff` | a clean rebuild of every level and a whole sign-off run of each, then the own checks |
+| `make signoff` | a clean rebuild of every level, a whole sign-off run of each that renews runs/signoff.csv, then the own checks (about an hour at 8 threads) |
 
 build/ may be a link to a folder elsewhere; everything in it is rebuilt
 from the committed files.
