@@ -892,9 +892,16 @@ Run                        Covers
                            a read
 ``+test=reset_phase``      resets released in random order with a request held across them,
                            a register reset in each cycle of a handshake, direction resets at
-                           stepped phases, a core reset in each phase of a register write, all
-                           resets together
+                           stepped phases, a core reset in each phase of a register write, a
+                           register reset as the core leaves reset with a write waiting,
+                           enables whose load edge meets the sample, all resets together
 =========================  ======================================================================
+
+In every run the testbench also watches each partition's record port where
+it stands. ``rec_data`` must be 0 four cycles after a core reset of at least
+four cycles, and may change at most once between two ``rec_valid`` pulses,
+since a record captured in the cycle in which tracking falls changes it
+without a pulse.
 
 10.2 Protocol models
 ====================

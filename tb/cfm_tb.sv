@@ -303,6 +303,56 @@ module cfm_tb;
     model.step(cycle, evt_tready);
   end
 
+  // partition record ports
+  //
+  // Each partition's record port is watched where it stands, against the
+  // Interface document's record handshake: rec_data holds between pulses
+  // and is 0 after a core reset. A record captured in the cycle in which
+  // tracking falls changes rec_data once without a pulse, so one such
+  // change is allowed between pulses.
+  logic [3:0]  record_valid;
+  logic [79:0] record_data [4];
+
+  assign record_valid   = {dut.u_port3.rec_valid, dut.u_port2.rec_valid,
+                           dut.u_port1.rec_valid, dut.u_port0.rec_valid};
+  assign record_data[0] = dut.u_port0.rec_data;
+  assign record_data[1] = dut.u_port1.rec_data;
+  assign record_data[2] = dut.u_port2.rec_data;
+  assign record_data[3] = dut.u_port3.rec_data;
+
+  for (genvar p = 0; p < 4; p++) begin : g_record_port
+    logic [79:0] held;
+    int          quiet_changes = 0;
+    int          low_cycles    = 0;
+    int          high_cycles   = 0;
+    int          reset_length  = 0;
+
+    always @(posedge clk_core) begin
+      if (rst_core_n !== 1'b1) begin
+        low_cycles++;
+        high_cycles   = 0;
+        quiet_changes = 0;
+      end else begin
+        if (high_cycles == 0) reset_length = low_cycles;
+        low_cycles = 0;
+        high_cycles++;
+
+        if (high_cycles == 4 && reset_length >= 4 && record_data[p] !== 80'd0)
+          error($sformatf("port %0d rec_data %h after a core reset, expected 0", p, record_data[p]));
+
+        if (record_valid[p] === 1'b1) begin
+          quiet_changes = 0;
+        end else if (high_cycles > 1 && record_data[p] !== held) begin
+          quiet_changes++;
+          if (quiet_changes > 1)
+            error($sformatf("port %0d rec_data changed from %h to %h between record pulses",
+                            p, held, record_data[p]));
+        end
+      end
+      held = record_data[p];
+    end
+  end
+
   // Outputs are compared half a cycle after each edge.
   always @(negedge clk_core) begin
     if (output_checks && cycle > 2) check_outputs();
@@ -1937,6 +1987,70 @@ module cfm_tb;
       reg_check(port_addr(i % 4, O_WORDS_TX));
       reg_check(port_addr(i % 4, O_WORDS_RX));
     end
+
+    // register reset as the core leaves reset with a write waiting
+    for (int i = 0; i < 2; i++) begin
+      bit [31:0] data = 32'h0A50 + i;
+      fork
+        begin
+          bit [31:0] unused;
+          reg_access(1'b1, A_STORM, data, unused, PLACE_ANY, 0, 1'b0);
+        end
+        begin
+          wait_request();
+          rst_core_n = 1'b0;
+          repeat (84) @(negedge clk_core);
+          @(negedge clk_reg);
+
+          // The master may change the payload once reg_req is low, so the
+          // waiting write must still land on the address it was raised with.
+          rst_reg_n = 1'b0;
+          reg_abort = 1'b1;
+          reg_req   = 1'b0;
+          reg_addr  = A_LEAK;
+          reg_wdata = 32'h0000_0C33;
+          repeat (8 + 8 * i) @(negedge clk_core);
+          rst_core_n = 1'b1;
+          repeat (8) @(negedge clk_reg);
+          rst_reg_n = 1'b1;
+          reg_abort = 1'b0;
+        end
+      join
+      reg_access(1'b0, A_STORM, 32'd0, value, PLACE_ANY, 0, 1'b0);
+      if (value != 0 && value != data)
+        error($sformatf("STORM after a write held across both resets reads %h, not 0 or %h", value, data));
+      model.reg_write(A_STORM, value, cycle);
+      reg_check(A_LEAK);
+      reg_check(A_STORM);
+    end
+
+    // Enables of untracked port 0 at stepped slots, so that one load edge
+    // meets its sample. clk_reg steps 10 core cycles, so each placement
+    // takes a pair of offsets. The model is left out of them, because it only
+    // knows the enable's edge to a few cycles, and the RING register is
+    // checked directly instead.
+    for (int offset = 26; offset <= 30; offset += 2) begin
+      bit [31:0] ring_old;
+      bit [31:0] ring_new;
+      bit [31:0] unused;
+      reg_access(1'b0, port_addr(0, O_RING), 32'd0, ring_old, PLACE_ANY, 0, 1'b0);
+      place_slot_lo = offset;
+      place_slot_hi = offset + 1;
+      reg_access(1'b1, A_ENABLE, 32'h1, unused, PLACE_SLOT, 0, 1'b0);
+      wait_cycles(3 * 32);
+      reg_access(1'b0, port_addr(0, O_RING), 32'd0, ring_new, PLACE_ANY, 0, 1'b0);
+
+      // A fresh rotation starts at VC 0 and never breaks, so the fill
+      // count equals the records written since the enable.
+      if (ring_old[16:8] != 0 || ring_new[16:8] != 9'((ring_new[7:0] - ring_old[7:0]) & 8'hFF) ||
+          ring_new[16:8] == 0)
+        error($sformatf("enable near slot offset %0d: RING %h before and %h after, fill and write pointer disagree",
+                        offset, ring_old, ring_new));
+      wait_reset_slot(0, TX);
+      dir_reset_pulse(0, TX, 16);
+      wait_cycles(40);
+    end
+    core_reset_pulse(80);
 
     // every reset together in mid-traffic
     configure(1, 0, 5, 6, 4'hF);
