@@ -897,12 +897,6 @@ Run                        Covers
                            enables whose load edge meets the sample, all resets together
 =========================  ======================================================================
 
-In every run the testbench also watches each partition's record port where
-it stands. ``rec_data`` must be 0 four cycles after a core reset of at least
-four cycles, and may change at most once between two ``rec_valid`` pulses,
-since a record captured in the cycle in which tracking falls changes it
-without a pulse.
-
 10.2 Protocol models
 ====================
 

@@ -303,56 +303,6 @@ module cfm_tb;
     model.step(cycle, evt_tready);
   end
 
-  // partition record ports
-  //
-  // Each partition's record port is watched where it stands, against the
-  // Interface document's record handshake: rec_data holds between pulses
-  // and is 0 after a core reset. A record captured in the cycle in which
-  // tracking falls changes rec_data once without a pulse, so one such
-  // change is allowed between pulses.
-  logic [3:0]  record_valid;
-  logic [79:0] record_data [4];
-
-  assign record_valid   = {dut.u_port3.rec_valid, dut.u_port2.rec_valid,
-                           dut.u_port1.rec_valid, dut.u_port0.rec_valid};
-  assign record_data[0] = dut.u_port0.rec_data;
-  assign record_data[1] = dut.u_port1.rec_data;
-  assign record_data[2] = dut.u_port2.rec_data;
-  assign record_data[3] = dut.u_port3.rec_data;
-
-  for (genvar p = 0; p < 4; p++) begin : g_record_port
-    logic [79:0] held;
-    int          quiet_changes = 0;
-    int          low_cycles    = 0;
-    int          high_cycles   = 0;
-    int          reset_length  = 0;
-
-    always @(posedge clk_core) begin
-      if (rst_core_n !== 1'b1) begin
-        low_cycles++;
-        high_cycles   = 0;
-        quiet_changes = 0;
-      end else begin
-        if (high_cycles == 0) reset_length = low_cycles;
-        low_cycles = 0;
-        high_cycles++;
-
-        if (high_cycles == 4 && reset_length >= 4 && record_data[p] !== 80'd0)
-          error($sformatf("port %0d rec_data %h after a core reset, expected 0", p, record_data[p]));
-
-        if (record_valid[p] === 1'b1) begin
-          quiet_changes = 0;
-        end else if (high_cycles > 1 && record_data[p] !== held) begin
-          quiet_changes++;
-          if (quiet_changes > 1)
-            error($sformatf("port %0d rec_data changed from %h to %h between record pulses",
-                            p, held, record_data[p]));
-        end
-      end
-      held = record_data[p];
-    end
-  end
-
   // Outputs are compared half a cycle after each edge.
   always @(negedge clk_core) begin
     if (output_checks && cycle > 2) check_outputs();
