@@ -35,6 +35,8 @@ without macros or partitions).
    06      Rebuild: clock, scan, grid fixes   cfm_top      sign-off   +28.3 (FF)  0            +7.9 (FF)   0          0            30,326 [#top]_
    08      SLVT capture, make signoff         cfm_port     sign-off   +12.7 (FF)  0            +12.6 (FF)  0          0            3,212
    08      SLVT capture, make signoff         cfm_top      sign-off   +39.4 (FF)  0            +6.5 (FF)   0          0            30,310 [#top]_
+   09      Mutant tests, make signoff         cfm_port     sign-off   +12.7 (FF)  0            +12.6 (FF)  0          0            3,212
+   09      Mutant tests, make signoff         cfm_top      sign-off   +39.4 (FF)  0            +6.5 (FF)   0          0            30,310 [#top]_
    ======  =================================  ===========  =========  ==========  ===========  ==========  =========  ===========  ============
 
 .. [#top] The top's figure counts the core's whole cell area, partitions and
@@ -50,8 +52,9 @@ without macros or partitions).
 From run 04 on, WNS and hold are the sign-off command's own figures with
 extracted parasitics and propagated clocks, at the corner named. Run 07
 records the RTL changes and the freeze, and made no layout. Run 08 is the
-first ``make signoff`` from a clean checkout, and both levels passed.
+first ``make signoff`` from a clean checkout, and both levels passed. Run
+09 repeated it with new testbench cases, on the same layout.
 
 The file runs/signoff.csv is written by the sign-off command's
-``--record`` option in ``make signoff``, and holds the figures of run 08
-that later whole runs are compared with.
+``--record`` option in ``make signoff``, and holds the figures of runs 08
+and 09, which are the same, and which later whole runs are compared with.

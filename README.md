@@ -29,20 +29,24 @@ runs/.
 
 ## Status
 
-Both levels are signed off: one `make signoff` run from a clean checkout
-of commit 138c950 rebuilt the partition and the top from RTL to GDS, and
-the sign-off command gave SIGNOFF PASS at both levels, with every own
-check passing (run 08). RTL freeze was declared at commit 1e1efa1
+Both levels are signed off. `make signoff` from a clean checkout of
+commit 1b900e7 rebuilt the partition and the top from RTL to GDS, and the
+sign-off command gave SIGNOFF PASS at both levels, with every own check
+passing (run 09, which repeats run 08 with new testbench cases on a
+byte-identical layout). RTL freeze was declared at commit 1e1efa1
 (run 07); later RTL changes need a reason from a report, a review or a
 failing test. signoff/pending is empty.
 
-Two weaknesses are known and listed in the run record and the
-specification. Some mutants survive at both levels, although the shares
-caught are above the limits, and the leading flop and the first capture flop of each
-recovered-clock scan chain always take the same bit.
+Two weaknesses are known and listed in the run records and the
+specification. Five mutants survive (6, 7 and 9 in the partition, 13
+and 98 at the top), although the shares caught are above the limits.
+Survivors 6 and 13 change the partition's `rec_data` between pulses, which
+only a testbench of the partition at its own ports would see, and none is
+written. In each recovered-clock scan chain, the leading flop and the first
+capture flop always take the same bit.
 
-The figures below come from run 08 (layout and testbench of commit
-138c950) unless the table names another run.
+The figures below come from runs 08 and 09 (the same layout) unless the
+table names another run.
 
 ## Targets and results
 
@@ -70,7 +74,7 @@ in scripts/ (`make checks`).
 | Static IR drop | 1.0% partition, 2.0% top | 0.15% (partition), 1.56% (top) | 08 |
 | DRC, LVS | no error beyond a stock block's | 0 beyond stock rules, LVS pass, at both levels | 08 |
 | Coverage, lines / branches | >= 90% | 100 / 99.4% (partition), 100 / 99.7% (top) | 08 |
-| Mutants caught, all / control | >= 85% / 70% | 90 / 95% (partition), 96.7 / 90% (top) | 08 |
+| Mutants caught, all / control | >= 85% / 70% | 90 / 100% (partition), 96.7 / 95% (top) | 09 |
 | Size | about 111,000 placed cells | 105,368 instances, taps and fill included | 08 |
 
 The top's slack is timed through the partition's timing views, and its
