@@ -44,3 +44,12 @@ name           = "rck_*"
 modes          = ["shift"]
 period_ns      = 10.0
 uncertainty_ns = [0.008, 0.040]
+
+# ----------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------
+
+# Outline at the starting utilization of 58%, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max    = 5400

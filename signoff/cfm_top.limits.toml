@@ -93,3 +93,13 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_accepted_words_per_cycle"
 min    = 1.0
+
+# ----------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------
+
+# Outline at the starting utilization of 52%, partitions and SRAMs
+# counted, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max    = 58300
