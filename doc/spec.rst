@@ -755,16 +755,19 @@ records hold the measured figures.
 
 Every functional flop becomes a scan flop except the synchronizers
 (``cfm_sync``) and the reset synchronizers, so no chain contains or ends on a
-synchronizer. Chains do not mix clock domains, so no lockup latches are
-needed. Each recovered-clock chain starts on the rising-edge flop nearest
-its scan input, followed by the falling-edge capture flops and then the other
-rising-edge flops. The scan input therefore has a whole cycle in the
-functional mode, where the tester's 30% share and the wire from the south
-edge leave too little of the half cycle into a capture flop (Run 04). Note
-that the leading flop and the first capture flop take the same bit on every
-shift, because the capture flop samples half a cycle after the leading flop
-has changed, so a pattern cannot set those two flops to different values. A
-lockup latch between them would make them independent, and is not built.
+synchronizer. Chains do not mix clock domains. Each recovered-clock chain
+starts on the rising-edge flop nearest its scan input, followed by the
+falling-edge capture flops and then the other rising-edge flops. The scan
+input therefore has a whole cycle in the functional mode, where the tester's
+30% share and the wire from the south edge leave too little of the half
+cycle into a capture flop (Run 04). A rising-edge flop that fed a
+falling-edge flop directly would hand its bit on half a cycle later, in the
+same shift cycle, so the two would always hold the same bit. A lockup latch
+(``DLLx1``, open while the clock is low, named ``scan_lockup_*``) therefore
+stands between the leading flop and the first capture flop, on the leading
+flop's clock. It holds the bit through the high phase, so every chain
+shifts exactly one bit per flop (Run 10). The latch is not a chain element
+and is not counted in the chain lengths.
 The clock gates (``cfm_clock_gate``) are open while ``scan_en`` is 1.
 
 The chains are listed below.

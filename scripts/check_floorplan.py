@@ -386,11 +386,15 @@ def check_scan(level, design, macros):
                 master = design["components"][inst]["master"]
                 if pin in ("SI",) or master == "cfm_port" and pin.startswith("scan_in"):
                     stops.append((inst, pin))
+                elif pin == "D" and master.startswith("DLLx") and (inst, "Q") in net_of:
+                    lockups.add(inst)
+                    queue.append(net_of[(inst, "Q")])
                 elif pin == "A" and re.match(r"(BUF|INV|HB)", master) and (inst, "Y") in net_of:
                     queue.append(net_of[(inst, "Y")])
         return stops
 
     expected = TARGETS[level]["chains"]
+    lockups = set()
     in_chain = set()
     problems = []
     for index, domain in enumerate(expected):
@@ -409,8 +413,10 @@ def check_scan(level, design, macros):
                 problems.append(f"chain {index}: not through {partition} chain {local}")
             continue
         chain = []
+        steps_with_lockup = set()
         net = start
         while True:
+            lockups.clear()
             stops = [stop for stop in next_stops(net, finish) if stop[0] not in in_chain]
             flops = [stop for stop in stops if stop[1] == "SI"]
             if chain and ("end", None) in stops and not flops:
@@ -419,6 +425,8 @@ def check_scan(level, design, macros):
                 problems.append(f"chain {index}: {len(flops)} scan inputs after net {net}")
                 break
             inst = flops[0][0]
+            if lockups:
+                steps_with_lockup.add(len(chain))
             chain.append(inst)
             in_chain.add(inst)
             net = net_of.get((inst, "QN"))
@@ -434,11 +442,16 @@ def check_scan(level, design, macros):
         if synchronizers:
             problems.append(f"chain {index}: synchronizer {synchronizers[0]}")
         # Falling-edge flops form one block ahead of the rising-edge ones,
-        # which one rising-edge flop at the scan input may lead.
+        # which one rising-edge flop at the scan input may lead, through
+        # a lockup latch.
         edges = [design["components"][inst]["master"].startswith("SDFL") for inst in chain]
         body = edges[1:] if len(edges) > 1 and not edges[0] and edges[1] else edges
         if body != sorted(body, reverse=True):
             problems.append(f"chain {index}: a falling-edge flop after a rising-edge one")
+        for position in range(1, len(chain)):
+            if edges[position] and not edges[position - 1] and position not in steps_with_lockup:
+                problems.append(f"chain {index}: {chain[position - 1]} feeds {chain[position]} "
+                                f"with no lockup latch")
         print(f"      chain {index:2d} {domain:9s} {len(chain):5d} flops")
 
     scan_flops = {n for n, c in design["components"].items() if c["master"].startswith("SDF")}

@@ -18,6 +18,7 @@ MARGIN = 64
 BUFFER = re.compile(r"^(BUF|HB)\w*_ASAP7_75t_(R|L|SL)$")
 INVERTER = re.compile(r"^INV\w*_ASAP7_75t_(R|L|SL)$")
 SCAN_FLOP = re.compile(r"^SDF([HL])\w*_ASAP7_75t_(R|L|SL)$")
+LOCKUP = re.compile(r"^DLLx\w*_ASAP7_75t_(R|L|SL)$")
 
 
 # ----------------------------------------------------------------
@@ -33,9 +34,11 @@ def read_chain_file(path):
             continue
         if words[0] == "chain" and len(words) == 4:
             current = int(words[1])
-            chains[current] = {"domain": words[2], "length": int(words[3]), "flops": []}
+            chains[current] = {"domain": words[2], "length": int(words[3]), "flops": [], "lockups": []}
         elif line.startswith("  ") and len(words) == 1 and current is not None:
             chains[current]["flops"].append(words[0].replace("\\", ""))
+        elif line.startswith("  ") and len(words) == 2 and words[0] == "lockup" and current is not None:
+            chains[current]["lockups"].append(words[1].replace("\\", ""))
         else:
             raise common.CheckError(f"{path}:{number}: cannot read {line!r}")
     for index, chain in chains.items():
@@ -87,6 +90,8 @@ class Level:
                 found.extend(self.next_steps(pins["Y"][0], not inverted, depth + 1))
             elif pin == "SI" and SCAN_FLOP.match(master):
                 found.append(("flop", instance, inverted))
+            elif pin == "D" and LOCKUP.match(master):
+                found.append(("lockup", instance, inverted))
             elif master == "cfm_port" and pin == "scan_in":
                 found.append(("partition", (instance, len(pins[pin]) - 1 - index), inverted))
         return found
@@ -94,7 +99,8 @@ class Level:
 
 def trace_chain(level, start, name, partition=None):
     """Follows one chain from its scan input net to an output port.
-    Returns the flops, each with its edge, and the inversion parity."""
+    Returns the flops and lockup latches in order, each flop with its
+    edge and each latch as edge "lockup", and the inversion parity."""
     flops = []
     inverted = False
     net = start
@@ -108,6 +114,10 @@ def trace_chain(level, start, name, partition=None):
         inverted ^= through_inverter
         if kind == "port":
             return flops, inverted, item
+        if kind == "lockup":
+            flops.append((item, "lockup"))
+            net = level.instance_pins[item][1]["Q"][0]
+            continue
         if kind == "flop":
             master, pins = level.instance_pins[item]
             edge = SCAN_FLOP.match(master).group(1)
@@ -145,29 +155,32 @@ def trace_level(module, chain_numbers, partition=None):
 # Expected cycles
 # ----------------------------------------------------------------
 
-# The bench drives a bit a quarter period into each cycle, raises the
-# clocks at half a period and lowers them at the cycle's end, and
-# samples scan_out just before it drives the next bit. In quarters of
-# a period from the drive of bit 0, each flop takes the bit at its
-# next active edge, and the sample that shows it is the latency.
-def latency(edges):
-    time = 1
-    for edge in edges:
-        if edge == "H":
-            time = time + 1 + (2 - (time + 1)) % 4
-        else:
-            time = time + 1 + (-(time + 1)) % 4
-    return (time - 1) // 4 + 1
+# A chain must move its bits one flop a cycle, so a bit driven into the
+# scan input shows at the scan output exactly as many cycles later as
+# the chain has flops. A rising-edge flop that feeds a falling-edge one
+# directly hands its bit on in the same cycle, and the two then always
+# hold the same bit; a lockup latch between them restores the cycle.
+def flop_count(elements):
+    return sum(1 for item, edge in elements if edge != "lockup")
+
+
+def half_cycle_steps(elements):
+    steps = []
+    previous = None
+    for item, edge in elements:
+        if edge == "L" and previous is not None and previous[1] == "H":
+            steps.append(f"{previous[0]} feeds {item} with no lockup latch")
+        previous = (item, edge)
+    return steps
 
 
 def write_bench_header(path, level, chains):
     numbers = sorted(chains)
     if numbers != list(range(len(numbers))):
         raise common.CheckError(f"chains are not numbered 0 to {len(numbers) - 1}")
-    latencies = [latency([edge for flop, edge in chains[n][0]]) for n in numbers]
-    lengths = [len(chains[n][0]) for n in numbers]
+    lengths = [flop_count(chains[n][0]) for n in numbers]
     parities = [int(chains[n][1]) for n in numbers]
-    cycles = max(l + n + MARGIN for l, n in zip(latencies, lengths))
+    cycles = max(2 * (n + MARGIN) + n for n in lengths)
     lines = [
         "// ----------------------------------------------------------------",
         "// scan_chains.svh",
@@ -179,12 +192,11 @@ def write_bench_header(path, level, chains):
         f"localparam int CYCLES = {cycles};",
         f"localparam int MARGIN = {MARGIN};",
         f"localparam int CHAIN_LENGTH [CHAINS] = '{{{', '.join(map(str, lengths))}}};",
-        f"localparam int CHAIN_LATENCY [CHAINS] = '{{{', '.join(map(str, latencies))}}};",
         f"localparam bit CHAIN_INVERTS [CHAINS] = '{{{', '.join(map(str, parities))}}};",
         "",
     ]
     Path(path).write_text("\n".join(lines))
-    return latencies, lengths, parities
+    return lengths, parities
 
 
 # ----------------------------------------------------------------
@@ -224,8 +236,12 @@ def main():
     port_chains = trace_level(port_module, range(PARTITION_CHAINS))
     misses = []
     for number, (flops, inverted) in port_chains.items():
-        if number not in port_lists or [flop for flop, edge in flops] != port_lists[number]["flops"]:
+        traced = [flop for flop, edge in flops if edge != "lockup"]
+        lockups = [flop for flop, edge in flops if edge == "lockup"]
+        if number not in port_lists or traced != port_lists[number]["flops"]:
             misses.append(f"cfm_port chain {number}: netlist order differs from the stitching's list")
+        elif lockups != port_lists[number]["lockups"]:
+            misses.append(f"cfm_port chain {number}: lockup latches differ from the stitching's list")
 
     if args.level == "cfm_port":
         chains = port_chains
@@ -244,7 +260,7 @@ def main():
                 listed = top_lists[number]["flops"]
             else:
                 listed = None
-            if [flop for flop, edge in flops] != listed:
+            if [flop for flop, edge in flops if edge != "lockup"] != listed:
                 misses.append(f"cfm_top chain {number}: netlist order differs from the stitching's list")
 
     # ----------------------------------------------------------------
@@ -253,7 +269,10 @@ def main():
 
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
-    latencies, lengths, parities = write_bench_header(out / "scan_chains.svh", args.level, chains)
+    lengths, parities = write_bench_header(out / "scan_chains.svh", args.level, chains)
+    for number in sorted(chains):
+        for step in half_cycle_steps(chains[number][0]):
+            misses.append(f"chain {number}: {step}")
     netlists = [args.port_netlist] + ([args.top_netlist] if args.level == "cfm_top" else [])
     file_list = out / "files.f"
     file_list.write_text("\n".join(str(Path(path).resolve()) for path in
@@ -274,12 +293,13 @@ def main():
         if number not in results:
             raise common.CheckError(f"chain {number}: no result in the simulation log")
         samples, mismatches, unknown = results[number]
-        rows.append([number, lengths[number], "yes" if parities[number] else "no", latencies[number],
+        lockups = len(chains[number][0]) - lengths[number]
+        rows.append([number, lengths[number], lockups, "yes" if parities[number] else "no",
                      samples, mismatches, unknown])
-        if samples != lengths[number] + MARGIN or mismatches or unknown:
+        if samples != 2 * (lengths[number] + MARGIN) or mismatches or unknown:
             misses.append(f"chain {number}: {mismatches} mismatches and {unknown} unknown of {samples} bits")
 
-    common.print_table(["chain", "flops", "inverts", "latency", "bits_checked", "mismatches", "unknown"], rows)
+    common.print_table(["chain", "flops", "lockups", "inverts", "bits_checked", "mismatches", "unknown"], rows)
     return common.finish(f"{NAME} {args.level}", misses)
 
 

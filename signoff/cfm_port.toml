@@ -121,6 +121,11 @@ reason = "no configuration register of the partition is wider than 12 bits"
 # Scan
 # ----------------------------------------------------------------
 
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches of the recovered-clock chains, open while the clock is low, between the leading rising-edge flop and the first falling-edge capture flop, so that each flop shifts its own bit"
+
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
@@ -137,3 +142,4 @@ reason = "scan flops and chains are put in after synthesis; scan_en and test_mod
 name  = "gray_bound_cut"
 build = '''perl -pi -e 's/^(\s*)set_max_delay \$crossing_ps -ignore_clock_latency -from \$gray_source/$1set_false_path -from \$gray_source/' constraints/cfm_port.common.sdc'''
 fails = "constrained:crossings/func"
+

@@ -107,11 +107,18 @@ module scan_shift_tb;
   // Pattern
   // ----------------------------------------------------------------
 
-  // Bit n of chain c is the parity of n + 5c (the sequence 0110 1001
-  // 1001 0110 ..., shifted by five bits from one chain to the next),
-  // so a swapped or shortened chain shows at its output.
+  // The first pass alternates, so that neighbouring positions of a
+  // chain always take different bits and a chain that hands a bit on
+  // twice in one cycle misses on every bit. In the second pass bit n
+  // of chain c is the parity of n + 5c (0110 1001 1001 0110 ...,
+  // shifted by five bits from one chain to the next), so that a
+  // swapped chain shows at its output.
   function automatic bit pattern(int index, int chain);
-    return ^(32'(index + 5 * chain));
+    int pass_length = CHAIN_LENGTH[chain] + MARGIN;
+    if (index < pass_length) begin
+      return 1'(index + chain);
+    end
+    return ^(32'(index - pass_length + 5 * chain));
   endfunction
 
   // ----------------------------------------------------------------
@@ -133,8 +140,8 @@ module scan_shift_tb;
     for (int cycle = 0; cycle < CYCLES; cycle++) begin
       #(PERIOD_NS / 4);
       for (int chain = 0; chain < CHAINS; chain++) begin
-        int shifted = cycle - CHAIN_LATENCY[chain];
-        if (shifted >= 0 && shifted < CHAIN_LENGTH[chain] + MARGIN) begin
+        int shifted = cycle - CHAIN_LENGTH[chain];
+        if (shifted >= 0 && shifted < 2 * (CHAIN_LENGTH[chain] + MARGIN)) begin
           logic expected = pattern(shifted, chain) ^ CHAIN_INVERTS[chain];
           samples[chain]++;
           if ($isunknown(scan_out[chain])) begin

@@ -44,9 +44,9 @@ proc scan_clock_domain {inst} {
 # Falling-edge flops come first, so that each bit moves one place a
 # cycle, and each group is taken row by row, in alternate directions.
 # Where a chain holds both edges, the rising-edge flop nearest its scan
-# input leads it: the scan input then has a full cycle to cross the
-# level, and the half-cycle step to the falling-edge flops stays within
-# the domain's own region.
+# input leads it, so that the scan input has a full cycle to cross the
+# level. A lockup latch then stands between that flop and the first
+# falling-edge one (scan_lockup below).
 proc scan_order {flops port_x port_y} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     set row_pitch [expr {round(2.16 * $dbu)}]
@@ -79,6 +79,36 @@ proc scan_order {flops port_x port_y} {
     set position [lsearch -exact $ordered $lead]
     return [linsert [lreplace $ordered $position $position] 0 $lead]
 }
+
+# ----------------------------------------------------------------
+# Lockup latch
+# ----------------------------------------------------------------
+
+# A rising-edge flop that feeds a falling-edge one directly hands its
+# bit on half a cycle later, so both would hold the same bit after every
+# shift cycle. A latch that is open while the clock is low holds the
+# bit through the high phase, and the falling-edge flop takes it one
+# cycle later. The latch sits on the leading flop and shares its clock.
+proc scan_lockup {flop input_net} {
+    set block [ord::get_db_block]
+    set suffix [lindex [split [[$flop getMaster] getName] _] end]
+    set master [[ord::get_db] findMaster "DLLx1_ASAP7_75t_$suffix"]
+    if {$master eq "NULL"} {
+        error "no lockup latch for threshold $suffix"
+    }
+    set name "scan_lockup_[incr ::scan_lockup_count]"
+    set latch [odb::dbInst_create $block $master $name]
+    lassign [$flop getLocation] x y
+    $latch setLocation $x $y
+    $latch setPlacementStatus PLACED
+    [$latch findITerm CLK] connect [[$flop findITerm CLK] getNet]
+    [$latch findITerm D] connect $input_net
+    set output [odb::dbNet_create $block "${name}_q"]
+    [$latch findITerm Q] connect $output
+    return [list $latch $output]
+}
+
+set scan_lockup_count 0
 
 # ----------------------------------------------------------------
 # Port nets
@@ -192,16 +222,24 @@ proc scan_stitch {chains first report} {
                            [expr {([$port_box yMin] + [$port_box yMax]) / 2}]]
 
             set previous [scan_port_net "scan_in\[$index\]"]
+            set previous_falling 1
+            set lines {}
             foreach inst $chain {
+                set falling [string match SDFL* [[$inst getMaster] getName]]
+                if {$falling && !$previous_falling} {
+                    lassign [scan_lockup $previous_inst $previous] latch previous
+                    lappend lines "  lockup [$latch getName]"
+                }
                 [$inst findITerm SI] connect $previous
                 set previous [scan_output_net $inst]
+                set previous_inst $inst
+                set previous_falling $falling
+                lappend lines "  [$inst getName]"
             }
             scan_drive_port "scan_out\[$index\]" $previous
 
             puts $channel "chain $index $domain [llength $chain]"
-            foreach inst $chain {
-                puts $channel "  [$inst getName]"
-            }
+            puts $channel [join $lines \n]
             lappend lengths [llength $chain]
             incr index
         }
