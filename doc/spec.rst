@@ -900,6 +900,39 @@ Run                        Covers
                            enables whose load edge meets the sample, all resets together
 =========================  ======================================================================
 
+The partition has a testbench of its own (``tb/cfm_port_tb.sv``), because it
+is also delivered to chip integration on its own. It drives ``cfm_port`` at
+its ports with the same reference model, standing as port 0, and drives
+``rec_sample`` and the configuration bus as the top does. Each record is
+compared with the model, and the stall flags, word counters, skew and status
+flags are compared in every cycle in which the model fixes their value. It
+also checks that ``rec_data`` holds the last record between pulses and is 0
+after a core reset, which the top cannot see because it reads ``rec_data``
+only with ``rec_valid``. Resets after power-up are held for their minimum
+length. The sign-off command counts this testbench for coverage and mutants,
+but not at a release.
+
+The runs of the partition's testbench are listed below.
+
+=========================  ======================================================================
+Run                        Covers
+=========================  ======================================================================
+``+test=protocol``         ignored configuration writes and data bits, start values near the
+                           sequence wrap and at 4095, frames, returns, acks, naks and
+                           retransmissions, unexpected acks and naks, credit underflow,
+                           out-of-order starts, ``CLEAR`` alone and with ``ENABLE``, stall flags,
+                           an enable while tracking, an enable whose load edge meets the sample,
+                           a core reset with a record held
+``+test=skew``             skew of +9 and -9 cycles and beyond, a paused stream, receive and
+                           transmit resets with frames outstanding, an enable whose tracking
+                           edge meets the sample, a skew error on a tracking port, a receive
+                           overflow
+``+test=reset``            resets released in random order at power-up, link traffic with naks
+                           and markers at +200 and -200 ppm and random duty cycles, a core
+                           reset and a transmit reset in mid-traffic, enables at the sample
+                           before and while tracking
+=========================  ======================================================================
+
 10.2 Protocol models
 ====================
 

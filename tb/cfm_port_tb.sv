@@ -1,0 +1,1216 @@
+// ----------------------------------------------------------------
+// cfm_port_tb.sv
+// Self-checking testbench of the port partition
+// ----------------------------------------------------------------
+
+`timescale 1ns/1fs
+
+`ifndef CFM_VC_COUNT
+`include "cfm_defs.vh"
+`endif
+
+module cfm_port_tb;
+
+  import cfm_ref::*;
+
+  // ----------------------------------------------------------------
+  // Constants
+  // ----------------------------------------------------------------
+  localparam int  VC       = `CFM_VC_COUNT;
+  localparam real RCK_NOM  = 1.2797;
+  localparam real RCK_FAST = 1.279744;
+  localparam real RCK_SLOW = 1.280256;
+
+  localparam bit [5:0] C_CTRL     = 6'h00;
+  localparam bit [5:0] C_STALL    = 6'h01;
+  localparam bit [5:0] C_CREDITS  = 6'h10;
+  localparam bit [5:0] C_INFLIGHT = 6'h20;
+  localparam bit [5:0] C_NEWEST   = 6'h30;
+
+  // The model is written for the top, so the partition stands as its port 0
+  // and a configuration write as the register write that the top forwards.
+  localparam bit [11:0] M_ENABLE = 12'h001;
+  localparam bit [11:0] M_STALL  = 12'h004;
+  localparam bit [11:0] M_PORT   = 12'h100;
+
+  // ----------------------------------------------------------------
+  // Run control
+  // ----------------------------------------------------------------
+  string    test_name;
+  int       seed;
+  int       errors          = 0;
+  int       checks          = 0;
+  int       records_checked = 0;
+  int       status_checked  = 0;
+  real      core_period     = 1.0;
+  real      watchdog_ns     = 60000.0;
+  bit       run_started     = 1'b0;
+  cfm_model model;
+
+  function automatic void error(string text);
+    errors++;
+    if (errors <= 20) $error("%.3f ns  %s", $realtime, text);
+  endfunction
+
+  // ----------------------------------------------------------------
+  // Design under test
+  // ----------------------------------------------------------------
+  logic          clk_core;
+  logic          rst_core_n;
+  logic          rst_tx_n;
+  logic          rst_rx_n;
+  logic          rec_sample;
+  wire           rec_valid;
+  wire  [79:0]   rec_data;
+  wire  [VC-1:0] vc_stall;
+  logic          cfg_valid;
+  logic [5:0]    cfg_addr;
+  logic [15:0]   cfg_data;
+  wire  [31:0]   sts_words_tx;
+  wire  [31:0]   sts_words_rx;
+  wire  [4:0]    sts_skew;
+  wire  [7:0]    sts_flags;
+  wire  [5:0]    scan_out;
+
+  // index 0 is tx, 1 is rx
+  logic          rck_line  [2];
+  logic          mir_valid [2];
+  logic [71:0]   mir_data  [2];
+
+  cfm_port dut (
+    .rck_tx       (rck_line[TX]),
+    .rck_rx       (rck_line[RX]),
+    .rst_tx_n     (rst_tx_n),
+    .rst_rx_n     (rst_rx_n),
+    .mir_tx_valid (mir_valid[TX]),
+    .mir_tx_data  (mir_data[TX]),
+    .mir_rx_valid (mir_valid[RX]),
+    .mir_rx_data  (mir_data[RX]),
+    .clk_core     (clk_core),
+    .rst_core_n   (rst_core_n),
+    .rec_sample   (rec_sample),
+    .rec_valid    (rec_valid),
+    .rec_data     (rec_data),
+    .vc_stall     (vc_stall),
+    .cfg_valid    (cfg_valid),
+    .cfg_addr     (cfg_addr),
+    .cfg_data     (cfg_data),
+    .sts_words_tx (sts_words_tx),
+    .sts_words_rx (sts_words_rx),
+    .sts_skew     (sts_skew),
+    .sts_flags    (sts_flags),
+    .scan_en      (1'b0),
+    .test_mode    (1'b0),
+    .scan_in      (6'd0),
+    .scan_out     (scan_out)
+  );
+
+  // ----------------------------------------------------------------
+  // Clocks
+  // ----------------------------------------------------------------
+  bit  clocks_go = 1'b0;
+  real rck_period [2];
+  real rck_duty   [2];
+  real rck_start  [2];
+  real cur_period [2];
+  real cur_duty   [2];
+  real rise_time  [2];
+
+  initial begin : core_clock
+    clk_core = 1'b0;
+    wait (clocks_go);
+    #(core_period / 2.0);
+    forever begin
+      clk_core = 1'b1;
+      #(core_period / 2.0);
+      clk_core = 1'b0;
+      #(core_period / 2.0);
+    end
+  end
+
+  // ----------------------------------------------------------------
+  // Mirror streams
+  // ----------------------------------------------------------------
+  typedef struct {
+    bit [71:0] data;
+    real       cap_min;
+    real       cap_max;
+    bit        pair;
+  } item_t;
+
+  item_t  stream_q     [2][$];
+  bit     fill_idle    [2];
+  real    last_capture [2];
+  longint captured     [2];
+
+  function automatic bit [71:0] idle_word(int dir);
+    int        pick    = $urandom_range(0, 99);
+    bit [3:0]  kind;
+    bit [27:0] payload = $urandom;
+    if (pick < 70) kind = KIND_IDLE;
+    else if (pick < 82) kind = 4'($urandom_range(6, 15));
+    else if (dir == TX) kind = 4'($urandom_range(2, 4));
+    else kind = KIND_FRAME;
+    return make_word(kind, $urandom_range(0, VC - 1), $urandom, $urandom, $urandom, payload);
+  endfunction
+
+  function automatic void next_word(int dir, output bit valid, output bit [71:0] data);
+    bit  pair      = 1'b0;
+    real t_capture = $realtime + cur_period[dir] * cur_duty[dir];
+    real t_write   = $realtime + cur_period[dir];
+    if (stream_q[dir].size() != 0 && stream_q[dir][0].cap_min <= t_capture) begin
+      item_t item = stream_q[dir].pop_front();
+      last_capture[dir] = t_capture;
+      captured[dir]++;
+      if (t_capture > item.cap_max)
+        error($sformatf("bench: %s word %h offered late (%.3f > %.3f)", dir == TX ? "tx" : "rx",
+                        item.data, t_capture, item.cap_max));
+      valid = 1'b1;
+      data  = item.data;
+      pair  = item.pair;
+    end else if (fill_idle[dir]) begin
+      valid = 1'b1;
+      data  = idle_word(dir);
+    end else begin
+      valid = 1'b0;
+      data  = {$urandom, $urandom, $urandom};
+    end
+    if (valid) model.offer(0, dir, data, t_capture, t_write, pair);
+  endfunction
+
+  for (genvar dir = 0; dir < 2; dir++) begin : g_stream
+    initial begin
+      rck_line[dir]  = 1'b0;
+      mir_valid[dir] = 1'b0;
+      mir_data[dir]  = '0;
+      wait (clocks_go);
+      #(rck_start[dir]);
+      forever begin
+        cur_period[dir] = rck_period[dir];
+        cur_duty[dir]   = rck_duty[dir];
+        rise_time[dir]  = $realtime;
+        rck_line[dir]   = 1'b1;
+        #(cur_period[dir] * cur_duty[dir]);
+        rck_line[dir]   = 1'b0;
+        #(cur_period[dir] * (1.0 - cur_duty[dir]));
+      end
+    end
+
+    // Words change on the rising edge and are captured on the falling one.
+    always @(posedge rck_line[dir]) begin
+      bit        valid;
+      bit [71:0] data;
+      next_word(dir, valid, data);
+      mir_valid[dir] = valid;
+      mir_data[dir]  = data;
+    end
+  end
+
+  // ----------------------------------------------------------------
+  // Core-side model and expectations
+  // ----------------------------------------------------------------
+  longint    cycle         = 0;
+  longint    r_edge        = 0;
+  bit        core_low_seen = 1'b0;
+  real       dir_release_at [2];
+
+  longint    rec_edge      = -1;
+  bit        rec_due       = 1'b0;
+  record_t   rec_expect;
+  bit [79:0] rec_held      = '0;
+  longint    no_record_edges [$];
+  longint    met_samples     [$];
+
+  longint    words_lo      [2];
+  longint    words_hi      [2];
+  longint    words_lo_next [2];
+  longint    words_hi_next [2];
+  int        quiet_run     = 0;
+  longint    skew_settle   = 0;
+  longint    words_settle  = 0;
+  int        last_d_lo     = 0;
+  int        last_d_hi     = 0;
+  int        last_matches  = 0;
+  longint    status_hold_until = 0;
+
+  function automatic int slot_offset(longint e);
+    longint d = e - r_edge - 2;
+    return int'(((d % 32) + 32) % 32);
+  endfunction
+
+  function automatic bit listed(longint e, longint edges[$]);
+    foreach (edges[i]) if (edges[i] == e) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  always @(posedge clk_core) begin
+    cycle = cycle + 1;
+    if (cycle == 1) model.edge_base = $realtime - core_period;
+    if (rst_core_n !== 1'b1) begin
+      if (!core_low_seen) model.core_reset_assert(cycle);
+      core_low_seen = 1'b1;
+    end else if (core_low_seen) begin
+      core_low_seen = 1'b0;
+      r_edge        = cycle;
+      model.core_reset_release(cycle, $realtime);
+      rec_held      = '0;
+      rec_edge      = -1;
+      for (int dir = 0; dir < 2; dir++)
+        if (dir_release_at[dir] + 4.0 * RCK_SLOW + RELEASE_MARGIN > model.unsure_cap_until[0][dir])
+          model.unsure_cap_until[0][dir] = dir_release_at[dir] + 4.0 * RCK_SLOW + RELEASE_MARGIN;
+    end
+    model.step(cycle, 1'b1);
+    if (!model.core_in_reset) note_edge();
+  end
+
+  function automatic void note_edge();
+    // record due after the next edge
+    if (cycle >= r_edge + 2 && slot_offset(cycle) == 0) begin
+      rec_edge   = cycle + 1;
+      rec_due    = model.snap_valid[0] && !listed(cycle, no_record_edges);
+      rec_expect = model.snap[0];
+    end
+
+    // word counts after the next edge, which counts the pops up to this one
+    for (int dir = 0; dir < 2; dir++) begin
+      words_lo[dir]      = words_lo_next[dir];
+      words_hi[dir]      = words_hi_next[dir];
+      words_lo_next[dir] = model.words_sure[0][dir];
+      words_hi_next[dir] = model.words_sure[0][dir] + model.words_maybe[0][dir];
+      for (int i = 0; i < model.flight[0][dir].size(); i++)
+        if (model.flight[0][dir][i].pop_min <= cycle) words_hi_next[dir]++;
+    end
+
+    // quiet edges before a status compare
+    quiet_run = model.port_quiet(0, cycle) ? quiet_run + 1 : 0;
+
+    // Skew settles a few edges after a marker pops. Words already in flight
+    // then pop up to |d| cycles away from the model's bounds, so the word
+    // counts are left alone until they have drained.
+    if (model.d_lo[0] != last_d_lo || model.d_hi[0] != last_d_hi ||
+        model.match_count[0] != last_matches || model.pend_marker_min[0] <= cycle + 3) begin
+      skew_settle  = cycle + 6;
+      words_settle = cycle + 30;
+    end
+    last_d_lo    = model.d_lo[0];
+    last_d_hi    = model.d_hi[0];
+    last_matches = model.match_count[0];
+  endfunction
+
+  // ----------------------------------------------------------------
+  // Output checks
+  // ----------------------------------------------------------------
+  function automatic bit record_matches(record_t r, bit [79:0] data);
+    entry_t e;
+    e.known = 1'b1;
+    e.frame = 0;
+    e.rec   = r;
+    return entry_matches(e, 0, {24'd0, data[79:40]}) && entry_matches(e, 1, {24'd0, data[39:0]});
+  endfunction
+
+  function automatic string record_text(record_t r);
+    entry_t e;
+    e.known = 1'b1;
+    e.frame = 0;
+    e.rec   = r;
+    return {entry_text(e, 0), ", ", entry_text(e, 1)};
+  endfunction
+
+  function automatic bit port_unsure();
+    return cycle >= model.port_unsure_from[0] && cycle <= model.port_unsure_until[0];
+  endfunction
+
+  function automatic void check_stall();
+    for (int v = 0; v < VC; v++) begin
+      int want = model.core_in_reset ? 0 : model.stall_over(0, v, cycle + 1 - STALL_LAG, cycle + 1);
+      if (want != UNKNOWN && vc_stall[v] !== want[0])
+        error($sformatf("vc_stall[%0d] is %b, expected %0d", v, vc_stall[v], want));
+    end
+  endfunction
+
+  function automatic void check_record();
+    if (cycle == rec_edge) begin
+      if (rec_valid !== rec_due)
+        error($sformatf("rec_valid %b after the sample at edge %0d, expected %b", rec_valid,
+                        rec_edge - 1, rec_due));
+      else if (rec_due) begin
+        if (!record_matches(rec_expect, rec_data))
+          error($sformatf("rec_data %h, expected %s", rec_data, record_text(rec_expect)));
+        records_checked++;
+      end
+    end else if (rec_valid !== 1'b0)
+      error("rec_valid high outside its cycle");
+    if (rec_valid === 1'b1) rec_held = rec_data;
+    else if (rec_data !== rec_held)
+      error($sformatf("rec_data %h between pulses, the last record was %h", rec_data, rec_held));
+  endfunction
+
+  function automatic void check_status();
+    bit [7:0] want = '0;
+    bit       any_stall = 1'b0;
+    bit       any_unknown = 1'b0;
+    int       skew = signed5(sts_skew);
+    if (cycle < r_edge + 2) return;
+
+    // word counters
+    if (!port_unsure() && cycle > words_settle) begin
+      if (longint'(sts_words_tx) < words_lo[TX] || longint'(sts_words_tx) > words_hi[TX])
+        error($sformatf("sts_words_tx %0d, expected %0d..%0d", sts_words_tx, words_lo[TX], words_hi[TX]));
+      if (longint'(sts_words_rx) < words_lo[RX] || longint'(sts_words_rx) > words_hi[RX])
+        error($sformatf("sts_words_rx %0d, expected %0d..%0d", sts_words_rx, words_lo[RX], words_hi[RX]));
+    end
+
+    // skew
+    if (cycle > skew_settle && !port_unsure() && (skew < model.d_lo[0] || skew > model.d_hi[0]))
+      error($sformatf("sts_skew %0d, expected %0d..%0d", skew, model.d_lo[0], model.d_hi[0]));
+
+    // tracking and sticky bits
+    if (quiet_run >= 8 && cycle > status_hold_until) begin
+      want[0] = model.tracking[0];
+      want[1] = model.ovf[0][TX];
+      want[2] = model.ovf[0][RX];
+      want[3] = model.skew_error[0];
+      want[4] = model.underflow[0];
+      want[5] = model.seq_error[0];
+      want[6] = model.bad_vc[0];
+      status_checked++;
+      if (sts_flags[6:0] !== want[6:0])
+        error($sformatf("sts_flags[6:0] %b, expected %b", sts_flags[6:0], want[6:0]));
+    end
+
+    // stall_any, one cycle behind the flags
+    for (int v = 0; v < VC; v++) begin
+      int s = model.stall_over(0, v, cycle - STALL_LAG, cycle);
+      if (s == 1) any_stall = 1'b1;
+      if (s == UNKNOWN) any_unknown = 1'b1;
+    end
+    if ((any_stall || !any_unknown) && sts_flags[7] !== any_stall)
+      error($sformatf("sts_flags[7] %b, expected %b", sts_flags[7], any_stall));
+  endfunction
+
+  // Outputs are compared half a cycle after each edge, once reset has acted.
+  always @(negedge clk_core) begin
+    longint next_edge;
+    next_edge = cycle + 1;
+    if (cycle > 0 && !(model.core_in_reset && cycle < model.core_reset_edge + 4)) begin
+      checks++;
+      if ($isunknown({rec_valid, vc_stall}))
+        error($sformatf("unknown control output: rec_valid %b vc_stall %b", rec_valid, vc_stall));
+      check_stall();
+      if (model.core_in_reset) begin
+        if (rec_valid !== 1'b0) error("rec_valid high during a core reset");
+      end else begin
+        check_record();
+        check_status();
+      end
+    end
+
+    // The top holds the strobe of port 0 high until its slot counter runs.
+    if (rst_core_n !== 1'b1 || model.core_in_reset || next_edge <= r_edge + 2) rec_sample = 1'b1;
+    else rec_sample = (slot_offset(next_edge) == 0);
+  end
+
+  // ----------------------------------------------------------------
+  // Configuration bus
+  // ----------------------------------------------------------------
+  function automatic void model_write(bit [5:0] addr, bit [15:0] data, longint t);
+    if (addr == C_CTRL) begin
+      if (data[0]) model.reg_write(M_ENABLE, 32'd1, t);
+      if (data[1]) model.reg_write(M_PORT, 32'h7E, t);
+    end else if (addr == C_STALL)
+      model.reg_write(M_STALL, {16'd0, data}, t);
+    else if (addr >= C_CREDITS)
+      model.reg_write(M_PORT + 12'(addr), {16'd0, data}, t);
+  endfunction
+
+  // Driven from a falling edge and sampled at the next rising one.
+  task automatic cfg_drive(bit [5:0] addr, bit [15:0] data);
+    cfg_valid = 1'b1;
+    cfg_addr  = addr;
+    cfg_data  = data;
+    model_write(addr, data, cycle + 1);
+    @(negedge clk_core);
+    cfg_valid = 1'b0;
+    cfg_addr  = 6'($urandom);
+    cfg_data  = 16'($urandom);
+  endtask
+
+  task automatic cfg_write(bit [5:0] addr, bit [15:0] data);
+    @(negedge clk_core);
+    cfg_drive(addr, data);
+  endtask
+
+  // Sampled at an edge whose slot offset from the port's sample lies in lo..hi.
+  task automatic cfg_write_slot(bit [5:0] addr, bit [15:0] data, int lo, int hi);
+    do @(negedge clk_core);
+    while (slot_offset(cycle + 1) < lo || slot_offset(cycle + 1) > hi);
+    cfg_drive(addr, data);
+  endtask
+
+  task automatic cfg_write_at(bit [5:0] addr, bit [15:0] data, longint t);
+    if (cycle + 1 >= t) error($sformatf("bench: edge %0d for a write has passed", t));
+    do @(negedge clk_core);
+    while (cycle + 1 < t);
+    cfg_drive(addr, data);
+  endtask
+
+  task automatic set_start(int v, int credits, int inflight, int newest);
+    cfg_write(C_CREDITS + 6'(v), {4'($urandom), 12'(credits)});
+    cfg_write(C_INFLIGHT + 6'(v), {4'($urandom), 12'(inflight)});
+    cfg_write(C_NEWEST + 6'(v), {4'($urandom), 12'(newest)});
+  endtask
+
+  task automatic enable_port();
+    wait_quiet();
+    cfg_write_slot(C_CTRL, 16'h0001, 4, 20);
+    wait_quiet();
+  endtask
+
+  task automatic clear_status();
+    wait_quiet();
+    cfg_write_slot(C_CTRL, 16'h0002, 4, 20);
+    wait_quiet();
+  endtask
+
+  // An enable whose tracking edge (port not tracking) or load edge (port
+  // tracking) samples rec_sample. That sample gives no record.
+  task automatic enable_at_sample();
+    longint e;
+    longint t;
+    wait_quiet();
+    e = next_sample_after(cycle + 8);
+    t = model.tracking[0] ? e - 2 : e - 1;
+    if (model.tracking[0]) no_record_edges.push_back(e);
+    met_samples.push_back(e);
+    cfg_write_at(C_CTRL, 16'h0001, t);
+    wait_quiet();
+  endtask
+
+  // ----------------------------------------------------------------
+  // Reset pins
+  // ----------------------------------------------------------------
+  task automatic core_reset_pulse(int length);
+    @(negedge clk_core);
+    rst_core_n = 1'b0;
+    repeat (length) @(negedge clk_core);
+    rst_core_n = 1'b1;
+    while (model.core_in_reset) @(negedge clk_core);
+  endtask
+
+  // Asserted a quarter period after a rising edge, held for length cycles.
+  task automatic dir_reset_pulse(int dir, int length);
+    real t_assert;
+    #(rise_time[dir] + cur_period[dir] * 1.25 - $realtime);
+    t_assert = $realtime;
+    if (dir == TX) rst_tx_n = 1'b0;
+    else rst_rx_n = 1'b0;
+    model.dir_reset(0, dir, t_assert, t_assert + rck_period[dir] * length, rck_period[dir]);
+    #(rck_period[dir] * length);
+    if (dir == TX) rst_tx_n = 1'b1;
+    else rst_rx_n = 1'b1;
+  endtask
+
+  // Waits until a direction reset asserted now keeps clear of the samples.
+  task automatic wait_reset_slot(int dir);
+    real span = 3.0 * rck_period[dir] + 8.0;
+    bit  ok;
+    do begin
+      @(negedge clk_core);
+      ok = 1'b1;
+      for (longint e = cycle - 2; e <= cycle + $rtoi(span) + 4; e++)
+        if (slot_offset(e) >= 26 || slot_offset(e) <= 2) ok = 1'b0;
+    end while (!ok);
+  endtask
+
+  // ----------------------------------------------------------------
+  // Start of a run
+  // ----------------------------------------------------------------
+  task automatic set_clock(int dir, real period, real duty, real start);
+    rck_period[dir] = period;
+    rck_duty[dir]   = duty;
+    rck_start[dir]  = start;
+  endtask
+
+  // Holds every reset past its minimum length and releases them, in a
+  // random order and at random times with random_start.
+  task automatic power_up(bit random_start);
+    real when [3];
+    rst_core_n = 1'b0;
+    rst_tx_n   = 1'b0;
+    rst_rx_n   = 1'b0;
+    cfg_valid  = 1'b0;
+    cfg_addr   = 6'($urandom);
+    cfg_data   = 16'($urandom);
+    rec_sample = 1'b1;
+    if (random_start) begin
+      fill_idle[TX] = 1'b1;
+      fill_idle[RX] = 1'b1;
+    end
+    for (int i = 0; i < 3; i++) when[i] = 100.0 + (random_start ? $urandom_range(0, 40) : 0) + 0.1 * i;
+    dir_release_at[TX] = when[0];
+    dir_release_at[RX] = when[1];
+    clocks_go = 1'b1;
+    for (int step = 0; step < 3; step++) begin
+      int first = -1;
+      for (int i = 0; i < 3; i++)
+        if (when[i] >= 0.0 && (first < 0 || when[i] < when[first])) first = i;
+      #(when[first] - $realtime);
+      if (first == 0) rst_tx_n = 1'b1;
+      else if (first == 1) rst_rx_n = 1'b1;
+      else rst_core_n = 1'b1;
+      when[first] = -1.0;
+    end
+    while (model.core_in_reset) @(negedge clk_core);
+    repeat (40) @(negedge clk_core);
+  endtask
+
+  // ----------------------------------------------------------------
+  // Words and windows
+  // ----------------------------------------------------------------
+  function automatic bit [71:0] w_frame(int vc, int seq);
+    return make_word(KIND_FRAME, vc, seq, $urandom, $urandom, $urandom);
+  endfunction
+
+  function automatic bit [71:0] w_credit(int vc, int count);
+    return make_word(KIND_CREDIT, vc, $urandom, count, $urandom, $urandom);
+  endfunction
+
+  function automatic bit [71:0] w_ack(int vc, int seq);
+    return make_word(KIND_ACK, vc, seq, $urandom, $urandom, $urandom);
+  endfunction
+
+  function automatic bit [71:0] w_nak(int vc, int seq);
+    return make_word(KIND_NAK, vc, seq, $urandom, $urandom, $urandom);
+  endfunction
+
+  function automatic bit [71:0] w_marker(int id);
+    return make_word(KIND_MARKER, 0, $urandom, $urandom, id, $urandom);
+  endfunction
+
+  function automatic longint next_sample_after(longint e);
+    longint n = 0;
+    if (e >= r_edge) n = (e - r_edge) / 32;
+    while (model.sample_edge(0, n) <= e) n++;
+    return model.sample_edge(0, n);
+  endfunction
+
+  // Earliest frame whose capture windows on both directions start after t.
+  function automatic longint next_window(real t);
+    longint n = model.frame_of_edge(model.edge_ceil(t));
+    forever begin
+      if (model.capture_lo(0, TX, n) > t && model.capture_lo(0, RX, n) > t) return n;
+      n++;
+    end
+  endfunction
+
+  function automatic int window_room(int dir, longint n);
+    real lo = model.capture_lo(0, dir, n);
+    real hi = model.capture_hi(0, dir, n);
+    return $rtoi((hi - lo) / rck_period[dir]) - 1;
+  endfunction
+
+  // Queues the words for capture inside the window of frame n.
+  task automatic place_words(longint n, bit [71:0] tx[$], bit [71:0] rx[$]);
+    bit [71:0] words[$];
+    for (int dir = 0; dir < 2; dir++) begin
+      real lo = model.capture_lo(0, dir, n);
+      real hi = model.capture_hi(0, dir, n);
+      words = (dir == TX) ? tx : rx;
+      if (words.size() > window_room(dir, n))
+        error($sformatf("bench: %0d words do not fit the window", words.size()));
+      foreach (words[i]) begin
+        item_t item;
+        item.data    = words[i];
+        item.cap_min = lo;
+        item.cap_max = hi;
+        item.pair    = 1'b0;
+        stream_q[dir].push_back(item);
+      end
+    end
+  endtask
+
+  task automatic send(bit [71:0] tx[$], bit [71:0] rx[$], output longint n);
+    while (stream_q[TX].size() != 0 || stream_q[RX].size() != 0) @(negedge clk_core);
+    n = next_window($realtime + 2.0 * RCK_SLOW + 1.0);
+    place_words(n, tx, rx);
+  endtask
+
+  task automatic send_wait(bit [71:0] tx[$], bit [71:0] rx[$]);
+    longint n;
+    send(tx, rx, n);
+    wait_edge(model.sample_edge(0, n) + 1);
+  endtask
+
+  task automatic wait_edge(longint e);
+    while (cycle < e) @(negedge clk_core);
+  endtask
+
+  task automatic wait_cycles(int n);
+    repeat (n) @(negedge clk_core);
+  endtask
+
+  task automatic wait_quiet();
+    while (model.pending[0].size() != 0 || stream_q[TX].size() != 0 || stream_q[RX].size() != 0 ||
+           cycle <= model.port_unsure_until[0] + 2 || cycle <= model.track_unsure_until[0] + 2)
+      @(negedge clk_core);
+    wait_cycles(12);
+  endtask
+
+  task automatic wait_next_sample(int v);
+    longint seen  = model.last_sample_edge[0][v];
+    int     limit = 0;
+    while (model.last_sample_edge[0][v] == seen) begin
+      @(negedge clk_core);
+      limit++;
+      if (limit > 40 * 32 * VC) begin
+        error($sformatf("no record of vc %0d", v));
+        return;
+      end
+    end
+  endtask
+
+  // Every VC once more in the records.
+  task automatic wait_rotation();
+    wait_quiet();
+    wait_cycles(32 * VC + 40);
+  endtask
+
+  // Sends first on one direction and second on the other, captured gap ns later.
+  task automatic send_pair(int first_dir, bit [71:0] first, bit [71:0] second, real gap,
+                           output longint n);
+    int     d1 = first_dir;
+    int     d2 = 1 - first_dir;
+    real    lo1, hi1, lo2, hi2;
+    longint seen_before;
+    item_t  item;
+    while (stream_q[TX].size() != 0 || stream_q[RX].size() != 0) @(negedge clk_core);
+    n   = next_window($realtime + 2.0 * RCK_SLOW + 1.0);
+    lo1 = model.capture_lo(0, d1, n);
+    hi1 = model.capture_hi(0, d1, n);
+    lo2 = model.capture_lo(0, d2, n);
+    hi2 = model.capture_hi(0, d2, n);
+    if (lo2 - gap > lo1) lo1 = lo2 - gap;
+    item.data    = first;
+    item.cap_min = lo1;
+    item.cap_max = hi1;
+    item.pair    = 1'b0;
+    seen_before  = captured[d1];
+    stream_q[d1].push_back(item);
+    item.data    = second;
+    item.cap_max = hi2;
+    if (gap < 2.5) begin
+      item.cap_min = lo1 + gap - 0.005;
+      stream_q[d2].push_back(item);
+    end else begin
+      while (captured[d1] == seen_before) @(negedge clk_core);
+      item.cap_min = last_capture[d1] + gap - 0.005;
+      stream_q[d2].push_back(item);
+    end
+  endtask
+
+  // Markers with the receive copy captured delta ns after the transmit copy.
+  task automatic align(int id, real delta);
+    longint n;
+    if (delta >= 0.0) send_pair(TX, w_marker(id), w_marker(id), delta, n);
+    else send_pair(RX, w_marker(id), w_marker(id), -delta, n);
+    wait_edge(model.sample_edge(0, n) + 1);
+    wait_quiet();
+  endtask
+
+  task automatic expect_skew(int lo, int hi);
+    if (model.d_lo[0] < lo || model.d_hi[0] > hi)
+      error($sformatf("bench: skew came out %0d..%0d, meant %0d..%0d", model.d_lo[0],
+                      model.d_hi[0], lo, hi));
+  endtask
+
+  // A frame start and its return, the return gap ns behind in link time.
+  task automatic skewed_exchange(int v, int seq, real gap);
+    bit [71:0] tx[$];
+    bit [71:0] rx[$];
+    longint    n;
+    real       lead_ns = real'(model.d_lo[0]) * core_period;
+    wait_next_sample(v);
+    if (lead_ns + gap >= 0.0) send_pair(TX, w_frame(v, seq), w_credit(v, 1), lead_ns + gap, n);
+    else send_pair(RX, w_credit(v, 1), w_frame(v, seq), -(lead_ns + gap), n);
+    wait_edge(model.sample_edge(0, n) + 1);
+    tx = {};
+    rx = {w_ack(v, seq)};
+    send_wait(tx, rx);
+    wait_next_sample(v);
+  endtask
+
+  // ----------------------------------------------------------------
+  // Link traffic
+  // ----------------------------------------------------------------
+  // Frames go out on tx, the partner answers on rx only for frames of
+  // earlier windows, and a nak is followed by retransmissions.
+  int link_newest    [16];
+  int link_acked     [16];
+  int link_owed      [16];
+  int link_replay    [16];
+  int link_replay_to [16];
+  int link_marker         = 100;
+  bit link_stop           = 1'b0;
+  int link_active         = 0;
+  int link_marker_every   = 0;
+  int link_nak_percent    = 5;
+  int link_return_percent = 45;
+
+  task automatic link_init(int base_seq);
+    for (int v = 0; v < 16; v++) begin
+      link_newest[v]    = (v < 4) ? ((base_seq + 37 * v) & 4095) : 0;
+      link_acked[v]     = link_newest[v];
+      link_owed[v]      = 0;
+      link_replay[v]    = -1;
+      link_replay_to[v] = 0;
+    end
+  endtask
+
+  task automatic link_load_start();
+    for (int v = 0; v < VC; v++)
+      if (link_newest[v] != 0) cfg_write(C_NEWEST + 6'(v), 16'(link_newest[v]));
+  endtask
+
+  task automatic link_window(int index, output longint n_used);
+    bit [71:0] tx[$];
+    bit [71:0] rx[$];
+    int        prev_newest [16];
+    int        prev_owed   [16];
+    int        ntx = $urandom_range(1, 6);
+    int        nrx = $urandom_range(1, 6);
+    for (int v = 0; v < VC; v++) begin
+      prev_newest[v] = link_newest[v];
+      prev_owed[v]   = link_owed[v];
+      if (link_replay[v] == -2) link_replay[v] = -1;
+    end
+    if (link_marker_every != 0 && index % link_marker_every == 0) begin
+      link_marker++;
+      tx.push_back(w_marker(link_marker));
+      rx.push_back(w_marker(link_marker));
+    end
+    for (int i = 0; i < ntx; i++) begin
+      int v = $urandom_range(0, VC - 1);
+      if (link_replay[v] >= 0) begin
+        tx.push_back(w_frame(v, link_replay[v]));
+        if (link_replay[v] == link_replay_to[v]) link_replay[v] = -2;
+        else link_replay[v] = (link_replay[v] + 1) & 4095;
+      end else if ($urandom_range(0, 9) < 8) begin
+        link_newest[v] = (link_newest[v] + 1) & 4095;
+        link_owed[v]++;
+        tx.push_back(w_frame(v, link_newest[v]));
+      end else
+        tx.push_back(idle_word(TX));
+    end
+    for (int i = 0; i < nrx; i++) begin
+      int v    = $urandom_range(0, VC - 1);
+      int pick = $urandom_range(0, 99);
+      int span = (prev_newest[v] - link_acked[v]) & 4095;
+      if (pick < link_return_percent && prev_owed[v] > 0) begin
+        int count = $urandom_range(1, (prev_owed[v] < 4) ? prev_owed[v] : 4);
+        prev_owed[v] -= count;
+        link_owed[v] -= count;
+        rx.push_back(w_credit(v, count));
+      end else if (pick < 80 && span > 0 && link_replay[v] == -1) begin
+        int seq = (link_acked[v] + $urandom_range(1, span)) & 4095;
+        link_acked[v] = seq;
+        rx.push_back(w_ack(v, seq));
+      end else if (pick < 80 + link_nak_percent && span > 0 && link_replay[v] == -1) begin
+        int seq = (link_acked[v] + $urandom_range(1, span)) & 4095;
+        link_acked[v]     = (seq - 1) & 4095;
+        link_replay[v]    = seq;
+        link_replay_to[v] = prev_newest[v];
+        rx.push_back(w_nak(v, seq));
+      end else
+        rx.push_back(idle_word(RX));
+    end
+    send(tx, rx, n_used);
+  endtask
+
+  task automatic link_run(int windows);
+    longint n;
+    link_active++;
+    for (int i = 0; i < windows && !link_stop; i++) begin
+      link_window(i, n);
+      wait_edge(model.sample_edge(0, n) - 20);
+    end
+    link_active--;
+  endtask
+
+  task automatic link_restart(int base_seq);
+    while (link_active != 0) @(negedge clk_core);
+    link_stop = 1'b0;
+    link_init(base_seq);
+    link_load_start();
+    enable_port();
+  endtask
+
+  // ----------------------------------------------------------------
+  // Configuration, sequence and credit rules, records
+  // ----------------------------------------------------------------
+  task automatic test_protocol();
+    bit [71:0] tx[$];
+    bit [71:0] rx[$];
+    power_up(1'b0);
+    fill_idle[TX] = 1'b1;
+    fill_idle[RX] = 1'b1;
+
+    // writes that change nothing
+    for (int a = 2; a < 16; a++) cfg_write(6'(a), 16'hFFFF);
+    cfg_write(C_STALL, 16'hF000);
+    cfg_write_slot(C_CTRL, 16'h0000, 4, 20);
+    wait_rotation();
+
+    // start values near the sequence wrap and at their limits
+    set_start(0, 5, 2, 4094);
+    set_start(1, 0, 0, 4095);
+    set_start(2, 3, 1, 0);
+    set_start(VC - 1, 4095, 4095, 4095);
+    enable_port();
+    wait_rotation();
+
+    // frames across the wrap, an ack, a nak and its retransmission
+    tx = {w_frame(0, 4095), w_frame(0, 0), w_frame(1, 0), w_frame(2, 1)};
+    rx = {};
+    send_wait(tx, rx);
+    tx = {w_frame(0, 4095)};
+    rx = {w_ack(0, 4094)};
+    send_wait(tx, rx);
+    tx = {};
+    rx = {w_ack(0, 0), w_nak(2, 1)};
+    send_wait(tx, rx);
+    tx = {w_frame(2, 1)};
+    rx = {};
+    send_wait(tx, rx);
+    tx = {};
+    rx = {w_ack(2, 1), w_credit(0, 7), w_ack(1, 0), w_credit(1, 1), w_credit(2, 4)};
+    send_wait(tx, rx);
+
+    // frames, returns and acks from zero
+    tx = {w_frame(3, 1), w_frame(3, 2), w_frame(3, 3), w_frame(4, 1), w_frame(5, 1)};
+    rx = {};
+    send_wait(tx, rx);
+    tx = {};
+    rx = {w_credit(3, 2), w_ack(3, 2), w_ack(4, 1), w_ack(3, 2), w_nak(3, 3)};
+    send_wait(tx, rx);
+    tx = {w_frame(3, 3)};
+    rx = {};
+    send_wait(tx, rx);
+    tx = {};
+    rx = {w_ack(3, 3), w_credit(3, 1), w_credit(4, 1), w_ack(5, 1), w_credit(5, 1)};
+    send_wait(tx, rx);
+    wait_rotation();
+
+    // unexpected ack, then CLEAR alone
+    rx = {w_ack(4, 7)};
+    send_wait(tx, rx);
+    wait_rotation();
+    clear_status();
+
+    // credit underflow saturates at zero
+    tx = {w_frame(6, 1)};
+    rx = {};
+    send_wait(tx, rx);
+    tx = {};
+    rx = {w_credit(6, 4)};
+    send_wait(tx, rx);
+    wait_next_sample(6);
+    clear_status();
+
+    // nak of a frame not in flight, out-of-order start
+    rx = {w_nak(7, 9)};
+    send_wait(tx, rx);
+    tx = {w_frame(8, 1), w_frame(8, 9)};
+    rx = {};
+    send_wait(tx, rx);
+    wait_rotation();
+    clear_status();
+
+    // nak with progress, go-back retransmission, nak of an acknowledged frame
+    tx = {w_frame(9, 1), w_frame(9, 2), w_frame(9, 3), w_frame(9, 4)};
+    rx = {};
+    send_wait(tx, rx);
+    tx = {};
+    rx = {w_nak(9, 3)};
+    send_wait(tx, rx);
+    tx = {w_frame(9, 3), w_frame(9, 4)};
+    rx = {};
+    send_wait(tx, rx);
+    tx = {};
+    rx = {w_ack(9, 4), w_credit(9, 4)};
+    send_wait(tx, rx);
+    rx = {w_nak(9, 4)};
+    send_wait(tx, rx);
+    tx = {w_frame(9, 5), w_frame(9, 4), w_frame(9, 2)};
+    rx = {};
+    send_wait(tx, rx);
+    wait_rotation();
+
+    // stall flags at a threshold of two units
+    cfg_write(C_STALL, 16'h5002);
+    tx = {w_frame(10, 1), w_frame(11, 1)};
+    rx = {};
+    send_wait(tx, rx);
+    wait_cycles(100);
+    tx = {};
+    rx = {w_ack(10, 1)};
+    send_wait(tx, rx);
+    wait_cycles(60);
+    rx = {w_credit(10, 1), w_credit(11, 1), w_ack(11, 1)};
+    send_wait(tx, rx);
+    wait_rotation();
+    cfg_write(C_STALL, 16'h0000);
+    wait_cycles(40);
+
+    // enable while tracking reloads the start values and keeps the counts
+    set_start(3, 9, 4, 100);
+    cfg_write(C_NEWEST + 6'(VC - 1), 16'd7);
+    enable_port();
+    tx = {w_frame(3, 101), w_frame(VC - 1, 8)};
+    rx = {w_ack(3, 97)};
+    send_wait(tx, rx);
+    wait_rotation();
+
+    // ENABLE and CLEAR in one write, after an underflow
+    rx = {w_ack(3, 200)};
+    tx = {};
+    send_wait(tx, rx);
+    wait_quiet();
+    cfg_write_slot(C_CTRL, 16'h0003, 4, 20);
+    wait_rotation();
+
+    // load edge on a sample, which gives no record
+    enable_at_sample();
+    wait_rotation();
+
+    // core reset at its minimum length, after which rec_data is 0
+    tx = {w_frame(4, 2), w_frame(4, 3)};
+    rx = {};
+    send_wait(tx, rx);
+    wait_cycles(20);
+    if (rec_held == '0) error("bench: no record held before the core reset");
+    core_reset_pulse(80);
+    wait_cycles(100);
+    enable_port();
+    tx = {w_frame(0, 1)};
+    rx = {};
+    send_wait(tx, rx);
+    wait_rotation();
+  endtask
+
+  // ----------------------------------------------------------------
+  // Skew, direction resets and overflow
+  // ----------------------------------------------------------------
+  task automatic test_skew();
+    real       t0 = 0.313;
+    bit [71:0] tx[$];
+    bit [71:0] rx[$];
+    // the receive clock lags 0.0421 ns, so 7 words make exactly 9 ns
+    set_clock(TX, RCK_NOM, 0.5, t0);
+    set_clock(RX, RCK_NOM, 0.5, t0 + 0.0421);
+    power_up(1'b0);
+    fill_idle[TX] = 1'b1;
+    fill_idle[RX] = 1'b1;
+
+    // +9 and -9 cycles are accepted. The receive copy seven words less the
+    // lag ahead gives -9 or -8.
+    align(0, 7.0 * RCK_NOM + 0.0421);
+    expect_skew(9, 9);
+    enable_port();
+    skewed_exchange(2, 1, 3.0);
+    align(1, -(7.0 * RCK_NOM - 0.0421));
+    expect_skew(-9, -8);
+    skewed_exchange(3, 1, 3.0);
+    fill_idle[RX] = 1'b0;
+    skewed_exchange(4, 1, 4.0);
+    fill_idle[RX] = 1'b1;
+
+    // back to zero, then eight words on a tracking port
+    align(2, 0.0421);
+    expect_skew(0, 1);
+    tx = {w_frame(5, 1)};
+    rx = {};
+    send_wait(tx, rx);
+    align(3, 8.0 * RCK_NOM + 0.0421);
+    if (model.tracking[0] || !model.skew_error[0]) error("bench: no skew error");
+    wait_rotation();
+    clear_status();
+
+    // six words the other way, with a frame outstanding
+    align(4, -6.0 * RCK_NOM);
+    expect_skew(-9, -7);
+    enable_port();
+    skewed_exchange(6, 1, 4.0);
+    tx = {w_frame(7, 1), w_frame(7, 2)};
+    rx = {};
+    send_wait(tx, rx);
+
+    // receive reset at its minimum length with credits outstanding
+    wait_quiet();
+    wait_reset_slot(RX);
+    dir_reset_pulse(RX, 16);
+    wait_quiet();
+    wait_rotation();
+
+    // enable on the tracking edge of a sample, which gives no record
+    align(5, 0.0421);
+    enable_at_sample();
+    tx = {w_frame(7, 3)};
+    rx = {w_credit(7, 1)};
+    send_wait(tx, rx);
+    wait_rotation();
+
+    // transmit reset at its minimum length
+    wait_reset_slot(TX);
+    dir_reset_pulse(TX, 16);
+    wait_quiet();
+    wait_rotation();
+    enable_port();
+    tx = {w_frame(1, 1), w_frame(1, 2)};
+    rx = {};
+    send_wait(tx, rx);
+    tx = {};
+    rx = {w_ack(1, 2), w_credit(1, 2)};
+    send_wait(tx, rx);
+    wait_rotation();
+
+    // ten words on a tracking port
+    tx = {w_frame(2, 1)};
+    rx = {};
+    send_wait(tx, rx);
+    align(6, 10.0 * RCK_NOM);
+    if (model.tracking[0] || !model.skew_error[0]) error("bench: the port kept tracking");
+    wait_rotation();
+    clear_status();
+
+    // receive overflow from a clock far above its range
+    begin
+      real t_from = $realtime;
+      status_hold_until = cycle + 400;
+      model.expect_overflow(0, RX, t_from, t_from + 400.0);
+      rck_period[RX] = 0.5;
+      wait_cycles(120);
+      rck_period[RX] = RCK_NOM;
+      wait_cycles(300);
+      wait_rotation();
+      clear_status();
+    end
+    enable_port();
+    tx = {w_frame(2, 1)};
+    rx = {};
+    send_wait(tx, rx);
+    wait_rotation();
+  endtask
+
+  // ----------------------------------------------------------------
+  // Random start, resets in mid-traffic, drifting clocks
+  // ----------------------------------------------------------------
+  task automatic test_reset();
+    for (int dir = 0; dir < 2; dir++)
+      set_clock(dir, (dir == TX) ? RCK_FAST : RCK_SLOW,
+                0.45 + 0.1 * ($urandom_range(0, 100) / 100.0), 0.05 + 0.37 * dir);
+    power_up(1'b1);
+    model.set_skew_hint(0, -3, 3);
+    cfg_write(C_STALL, 16'd3);
+    link_nak_percent  = 10;
+    link_marker_every = 4;
+    link_restart(4000);
+    link_run(60);
+
+    // core reset in mid-traffic
+    link_marker_every = 0;
+    fork
+      link_run(1000);
+      begin
+        wait_cycles(600 + $urandom_range(0, 31));
+        core_reset_pulse(80);
+        link_stop = 1'b1;
+      end
+    join
+    wait_quiet();
+    wait_cycles(100);
+    cfg_write(C_STALL, 16'd2);
+    link_marker_every = 4;
+    link_restart(100);
+    link_run(40);
+
+    // transmit reset in mid-traffic, then enables at the sample
+    link_marker_every = 0;
+    wait_quiet();
+    wait_reset_slot(TX);
+    fork
+      link_run(8);
+      dir_reset_pulse(TX, 16);
+    join
+    wait_quiet();
+    link_init(500);
+    link_load_start();
+    enable_at_sample();
+    link_run(20);
+    wait_quiet();
+    link_init(900);
+    link_load_start();
+    enable_at_sample();
+    link_marker_every = 4;
+    link_run(40);
+    wait_rotation();
+  endtask
+
+  // ----------------------------------------------------------------
+  // Main
+  // ----------------------------------------------------------------
+  initial begin
+    real period_arg;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "protocol";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if ($value$plusargs("period_ns=%f", period_arg)) core_period = period_arg;
+    void'($urandom(seed));
+    model = new(VC, core_period);
+    model.trace = $test$plusargs("trace_model");
+    for (int dir = 0; dir < 2; dir++) begin
+      set_clock(dir, RCK_NOM, 0.5, 0.11 + 0.23 * dir);
+      fill_idle[dir]      = 1'b0;
+      captured[dir]       = 0;
+      last_capture[dir]   = 0.0;
+      dir_release_at[dir] = 0.0;
+      words_lo[dir]       = 0;
+      words_hi[dir]       = 0;
+      words_lo_next[dir]  = 0;
+      words_hi_next[dir]  = 0;
+    end
+    $display("test %s seed %0d core period %.4f ns vc_count %0d", test_name, seed, core_period, VC);
+    run_started = 1'b1;
+    case (test_name)
+      "protocol": test_protocol();
+      "skew":     test_skew();
+      "reset":    test_reset();
+      default:    error($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+  initial begin : watchdog
+    wait (run_started);
+    #(watchdog_ns);
+    error($sformatf("watchdog after %.0f ns", watchdog_ns));
+    finish_run();
+  end
+
+  // Samples met on purpose by an enable are left out of the placement faults.
+  task automatic finish_run();
+    foreach (model.faults[i]) begin
+      bit meant = 1'b0;
+      foreach (met_samples[j])
+        if (model.faults[i] == $sformatf("edge %0d: port 0 tracking or status change near the sample at edge %0d",
+                                         met_samples[j] - 4, met_samples[j]))
+          meant = 1'b1;
+      if (!meant) error($sformatf("bench placement: %s", model.faults[i]));
+    end
+    $display("%0d output checks, %0d records, %0d status compares", checks, records_checked,
+             status_checked);
+    if (records_checked < 50 || status_checked < 1000) error("bench: too few records or status compares");
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL (%0d errors)", errors);
+    $finish;
+  endtask
+
+endmodule
