@@ -75,6 +75,23 @@ synthesis (Run 01) gave 53,520 cells at 8 and 77,527 at 16, well under the
 plan's estimates, so ``VC_COUNT`` is 16, the value in range nearest the aim.
 Throughput does not depend on it.
 
+``VC_COUNT`` is at the top of its range, so the design cannot come nearer
+the aim without padding, and the planned size is corrected to what the
+layout holds. The table below gives the placed standard cells of each
+level, without fill, decap, taps and end caps, beside the estimates that
+they replace. The design counts each partition once per placement.
+
+==================================  ==============  ==================
+Level                               Estimate        Planned, corrected
+==================================  ==============  ==================
+``cfm_port``, each placement        24,000          21,000
+``cfm_top``, own cells              15,000          22,700
+Design, 4 x ``cfm_port`` + top      111,000         106,800
+==================================  ==============  ==================
+
+The corrected figures are those of the release layout, rounded. The
+utilization check (``make checks``) reports the exact counts of each run.
+
 1.4 Performance
 ===============
 
@@ -585,7 +602,7 @@ Whole design placed                        88,473 cells                 Run 02
 Placed area, partitions and SRAMs          29,326 um2                   Run 02
 included
 Utilization                                52% to 53%                   Run 02
-Outline of the floorplan                   197.1 x 293.76 um, with a    floorplan
+Outline of the floorplan                   196.884 x 293.22 um, with a  Run 08
                                            2.16 um margin
 =========================================  ===========================  ==========
 
@@ -629,11 +646,11 @@ The top pins are placed by edge as listed below, at ``VC_COUNT`` 16.
 =====  =====  =========================================================  ==========
 Edge   Pins   Contents                                                   Layers
 =====  =====  =========================================================  ==========
-West   600    recovered clocks, direction resets and mirror words,       M4, M6
+West   600    recovered clocks, direction resets and mirror words,       M4
               in the band of each partition
-North  83     ``clk_core``, ``clk_reg``, their resets, register port     M5, M7
-East   130    event stream and stall flags, at mid-height                M4, M6
-South  60     ``scan_en``, ``test_mode``, 29 scan inputs and outputs     M5, M7
+North  83     ``clk_core``, ``clk_reg``, their resets, register port     M5
+East   130    event stream and stall flags, at mid-height                M4
+South  60     ``scan_en``, ``test_mode``, 29 scan inputs and outputs     M5
 =====  =====  =========================================================  ==========
 
 
@@ -846,6 +863,12 @@ data are bounded the same way. The store words, the payload and the read
 data are written before the pointer or level that releases them and held
 until the other side answers, so the bound leaves margin. Each asynchronous
 reset pin is bounded the same way to the first stage of its synchronizer.
+The direction and core resets that the top passes to the partitions are
+bounded in two parts, 0.8 ns from the top pin to the partition pin and
+0.8 ns inside the partition to the synchronizer, so the whole path from the
+top pin is bounded at 1.6 ns and not at 0.8 ns. A reset is asynchronous and
+its release is taken up by the two-stage synchronizer, so the longer bound
+only delays the release by a fraction of a cycle.
 
 -----------------------------------
 10 Verification and sign-off

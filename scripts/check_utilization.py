@@ -100,10 +100,12 @@ def main():
 
     rows = []
     misses = []
+    counts = {}
     for level, def_path in args.level:
         box, components = read_def(def_path, sites)
         core_area = (box[2] - box[0]) * (box[3] - box[1])
         areas = {"cells": 0.0, "srams": 0.0, "partitions": 0.0, "left out": 0.0}
+        numbers = {"cells": 0, "srams": 0, "partitions": 0, "left out": 0}
         for instance, master in components:
             if master not in macros or macros[master]["size"] is None:
                 raise common.CheckError(f"{def_path}: master {master} of {instance} not in the LEF files")
@@ -116,6 +118,8 @@ def main():
             else:
                 group = "cells"
             areas[group] += width * height
+            numbers[group] += 1
+        counts[level] = numbers
         used = areas["cells"] + areas["srams"] + areas["partitions"]
         utilization = used / core_area
         rows.append([level, f"{core_area:.1f}", f"{areas['cells']:.1f}", f"{areas['srams']:.1f}",
@@ -125,6 +129,18 @@ def main():
 
     common.print_table(["level", "core_um2", "cells_um2", "srams_um2", "partitions_um2", "taps_fill_um2",
                         "utilization_pct"], rows)
+
+    # Placed standard cells, without fill, decap, taps and end caps, and
+    # the whole design with each partition counted once per placement.
+    print()
+    size_rows = []
+    for level, numbers in counts.items():
+        size_rows.append([level, numbers["cells"], numbers["left out"], numbers["srams"], numbers["partitions"]])
+    if "cfm_port" in counts and "cfm_top" in counts:
+        placements = counts["cfm_top"]["partitions"]
+        total = placements * counts["cfm_port"]["cells"] + counts["cfm_top"]["cells"]
+        size_rows.append([f"design ({placements} x cfm_port + cfm_top)", total, "", counts["cfm_top"]["srams"], ""])
+    common.print_table(["level", "standard_cells", "taps_fill_decap", "srams", "partitions"], size_rows)
     return common.finish(NAME, misses)
 
 
