@@ -280,27 +280,95 @@ $(TOP)/final.gds: $(TOP)/final.def $(PORT)/final.gds $(GDS_MERGE) $(CELL_GDS) $(
 	  || { tail -20 $(TOP)/logs/stream.log; rm -f $@; exit 1; }
 
 # ----------------------------------------------------------------
+# Top views for the chip
+# ----------------------------------------------------------------
+
+# One corner a session, like the partition's. Each corner's view times
+# the partitions by their own view of that corner and the SRAMs by
+# their typical view, so the top's views are estimates.
+TOP_VIEWS_SDC  ?= constraints/cfm_top.views.sdc
+TOP_VIEWS      := $(foreach corner,SS FF,$(TOP)/views/cfm_top_$(corner).lib)
+
+.PHONY: views-top
+
+views-top: $(TOP_VIEWS)
+
+$(TOP)/views.sha: $(TOP)/final.odb $(PORT_VIEWS) $(TOP_SDC_ALL) $(TOP_VIEWS_SDC) flow/cfm_top/setup.tcl flow/cfm_top/views.tcl $(COMMON_FLOW) FORCE
+	$(call stamp,$(PNR_VERSION) $(KIT_SETTINGS) $(SRAM_LIB))
+
+$(TOP)/views/cfm_top_%.lib: $(TOP)/views.sha
+	@mkdir -p $(@D)
+	@echo "views cfm_top $*: $(TOP)/logs/views_$*.log"
+	@$(TOP_ENV) SDC_FILE=$(TOP_VIEWS_SDC) VIEW=$* LIB_FILES='$(strip $(call corner_libs,$*))' \
+	  MACRO_LIBS='$(SRAM_LIB) $(PORT)/views/cfm_port_$*.lib' \
+	  $(pnr_run) flow/cfm_top/views.tcl > $(TOP)/logs/views_$*.log 2>&1 \
+	  || { tail -20 $(TOP)/logs/views_$*.log; rm -f $@; exit 1; }
+
+# ----------------------------------------------------------------
+# Written constraints of each mode
+# ----------------------------------------------------------------
+
+# Each mode's constraints as the router reads them on the routed level,
+# tree built and both corners loaded, so that the chip gets plain port
+# budgets and needs neither the sign-off helpers nor the tree flag. The
+# functional mode's file equals final.sdc.
+MODES          := func shift
+MODE_SCRIPT    := scripts/routed_level.tcl
+PORT_MODES     := $(foreach mode,$(MODES),$(PORT)/modes/cfm_port.$(mode).sdc)
+TOP_MODES      := $(foreach mode,$(MODES),$(TOP)/modes/cfm_top.$(mode).sdc)
+
+.PHONY: modes-port modes-top
+
+modes-port: $(PORT_MODES)
+modes-top: $(TOP_MODES)
+
+$(PORT)/modes.sha: $(PORT)/final.odb $(PORT_SDC_ALL) $(MODE_SCRIPT) FORCE
+	$(call stamp,$(PNR_VERSION) $(LIBS_SS) $(LIBS_FF))
+$(TOP)/modes.sha: $(TOP)/final.odb $(PORT_VIEWS) $(TOP_SDC_ALL) $(MODE_SCRIPT) FORCE
+	$(call stamp,$(PNR_VERSION) $(LIBS_SS) $(LIBS_FF) $(SRAM_LIB))
+
+$(PORT)/modes/cfm_port.%.sdc: $(PORT)/modes.sha
+	@mkdir -p $(@D)
+	@echo "constraints cfm_port $*: $(PORT)/logs/modes_$*.log"
+	@DATABASE=$(PORT)/final.odb SDC_FILE=constraints/cfm_port.$*.sdc OUTPUT_SDC=$@ \
+	  LIB_FILES='$(LIBS_SS)' LIB_FILES_FF='$(LIBS_FF)' \
+	  $(pnr_run) $(MODE_SCRIPT) > $(PORT)/logs/modes_$*.log 2>&1 \
+	  || { tail -20 $(PORT)/logs/modes_$*.log; rm -f $@; exit 1; }
+	@$(pnr_check_log) $(PORT)/logs/modes_$*.log || { rm -f $@; exit 1; }
+
+$(TOP)/modes/cfm_top.%.sdc: $(TOP)/modes.sha
+	@mkdir -p $(@D)
+	@echo "constraints cfm_top $*: $(TOP)/logs/modes_$*.log"
+	@DATABASE=$(TOP)/final.odb SDC_FILE=constraints/cfm_top.$*.sdc OUTPUT_SDC=$@ \
+	  LIB_FILES='$(LIBS_SS) $(TOP_MACRO_LIBS)' LIB_FILES_FF='$(LIBS_FF) $(TOP_MACRO_FF)' \
+	  $(pnr_run) $(MODE_SCRIPT) > $(TOP)/logs/modes_$*.log 2>&1 \
+	  || { tail -20 $(TOP)/logs/modes_$*.log; rm -f $@; exit 1; }
+	@$(pnr_check_log) $(TOP)/logs/modes_$*.log || { rm -f $@; exit 1; }
+
+# ----------------------------------------------------------------
 # Hand-off
 # ----------------------------------------------------------------
 
-# Each level's GDS, abstract, netlist, parasitics and constraints (the
-# written SDC of the functional mode and the mode files it came from);
-# the partition's Liberty at each corner too.
+# Each level's GDS, abstract, Liberty views, netlist, parasitics and
+# written constraints of each mode, with the constraint files they
+# came from, and a manifest of them all. Parasitics come as one SPEF a
+# level, because the kit's extraction rules hold a single RC set; the
+# same file serves every corner.
 HANDOFF        := $(BUILD)/handoff
+MANIFEST       := scripts/write_manifest.py
 
 layout: final-port views-port final-top
 
-handoff: layout
+handoff: layout views-top modes-port modes-top
 	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/cfm_port/sdc $(HANDOFF)/cfm_top/sdc
-	cp $(PORT)/final.gds $(PORT)/final.v $(PORT)/final.spef $(PORT_VIEWS) $(HANDOFF)/cfm_port/
-	cp $(PORT)/final.sdc $(HANDOFF)/cfm_port/cfm_port.sdc
+	cp $(PORT)/final.gds $(PORT)/final.v $(PORT)/final.spef $(PORT_VIEWS) $(PORT_MODES) $(HANDOFF)/cfm_port/
 	cp $(sort $(PORT_SDC_ALL)) $(HANDOFF)/cfm_port/sdc/
-	cp $(TOP)/final.gds $(TOP)/final.v $(TOP)/final.spef $(HANDOFF)/cfm_top/
+	cp $(TOP)/final.gds $(TOP)/final.v $(TOP)/final.spef $(TOP_VIEWS) $(TOP_MODES) $(HANDOFF)/cfm_top/
 	cp $(TOP)/final.lef $(HANDOFF)/cfm_top/cfm_top.lef
-	cp $(TOP)/final.sdc $(HANDOFF)/cfm_top/cfm_top.sdc
 	cp $(sort $(TOP_SDC_ALL)) $(HANDOFF)/cfm_top/sdc/
 	@cd $(HANDOFF) && for level in cfm_port cfm_top; do \
 	  for file in final.gds final.v final.spef; do mv $$level/$$file $$level/$$level.$${file#final.}; done; done
+	python3 $(MANIFEST) --handoff $(HANDOFF) --build $(BUILD) --out $(HANDOFF)/MANIFEST.txt
 	@find $(HANDOFF) -type f | sort
 
 # ----------------------------------------------------------------
