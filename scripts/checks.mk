@@ -4,7 +4,7 @@
 # ----------------------------------------------------------------
 
 .PHONY: checks checks-faults check-flat-timing check-clock-tree check-utilization \
-        check-gray check-latency check-slvt check-xprop check-scan-shift
+        check-gray check-latency check-slvt check-xprop check-scan-shift check-models
 
 # ----------------------------------------------------------------
 # Inputs
@@ -57,6 +57,11 @@ KIT_CELL_MODELS    := $(PLATFORM_DIR)/verilog/stdcell
 CHECK_TARGETS := check-utilization check-slvt check-latency check-flat-timing check-clock-tree \
                  check-gray check-xprop check-scan-shift
 
+# The timing views exist only for the routed levels.
+ifeq ($(CHECK_STAGE),final)
+CHECK_TARGETS += check-models
+endif
+
 $(CHECK_TARGETS) checks checks-faults: THREADS = 4
 $(CHECKS)/stage/%: THREADS = 4
 
@@ -69,6 +74,11 @@ UTIL_ARGS       = --level cfm_port $(CHECK_PORT_DEF) --level cfm_top $(CHECK_TOP
 LATENCY_ARGS    = --top-netlist $(CHECK_TOP_NETLIST) --liberty $(LIBS_SS) $(SRAM_LIB)
 XPROP_ARGS      = --sram-model $(SRAM_MODEL) --cell-models $(CELL_MODELS) --bench tests/xprop_tb.sv \
                   --rtl-simulator '$(SIM_RUN)' --gate-simulator '$(SIM_GATE_RUN)'
+MODEL_ARGS      = --router '$(pnr_run)' --platform $(PLATFORM_DIR)
+PORT_MODEL_ARGS = $(MODEL_ARGS) --level cfm_port --database $(PORT)/final.odb --spef $(PORT)/final.spef \
+                  --constraints $(PORT_VIEWS_SDC)
+TOP_MODEL_ARGS  = $(MODEL_ARGS) --level cfm_top --database $(TOP)/final.odb --spef $(TOP)/final.spef \
+                  --constraints $(TOP_VIEWS_SDC) --macro-lib $(SRAM_LIB) '$(PORT)/views/cfm_port_{corner}.lib'
 SCAN_ARGS       = --port-chains $(CHECK_PORT_CHAINS) --cell-models $(CELL_MODELS) --sram-model $(SRAM_MODEL) \
                   --bench tests/scan_shift_tb.sv --simulator '$(SIM_GATE_RUN)'
 
@@ -158,6 +168,14 @@ check-scan-shift: $(CELL_MODELS) $(CHECK_INPUTS)
 	  --port-netlist $(CHECK_PORT_NETLIST) --top-netlist $(CHECK_TOP_NETLIST) --top-chains $(CHECK_TOP_CHAINS) \
 	  --out $(CHECKS)/scan_shift/cfm_top)
 
+# Each level's Liberty views at SS and FF against the routed level
+# that they stand for, timed with its own parasitics.
+check-models:
+	$(call run_check,models_check/cfm_port,check_timing_models.py $(PORT_MODEL_ARGS) \
+	  --model '$(PORT)/views/cfm_port_{corner}.lib' --out $(CHECKS)/models_check/cfm_port)
+	$(call run_check,models_check/cfm_top,check_timing_models.py $(TOP_MODEL_ARGS) \
+	  --model '$(TOP)/views/cfm_top_{corner}.lib' --out $(CHECKS)/models_check/cfm_top)
+
 # ----------------------------------------------------------------
 # Failure runs
 # ----------------------------------------------------------------
@@ -189,3 +207,14 @@ checks-faults: $(CHECK_INPUTS) $(CELL_MODELS)
 	  --instance 'u_decode_rx.ack_q*' --pin SE --tie 0
 	$(call expect_miss,scan_shift,check_scan_shift.py --level cfm_port $(SCAN_ARGS) \
 	  --port-netlist $(FAULTS)/port_scan.v --out $(FAULTS)/scan_shift)
+# One setup arc of the partition's view is moved 5 ps, beyond the
+# check's 2 ps.
+ifeq ($(CHECK_STAGE),final)
+	@awk -v shift=5 '/pin\("cfg_valid"\)/ { pin = 1 } pin && /timing_type : setup_rising/ { arc = 1 } \
+	  arc && /"[-0-9.,]+"/ { line = $$0; $$0 = ""; \
+	    while (match(line, /-?[0-9.]+/)) { $$0 = $$0 substr(line, 1, RSTART - 1) (substr(line, RSTART, RLENGTH) + shift); \
+	      line = substr(line, RSTART + RLENGTH) } $$0 = $$0 line } \
+	  arc && /^      }/ { arc = 0; pin = 0 } { print }' $(PORT)/views/cfm_port_SS.lib > $(FAULTS)/cfm_port_SS.lib
+	$(call expect_miss,models,check_timing_models.py $(PORT_MODEL_ARGS) --corners SS \
+	  --model '$(FAULTS)/cfm_port_{corner}.lib' --out $(FAULTS)/models)
+endif
