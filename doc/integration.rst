@@ -9,55 +9,104 @@ Credit-Flow Monitor Integration Notes
 
 The monitor is delivered as the hardened top ``cfm_top``, which contains
 four placements of the hardened partition ``cfm_port`` and eight
-``fakeram_256x64`` SRAMs. Its outline is 197.1 x 293.76 um (Specification,
-section 5.2), and it is placed with its west edge facing the port PHYs and
-its east edge facing the telemetry collector. The ports, formats, rules and
-registers are given in the Interface document.
+``fakeram_256x64`` SRAMs. Its outline is 196.884 x 293.22 um (run 08). Its
+west edge faces the port PHYs and its east edge the telemetry collector. The
+ports, formats, rules and registers are given in the Interface document.
+Figures marked with a run come from that run's record, and runs 08 and 09
+share one layout.
 
 
 ------------------
 1 Hand-off views
 ------------------
 
-The views below are built by the Makefile (``make handoff``) from a clean
-checkout. None of them is kept in the repository.
+The views below are built by ``make handoff`` from a clean checkout into the
+hand-off folder. None of them is kept in the repository.
 
-=================  ==========================  =====================================
-View               Levels                      Variants
-=================  ==========================  =====================================
-GDS                ``cfm_top``, partitions     one, with the partitions and SRAMs
-                   merged                      merged in
-LEF abstract       ``cfm_top``, ``cfm_port``   one
-Liberty timing     ``cfm_top``, ``cfm_port``   one per corner (SS, FF), each
-model                                          written in its own session
-Netlist            ``cfm_top``, ``cfm_port``   final, after routing and ECOs
-SPEF               ``cfm_top``, ``cfm_port``   one per corner
-SDC                ``cfm_top``, ``cfm_port``   one per mode (``func``, ``shift``)
-=================  ==========================  =====================================
+===========================  ==============================  ==============================
+View                         ``cfm_port``                    ``cfm_top``
+===========================  ==============================  ==============================
+LEF abstract                 one                             one
+Liberty timing model         SS, TT and FF                   SS and FF, estimates
+Netlist                      final, after routing and ECOs   final, after routing and ECOs
+SPEF                         one                             one
+GDS                          one                             one, partitions merged, SRAMs
+                                                             as abstract cells
+SDC                          ``func`` and ``shift``          ``func`` and ``shift``, with
+                                                             the pin budgets of section 3.2
+===========================  ==============================  ==============================
 
-The Liberty models are written from an SDC with no driving cell on the clock
-ports, so they carry no extra clock latency. The SRAM model has one timing
-corner, so arcs that pass through an SRAM are estimates at both corners. The
-run records hold the measured figures of each build and state whether the
-build is signed off.
+Each Liberty model is written in a session of its own corner, from the
+functional constraints with no driving cell on the clock ports, so the
+models carry no extra clock latency. The top's models are estimates,
+because the top is timed through the partition's models and through the
+SRAM's typical-only view (section 9.1).
+
+Each level has one SPEF. The kit has a single set of RC extraction rules,
+which serves both corners, so a SPEF per corner would repeat the same
+values. The sign-off command extracts its own parasitics at each corner. For
+timing across the hierarchy the partition's SPEF is read once for each of
+``u_port0`` to ``u_port3``.
+
+The kit has no SRAM layout. The top's GDS therefore holds the partitions
+merged in and the SRAMs as the kit's abstract cells, which the chip merges
+with nothing and treats as black boxes. The sign-off's DRC and LVS took
+them as their LEF pins.
+
+Each level's constraints come twice. ``<level>.func.sdc`` and
+``<level>.shift.sdc`` are written by the router from the routed level, with
+the clock tree built, and hold plain port budgets that need no other file.
+The folder ``sdc/`` holds the constraint files that they were written from.
+
+The hand-off folder also holds ``MANIFEST.txt``, written by
+``scripts/write_manifest.py``. It lists each view with its level, its corner
+or mode, the flow stage and the commit that it was built from, and its
+sha256 checksum. The run records state whether the commit is signed off.
 
 
-------------------------------------
-2 The four partition placements
-------------------------------------
+-------------------------
+2 Placement and pins
+-------------------------
 
-The four partitions share one abstract and one timing model. They stand in a
-column on the west edge, all in orientation R0, port 0 at the north and about
-10 um apart. The recovered clocks, the Gray buses and the mirror capture lie inside
-the partition, so each placement meets the same Gray-bus and insertion
-figures. The placements differ only as listed below.
+2.1 Block
+=========
+
+The block is placed in R0, with its west edge toward the PHYs. Its pins
+are on M4 along the west and east edges and on M5 along the north and south
+edges, and its supply straps on M8 and M9 run across the outline, so a
+rotation by 90 degrees would put them across the chip's tracks. The
+abstract blocks M1 to M9 over the whole outline, and no chip wire may cross
+the block.
+
+The pins of the run 08 layout are listed below by edge.
+
+=====  =====  =====  ===================================================================
+Edge   Pins   Layer  Contents
+=====  =====  =====  ===================================================================
+West   600    M4     ``rck_tx[p]``, ``rck_rx[p]``, ``rst_tx_n[p]``, ``rst_rx_n[p]`` and
+                     the mirror words, each port in the band of its partition
+North  83     M5     ``clk_core`` and ``rst_core_n`` near the middle (x = 108.2 um),
+                     ``clk_reg``, ``rst_reg_n`` and the register port east of them
+East   130    M4     ``evt_*`` and ``vc_stall`` at mid-height
+South  60     M5     ``scan_en``, ``test_mode``, ``scan_in`` and ``scan_out``
+=====  =====  =====  ===================================================================
+
+2.2 The four partition placements
+=================================
+
+The four partitions share one abstract and one timing model. They stand in
+orientation R0 in a column on the west edge, port 0 at the north, 7.18 um
+from the west edge and 8.6 to 10.8 um apart (run 08, outline 103.032 x
+51.84 um each). The recovered clocks, the Gray buses and the mirror capture
+lie inside the partition, so each placement meets the same Gray-bus and
+insertion figures. The placements differ only as listed below.
 
 =======================  =========================================================
 Item                     Difference between placements
 =======================  =========================================================
-Position                 ``u_port0`` at the north to ``u_port3`` at the south
-``clk_core`` at the      reaches port 0 after about 50 um and port 3 after about
-partition pin            230 um from the north pin. The top tree balances them.
+Position, lower left     ``u_port0`` (7.18, 211.68) um, ``u_port1`` (7.18, 151.20),
+corner (run 08)          ``u_port2`` (7.18, 88.56), ``u_port3`` (7.18, 25.92)
+``clk_core`` path        longer for the southern ports, balanced by the top's tree
 Sample slot              slot 8p of each 32-cycle frame
 Event timing             8p cycles after port 0 in the same frame
 Register block           ``0x100 + 0x40*p``
@@ -65,33 +114,104 @@ Stall flags              ``vc_stall[p*VC_COUNT +: VC_COUNT]``
 Scan bits                ``scan_in`` and ``scan_out`` ``[6p+5:6p]``
 =======================  =========================================================
 
+Each port's two SRAMs stand east of its partition, the occupancy SRAM
+mirrored (MY) and the retry SRAM in R0, so that their pins face the channel
+between them.
 
-----------------------------------
-3 Clocks and resets at the pins
-----------------------------------
 
-The requirements at the pins are listed below.
+------------------------------------
+3 Clocks, resets and port budgets
+------------------------------------
 
-==========================  ===================================================================
-Pin                         Requirement
-==========================  ===================================================================
-``clk_core``                1.0 GHz from the clock spine, at the north edge. The block's tree
-                            takes up to 595 ps from the pin to its registers.
-``rck_tx[p]``,              781.25 MHz ±200 ppm, duty cycle 45% to 55%, forwarded beside the
-``rck_rx[p]``               mirror words. The words must arrive between 0.06 ns and 0.55 ns
-                            after the rising edge at the pin.
-``clk_reg``                 100 MHz from the management domain
-All clocks                  must keep running while any reset of its domain is asserted or
-                            released. In ``shift`` all clock ports run at 100 MHz.
-All resets                  active low, asynchronous, any order, held for at least the
-                            minimum length in Interface, section 3.3
-``test_mode``, ``scan_en``  0 in functional use
-==========================  ===================================================================
+3.1 Clocks
+==========
 
-The events and stall flags leave registers with an output budget of 0.45 ns,
-and ``evt_tready`` must arrive within 0.45 ns, both against ``clk_core`` at
-the block's port registers. The register port has 4.5 ns each way against
-``clk_reg``.
+``clk_core`` runs at 1.0 GHz from the switch's clock spine and ``clk_reg``
+at 100 MHz from the management domain. Each recovered clock runs at
+781.25 MHz ±200 ppm with a duty cycle of 45% to 55% and is forwarded by the
+PHY beside its mirror words. All clocks are asynchronous to each other and
+must keep running while any reset of their domain is asserted or released.
+
+The arrival of each clock from its top pin is listed below (run 08). The
+budgets of ``clk_core`` and the recovered clocks are 595 ps and 350 ps of
+insertion (Specification, section 6.1).
+
+=================  ===============================  ==================  ==================
+Clock pin          Sinks                            SS (ps)             FF (ps)
+=================  ===============================  ==================  ==================
+``clk_core``       all registers, both levels       390.4 to 437.4      214.7 to 254.6
+``clk_core``       mean at the top's port           394.8               223.4
+                   registers
+``clk_core``       SRAM clock pins                  345.6 to 369.0      192.1 to 203.3
+``clk_reg``        all registers                    92.6 to 94.2        49.9 to 51.8
+``clk_reg``        mean at the port registers       88.8                48.3
+``rck_tx[p]``      registers of partition p         186.6 to 248.7      100.3 to 126.2
+``rck_rx[p]``      registers of partition p         192.7 to 269.5      106.2 to 134.9
+=================  ===============================  ==================  ==================
+
+The ranges come from the clock report of run 08 and the means from the
+sign-off command's clock check of the same run. The skew of ``clk_core``
+across the hierarchy is 47.0 ps at SS and 39.9 ps at FF. The chip's tree
+must reach the block's ``clk_core`` and ``clk_reg`` pins earlier than the
+chip's own registers by the mean at the port registers, because the budgets
+of section 3.2 count from that mean. The recovered clocks need no
+balancing, since the mirror words are timed against the clock at the pin.
+
+3.2 Port budgets
+================
+
+The budgets below are the top's functional constraints. Each is the share
+of the cycle left outside the pin, and each input is assumed to be driven by
+``BUFx4_ASAP7_75t_R`` and each output to carry 5 fF.
+
+================================  =========  ===============  ===============================
+Ports                             Direction  Max, min         Reference
+================================  =========  ===============  ===============================
+``mirp_*``                        in         550 ps, 60 ps    rising edge of ``rck_*[p]`` at
+                                                              the pin
+``evt_tdata``, ``evt_tvalid``,    out        450 ps, 0        ``clk_core``, mean at the port
+``vc_stall``                                                  registers
+``evt_tready``                    in         450 ps, 0        as above
+``reg_req``, ``reg_write``,       in         4.5 ns, 0        ``clk_reg``, mean at the port
+``reg_addr``, ``reg_wdata``                                   registers
+``reg_ack``, ``reg_rdata``        out        4.5 ns, 0        as above
+``scan_in``, ``scan_out``         in, out    30% of the       clock of the chain
+                                             period, 0
+Resets                            in         none             asynchronous
+``scan_en``, ``test_mode``        in         none             static, 0
+================================  =========  ===============  ===============================
+
+The mirror words are captured inside the partitions on the falling edge.
+In ``shift`` every clock port runs at 100 MHz in phase, and the tester
+drives each input and strobes each output within 3 ns of the shift edge,
+against the mean arrival of the clock of the registers behind the port.
+
+3.3 Resets
+==========
+
+All resets are active low and asynchronous, and each passes a two-stage
+synchronizer in its domain. The top synchronizes ``rst_core_n`` and
+``rst_reg_n`` for its own logic and passes ``rst_core_n``, ``rst_tx_n[p]``
+and ``rst_rx_n[p]`` raw to the partitions, which synchronize them. No reset
+pin has a timing budget. The chip must hold each reset low for at least the
+length below (Interface, section 3.3), so a glitch on a reset pin is not
+allowed.
+
+==================================  ============================================
+Reset                               Minimum length
+==================================  ============================================
+``rst_core_n``                      80 ``clk_core`` cycles (80 ns)
+``rst_tx_n[p]``, ``rst_rx_n[p]``    16 cycles of that recovered clock (20.5 ns)
+``rst_reg_n``                       8 ``clk_reg`` cycles (80 ns)
+==================================  ============================================
+
+The resets may be asserted and released at any time and in any order,
+alone or together. Each side of a crossing finishes its reset handshake
+before it leaves reset (Specification, section 2.2), and the effect of each
+reset alone is given in Interface, section 3.4. After a core reset or a
+direction reset, the ports concerned must be enabled again (section 4.1). In
+``shift`` all resets are held released, and ``test_mode`` at 1 passes each
+raw pin past its synchronizer.
 
 
 ------------------------------
@@ -123,7 +243,7 @@ enable takes effect. The port is enabled as follows:
 With new traffic paused, both values move one way only, so two equal
 readings mean that nothing was received in between. An enable while the
 port is tracking reloads the start values and keeps the replay counts and
-sticky bits. The procedure relies on the timing condition listed in section 6.
+sticky bits. The procedure relies on the timing condition in section 9.3.
 
 The same sequence restarts a port after a reset of any of its domains, an
 overflow or a skew error, each of which clears its tracking. After a core
@@ -174,20 +294,305 @@ off, which is the reset state.
 The collector must be an AXI4-Stream sink on ``clk_core`` (Interface,
 section 8.4). Each transfer is one 64-bit event, with no ``TLAST`` or other
 side signals. The monitor gives at most one event per port in 32 cycles, so
-a collector that accepts one event every 8 cycles loses none. Under
-longer backpressure the queue holds 17 events, 16 in its FIFO and one in the
-output register, and further events are dropped and counted in
-``EVENT_STATUS``.
-The collector should read that counter to know that its view is incomplete.
+a collector that accepts one event every 8 cycles loses none. Under longer
+backpressure the queue holds 17 events, 16 in its FIFO and one in the output
+register. Further events are dropped and counted in ``EVENT_STATUS``, which
+the collector should read to know that its view is incomplete.
 
 Events carry only 15 bits of the frame number, which wrap every 32,768
 frames (1.05 ms). The timelines hold all 24 bits. The stall flags are plain
 registered levels, which may be sampled in any ``clk_core`` cycle.
 
 
------------------
-6 Known limits
------------------
+-------------
+6 Power
+-------------
+
+The top's supply pins are its VDD and VSS straps on M9, nine of each at a
+pitch of 21.6 um, with M8 straps below them. The static IR-drop limit of 3%
+per rail is divided between the levels as listed below.
+
+==========  ======  ======================================  ===================
+Level       Share   Measured from                           Drop (run 08)
+==========  ======  ======================================  ===================
+Partition   1.0%    its M5 supply pins                      0.15%
+Top         2.0%    the bumps to the partition and SRAM     1.56%
+                    pins
+Sum         3.0%
+==========  ======  ======================================  ===================
+
+The top's drop was analysed with ideal supplies on its M9 pins. The drop of
+the chip's grid from its bumps to those pins must therefore fit within the
+rest of the top's share, 0.44% in run 08. Each SRAM is assumed to draw
+2.5 mW, since its model states no power, so the top's power (75.2 mW on the
+workload, each partition counted at 7.53 mW, run 08) and its drop are
+estimates.
+
+
+------------
+7 Scan
+------------
+
+The block has 29 scan chains, listed below with their lengths in flops and
+whether they invert end to end (run 10). Partition p takes scan bits
+``[6p+5:6p]``.
+
+========  ==============  ======  ========  ====================
+Scan bit  Domain          Flops   Inverts   Lockup latches
+========  ==============  ======  ========  ====================
+6p        ``rck_tx[p]``   628     no        1
+6p+1      ``rck_rx[p]``   764     no        1
+6p+2 to   ``clk_core``    676     no        0
+6p+5                      each
+24 to 26  ``clk_core``    977     yes       0
+                          each
+27        ``clk_core``    978     no        0
+28        ``clk_reg``     68      no        0
+========  ==============  ======  ========  ====================
+
+In ``shift`` every clock port runs at 100 MHz, with ``scan_en`` and
+``test_mode`` at 1 and all resets held at 1. ``scan_en`` opens every clock
+gate. The scan flops have only an inverted output (``QN``), so each flop
+passes its bit on inverted, and a chain with an odd number of flops inverts
+from ``scan_in`` to ``scan_out``.
+
+Each recovered-clock chain of the partition starts on a rising-edge flop,
+followed by the falling-edge capture flops. One lockup latch (``DLLx1``,
+open while the clock is low) stands between that leading flop and the first
+capture flop, so that every chain shifts exactly one bit per flop, and a
+bit driven into ``scan_in`` shows at ``scan_out`` exactly as many shift
+cycles later as the chain has flops (run 10). The latch does not invert and
+is not counted in the lengths above. Runs 08 and 09 were built without it,
+and there the leading flop and the first capture flop always took the same
+bit.
+
+
+--------------------------
+8 Timing exceptions
+--------------------------
+
+The constraints of each level are written per mode and arranged by clock
+and interface. The crossing and reset bounds stand in one file per level
+(``cfm_port.common.sdc``, ``cfm_top.common.sdc``), which both modes source,
+and the case analysis stands in the mode files. The timing views of the
+partition are written from the functional constraints, so they hold the
+same exceptions as ``func``. No SDC of either level declares clock groups, a
+multicycle path, a minimum delay, a full false path or a disabled arc, and
+no exception lies between two registers of one clock. Paths between
+asynchronous clocks that no bound covers are therefore timed as
+synchronous, and the sign-off's crossings check found none of them
+(run 08).
+
+Every bound is ``set_max_delay 800 -ignore_clock_latency``, the
+specification's longest crossing delay, and is paired with
+``set_false_path -hold`` on the same objects, which the table calls
+"bound and no hold". The exceptions are listed below, and a loop that
+expands per pin or per direction is given as one row. The testbench runs
+are named by their ``+test`` argument. They simulate without cell delays,
+so they show the protocol of a crossing and not its timing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 11 30 26 28
+
+   * - No.
+     - Level, modes
+     - Exception, objects as written
+     - Reason in the SDC
+     - Proof or check
+   * - P1
+     - ``cfm_port``, ``func``, ``shift``
+     - Bound and no hold, from ``[get_ports $pin]`` to
+       ``$synchronizer.stage1_q*/D``, for ``rst_core_n``,
+       ``rst_tx_n`` and ``rst_rx_n`` into ``u_reset_sync_core``,
+       ``_tx`` and ``_rx`` (three of each)
+     - The pin is asynchronous and reaches only the first stage of its
+       synchronizer, so it is bounded there instead of by a budget. The
+       synchronizer absorbs an edge in any phase.
+     - Sign-off crossings check, reset scheme. Testbench ``reset_alone``
+       and ``reset_phase``. In ``shift`` the pins are held at 1 and the
+       bound covers no path.
+   * - P2
+     - ``cfm_port``, ``func``, ``shift``
+     - Bound and no hold, from ``u_elastic_$direction.wr_gray_q*`` to
+       ``.gen_wr_gray_sync*.u_sync.stage1_q*/D``, for ``tx`` and ``rx``
+     - Gray-coded write pointer, one bit changing per word. A bound that
+       keeps the bits within one core cycle keeps the synchronized pointer
+       at most one word old.
+     - Crossings check, synchronizer scheme. Gray-bus report, spread at most
+       150 ps and delay at most 800 ps on all 16 buses at SS and FF (run 08:
+       41.5 ps and 175.2 ps at worst). The one-bit change is by construction
+       in the RTL and is not checked.
+   * - P3
+     - ``cfm_port``, ``func``, ``shift``
+     - Bound and no hold, from ``wr_in_reset_q*``, ``rd_reset_seen_q*`` and
+       ``ovf_toggle_q*`` to ``u_sync_wr_in_reset``,
+       ``u_sync_rd_reset_seen`` and ``u_sync_ovf_toggle``
+       ``.stage1_q*/D``, in each ``u_elastic_$direction``
+     - In-reset level, echo of the core's level and overflow toggle each
+       hold until the far side has seen them. The bound keeps the reset
+       round trip at its specified length.
+     - Crossings check, synchronizer scheme. Minimum reset lengths derived
+       in Specification, section 2.3. Testbench ``reset_alone``,
+       ``reset_phase`` and ``skew`` (an overflow).
+   * - P4
+     - ``cfm_port``, ``func``, ``shift``
+     - Bound and no hold, from ``u_elastic_$direction.gen_store*.store_q*``
+       to ``.pop_data_q*/D``
+     - Store words are read only once the synchronized write pointer
+       covers them, at least two core cycles after their write. A stored
+       word is stable while it is read.
+     - Crossings check, qualified scheme, which checks structure only.
+       The wait rests on P2. Testbench ``workload`` and ``skew`` check
+       every word through the reference model at ±200 ppm.
+   * - P5
+     - ``cfm_port``, ``func``, ``shift``
+     - Bound and no hold, from ``u_elastic_$direction.rd_gray_q*`` to
+       ``.gen_rd_gray_sync*.u_sync.stage1_q*/D``
+     - Read pointer, Gray-coded, back to the write side for the full test,
+       with the same bound as the write pointer.
+     - As P2.
+   * - P6
+     - ``cfm_port``, ``func``, ``shift``
+     - Bound and no hold, from ``rd_in_reset_q*`` and ``wr_reset_seen_q*``
+       to ``u_sync_rd_in_reset`` and ``u_sync_wr_reset_seen``
+       ``.stage1_q*/D``
+     - Core in-reset level and echo of the write side's level, held until
+       seen.
+     - As P3.
+   * - P7
+     - ``cfm_port``, ``func``
+     - ``set_case_analysis 0`` on ``scan_en`` and on ``test_mode``
+     - Scan shifting is off and the reset synchronizers are in use.
+     - Sign-off's equivalence and RTL checks compare with both at 0. The
+       testbench ties both to 0.
+   * - P8
+     - ``cfm_port``, ``shift``
+     - ``set_case_analysis 1`` on ``scan_en`` and on ``test_mode``
+     - The scan enable selects the scan inputs and opens every clock gate,
+       and ``test_mode`` bypasses the reset synchronizers.
+     - Scan shift simulation of every chain on the final netlists with both
+       at 1 (run 08, no mismatch).
+   * - P9
+     - ``cfm_port``, ``shift``
+     - ``set_case_analysis 1`` on ``{rst_core_n rst_tx_n rst_rx_n}``
+     - The tester holds every reset released while the chains shift, and
+       the scan mux lies after each flop's synchronous reset.
+     - Scan shift simulation holds the resets at 1.
+   * - T1
+     - ``cfm_top``, ``func``, ``shift``
+     - Bound and no hold, ``-from`` the ports ``{rst_core_n rst_reg_n
+       rst_tx_n* rst_rx_n*}``, with no ``-to``
+     - The pins are asynchronous. They reach the top's synchronizers and
+       the partitions' pins, behind which each partition bounds them again.
+     - Crossings check, reset scheme for ``rst_core_n`` and ``rst_reg_n``.
+       The raw pins to the partitions are listed as another scheme, which
+       the check does not verify, and P1 covers them inside. Testbench
+       reset runs. In ``shift`` the pins are held at 1.
+   * - T2
+     - ``cfm_top``, ``func``, ``shift``
+     - Bound and no hold, from ``u_regs.req_level_q*``,
+       ``reg_in_reset_q*`` and ``reg_echo_core_reset_q*`` to
+       ``u_regs.u_sync_req_level``, ``u_sync_reg_in_reset`` and
+       ``u_sync_reg_reset_echo`` ``.stage1_q*/D`` (``clk_reg`` to
+       ``clk_core``)
+     - Request level, in-reset level and echo of the core's level, each
+       held until the far side has answered, through two-flop
+       synchronizers.
+     - Crossings check, synchronizer scheme. Testbench ``protocol`` (every
+       register) and ``reset_phase`` (a register reset in each cycle of a
+       handshake, a core reset in each phase of a write).
+   * - T3
+     - ``cfm_top``, ``func``, ``shift``
+     - Bound and no hold, from ``u_regs.hold_write_q*``,
+       ``hold_addr_q*`` and ``hold_wdata_q*`` to ``u_regs.cmd_write_q*/D``,
+       ``cmd_addr_q*/D`` and ``cmd_wdata_q*/D``
+     - The payload is loaded a ``clk_reg`` cycle before the request level
+       rises and held until the acknowledge returns, and the core takes it
+       only after the synchronized level.
+     - Crossings check, qualified scheme, structure only. Testbench
+       ``reset_phase`` changes the address under a held write (run 09).
+   * - T4
+     - ``cfm_top``, ``func``, ``shift``
+     - Bound and no hold, from ``u_regs.ack_level_q*``,
+       ``core_in_reset_q*`` and ``core_echo_reg_reset_q*`` to
+       ``u_regs.u_sync_ack_level``, ``u_sync_core_in_reset`` and
+       ``u_sync_core_reset_echo`` ``.stage1_q*/D`` (``clk_core`` to
+       ``clk_reg``)
+     - Acknowledge level, in-reset level and echo of the front end's
+       level, each held until answered.
+     - As T2.
+   * - T5
+     - ``cfm_top``, ``func``, ``shift``
+     - Bound and no hold, from ``u_regs.rdata_q*`` to
+       ``u_regs.reg_rdata_q*/D``
+     - Read data is written before the acknowledge level rises and holds
+       until the next access, and the front end takes it only after the
+       synchronized level.
+     - Crossings check, qualified scheme, structure only. Testbench
+       ``protocol`` and ``reset_alone`` (a register reset during a read).
+   * - T6
+     - ``cfm_top``, ``func``
+     - ``set_case_analysis 0`` on ``scan_en`` and on ``test_mode``
+     - As P7.
+     - As P7.
+   * - T7
+     - ``cfm_top``, ``shift``
+     - ``set_case_analysis 1`` on ``scan_en`` and on ``test_mode``
+     - As P8.
+     - As P8.
+   * - T8
+     - ``cfm_top``, ``shift``
+     - ``set_case_analysis 1`` on ``{rst_core_n rst_reg_n rst_tx_n*
+       rst_rx_n*}``
+     - As P9.
+     - As P9.
+
+The number of exceptions that each mode applies is listed below. The
+sign-off command counts each statement once, 17 in the partition and 15 in
+the top, the figures recorded for runs 08 and 09.
+
+====================  =================  ========================  =====================  =====
+Level, mode           ``set_max_delay``  ``set_false_path -hold``  ``set_case_analysis``  Total
+====================  =================  ========================  =====================  =====
+``cfm_port``, func    13                 13                        2                      28
+``cfm_port``, shift   13                 13                        3, on 5 ports          29
+``cfm_top``, func     5                  5                         2                      12
+``cfm_top``, shift    5                  5                         3, on 12 ports         13
+====================  =================  ========================  =====================  =====
+
+The top also derates the SRAM's delays by 10% either way and its checks by
+10%, because its view is typical only. That is not an exception and moves no
+path out of timing.
+
+
+---------------------------------
+9 Estimates and known limits
+---------------------------------
+
+9.1 Typical-only SRAM model
+===========================
+
+The SRAM model has one timing corner, with 50 ps setup, 50 ps hold and
+218 ps from clock to read data. The figures that rest on it are estimates:
+the top's setup and hold slack on paths that touch an SRAM, the top's
+Liberty models, the SRAM clock tap of about 60 ps and the flat timing of
+those paths. The top's slack is also timed through the partition's models,
+and only the flat timing covers the partitions' insides with the top. The
+SRAM's power is assumed (section 6).
+
+9.2 Reports of the release build
+================================
+
+The Gray-bus report and the event-latency report of the build that is
+handed off are kept as ``runs/reports/release-gray-bus.txt`` and
+``runs/reports/release-latency.txt``. The first gives the spread and delay
+of each of the 16 pointer buses at SS and FF, and the second the register
+stages from the elastic-buffer read to the event output of each port (11 on
+every port in run 08).
+
+9.3 Limits of the design
+========================
 
 The limits below are part of the design.
 
@@ -206,6 +611,34 @@ The limits below are part of the design.
 * The SRAMs are not reset, and entries not yet written since power-up read
   as unknown data.
 * The window is at most 240 samples at ``VC_COUNT`` 16.
-* Figures marked as estimates in the Specification rest on the planned cell
-  counts or on the one-corner SRAM model. The run records hold the measured
-  figures.
+
+9.4 Known weaknesses
+====================
+
+The weaknesses below stand in the run records of runs 08 and 09.
+
+===============================  ==============================================================
+Item                             State
+===============================  ==============================================================
+Surviving mutants                6, 7 and 9 in the partition, 13 and 98 at the top, with the
+                                 shares caught above the limits (run 09). Survivors 6 and 13
+                                 change ``rec_data`` between pulses, which only a testbench of
+                                 the partition at its own ports would see. Survivor 7 takes one
+                                 store entry half a cycle late, a hold race that timing would
+                                 show. Survivor 9 matters only for a core reset shorter than
+                                 the minimum. Survivor 98 loads the held write data one edge
+                                 early, while they are already stable.
+``rck_rx`` skew                  66.3 ps at SS against 80 ps (run 10), because the capture
+                                 leaves are clocked late on purpose
+Crossing checks                  structure only. Gray coding and the stability of store words,
+                                 payload and read data rest on the design, not on a check.
+LVS                              metal and vias traced to the cells' pins, no device
+                                 extraction, because the kit has no LVS deck
+DRC                              run on sampled windows, with markers of rules that stock
+                                 blocks break left unjudged
+Power                            activity from simulation without delays, so glitch power is
+                                 left out
+Merged GDS                       differs in its bytes between two streams of the same layout
+                                 only in the time stamps of its records (1,016 bytes of the
+                                 top's, run 10)
+===============================  ==============================================================
