@@ -459,6 +459,7 @@ clean:
 	rm -rf $(PORT) $(TOP)
 
 -include scripts/checks.mk
+-include scripts/proofs.mk
 
 # ----------------------------------------------------------------
 # Continuous integration and sign-off
