@@ -158,8 +158,11 @@ other side's copy of that level has come back to it. The other side, while it
 sees the level, holds its pointer at zero, ignores the foreign pointer
 and refuses transfers. Section 3.2 gives the rule for the elastic buffer and
 section 4.6 for the register crossing. Each side also stretches its internal
-reset until its handshake is complete, so a short pulse leaves the design
-consistent, but only the minimum lengths below are specified and tested.
+reset until its handshake is complete. Only the minimum lengths below are
+specified and tested. A shorter pulse is not safe: a proof of the receive
+buffer without the minimum lengths found that short ``rst_rx_n`` pulses, or
+core resets of one or two cycles in a row that reuse a stale echo, let the
+read pointer pass the write pointer and pop cleared entries (run 10).
 
 2.3 Minimum reset lengths
 =========================
