@@ -39,6 +39,8 @@ without macros or partitions).
    09      Mutant tests, make signoff         cfm_top      sign-off   +39.4 (FF)  0            +6.5 (FF)   0          0            30,310 [#top]_
    10      Lockup latches, release bars       cfm_port     sign-off   +9.7 (FF)   0            +10.7 (FF)  0          0            3,219
    10      Lockup latches, release bars       cfm_top      release    +34.3 (FF)  0            +8.6 (FF)   0          0            30,393 [#top]_
+   11      Release 1.0, make signoff          cfm_port     release    +9.7 (FF)   0            +10.7 (FF)  0          0            3,219
+   11      Release 1.0, make signoff          cfm_top      release    +34.3 (FF)  0            +8.6 (FF)   0          0            30,393 [#top]_
    ======  =================================  ===========  =========  ==========  ===========  ==========  =========  ===========  ============
 
 .. [#top] The top's figure counts the core's whole cell area, partitions and
@@ -57,8 +59,11 @@ records the RTL changes and the freeze, and made no layout. Run 08 is the
 first ``make signoff`` from a clean checkout, and both levels passed. Run
 09 repeated it with new testbench cases, on the same layout. Run 10 added
 the scan chains' lockup latches and a new layout; the top's release run
-failed only on the figures recorded for the old layout.
+failed only on the figures recorded for the old layout. Run 11 is release
+1.0: ``make signoff`` from a clean clone beside the locked limits and
+``--release`` passed at both levels, and runs/signoff.csv holds its
+figures.
 
 The file runs/signoff.csv is written by the sign-off command's
-``--record`` option in ``make signoff``, and holds the figures of runs 08
-and 09, which are the same, and which later whole runs are compared with.
+``--record`` option in ``make signoff``, and holds the figures of run 11,
+which later whole runs are compared with.
