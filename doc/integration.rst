@@ -132,26 +132,27 @@ at 100 MHz from the management domain. Each recovered clock runs at
 PHY beside its mirror words. All clocks are asynchronous to each other and
 must keep running while any reset of their domain is asserted or released.
 
-The arrival of each clock from its top pin is listed below (run 08). The
+The arrival of each clock from its top pin is listed below (run 11). The
 budgets of ``clk_core`` and the recovered clocks are 595 ps and 350 ps of
 insertion (Specification, section 6.1).
 
 =================  ===============================  ==================  ==================
 Clock pin          Sinks                            SS (ps)             FF (ps)
 =================  ===============================  ==================  ==================
-``clk_core``       all registers, both levels       390.4 to 437.4      214.7 to 254.6
-``clk_core``       mean at the top's port           394.8               223.4
+``clk_core``       all registers, both levels       350.5 to 409.1      196.0 to 250.4
+``clk_core``       mean at the top's port           359.5               211.9
                    registers
-``clk_core``       SRAM clock pins                  345.6 to 369.0      192.1 to 203.3
-``clk_reg``        all registers                    92.6 to 94.2        49.9 to 51.8
-``clk_reg``        mean at the port registers       88.8                48.3
-``rck_tx[p]``      registers of partition p         186.6 to 248.7      100.3 to 126.2
-``rck_rx[p]``      registers of partition p         192.7 to 269.5      106.2 to 134.9
+``clk_core``       SRAM clock pins                  318.3 to 333.5      184.9 to 193.9
+``clk_reg``        all registers                    98.0 to 99.8        52.2 to 54.0
+``clk_reg``        mean at the port registers       92.9                50.0
+``rck_tx[p]``      registers of partition p         192.6 to 250.9      103.0 to 126.1
+``rck_rx[p]``      registers of partition p         181.4 to 247.7      98.1 to 126.7
 =================  ===============================  ==================  ==================
 
-The ranges come from the clock report of run 08 and the means from the
-sign-off command's clock check of the same run. The skew of ``clk_core``
-across the hierarchy is 47.0 ps at SS and 39.9 ps at FF. The chip's tree
+The ranges come from the clock report of run 11
+(``runs/reports/11-clock-tree.txt``) and the means from the sign-off
+command's clock check of the same layout. The skew of ``clk_core`` across
+the hierarchy is 58.6 ps at SS and 54.4 ps at FF. The chip's tree
 must reach the block's ``clk_core`` and ``clk_reg`` pins earlier than the
 chip's own registers by the mean at the port registers, because the budgets
 of section 3.2 count from that mean. The recovered clocks need no
@@ -313,9 +314,9 @@ pitch of 21.6 um, with M8 straps below them. The static IR-drop limit of 3%
 per rail is divided between the levels as listed below.
 
 ==========  ======  ======================================  ===================
-Level       Share   Measured from                           Drop (run 08)
+Level       Share   Measured from                           Drop (run 11)
 ==========  ======  ======================================  ===================
-Partition   1.0%    its M5 supply pins                      0.15%
+Partition   1.0%    its M5 supply pins                      0.11%
 Top         2.0%    the bumps to the partition and SRAM     1.56%
                     pins
 Sum         3.0%
@@ -323,9 +324,9 @@ Sum         3.0%
 
 The top's drop was analysed with ideal supplies on its M9 pins. The drop of
 the chip's grid from its bumps to those pins must therefore fit within the
-rest of the top's share, 0.44% in run 08. Each SRAM is assumed to draw
-2.5 mW, since its model states no power, so the top's power (75.2 mW on the
-workload, each partition counted at 7.53 mW, run 08) and its drop are
+rest of the top's share, 0.44% in run 11. Each SRAM is assumed to draw
+2.5 mW, since its model states no power, so the top's power (75.1 mW on the
+workload, each partition counted at 7.51 mW, run 11) and its drop are
 estimates.
 
 
@@ -615,19 +616,20 @@ The limits below are part of the design.
 9.4 Known weaknesses
 ====================
 
-The weaknesses below stand in the run records of runs 08 and 09.
+The weaknesses below stand in the run records of runs 10 and 11.
 
 ===============================  ==============================================================
 Item                             State
 ===============================  ==============================================================
-Surviving mutants                6, 7 and 9 in the partition, 13 and 98 at the top, with the
-                                 shares caught above the limits (run 09). Survivors 6 and 13
-                                 change ``rec_data`` between pulses, which only a testbench of
-                                 the partition at its own ports would see. Survivor 7 takes one
-                                 store entry half a cycle late, a hold race that timing would
-                                 show. Survivor 9 matters only for a core reset shorter than
-                                 the minimum. Survivor 98 loads the held write data one edge
-                                 early, while they are already stable.
+Surviving mutants                7 and 9 in the partition, 13 and 98 at the top, with the
+                                 shares caught above the limits (run 11). 13 and 98 are proved
+                                 equivalent under the documented rules; 7 is proved, but one
+                                 lemma needs 938 s, beyond the 300 s limit; 9 is undecided
+                                 (run 10). Survivor 6 is caught by the partition's own bench,
+                                 which does not count at a release.
+Top DRC                          run on 206 of the top's 600 windows with this layout, over
+                                 three runs (run 11); all 66
+                                 windows of the partition were checked
 ``rck_rx`` skew                  66.3 ps at SS against 80 ps (run 10), because the capture
                                  leaves are clocked late on purpose
 Crossing checks                  structure only. Gray coding and the stability of store words,

@@ -29,24 +29,58 @@ runs/.
 
 ## Status
 
-Both levels are signed off. `make signoff` from a clean checkout of
-commit 1b900e7 rebuilt the partition and the top from RTL to GDS, and the
-sign-off command gave SIGNOFF PASS at both levels, with every own check
-passing (run 09, which repeats run 08 with new testbench cases on a
-byte-identical layout). RTL freeze was declared at commit 1e1efa1
-(run 07); later RTL changes need a reason from a report, a review or a
-failing test. signoff/pending is empty.
+Both levels are signed off, and this is release 1.0. `make signoff` from a
+clean clone of commit 9a3e0c8, placed beside the checkout that holds the
+locked limits, rebuilt the partition and the top from RTL to GDS, and the
+sign-off command gave SIGNOFF PASS at both levels with the lock compared
+and both outline goals met; every own check passed. `signoff run
+--release` then passed at both levels on that build (run 11). RTL freeze
+was declared at commit 1e1efa1 (run 07). signoff/pending is empty.
 
-Two weaknesses are known and listed in the run records and the
-specification. Five mutants survive (6, 7 and 9 in the partition, 13
-and 98 at the top), although the shares caught are above the limits.
-Survivors 6 and 13 change the partition's `rec_data` between pulses, which
-only a testbench of the partition at its own ports would see, and none is
-written. In each recovered-clock scan chain, the leading flop and the first
-capture flop always take the same bit.
+The weaknesses below are known and listed in the run records, the
+specification and the integration notes.
 
-The figures below come from runs 08 and 09 (the same layout) unless the
-table names another run.
+- Mutant survivors: 7 and 9 in the partition, 13 and 98 at the top, with
+  the shares caught above the limits. 13 and 98 are proved equivalent
+  under the documented rules, 7 is proved but one of its lemmas needs
+  938 s, beyond the proof runner's 300 s limit, and 9 is undecided, so
+  `make proofs` fails and lists both (run 10). Survivor 6 is caught by
+  the partition's own testbench, which does not count at a release.
+- The top's DRC was run on 206 of its 600 windows for this layout; the
+  partition's 66 windows were all checked (run 10).
+- The top's timing goes through the partition's views and the SRAM's
+  typical-only view, so its figures are estimates.
+
+The figures below come from run 11 unless the table names another run;
+run 10 had the same layout.
+
+## Release 1.0
+
+Release 1.0 is commit 9a3e0c8, from which run 11 built and signed off both
+levels. The commits after it add the proofs of the surviving mutants, the
+run records and their reports, and notes; they change no RTL, testbench,
+constraint, layout script or sign-off configuration.
+
+Closed in this release:
+
+- Outline goals in the limits, met at both levels (run 11).
+- Lockup latches in the recovered-clock scan chains; the scan shift check
+  now demands one bit per flop and an alternating pattern, failed on the
+  old chains and passes every chain (runs 10 and 11).
+- A testbench of the partition at its own ports, which catches survivor 6.
+- Proofs of survivors 13 and 98 (run 10).
+- Placed standard cells counted without fill and taps (106,795), and the
+  specification's planned size corrected.
+- The top's Liberty views, each mode's written constraints and a manifest
+  in the hand-off, and a check of every view against its routed level at
+  SS and FF (within 2 ps).
+- `signoff run --release` passes at both levels, and the lock is compared
+  in the release run.
+
+Open or listed: survivors 7 (proof too slow for its limit) and 9
+(undecided), the top's DRC on the rest of its windows, and the weaknesses
+in the integration notes' section 9. The top's figures rest on the
+partition's views and on the SRAM's typical-only view, and are estimates.
 
 ## Targets and results
 
@@ -57,25 +91,27 @@ in scripts/ (`make checks`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, clk_core, 1.0 GHz | setup slack >= 0 at SS and FF | +53.3 / +12.7 ps (partition), +52.3 / +39.4 ps (top) | 08 |
-| Hold at FF | >= 0 | +12.6 ps (partition), +6.5 ps (top) | 08 |
-| Flat timing across the hierarchy | >= 0 | setup +43.9 ps (SS), +40.1 ps (FF); hold +7.6 ps (FF) | 08 |
-| Throughput | >= 1.0 accepted word per cycle | 1.0000 | 08 |
-| Event latency | equal for all ports, <= 12 cycles | 11 on every port | 08 |
-| Gray-bus spread, SS / FF | <= 150 ps | 41.5 / 18.2 ps | 08 |
-| Gray-bus delay, SS / FF | <= 800 ps | 175.2 / 79.4 ps | 08 |
-| clk_core insertion from the top pin | <= 595 ps | 437.4 ps (SS) | 08 |
-| Recovered-clock insertion from the top pin | <= 350 ps | 269.5 ps (SS) | 08 |
-| Skew within a partition, per domain | <= 80 ps | 76.6 ps (rck_rx, SS) | 08 |
-| clk_core skew across the hierarchy | <= 100 ps | 47.0 ps (SS), 39.9 ps (FF) | 08 |
-| SLVT share | <= 28% of instances | 10.7% | 08 |
+| Clock, clk_core, 1.0 GHz | setup slack >= 0 at SS and FF | +41.6 / +9.7 ps (partition), +69.7 / +34.3 ps (top) | 11 |
+| Hold at FF | >= 0 | +10.7 ps (partition), +8.6 ps (top) | 11 |
+| Flat timing across the hierarchy | >= 0 | setup +30.0 ps (SS), +35.5 ps (FF); hold +7.8 ps (FF) | 11 |
+| Throughput | >= 1.0 accepted word per cycle | 1.0000 | 11 |
+| Event latency | equal for all ports, <= 12 cycles | 11 on every port | 11 |
+| Gray-bus spread, SS / FF | <= 150 ps | 45.8 / 20.5 ps | 11 |
+| Gray-bus delay, SS / FF | <= 800 ps | 172.4 / 78.2 ps | 11 |
+| clk_core insertion from the top pin | <= 595 ps | 409.1 ps (SS) | 11 |
+| Recovered-clock insertion from the top pin | <= 350 ps | 250.9 ps (SS) | 11 |
+| Skew within a partition, per domain | <= 80 ps | 66.3 ps (rck_rx, SS) | 11 |
+| clk_core skew across the hierarchy | <= 100 ps | 58.6 ps (SS), 54.4 ps (FF) | 11 |
+| SLVT share | <= 28% of instances | 8.7% (10.0% partition, 3.9% top) | 11 |
 | Starting utilization | 58% partition, 52% top | 58.3%, 52.0% | 02 |
+| Outline | <= 5,400 um2 partition, <= 58,300 um2 top | 5,341.2 um2, 57,730 um2 | 11 |
 | Channels between partitions | <= 12 um | 10.3 um | 02 |
-| Static IR drop | 1.0% partition, 2.0% top | 0.15% (partition), 1.56% (top) | 08 |
-| DRC, LVS | no error beyond a stock block's | 0 beyond stock rules, LVS pass, at both levels | 08 |
-| Coverage, lines / branches | >= 90% | 100 / 99.4% (partition), 100 / 99.7% (top) | 08 |
-| Mutants caught, all / control | >= 85% / 70% | 90 / 100% (partition), 96.7 / 95% (top) | 09 |
-| Size | about 111,000 placed cells | 105,368 instances, taps and fill included | 08 |
+| Static IR drop | 1.0% partition, 2.0% top | 0.11% (partition), 1.56% (top) | 11 |
+| DRC, LVS | no error beyond a stock block's | 0 beyond stock rules, LVS pass, at both levels; DRC on all 66 partition windows, 206 of 600 top windows | 10, 11 |
+| Coverage, lines / branches | >= 90% | 100 / 99.4% (partition), 100 / 99.7% (top) | 11 |
+| Mutants caught, all / control | >= 85% / 70% | 90 / 100% (partition, own bench; 93.3% with the partition bench), 96.7 / 95% (top) | 10, 11 |
+| Scan shift, one bit per flop | every chain | 29 chains at the top, 6 in the partition, no mismatch | 11 |
+| Size | about 111,000 placed cells | 106,795 placed standard cells (4 x 21,022 + 22,707), without fill, decap, taps and end caps | 11 |
 
 The top's slack is timed through the partition's timing views, and its
 paths into the SRAMs rest on the SRAM's typical-only view, so the top's
@@ -94,9 +130,10 @@ and the synthesis, layout, simulation and equivalence tools named in
 |---|---|
 | `make ci` | the test command: sign-off's lock, design, bench, coverage and mutants checks at both levels, the partition flow through global placement with its equivalence proof and floorplan check, and sign-off's early check at both levels |
 | `make layout` | both levels from RTL to GDS |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in build/handoff/ |
-| `make checks` | the project's own checks on the final layouts |
+| `make handoff` | GDS, LEF, Liberty (partition SS, TT, FF; top SS, FF), netlist, SPEF and the constraints of each mode of both levels in build/handoff/, with MANIFEST.txt |
+| `make checks` | the project's own checks on the final layouts, the timing views' check among them |
 | `make checks-faults` | each own check on its bad input, where it must fail |
+| `make proofs` | the equivalence proofs of the surviving mutants (outside CI; fails while two proofs are undecided at the 300 s limit) |
 | `make model` | the two protocol models (outside CI, about five minutes) |
 | `make signoff` | a clean rebuild of every level, a whole sign-off run of each that renews runs/signoff.csv, then the own checks (about an hour at 8 threads) |
 
