@@ -627,8 +627,8 @@ Surviving mutants                7 and 9 in the partition, 13 and 98 at the top,
                                  lemma needs 938 s, beyond the 300 s limit; 9 is undecided
                                  (run 10). Survivor 6 is caught by the partition's own bench,
                                  which does not count at a release.
-Top DRC                          run on 206 of the top's 600 windows with this layout, over
-                                 three runs (run 11); all 66
+Top DRC                          run on 290 of the top's 600 windows with this layout, over
+                                 six runs (run 11); all 66
                                  windows of the partition were checked
 ``rck_rx`` skew                  66.3 ps at SS against 80 ps (run 10), because the capture
                                  leaves are clocked late on purpose

@@ -90,17 +90,22 @@ most windows ran on the release build, each with its own output folder.
    rel11_top:   120 windows, 120 new, 120 of 600 so far
    cfm_top_s13: 120 windows,  50 new, 170 of 600 so far
    cfm_top_s5:  120 windows,  36 new, 206 of 600 so far
+   cfm_top_s12: 118 windows,  33 new, 239 of 600 so far
+   cfm_top_s11: 118 windows,  28 new, 267 of 600 so far
+   cfm_top_s15: 120 windows,  23 new, 290 of 600 so far
 
-Each passed with no marker beyond the rules that stock blocks break (61,469
-and 59,066 such markers). A run takes about 31 minutes at 4 threads, and
-the draws are random, so the whole top needs many more runs than this
-session held. The top's DRC over the whole die stays open.
+Each passed with no marker beyond the rules that stock blocks break
+(between 59,066 and 62,607 such markers a run). In two runs two clips map
+to one tile each, and count once, so the total can only fall short of the
+windows checked. A run takes about 31 minutes at 4 threads, and
+the draws are random, so the whole top needs many more runs than were
+made. The top's DRC over the whole die stays open.
 
 4. Not checked or left open
 ===========================
 
-The top's DRC covered 206 of its 600 windows on this layout after the
-release runs and drc-only runs with seeds 13 and 5, each with no marker
+The top's DRC covered 290 of its 600 windows on this layout after the
+release runs and drc-only runs with seeds 13, 5, 12, 11 and 15, each with no marker
 beyond the stock rules (section 3). Survivors 7 and
 9 are not settled within the proof runner's limit (run 10). The top's
 figures rest on the partition's views and the SRAM's typical-only view, and

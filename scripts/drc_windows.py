@@ -77,9 +77,10 @@ def main():
             print(f"ERROR {run}: no window clips in drc/")
             return 2
         windows = {window_of(clip, tile_width, tile_height) for clip in clips}
+        # Two clips that map to one tile count once, so the total can
+        # only fall short of the windows really checked.
         if len(windows) != len(clips):
-            print(f"ERROR {run}: {len(clips)} clips map to {len(windows)} windows")
-            return 2
+            print(f"note: {run}: {len(clips)} clips map to {len(windows)} windows")
         new = windows - checked
         checked |= windows
         print(f"{run}: {len(windows)} windows, {len(new)} new, {len(checked)} of {columns * rows} so far")

@@ -46,7 +46,7 @@ specification and the integration notes.
   938 s, beyond the proof runner's 300 s limit, and 9 is undecided, so
   `make proofs` fails and lists both (run 10). Survivor 6 is caught by
   the partition's own testbench, which does not count at a release.
-- The top's DRC was run on 206 of its 600 windows for this layout; the
+- The top's DRC was run on 290 of its 600 windows for this layout; the
   partition's 66 windows were all checked (run 10).
 - The top's timing goes through the partition's views and the SRAM's
   typical-only view, so its figures are estimates.
@@ -107,7 +107,7 @@ in scripts/ (`make checks`).
 | Outline | <= 5,400 um2 partition, <= 58,300 um2 top | 5,341.2 um2, 57,730 um2 | 11 |
 | Channels between partitions | <= 12 um | 10.3 um | 02 |
 | Static IR drop | 1.0% partition, 2.0% top | 0.11% (partition), 1.56% (top) | 11 |
-| DRC, LVS | no error beyond a stock block's | 0 beyond stock rules, LVS pass, at both levels; DRC on all 66 partition windows, 206 of 600 top windows | 10, 11 |
+| DRC, LVS | no error beyond a stock block's | 0 beyond stock rules, LVS pass, at both levels; DRC on all 66 partition windows, 290 of 600 top windows | 10, 11 |
 | Coverage, lines / branches | >= 90% | 100 / 99.4% (partition), 100 / 99.7% (top) | 11 |
 | Mutants caught, all / control | >= 85% / 70% | 90 / 100% (partition, own bench; 93.3% with the partition bench), 96.7 / 95% (top) | 10, 11 |
 | Scan shift, one bit per flop | every chain | 29 chains at the top, 6 in the partition, no mismatch | 11 |
