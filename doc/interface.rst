@@ -140,6 +140,9 @@ Reset                               Minimum length
 ``rst_reg_n``                       8 ``clk_reg`` cycles (80 ns)
 ==================================  ============================================
 
+``rst_core_n`` must also be held low for at least its minimum length from
+power-up.
+
 3.4 Each reset alone
 ====================
 

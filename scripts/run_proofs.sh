@@ -29,11 +29,11 @@ shift $((OPTIND - 1))
 # the testbench catches, run by name to see a proof fail.
 names=("$@")
 if [ ${#names[@]} -eq 0 ]; then
-    names=(record_capture record_readers regs_cmd_wdata deskew_pop elastic_window elastic_store_entry
-           elastic_store_clock elastic_echo)
+    names=(record_capture record_readers regs_cmd_wdata deskew_pop elastic_release elastic_window
+           elastic_store_entry elastic_store_clock echo_handshake elastic_echo)
 fi
 
-for tool in yosys sby yosys-abc patch timeout python3; do
+for tool in yosys sby yosys-abc yosys-smtbmc yices-smt2 patch timeout python3; do
     if ! command -v "$tool" >/dev/null; then
         echo "FAILED  $tool not found"
         exit 1

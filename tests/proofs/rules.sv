@@ -71,13 +71,15 @@ endmodule
 
 // A phase runs from the step after one edge of slow up to and
 // including the step of the next, so each edge of fast is counted
-// once.
+// once. phase holds the rising edges of fast in the current phase
+// before the current step, for invariants that refer to the rule.
 module clock_phase #(
   parameter PHASE_MAX  = 1,
   parameter PERIOD_MIN = 0
 ) (
-  input wire fast,
-  input wire slow
+  input  wire       fast,
+  input  wire       slow,
+  output wire [1:0] phase
 );
 
   reg       fast_q       = 1'b0;
@@ -107,6 +109,8 @@ module clock_phase #(
       period_count <= period_now;
     end
   end
+
+  assign phase = phase_count;
 
   always @* begin
     assume (phase_now <= PHASE_MAX);
