@@ -12,51 +12,61 @@
 import argparse
 import math
 import sys
-from collections import Counter
 from pathlib import Path
 
 import klayout.db as db
 
 WINDOW_UM = 10.0
-BOUNDARY = (235, 0)
 
 
 # The die is cut into equal tiles, as many as 10 um windows would need
-# in each direction. A clip holds its tile's wires, cut a little beyond
-# its edges, and the whole of each cell that it touches. Its tile is the
-# one whose edges, widened by that margin, hold most of its layers.
-MARGIN_UM = 1.2
+# in each direction. A clip keeps, whole, every shape that touches its
+# tile widened by about 0.6 um, and the whole of each standard cell that
+# it touches. Its tile is the one, widened by MARGIN_UM, that every
+# routing shape of the clip touches. Cell layers are left out, since a
+# whole cell can reach further. Only tiles near the clip's cuts are tried.
+MARGIN_UM = 0.7
+ROUTING_LAYERS = {20, 21, 25, 30, 35, 40, 45, 50, 55, 60, 65, 70, 75, 80, 85, 90, 95}
+CUT_LAYERS = {21, 25, 35, 45, 55, 65, 75, 85, 95}
+NEAR_TILES = 2
 
 
-def window_of(path, tile_width, tile_height):
+def window_of(path, tile_width, tile_height, columns, rows):
     layout = db.Layout()
     layout.read(str(path))
     top = layout.top_cell()
-    boxes = []
+    regions = []
+    cuts = db.DBox()
     for index in layout.layer_indexes():
         info = layout.get_info(index)
-        if (info.layer, info.datatype) == BOUNDARY:
+        if info.datatype != 0 or info.layer not in ROUTING_LAYERS:
             continue
-        box = db.Region(top.begin_shapes_rec(index)).bbox()
-        if not box.empty():
-            boxes.append(box.to_dtype(layout.dbu))
-    if not boxes:
-        raise SystemExit(f"ERROR {path}: no shapes")
-    votes = Counter()
-    for box in boxes:
-        centre = box.center()
-        column = math.floor(centre.x / tile_width)
-        row = math.floor(centre.y / tile_height)
-        for x in (column - 1, column, column + 1):
-            for y in (row - 1, row, row + 1):
-                if (box.left >= x * tile_width - MARGIN_UM and box.right <= (x + 1) * tile_width + MARGIN_UM
-                        and box.bottom >= y * tile_height - MARGIN_UM
-                        and box.top <= (y + 1) * tile_height + MARGIN_UM):
-                    votes[(x, y)] += 1
-    ranked = votes.most_common(2)
-    if not ranked or (len(ranked) == 2 and ranked[0][1] == ranked[1][1]):
-        raise SystemExit(f"ERROR {path}: no single tile holds its layers ({ranked})")
-    return ranked[0][0]
+        region = db.Region(top.begin_shapes_rec(index))
+        region.merged_semantics = False
+        if region.is_empty():
+            continue
+        regions.append(region)
+        if info.layer in CUT_LAYERS:
+            cuts += region.bbox().to_dtype(layout.dbu)
+    if not regions:
+        raise SystemExit(f"ERROR {path}: no routing shapes")
+
+    tiles = [(x, y) for x in range(columns) for y in range(rows)]
+    if not cuts.empty():
+        centre_x = math.floor(cuts.center().x / tile_width)
+        centre_y = math.floor(cuts.center().y / tile_height)
+        tiles = [(x, y) for x, y in tiles
+                 if abs(x - centre_x) <= NEAR_TILES and abs(y - centre_y) <= NEAR_TILES]
+    found = []
+    for x, y in tiles:
+        box = db.DBox(x * tile_width - MARGIN_UM, y * tile_height - MARGIN_UM,
+                      (x + 1) * tile_width + MARGIN_UM, (y + 1) * tile_height + MARGIN_UM)
+        window = db.Region(box.to_itype(layout.dbu))
+        if all(region.outside(window).is_empty() for region in regions):
+            found.append((x, y))
+    if len(found) != 1:
+        raise SystemExit(f"ERROR {path}: {len(found)} tiles fit its shapes {found}")
+    return found[0]
 
 
 def main():
@@ -76,7 +86,7 @@ def main():
         if not clips:
             print(f"ERROR {run}: no window clips in drc/")
             return 2
-        windows = {window_of(clip, tile_width, tile_height) for clip in clips}
+        windows = {window_of(clip, tile_width, tile_height, columns, rows) for clip in clips}
         # Two clips that map to one tile count once, so the total can
         # only fall short of the windows really checked.
         if len(windows) != len(clips):
