@@ -12,6 +12,8 @@
 import argparse
 import math
 import sys
+from concurrent.futures import ProcessPoolExecutor
+from functools import partial
 from pathlib import Path
 
 import klayout.db as db
@@ -28,7 +30,7 @@ WINDOW_UM = 10.0
 MARGIN_UM = 0.7
 ROUTING_LAYERS = {20, 21, 25, 30, 35, 40, 45, 50, 55, 60, 65, 70, 75, 80, 85, 90, 95}
 CUT_LAYERS = {21, 25, 35, 45, 55, 65, 75, 85, 95}
-NEAR_TILES = 2
+NEAR_TILES = 1
 
 
 def window_of(path, tile_width, tile_height, columns, rows):
@@ -73,6 +75,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--die", nargs=2, type=float, required=True, metavar=("WIDTH", "HEIGHT"),
                         help="die size in um")
+    parser.add_argument("--jobs", type=int, default=1, help="clips read at a time")
     parser.add_argument("runs", nargs="+", help="sign-off output folders with drc/window*.gds")
     args = parser.parse_args()
 
@@ -86,7 +89,9 @@ def main():
         if not clips:
             print(f"ERROR {run}: no window clips in drc/")
             return 2
-        windows = {window_of(clip, tile_width, tile_height, columns, rows) for clip in clips}
+        with ProcessPoolExecutor(args.jobs) as pool:
+            windows = set(pool.map(partial(window_of, tile_width=tile_width, tile_height=tile_height,
+                                           columns=columns, rows=rows), clips))
         # Two clips that map to one tile count once, so the total can
         # only fall short of the windows really checked.
         if len(windows) != len(clips):
