@@ -616,19 +616,18 @@ The limits below are part of the design.
 9.4 Known weaknesses
 ====================
 
-The weaknesses below stand in the run records of runs 10 and 11.
+The weaknesses below stand in the run records of runs 10 to 12.
 
 ===============================  ==============================================================
 Item                             State
 ===============================  ==============================================================
 Surviving mutants                7 and 9 in the partition, 13 and 98 at the top, with the
-                                 shares caught above the limits (run 11). 13 and 98 are proved
-                                 equivalent under the documented rules; 7 is proved, but one
-                                 lemma needs 938 s, beyond the 300 s limit; 9 is undecided
-                                 (run 10). Survivor 6 is caught by the partition's own bench,
-                                 which does not count at a release.
-Top DRC                          run on 290 of the top's 600 windows with this layout, over
-                                 six runs (run 11); all 66
+                                 shares caught above the limits (run 11). All four are proved
+                                 equivalent under the documented rules (runs 10 and 12).
+                                 Survivor 6 is caught by the partition's own bench, which
+                                 does not count at a release.
+Top DRC                          run on 586 of the top's 600 windows with this layout, over
+                                 35 draws, no marker beyond the stock rules (run 12); all 66
                                  windows of the partition were checked
 ``rck_rx`` skew                  66.3 ps at SS against 80 ps (run 10), because the capture
                                  leaves are clocked late on purpose

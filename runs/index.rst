@@ -41,6 +41,7 @@ without macros or partitions).
    10      Lockup latches, release bars       cfm_top      release    +34.3 (FF)  0            +8.6 (FF)   0          0            30,393 [#top]_
    11      Release 1.0, make signoff          cfm_port     release    +9.7 (FF)   0            +10.7 (FF)  0          0            3,219
    11      Release 1.0, make signoff          cfm_top      release    +34.3 (FF)  0            +8.6 (FF)   0          0            30,393 [#top]_
+   12      Top DRC windows, rebuilt layout    cfm_top      DRC only   +34.3 (FF)  0            +8.6 (FF)   0          0            30,393 [#top]_
    ======  =================================  ===========  =========  ==========  ===========  ==========  =========  ===========  ============
 
 .. [#top] The top's figure counts the core's whole cell area, partitions and

@@ -41,13 +41,13 @@ The weaknesses below are known and listed in the run records, the
 specification and the integration notes.
 
 - Mutant survivors: 7 and 9 in the partition, 13 and 98 at the top, with
-  the shares caught above the limits. 13 and 98 are proved equivalent
-  under the documented rules, 7 is proved but one of its lemmas needs
-  938 s, beyond the proof runner's 300 s limit, and 9 is undecided, so
-  `make proofs` fails and lists both (run 10). Survivor 6 is caught by
-  the partition's own testbench, which does not count at a release.
-- The top's DRC was run on 290 of its 600 windows for this layout; the
-  partition's 66 windows were all checked (run 10).
+  the shares caught above the limits. All four are proved equivalent under
+  the documented rules, and `make proofs` passes (run 12). Survivor 6 is
+  caught by the partition's own testbench, which does not count at a
+  release.
+- The top's DRC was run on 586 of its 600 windows for this layout, over
+  35 draws, with no marker beyond the stock rules; 14 windows are not
+  checked (run 12). The partition's 66 windows were all checked (run 10).
 - The top's timing goes through the partition's views and the SRAM's
   typical-only view, so its figures are estimates.
 
@@ -68,7 +68,8 @@ Closed in this release:
   now demands one bit per flop and an alternating pattern, failed on the
   old chains and passes every chain (runs 10 and 11).
 - A testbench of the partition at its own ports, which catches survivor 6.
-- Proofs of survivors 13 and 98 (run 10).
+- Proofs of survivors 13 and 98 (run 10), and of 7 and 9 after the
+  release (run 12).
 - Placed standard cells counted without fill and taps (106,795), and the
   specification's planned size corrected.
 - The top's Liberty views, each mode's written constraints and a manifest
@@ -77,8 +78,7 @@ Closed in this release:
 - `signoff run --release` passes at both levels, and the lock is compared
   in the release run.
 
-Open or listed: survivors 7 (proof too slow for its limit) and 9
-(undecided), the top's DRC on the rest of its windows, and the weaknesses
+Open or listed: the top's DRC on its last 14 windows, and the weaknesses
 in the integration notes' section 9. The top's figures rest on the
 partition's views and on the SRAM's typical-only view, and are estimates.
 
@@ -107,7 +107,7 @@ in scripts/ (`make checks`).
 | Outline | <= 5,400 um2 partition, <= 58,300 um2 top | 5,341.2 um2, 57,730 um2 | 11 |
 | Channels between partitions | <= 12 um | 10.3 um | 02 |
 | Static IR drop | 1.0% partition, 2.0% top | 0.11% (partition), 1.56% (top) | 11 |
-| DRC, LVS | no error beyond a stock block's | 0 beyond stock rules, LVS pass, at both levels; DRC on all 66 partition windows, 290 of 600 top windows | 10, 11 |
+| DRC, LVS | no error beyond a stock block's | 0 beyond stock rules, LVS pass, at both levels; DRC on all 66 partition windows, 586 of 600 top windows | 10, 11, 12 |
 | Coverage, lines / branches | >= 90% | 100 / 99.4% (partition), 100 / 99.7% (top) | 11 |
 | Mutants caught, all / control | >= 85% / 70% | 90 / 100% (partition, own bench; 93.3% with the partition bench), 96.7 / 95% (top) | 10, 11 |
 | Scan shift, one bit per flop | every chain | 29 chains at the top, 6 in the partition, no mismatch | 11 |
@@ -133,7 +133,7 @@ and the synthesis, layout, simulation and equivalence tools named in
 | `make handoff` | GDS, LEF, Liberty (partition SS, TT, FF; top SS, FF), netlist, SPEF and the constraints of each mode of both levels in build/handoff/, with MANIFEST.txt |
 | `make checks` | the project's own checks on the final layouts, the timing views' check among them |
 | `make checks-faults` | each own check on its bad input, where it must fail |
-| `make proofs` | the equivalence proofs of the surviving mutants (outside CI; fails while two proofs are undecided at the 300 s limit) |
+| `make proofs` | the equivalence proofs of the surviving mutants (outside CI, about a minute) |
 | `make model` | the two protocol models (outside CI, about five minutes) |
 | `make signoff` | a clean rebuild of every level, a whole sign-off run of each that renews runs/signoff.csv, then the own checks (about an hour at 8 threads) |
 
