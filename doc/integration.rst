@@ -616,7 +616,7 @@ The limits below are part of the design.
 9.4 Known weaknesses
 ====================
 
-The weaknesses below stand in the run records of runs 10 to 12.
+The weaknesses below stand in the run records of runs 10 to 13.
 
 ===============================  ==============================================================
 Item                             State
@@ -626,9 +626,9 @@ Surviving mutants                7 and 9 in the partition, 13 and 98 at the top,
                                  equivalent under the documented rules (runs 10 and 12).
                                  Survivor 6 is caught by the partition's own bench, which
                                  does not count at a release.
-Top DRC                          run on 586 of the top's 600 windows with this layout, over
-                                 35 draws, no marker beyond the stock rules (run 12); all 66
-                                 windows of the partition were checked
+Top DRC                          all 600 of the top's windows checked on this layout over 43
+                                 draws, and all 66 of the partition's, no marker beyond the
+                                 stock rules (runs 10 to 13); no single run covers a whole die
 ``rck_rx`` skew                  66.3 ps at SS against 80 ps (run 10), because the capture
                                  leaves are clocked late on purpose
 Crossing checks                  structure only. Gray coding and the stability of store words,

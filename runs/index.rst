@@ -42,6 +42,7 @@ without macros or partitions).
    11      Release 1.0, make signoff          cfm_port     release    +9.7 (FF)   0            +10.7 (FF)  0          0            3,219
    11      Release 1.0, make signoff          cfm_top      release    +34.3 (FF)  0            +8.6 (FF)   0          0            30,393 [#top]_
    12      Top DRC windows, rebuilt layout    cfm_top      DRC only   +34.3 (FF)  0            +8.6 (FF)   0          0            30,393 [#top]_
+   13      Last top DRC windows               cfm_top      DRC only   +34.3 (FF)  0            +8.6 (FF)   0          0            30,393 [#top]_
    ======  =================================  ===========  =========  ==========  ===========  ==========  =========  ===========  ============
 
 .. [#top] The top's figure counts the core's whole cell area, partitions and
@@ -63,7 +64,8 @@ the scan chains' lockup latches and a new layout; the top's release run
 failed only on the figures recorded for the old layout. Run 11 is release
 1.0: ``make signoff`` from a clean clone beside the locked limits and
 ``--release`` passed at both levels, and runs/signoff.csv holds its
-figures.
+figures. Runs 12 and 13 ran the top's DRC alone with further seeds on the
+same layout, rebuilt, until every one of its 600 windows had been checked.
 
 The file runs/signoff.csv is written by the sign-off command's
 ``--record`` option in ``make signoff``, and holds the figures of run 11,

@@ -45,9 +45,10 @@ specification and the integration notes.
   the documented rules, and `make proofs` passes (run 12). Survivor 6 is
   caught by the partition's own testbench, which does not count at a
   release.
-- The top's DRC was run on 586 of its 600 windows for this layout, over
-  35 draws, with no marker beyond the stock rules; 14 windows are not
-  checked (run 12). The partition's 66 windows were all checked (run 10).
+- The DRC deck runs on a sample of windows in each run. Over 43 draws it
+  has checked all 600 windows of the top on this layout (runs 11 to 13) and
+  all 66 of the partition (run 10), with no marker beyond the stock rules.
+  No single run has checked a whole die.
 - The top's timing goes through the partition's views and the SRAM's
   typical-only view, so its figures are estimates.
 
@@ -58,8 +59,9 @@ run 10 had the same layout.
 
 Release 1.0 is commit 9a3e0c8, from which run 11 built and signed off both
 levels. The commits after it add the proofs of the surviving mutants, the
-run records and their reports, and notes; they change no RTL, testbench,
-constraint, layout script or sign-off configuration.
+count of DRC windows, the run records and their reports, and notes. They
+change no RTL, testbench, constraint, layout script or sign-off
+configuration.
 
 Closed in this release:
 
@@ -77,10 +79,12 @@ Closed in this release:
   SS and FF (within 2 ps).
 - `signoff run --release` passes at both levels, and the lock is compared
   in the release run.
+- DRC on every window of both dies, the top's last 300 after the release
+  (runs 12 and 13).
 
-Open or listed: the top's DRC on its last 14 windows, and the weaknesses
-in the integration notes' section 9. The top's figures rest on the
-partition's views and on the SRAM's typical-only view, and are estimates.
+Nothing is open. The weaknesses are listed in the integration notes'
+section 9. The top's figures rest on the partition's views and on the
+SRAM's typical-only view, and are estimates.
 
 ## Targets and results
 
@@ -107,7 +111,7 @@ in scripts/ (`make checks`).
 | Outline | <= 5,400 um2 partition, <= 58,300 um2 top | 5,341.2 um2, 57,730 um2 | 11 |
 | Channels between partitions | <= 12 um | 10.3 um | 02 |
 | Static IR drop | 1.0% partition, 2.0% top | 0.11% (partition), 1.56% (top) | 11 |
-| DRC, LVS | no error beyond a stock block's | 0 beyond stock rules, LVS pass, at both levels; DRC on all 66 partition windows, 586 of 600 top windows | 10, 11, 12 |
+| DRC, LVS | no error beyond a stock block's | 0 beyond stock rules, LVS pass, at both levels; DRC on all 66 partition windows and all 600 top windows | 10, 11, 12, 13 |
 | Coverage, lines / branches | >= 90% | 100 / 99.4% (partition), 100 / 99.7% (top) | 11 |
 | Mutants caught, all / control | >= 85% / 70% | 90 / 100% (partition, own bench; 93.3% with the partition bench), 96.7 / 95% (top) | 10, 11 |
 | Scan shift, one bit per flop | every chain | 29 chains at the top, 6 in the partition, no mismatch | 11 |
