@@ -14,7 +14,8 @@ Run 13: last top DRC windows on the release layout
 The runs below judge the layout that run 12 rebuilt from commit 837929e
 (release 1.0's RTL, constraints, layout scripts and sign-off
 configuration). The build folder was kept from run 12 and not rebuilt, and
-no file of the checkout changed between the two runs. Each run first holds
+no RTL, constraint, layout script or sign-off configuration has changed
+since. Each run first holds
 the GDS to the database, and both items passed in every run:
 
 .. code-block:: text
