@@ -657,6 +657,116 @@ South  60     ``scan_en``, ``test_mode``, 29 scan inputs and outputs     M5
 =====  =====  =========================================================  ==========
 
 
+5.3 Spare cells
+===============
+
+Both levels carry spare cells, so that a late change of a few gates and
+flops can be made in metal alone, on the base layers of a finished layout.
+The spares come in modules, and every module holds the cells listed below,
+all in RVT, the threshold of most of the design's cells.
+
+==================  =====  =========================================================
+Cell                Count  Use
+==================  =====  =========================================================
+``TIELOx1``         1      ties every data input of the module low
+``INVx1``           2      inversion, and a pair as a delay or a fix of polarity
+``BUFx2``           1      a buffer for a longer wire or a second load
+``NAND2x1``         2      any function from NAND and NOR alone
+``NOR2x1``          2
+``AND2x2``          1      an enable or a synchronous clear in one cell
+``OR2x2``           1      a synchronous set or a merged condition
+``AOI22x1``         1      two-level logic in one stage
+``OAI22x1``         1
+``AO22x1``          1      a 2:1 multiplexer, with one of the inverters as its select
+``XOR2x1``          1      a compare, a parity or a conditional inversion
+``DFFHQNx1``        1      a plain flop, without reset
+``SDFHx1``          1      a flop whose scan multiplexer serves as a load enable or
+                           as a synchronous reset (``SE`` as the select)
+==================  =====  =========================================================
+
+The module is 16 cells and 1.98 um2. Its gates cover the functions that
+synthesis uses most in this design, and its two flops cover a register with
+and without a reset or an enable. The design resets every register
+synchronously, so no spare flop has an asynchronous reset.
+
+The placement stage inserts the modules after global placement and before
+detailed placement and the clock tree. Each module goes to the centroid of
+the placed flops in one square of its region, since a late change starts at
+a register. Its cells are then legalized, fixed in place and, except for the
+flops, kept from repair (dont_touch). Cells are named
+``spare_<region><n>_<cell>``, such as ``spare_core3_inv0``, and each
+module's tie net ``spare_<region><n>_low``. The regions of the partition are
+listed below.
+
+==========================  ======================  =======  ====================
+Region                      Squares                 Modules  Plain flop's clock
+==========================  ======================  =======  ====================
+Transmit elastic buffer     2 x 2 over its region   4        ``rck_tx``
+Receive elastic buffer      2 x 2 over its region   4        ``rck_rx``
+Rest of the core            4 x 3                   12       ``clk_core``
+==========================  ======================  =======  ====================
+
+The scan flop of every partition module is on ``clk_core``, because the
+elastic-buffer regions also hold the core side of the buffers. The regions of
+the top are listed below. The top's own logic also spreads around the SRAMs
+and between the partitions, so the flops outside the named regions get
+modules of their own.
+
+==========================================  ================  =======  ====================
+Region                                      Squares           Modules  Plain flop's clock
+==========================================  ================  =======  ====================
+Record receive and detector column, a port  1 x 2             8        ``clk_core``
+Channel between a port's SRAMs              1 x 1             4        ``clk_core``
+Event output at the east edge               1 x 3             3        ``clk_core``
+Register block                              2 x 1             2        ``clk_reg``
+Other logic, outside these regions          4 x 6, 20 flops   5        ``clk_core``
+                                            at least
+==========================================  ================  =======  ====================
+
+The plan's share, reach and size are given below. The share counts the
+placed standard cells without the spares, taps and fillers. The reach is the
+Manhattan distance between cell centres from any placed flop to the nearest
+spare of each kind, and to the nearest spare flop on the flop's own clock.
+The squares are about 19 x 17 um in the partition's core and 11 to 13 x
+12 um in its buffer regions, so a flop lies at most about 18 um from its
+square's module. The top's squares are 14 x 26 um in the columns and up to
+49 x 48 um outside the regions.
+
+===========================================  =================  =================
+Figure                                       ``cfm_port``       ``cfm_top``
+===========================================  =================  =================
+Modules                                      20                 22
+Spare cells                                  320                352
+Share of the placed standard cells           1% to 2%           1% to 2%
+Reach, every kind and ``clk_core``           22 um              35 um
+Reach, ``rck_tx`` and ``rck_rx``             18 um              --
+Reach, ``clk_reg``                           --                 30 um
+Spare flops by clock                         4 ``rck_tx``,      42 ``clk_core``,
+                                             4 ``rck_rx``,      2 ``clk_reg``
+                                             32 ``clk_core``
+===========================================  =================  =================
+
+A level holds 260 or 286 spare gates and 40 or 44 spare flops. A change near
+one place can draw on the modules within twice the reach, which is at least
+three modules anywhere: about 39 gates and 6 flops in the partition, and
+more at the top. A change of a few gates and two flops fits in one module.
+
+The spare flops are hung on the roots of their clocks before the tree is
+built, so that the tree builder balances them with the other sinks. A
+change can then use a spare flop without any work on the clock tree, which a
+metal-only change could not do well, since it can neither add a clock buffer
+nor move one. The cost is the clock-pin power of 40 and 44 more sinks, about
+1% of the 4,199 and 4,051 flops of the two levels, and the leakage of the
+idle spares.
+
+The spare flops are not in the scan chains. They hold a constant and drive
+nothing, so scan would test no logic of the product through them, and a
+change that rewires a spare's inputs would otherwise cut the chain through
+it. A spare flop that a change puts to use is left out of scan, unless the
+same change threads it into a chain of its clock by metal (``SDFHx1`` has
+``SI`` and ``SE``). The loss is at most the few flops of a change.
+
+
 ------------------
 6 Clock trees
 ------------------
@@ -789,6 +899,7 @@ flop's clock. It holds the bit through the high phase, so every chain
 shifts exactly one bit per flop (Run 10). The latch is not a chain element
 and is not counted in the chain lengths.
 The clock gates (``cfm_clock_gate``) are open while ``scan_en`` is 1.
+The spare flops of section 5.3 are in no chain.
 
 The chains are listed below.
 
