@@ -129,7 +129,7 @@ $(PORT)/floorplan.sha: $(PORT)/synth.v $(PORT_SDC_ALL) flow/cfm_port/setup.tcl f
 	$(call stamp,$(PNR_VERSION) $(KIT_SETTINGS))
 $(PORT)/power.sha: $(PORT)/floorplan.odb flow/cfm_port/setup.tcl flow/cfm_port/power.tcl $(COMMON_FLOW) FORCE
 	$(call stamp,$(PNR_VERSION) $(KIT_SETTINGS))
-$(PORT)/place.sha: $(PORT)/power.odb $(PORT_SDC_ALL) flow/cfm_port/setup.tcl flow/cfm_port/place.tcl $(COMMON_FLOW) FORCE
+$(PORT)/place.sha: $(PORT)/power.odb $(PORT_SDC_ALL) flow/cfm_port/setup.tcl flow/cfm_port/place.tcl flow/cfm_port/spares.tcl $(COMMON_FLOW) FORCE
 	$(call stamp,$(PNR_VERSION) $(KIT_SETTINGS))
 
 $(PORT)/%.odb $(PORT)/%.def: $(PORT)/%.sha
@@ -237,7 +237,7 @@ $(TOP)/floorplan.sha: $(TOP)/synth.v $(PORT_VIEWS) $(TOP_SDC_ALL) flow/cfm_top/s
 	$(call stamp,$(PNR_VERSION) $(KIT_SETTINGS) $(SRAM_LEF) $(SRAM_LIB))
 $(TOP)/power.sha: $(TOP)/floorplan.odb flow/cfm_top/setup.tcl flow/cfm_top/power.tcl $(COMMON_FLOW) FORCE
 	$(call stamp,$(PNR_VERSION) $(KIT_SETTINGS))
-$(TOP)/place.sha: $(TOP)/power.odb $(TOP_SDC_ALL) flow/cfm_top/setup.tcl flow/cfm_top/place.tcl $(COMMON_FLOW) FORCE
+$(TOP)/place.sha: $(TOP)/power.odb $(TOP_SDC_ALL) flow/cfm_top/setup.tcl flow/cfm_top/place.tcl flow/cfm_top/spares.tcl $(COMMON_FLOW) FORCE
 	$(call stamp,$(PNR_VERSION) $(KIT_SETTINGS))
 
 $(TOP)/%.odb $(TOP)/%.def: $(TOP)/%.sha

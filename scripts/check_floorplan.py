@@ -37,6 +37,7 @@ HALO            = 1.0
 LAYERS          = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
 SYNCHRONIZER    = re.compile(r"(^|[./])stage[12]_q(\[|\$|$)")
 PHYSICAL        = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+SPARE           = re.compile(r"^spare_")
 
 failures = []
 
@@ -454,12 +455,14 @@ def check_scan(level, design, macros):
                                 f"with no lockup latch")
         print(f"      chain {index:2d} {domain:9s} {len(chain):5d} flops")
 
-    scan_flops = {n for n, c in design["components"].items() if c["master"].startswith("SDF")}
+    # Spare flops stay out of the chains until a change uses them.
+    scan_flops = {n for n, c in design["components"].items()
+                  if c["master"].startswith("SDF") and not SPARE.match(n)}
     loose = scan_flops - in_chain
     if loose:
         problems.append(f"{len(loose)} scan flops in no chain, such as {sorted(loose)[0]}")
     plain = [n for n, c in design["components"].items()
-             if re.match(r"DFF[HL]QN", c["master"]) and not SYNCHRONIZER.search(n)]
+             if re.match(r"DFF[HL]QN", c["master"]) and not SYNCHRONIZER.search(n) and not SPARE.match(n)]
     if plain:
         problems.append(f"{len(plain)} plain flops outside the synchronizers, such as {plain[0]}")
     check(not problems, f"scan: {len(expected)} chains by clock domain, no synchronizer"

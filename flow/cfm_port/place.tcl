@@ -33,7 +33,14 @@ buffer_ports
 global_placement -incremental -timing_driven -density $place_density
 estimate_parasitics -placement
 repair_design
+
+# ----------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------
+
+source [file join [file dirname [info script]] spares.tcl]
 detailed_placement
+puts "spare cells fixed: [fix_spare_cells]"
 
 # ----------------------------------------------------------------
 # Checks

@@ -90,14 +90,20 @@ proc report_stage_timing {name} {
 }
 
 # Cells by threshold voltage and flops, without taps and macros; the
-# SLVT share is the specification's limit on the mix.
+# SLVT share is the specification's limit on the mix. Spare cells are
+# counted apart.
 proc report_cell_mix {name} {
     set counts [dict create R 0 L 0 SL 0]
     set flops 0
     set total 0
+    set spares 0
     foreach inst [[ord::get_db_block] getInsts] {
         set master [$inst getMaster]
         if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP" || [$master isEndCap]} {
+            continue
+        }
+        if {[string first spare_ [$inst getName]] == 0} {
+            incr spares
             continue
         }
         if {[regexp {_ASAP7_75t_(R|L|SL)$} [$master getName] -> vt]} {
@@ -111,6 +117,7 @@ proc report_cell_mix {name} {
     set report [open $::env(BUILD_DIR)/reports/$name.cells.rpt w]
     puts $report [format "%-8s %8d" cells $total]
     puts $report [format "%-8s %8d" flops $flops]
+    puts $report [format "%-8s %8d" spares $spares]
     foreach vt {R L SL} {
         puts $report [format "%-8s %8d %6.1f%%" ${vt}VT [dict get $counts $vt] \
                           [expr {100.0 * [dict get $counts $vt] / max($total, 1)}]]
