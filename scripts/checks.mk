@@ -4,7 +4,7 @@
 # ----------------------------------------------------------------
 
 .PHONY: checks checks-faults check-flat-timing check-clock-tree check-utilization \
-        check-gray check-latency check-slvt check-xprop check-scan-shift check-models
+        check-gray check-latency check-slvt check-xprop check-scan-shift check-models check-spares
 
 # ----------------------------------------------------------------
 # Inputs
@@ -55,7 +55,7 @@ KIT_CELL_MODELS    := $(PLATFORM_DIR)/verilog/stdcell
 # Every check and its inputs run on four threads, since the machine
 # is shared with other jobs.
 CHECK_TARGETS := check-utilization check-slvt check-latency check-flat-timing check-clock-tree \
-                 check-gray check-xprop check-scan-shift
+                 check-gray check-xprop check-scan-shift check-spares
 
 # The timing views exist only for the routed levels.
 ifeq ($(CHECK_STAGE),final)
@@ -71,6 +71,8 @@ FLAT_ARGS       = --router '$(pnr_run)' --platform $(PLATFORM_DIR) --constraints
                   --clock-tree-built $(CHECK_TREE_BUILT) --ideal-recovered-latency $(CHECK_IDEAL_RCK_PS)
 UTIL_ARGS       = --level cfm_port $(CHECK_PORT_DEF) --level cfm_top $(CHECK_TOP_DEF) \
                   --lef $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF) $(PORT)/views/cfm_port.lef
+SPARE_ARGS      = --level cfm_port $(CHECK_PORT_DEF) --level cfm_top $(CHECK_TOP_DEF) \
+                  --lef $(CELL_LEFS) $(SRAM_LEF) $(PORT)/views/cfm_port.lef
 LATENCY_ARGS    = --top-netlist $(CHECK_TOP_NETLIST) --liberty $(LIBS_SS) $(SRAM_LIB)
 XPROP_ARGS      = --sram-model $(SRAM_MODEL) --cell-models $(CELL_MODELS) --bench tests/xprop_tb.sv \
                   --rtl-simulator '$(SIM_RUN)' --gate-simulator '$(SIM_GATE_RUN)'
@@ -152,6 +154,9 @@ check-latency: $(CHECK_INPUTS)
 	$(call run_check,latency,check_latency.py --port-netlist $(CHECK_PORT_NETLIST) $(LATENCY_ARGS) \
 	  --report $(CHECKS)/latency/paths.txt)
 
+check-spares: $(CHECK_INPUTS)
+	$(call run_check,spares,check_spares.py $(SPARE_ARGS))
+
 check-slvt: $(CHECK_INPUTS)
 	$(call run_check,slvt,check_slvt.py --port-netlist $(CHECK_PORT_NETLIST) --top-netlist $(CHECK_TOP_NETLIST))
 
@@ -199,6 +204,7 @@ checks-faults: $(CHECK_INPUTS) $(CELL_MODELS)
 	  --max-cycles 10)
 	@sed 's/_ASAP7_75t_R /_ASAP7_75t_SL /' $(CHECK_PORT_NETLIST) > $(FAULTS)/port_slvt.v
 	$(call expect_miss,slvt,check_slvt.py --port-netlist $(FAULTS)/port_slvt.v --top-netlist $(CHECK_TOP_NETLIST))
+	$(call expect_miss,spares,check_spares.py $(SPARE_ARGS) --plant-corner)
 	@python3 scripts/mutate_netlist.py $(CHECK_TOP_NETLIST) $(FAULTS)/top_xprop.v \
 	  --instance 'u_event_queue.tvalid_q*' --pin D
 	$(call expect_miss,xprop,check_xprop.py $(XPROP_ARGS) --port-netlist $(CHECK_PORT_NETLIST) \
