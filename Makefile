@@ -66,7 +66,7 @@ SDC_HELPERS    := /opt/signoff
 
 STAGE_COMMON   := flow/common/route_stage.tcl flow/common/eco_stage.tcl flow/common/finish_stage.tcl
 LATE_COMMON    := flow/common/corners.tcl flow/common/eco_round.tcl $(STAGE_COMMON)
-COMMON_FLOW    := $(filter-out flow/common/picture.tcl $(LATE_COMMON),$(wildcard flow/common/*.tcl))
+COMMON_FLOW    := $(filter-out flow/common/picture.tcl flow/common/metal_eco_stage.tcl $(LATE_COMMON),$(wildcard flow/common/*.tcl))
 LATE_FLOW      := $(COMMON_FLOW) flow/common/corners.tcl
 ROUTE_FLOW     := $(LATE_FLOW) flow/common/route_stage.tcl
 ECO_FLOW       := $(LATE_FLOW) flow/common/eco_round.tcl flow/common/eco_stage.tcl
@@ -370,6 +370,71 @@ handoff: layout views-top modes-port modes-top
 	  for file in final.gds final.v final.spef; do mv $$level/$$file $$level/$$level.$${file#final.}; done; done
 	python3 $(MANIFEST) --handoff $(HANDOFF) --build $(BUILD) --out $(HANDOFF)/MANIFEST.txt
 	@find $(HANDOFF) -type f | sort
+
+# ----------------------------------------------------------------
+# Metal-only change on the spare cells
+# ----------------------------------------------------------------
+
+# A patch of connections on the spare cells is applied to a copy of a
+# routed level in a folder of its own, so that the level itself stays
+# as it is. No cell moves; only the nets whose pins change are routed
+# again.
+METAL_ECO      ?= $(BUILD)/metal_eco
+PORT_PATCH     ?= eco/cfm_port.trial.eco
+TOP_PATCH      ?= eco/cfm_top.trial.eco
+ECO_PORT       := $(METAL_ECO)/cfm_port
+ECO_TOP        := $(METAL_ECO)/cfm_top
+METAL_FLOW     := $(LATE_FLOW) flow/common/eco_round.tcl flow/common/metal_eco_stage.tcl
+
+.PHONY: metal-eco metal-eco-port metal-eco-top
+
+metal-eco: metal-eco-port metal-eco-top
+
+# The stage leaves every cell in place and the placement legal, or the
+# result is refused.
+check_unmoved   = @grep -Eq '^cells_differ +0$$' $(1)/reports/metal_eco.summary.rpt \
+                    && grep -Eq '^legal +1$$' $(1)/reports/metal_eco.summary.rpt \
+                    || { echo "metal eco: a cell moved or the placement is not legal, see $(1)/reports/metal_eco.summary.rpt"; exit 1; }
+
+metal-eco-port: $(ECO_PORT)/final.gds
+	$(call check_markers,$(ECO_PORT))
+	$(call check_unmoved,$(ECO_PORT))
+
+metal-eco-top: $(ECO_TOP)/final.gds
+	$(call check_markers,$(ECO_TOP))
+	$(call check_unmoved,$(ECO_TOP))
+
+$(ECO_PORT)/final.sha: $(PORT)/final.odb $(PORT_PATCH) $(PORT_SDC_ALL) flow/cfm_port/setup.tcl flow/cfm_port/metal_eco.tcl $(METAL_FLOW) FORCE
+	$(call stamp,$(PNR_VERSION) $(LATE_SETTINGS))
+$(ECO_TOP)/final.sha: $(TOP)/final.odb $(PORT_VIEWS) $(TOP_PATCH) $(TOP_SDC_ALL) flow/cfm_top/setup.tcl flow/cfm_top/metal_eco.tcl $(METAL_FLOW) FORCE
+	$(call stamp,$(PNR_VERSION) $(LATE_SETTINGS))
+
+$(ECO_PORT)/final.odb $(ECO_PORT)/final.def $(ECO_PORT)/final.v $(ECO_PORT)/final.spef: $(ECO_PORT)/final.sha
+	@echo "metal eco cfm_port: $(ECO_PORT)/logs/final.log"
+	@$(PORT_ENV) BUILD_DIR=$(ECO_PORT) START_DB=$(PORT)/final.odb PATCH=$(PORT_PATCH) \
+	  $(pnr_run) flow/cfm_port/metal_eco.tcl > $(ECO_PORT)/logs/final.log 2>&1 \
+	  || { tail -20 $(ECO_PORT)/logs/final.log; rm -f $(ECO_PORT)/final.odb $(ECO_PORT)/final.def; exit 1; }
+	@$(pnr_check_log) $(ECO_PORT)/logs/final.log || { rm -f $(ECO_PORT)/final.odb $(ECO_PORT)/final.def; exit 1; }
+
+$(ECO_TOP)/final.odb $(ECO_TOP)/final.def $(ECO_TOP)/final.v $(ECO_TOP)/final.spef: $(ECO_TOP)/final.sha
+	@echo "metal eco cfm_top: $(ECO_TOP)/logs/final.log"
+	@$(TOP_ENV) BUILD_DIR=$(ECO_TOP) START_DB=$(TOP)/final.odb PATCH=$(TOP_PATCH) \
+	  $(pnr_run) flow/cfm_top/metal_eco.tcl > $(ECO_TOP)/logs/final.log 2>&1 \
+	  || { tail -20 $(ECO_TOP)/logs/final.log; rm -f $(ECO_TOP)/final.odb $(ECO_TOP)/final.def; exit 1; }
+	@$(pnr_check_log) $(ECO_TOP)/logs/final.log || { rm -f $(ECO_TOP)/final.odb $(ECO_TOP)/final.def; exit 1; }
+
+$(ECO_PORT)/final.gds: $(ECO_PORT)/final.def $(GDS_MERGE) $(CELL_GDS) $(LAYER_MAP)
+	@echo "stream metal eco cfm_port: $(ECO_PORT)/logs/stream.log"
+	@$(gds_merge) --def $< --top cfm_port --out $@ --tech $(LAYER_MAP) --lef $(TECH_LEF) $(CELL_LEFS) \
+	  --gds $(CELL_GDS) --pin-metal > $(ECO_PORT)/logs/stream.log 2>&1 \
+	  || { tail -20 $(ECO_PORT)/logs/stream.log; rm -f $@; exit 1; }
+
+$(ECO_TOP)/final.gds: $(ECO_TOP)/final.def $(PORT)/final.gds $(GDS_MERGE) $(CELL_GDS) $(LAYER_MAP)
+	@echo "stream metal eco cfm_top: $(ECO_TOP)/logs/stream.log"
+	@$(gds_merge) --def $< --top cfm_top --out $@ --tech $(LAYER_MAP) \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(TOP_MACRO_LEFS) --gds $(CELL_GDS) $(PORT)/final.gds \
+	  --empty fakeram_256x64 > $(ECO_TOP)/logs/stream.log 2>&1 \
+	  || { tail -20 $(ECO_TOP)/logs/stream.log; rm -f $@; exit 1; }
 
 # ----------------------------------------------------------------
 # Equivalence of the placed partition

@@ -1,0 +1,7 @@
+# ----------------------------------------------------------------
+# metal_eco.tcl
+# Port partition metal-only change on its spare cells
+# ----------------------------------------------------------------
+
+source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/common/metal_eco_stage.tcl
