@@ -48,6 +48,33 @@ set recovered_clocks    {rck_tx* rck_rx*}
 set recovered_insertion 150
 
 # ----------------------------------------------------------------
+# Repair targets
+# ----------------------------------------------------------------
+
+# The reset pins are bounded at 800 ps without clock latency, but the
+# partition's timing view checks its reset pins against its clock and
+# so credits them with the clock's insertion inside it, about 145 ps
+# at SS. Repair read the path to u_port3 as 200 ps early, where flat
+# timing found it 1.1 ps late. The ECO stage therefore ends these paths
+# at the partition pins, 100 ps short of the bound, which leaves the
+# partition's own part from pin to synchronizer (58 ps at SS). Set in
+# the earlier stages as well, it made their repair rebuild so much of
+# the top that a scan input path that the views cannot see failed flat
+# timing by 47 ps. This sharpens the repair only: the constraints that
+# are signed off stay as written, and no view or written constraint
+# file holds it.
+set partition_reset_ps 100
+
+proc set_repair_targets {} {
+    foreach {pin clock} {rst_core_n clk_core rst_tx_n rck_tx rst_rx_n rck_rx} {
+        set_disable_timing -from $clock -to $pin [get_lib_cells */cfm_port]
+    }
+    set_max_delay [expr {$::crossing_ps - $::partition_reset_ps}] -ignore_clock_latency \
+        -from [get_ports {rst_core_n rst_tx_n* rst_rx_n*}] \
+        -to [get_pins {u_port*/rst_core_n u_port*/rst_tx_n u_port*/rst_rx_n}]
+}
+
+# ----------------------------------------------------------------
 # Layers
 # ----------------------------------------------------------------
 

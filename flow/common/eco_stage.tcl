@@ -7,6 +7,9 @@ source $flow_dir/common/corners.tcl
 source $flow_dir/common/eco_round.tcl
 
 load_timed_stage route
+if {[llength [info procs set_repair_targets]] > 0} {
+    set_repair_targets
+}
 set_layers
 set_dont_use $::env(DONT_USE)
 set reports $::env(BUILD_DIR)/reports
