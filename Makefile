@@ -484,7 +484,8 @@ check-top: $(TOP)/place.def
 
 VIEWER         := openroad
 IMAGES         := doc/images/cfm_port_place.png doc/images/cfm_top_place.png \
-                  doc/images/cfm_port_route.png doc/images/cfm_top_route.png
+                  doc/images/cfm_port_route.png doc/images/cfm_top_route.png \
+                  doc/images/cfm_port_spares.png doc/images/cfm_top_spares.png
 
 images: $(IMAGES)
 
@@ -500,6 +501,13 @@ doc/images/%_place.png: $(BUILD)/%/place.def flow/common/picture.tcl
 # The routed layout, as filled and written for sign-off.
 doc/images/%_route.png: $(BUILD)/%/final.def flow/common/picture.tcl
 	$(call picture,route)
+
+# The spare cells (yellow) among the flops of the routed layout, drawn
+# by KLayout's Python module.
+doc/images/%_spares.png: $(BUILD)/%/final.def scripts/spare_picture.py
+	@echo "picture $*: $@"
+	@$(LAYOUT_PYTHON) scripts/spare_picture.py --def $< --out $@ \
+	  --lef $(CELL_LEFS) $(if $(filter cfm_top,$*),$(TOP_MACRO_LEFS))
 
 # ----------------------------------------------------------------
 # Protocol models
