@@ -43,6 +43,10 @@ without macros or partitions).
    11      Release 1.0, make signoff          cfm_top      release    +34.3 (FF)  0            +8.6 (FF)   0          0            30,393 [#top]_
    12      Top DRC windows, rebuilt layout    cfm_top      DRC only   +34.3 (FF)  0            +8.6 (FF)   0          0            30,393 [#top]_
    13      Last top DRC windows               cfm_top      DRC only   +34.3 (FF)  0            +8.6 (FF)   0          0            30,393 [#top]_
+   14      Release 1.1, spare cells           cfm_port     release    +12.3 (FF)  0            +8.8 (FF)   0          0            3,250
+   14      Release 1.1, spare cells           cfm_top      release    +40.9 (FF)  0            +7.9 (FF)   0          0            30,395 [#top]_
+   15      Metal-only change trial            cfm_port     ECO        +12.3 (FF)  0            +8.8 (FF)   0          0            3,250
+   15      Metal-only change trial            cfm_top      ECO        +40.9 (FF)  0            +7.9 (FF)   0          0            30,395 [#top]_
    ======  =================================  ===========  =========  ==========  ===========  ==========  =========  ===========  ============
 
 .. [#top] The top's figure counts the core's whole cell area, partitions and
@@ -66,7 +70,13 @@ failed only on the figures recorded for the old layout. Run 11 is release
 ``--release`` passed at both levels, and runs/signoff.csv holds its
 figures. Runs 12 and 13 ran the top's DRC alone with further seeds on the
 same layout, rebuilt, until every one of its 600 windows had been checked.
+Run 14 is release 1.1, which adds spare cells to both levels: ``make
+signoff`` from a clean clone beside the locked limits and ``--release``
+passed at both levels, and runs/signoff.csv holds its figures. Run 15
+tried the metal-only change stage on two spare inverters of each level of
+that layout, in a folder of its own; the area is unchanged, since no cell
+was added.
 
 The file runs/signoff.csv is written by the sign-off command's
-``--record`` option in ``make signoff``, and holds the figures of run 11,
+``--record`` option in ``make signoff``, and holds the figures of run 14,
 which later whole runs are compared with.
