@@ -132,27 +132,28 @@ at 100 MHz from the management domain. Each recovered clock runs at
 PHY beside its mirror words. All clocks are asynchronous to each other and
 must keep running while any reset of their domain is asserted or released.
 
-The arrival of each clock from its top pin is listed below (run 11). The
+The arrival of each clock from its top pin is listed below (run 14). The
 budgets of ``clk_core`` and the recovered clocks are 595 ps and 350 ps of
 insertion (Specification, section 6.1).
 
 =================  ===============================  ==================  ==================
 Clock pin          Sinks                            SS (ps)             FF (ps)
 =================  ===============================  ==================  ==================
-``clk_core``       all registers, both levels       350.5 to 409.1      196.0 to 250.4
-``clk_core``       mean at the top's port           359.5               211.9
+``clk_core``       all registers, both levels       380.7 to 431.1      220.7 to 256.7
+``clk_core``       mean at the top's port           385.9               223.4
                    registers
-``clk_core``       SRAM clock pins                  318.3 to 333.5      184.9 to 193.9
-``clk_reg``        all registers                    98.0 to 99.8        52.2 to 54.0
-``clk_reg``        mean at the port registers       92.9                50.0
-``rck_tx[p]``      registers of partition p         192.6 to 250.9      103.0 to 126.1
-``rck_rx[p]``      registers of partition p         181.4 to 247.7      98.1 to 126.7
+``clk_core``       SRAM clock pins                  333.6 to 362.1      187.3 to 205.5
+``clk_reg``        all registers                    93.0 to 94.5        50.2 to 51.8
+``clk_reg``        mean at the port registers       87.6                47.8
+``rck_tx[p]``      registers of partition p         181.8 to 252.1      99.0 to 127.4
+``rck_rx[p]``      registers of partition p         184.4 to 260.5      100.8 to 134.0
 =================  ===============================  ==================  ==================
 
-The ranges come from the clock report of run 11
-(``runs/reports/11-clock-tree.txt``) and the means from the sign-off
+The ranges come from the clock report of run 14
+(``runs/reports/14-clock-tree.txt``) and the means from the sign-off
 command's clock check of the same layout. The skew of ``clk_core`` across
-the hierarchy is 58.6 ps at SS and 54.4 ps at FF. The chip's tree
+the hierarchy is 50.4 ps at SS and 36.0 ps at FF. The spare flops are
+among the sinks (section 10). The chip's tree
 must reach the block's ``clk_core`` and ``clk_reg`` pins earlier than the
 chip's own registers by the mean at the port registers, because the budgets
 of section 3.2 count from that mean. The recovered clocks need no
@@ -314,9 +315,9 @@ pitch of 21.6 um, with M8 straps below them. The static IR-drop limit of 3%
 per rail is divided between the levels as listed below.
 
 ==========  ======  ======================================  ===================
-Level       Share   Measured from                           Drop (run 11)
+Level       Share   Measured from                           Drop (run 14)
 ==========  ======  ======================================  ===================
-Partition   1.0%    its M5 supply pins                      0.11%
+Partition   1.0%    its M5 supply pins                      0.12%
 Top         2.0%    the bumps to the partition and SRAM     1.56%
                     pins
 Sum         3.0%
@@ -324,9 +325,9 @@ Sum         3.0%
 
 The top's drop was analysed with ideal supplies on its M9 pins. The drop of
 the chip's grid from its bumps to those pins must therefore fit within the
-rest of the top's share, 0.44% in run 11. Each SRAM is assumed to draw
-2.5 mW, since its model states no power, so the top's power (75.1 mW on the
-workload, each partition counted at 7.51 mW, run 11) and its drop are
+rest of the top's share, 0.44% in run 14. Each SRAM is assumed to draw
+2.5 mW, since its model states no power, so the top's power (75.5 mW on the
+workload, each partition counted at 7.55 mW, run 14) and its drop are
 estimates.
 
 
@@ -566,6 +567,15 @@ The top also derates the SRAM's delays by 10% either way and its checks by
 10%, because its view is typical only. That is not an exception and moves no
 path out of timing.
 
+The top's ECO stage alone, and no SDC, also ends the reset paths from the
+top's reset pins at the partitions' reset pins at 700 ps, 100 ps short of
+their bound, with the partition view's check of those pins turned off for
+the repair. The view checks a reset pin against its clock and credits the
+clock's insertion inside the partition, which the bound without clock
+latency does not allow, so the top alone read these paths about 145 ps too
+early. Flat timing across the hierarchy is the check of these paths
+(run 14).
+
 
 ---------------------------------
 9 Estimates and known limits
@@ -590,7 +600,8 @@ handed off are kept as ``runs/reports/release-gray-bus.txt`` and
 ``runs/reports/release-latency.txt``. The first gives the spread and delay
 of each of the 16 pointer buses at SS and FF, and the second the register
 stages from the elastic-buffer read to the event output of each port (11 on
-every port in run 08).
+every port in runs 08 to 14). Both come from the build of release 1.1
+(run 14).
 
 9.3 Limits of the design
 ========================
@@ -616,7 +627,7 @@ The limits below are part of the design.
 9.4 Known weaknesses
 ====================
 
-The weaknesses below stand in the run records of runs 10 to 13.
+The weaknesses below stand in the run records of runs 10 to 15.
 
 ===============================  ==============================================================
 Item                             State
@@ -626,11 +637,13 @@ Surviving mutants                7 and 9 in the partition, 13 and 98 at the top,
                                  equivalent under the documented rules (runs 10 and 12).
                                  Survivor 6 is caught by the partition's own bench, which
                                  does not count at a release.
-Top DRC                          all 600 of the top's windows checked on this layout over 43
-                                 draws, and all 66 of the partition's, no marker beyond the
-                                 stock rules (runs 10 to 13); no single run covers a whole die
-``rck_rx`` skew                  66.3 ps at SS against 80 ps (run 10), because the capture
-                                 leaves are clocked late on purpose
+Top DRC                          465 of the top's 600 windows checked on the layout of release
+                                 1.1 over 22 draws, and all 66 of the partition's, no marker
+                                 beyond the stock rules (run 14); release 1.0's layout had all
+                                 600 (runs 10 to 13); no single run covers a whole die
+``rck_rx`` skew                  75.9 ps at SS against 80 ps (run 14; 66.3 ps before the
+                                 spare flops joined the tree), because the capture leaves are
+                                 clocked late on purpose
 Crossing checks                  structure only. Gray coding and the stability of store words,
                                  payload and read data rest on the design, not on a check.
 LVS                              metal and vias traced to the cells' pins, no device
@@ -639,7 +652,94 @@ DRC                              run on sampled windows, with markers of rules t
                                  blocks break left unjudged
 Power                            activity from simulation without delays, so glitch power is
                                  left out
+Spare cells                      not simulated in use. The trial of run 15 connected two
+                                 inverters of each level and nothing else.
+Metal-only change stage          destroys the wires of only the nets whose pins change, but
+                                 the router may move a neighbour's wires (one net at the
+                                 top in run 15)
 Merged GDS                       differs in its bytes between two streams of the same layout
                                  only in the time stamps of its records (1,016 bytes of the
                                  top's, run 10)
 ===============================  ==============================================================
+
+
+-------------------------------------------
+10 Spare cells and metal-only changes
+-------------------------------------------
+
+10.1 Spare cells
+================
+
+Both levels carry spare cells, so that a late change of a few gates and
+flops can be made in the metal layers alone, on the base layers of this
+release. The cells come in modules of 16 (section 5.3 of the
+specification), which stand at the flop centroids of each region's squares
+and are listed below by level.
+
+==============  =======  =====  =============================================  ==============
+Level           Modules  Cells  Spare flops by clock                           Reach (plan)
+==============  =======  =====  =============================================  ==============
+``cfm_port``    20       320    ``rck_tx`` 4, ``rck_rx`` 4, ``clk_core`` 32    22 um, 18 um
+                                                                                on ``rck_*``
+``cfm_top``     22       352    ``clk_core`` 42, ``clk_reg`` 2                 35 um, 30 um
+                                                                                on ``clk_reg``
+==============  =======  =====  =============================================  ==============
+
+Each cell is named ``spare_<region><n>_<cell>``, such as
+``spare_core3_inv0``, and each module's tie cell drives the net
+``spare_<region><n>_low``, which holds every data input of the module low.
+The cells are fixed in place and the gates are dont_touch, so no repair of
+the flow uses them. The spare flops are clocked as sinks of their clock
+trees and are in no scan chain. The outputs of every spare are left open.
+The hand-off netlists hold the spares, so an equivalence check of the chip
+sees them as logic that drives nothing. ``scripts/check_spares.py`` (make
+checks) reports the spares of the final layouts by kind and region and
+holds them to the plan's reach.
+
+10.2 Making a metal-only change
+===============================
+
+A change is written as a patch of connections on named cells and nets, one
+command a line, as listed below.
+
+=============================  ============================================================
+Command                        Effect
+=============================  ============================================================
+``net NAME``                   creates a net
+``connect CELL PIN NET``       moves a pin from its net onto ``NET``
+``move CELL X Y``              moves a cell (microns); a metal-only patch has none, and the
+                               frozen check refuses it
+=============================  ============================================================
+
+``make metal-eco PORT_PATCH=FILE TOP_PATCH=FILE METAL_ECO=FOLDER`` applies
+each patch to a copy of the routed level in the folder (``build/metal_eco``
+by default), so that the release layout is left as it is. The stage leaves
+every cell, filler and tap in place, destroys the wires of only the nets
+whose pins changed, routes them again incrementally and writes the
+database, DEF, netlist, parasitics and GDS. make refuses a result with a
+moved cell, an illegal placement or a marker of the router.
+
+``signoff/cfm_port_eco.toml`` and ``signoff/cfm_top_eco.toml`` judge the
+patched layouts with the levels' own limits and a ``[frozen]`` table against
+the release layout. It holds the ports, pins, pin order, outline, base
+layers, placement and clock tree, and at the top also the supply layers V7
+to M9, and the goals allow no added, removed or moved cell. A change may
+touch M1 to M5 in the partition and M1 to M7 at the top, where M1 takes only
+the vias that land on the cells' pins. A change that alters the function
+needs its RTL as a patch under ``eco/`` and the resynthesized netlist as the
+configuration's ``synth`` file, so that the equivalence check compares
+against the new function. The trial patches keep the function, so their
+configurations compare against the release's synthesis.
+
+10.3 Trial change
+=================
+
+The trial patches in ``eco/`` put the inverter pair of one spare module into
+one net of each level, in the partition ahead of the D input of
+``u_vc_track.tick_q`` and at the top ahead of ``u_regs.hold_write_q``. Each
+reroutes four nets (the net, the two new nets and the module's tie net) in
+about 12 s and moves no cell (run 15). Both patched levels pass the frozen,
+equivalence, DRC, LVS and timing checks of their configurations, with the
+release's worst slacks unchanged. A patch that also moves one spare buffer
+(``tests/cases/cfm_port.move.eco``) fails the frozen check on its base
+layers and placement.
