@@ -14,7 +14,9 @@ This document gives every port, format, tracking rule, timing and register
 that can be observed from outside. The Specification describes how the design
 implements them. In this document ``p`` is a port number (0 to 3) and ``v`` a
 VC number below ``VC_COUNT``, which is 16. Bit fields are given as
-``[msb:lsb]``, and sequence arithmetic is modulo 4096.
+``[msb:lsb]``, and sequence arithmetic is modulo 4096. The document
+describes release 1.2, and section 11 lists what changed from earlier
+releases.
 
 
 -------------
@@ -227,11 +229,27 @@ time. When the other direction pops a marker with the same identifier, the
 residual ``r = t_rx - t_tx`` is formed modulo 64 as a signed value and both
 holds are cleared. Markers matched in the same cycle give ``r = 0``. If
 ``|r|`` is more than 1, ``d`` becomes ``d + r``, unless the result lies
-outside -9..9, in which case ``d`` is unchanged and the sticky
-``skew_error`` is set. A marker that arrives while its own direction already
-holds an unmatched marker replaces it. A reset of the core or of either
-direction clears ``d``. Markers are matched whether or not the port is
-tracking.
+outside -9..9. A pair whose result lies outside -9..9 is out of range and
+leaves ``d`` unchanged. A marker that arrives while its own direction
+already holds an unmatched marker replaces it. A reset of the core or of
+either direction clears ``d``. Markers are matched whether or not the port
+is tracking.
+
+A single out-of-range pair is forgiven, since a link can slip once while it
+retrains. The first out-of-range pair only arms a pending condition, and an
+out-of-range pair that finds the condition armed sets the sticky
+``skew_error``, which stops tracking (section 5.4). The error is thus set by
+the second of two successive out-of-range pairs, one edge after that pair's
+result, as a single out-of-range pair set it in release 1.1. The condition
+stays armed, also after the error, until one of the following disarms it:
+
+* a matched pair whose result lies inside -9..9, including a pair with
+  ``|r|`` of 1 or less that leaves ``d`` as it is;
+* a reset of the core or of either direction;
+* a ``CLEAR`` (section 6), at the edge at which the sticky bits clear;
+* the load edge of an enable, ``T+2`` in section 5.4.
+
+The condition is not visible at the ports.
 
 5.2 Per-VC state and messages
 =============================
@@ -392,7 +410,9 @@ below, and other addresses ignore writes.
 ``cfg_addr``    Register             Fields
 ==============  ===================  ===========================================================
 0x00            ``CTRL``             [0] ``ENABLE``: start tracking and load the start values.
-                                     [1] ``CLEAR``: clear the six sticky bits. Both may be set.
+                                     The load also disarms a pending skew condition (5.1).
+                                     [1] ``CLEAR``: clear the six sticky bits and disarm a
+                                     pending skew condition. Both may be set.
 0x01            ``STALL_THRESH``     [11:0], in units of 16 core cycles
 0x10 + v        ``START_CREDITS``    [11:0]
 0x20 + v        ``START_INFLIGHT``   [11:0]
@@ -583,8 +603,12 @@ makes it earlier.
 A 16-entry FIFO stands in front of the output register, so the queue holds
 17 events under backpressure. An event that arrives while the FIFO holds 16
 is dropped, even if the output register takes the head at the same edge, and
-the lost-event counter advances. The counter saturates at 65535 and is
-cleared only by a core reset.
+the lost-event counter advances. The counter saturates at 65535. It is
+cleared by a core reset and by a write of any value to ``EVENT_STATUS``
+(section 9.2), so that software can count losses over an interval without
+stopping a port. An event lost at the edge at which a write clears the
+counter is counted after the clear, so the counter reads 1, as a sticky
+event wins over ``CLEAR``. A read does not clear the counter.
 
 
 -----------------
@@ -629,7 +653,7 @@ Unmapped addresses read 0 and ignore writes. All registers reset to 0 except
    * - 0x000
      - ``ID``
      - RO
-     - [31:16] 0xCF40, [15:8] ``VC_COUNT``, [7:0] version 1, so 0xCF401001
+     - [31:16] 0xCF40, [15:8] ``VC_COUNT``, [7:0] version 2, so 0xCF401002
    * - 0x001
      - ``ENABLE``
      - W1S
@@ -661,9 +685,11 @@ Unmapped addresses read 0 and ignore writes. All registers reset to 0 except
      - [15:0] retransmissions over the window. 0 turns the flag off.
    * - 0x007
      - ``EVENT_STATUS``
-     - RO
-     - [15:0] lost events (section 8.4). [20:16] events in the FIFO, 0 to
-       16, not counting the output register.
+     - RO, WC
+     - [15:0] lost events (section 8.4). A write of any value clears them
+       and has taken effect when ``reg_ack`` rises. [20:16] events in the
+       FIFO, 0 to 16, not counting the output register, which a write
+       leaves unchanged.
    * - 0x008
      - ``EVENT_ENABLE``
      - RW
@@ -787,6 +813,23 @@ changes at it.
    * - New event while the FIFO holds 16 events
      - The event is dropped and the lost-event counter advances, even if
        the output register takes the head at that edge.
+   * - ``EVENT_STATUS`` write at the edge at which an event is lost
+     - The clear comes first and the loss is counted after it, so the
+       counter reads 1. This holds also when the counter stood at 65535.
+   * - ``EVENT_STATUS`` read after the ``reg_ack`` of an ``EVENT_STATUS``
+       write
+     - The events lost since the clearing edge, 0 if none was lost. A read
+       never clears the counter.
+   * - Out-of-range marker pair at the edge at which a ``CLEAR`` or the
+       load of an enable takes effect
+     - The pair is judged against the pending condition as it stood. If the
+       condition was armed, ``skew_error`` is set and tracking stops, as a
+       sticky event wins over ``CLEAR``. The condition is disarmed in either
+       case.
+   * - Out-of-range marker pair and a reset of the core or of either
+       direction
+     - The reset wins. ``d`` and the pending condition are cleared and no
+       skew error is set.
    * - Events of two ports
      - They cannot meet, since the ports' slots lie 8 cycles apart.
    * - Marker identifiers matched in one cycle
@@ -802,3 +845,26 @@ changes at it.
    * - Core reset and a direction reset together
      - Both clear. Each side leaves reset when all of its resets and
        handshakes have ended.
+
+
+-------------
+11 Revisions
+-------------
+
+Each release is listed below with its changes of function. Release 1.2 is
+a change of the metal and via masks of release 1.1, made on its spare
+cells, and its base layers are those of release 1.1.
+
+=========  ==============================================================  ==============
+Release    Change                                                          Sections
+=========  ==============================================================  ==============
+1.0        First release                                                   all
+1.1        Spare cells at both levels, with no change of function          none
+1.2        A single out-of-range marker pair only arms a pending           5.1, 6, 10
+           condition, and ``skew_error`` is set by the second of two
+           successive ones. In 1.1 the first one set it.
+1.2        A write of any value to ``EVENT_STATUS`` clears the             8.4, 9.2, 10
+           lost-event counter. In 1.1 only a core reset cleared it.
+1.2        The version field of ``ID`` is 2, so ``ID`` reads 0xCF401002.   9.2
+           In 1.1 it read 0xCF401001.
+=========  ==============================================================  ==============

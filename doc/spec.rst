@@ -15,7 +15,10 @@ switch's telemetry partition holds sixteen monitors, one for each group of
 four ports.
 
 The ports, formats, tracking rules and registers are given in the Interface
-document, which is the reference for verification.
+document, which is the reference for verification. This document describes
+release 1.2. Its three changes of function were made in metal alone on the
+spare cells of release 1.1, and section 11 describes how. The revisions are
+listed in Interface, section 11.
 
 
 ----------
@@ -305,6 +308,15 @@ markers update it by the rule in Interface, section 5.1. The waits follow
 ``d`` one cycle later. The dead band of one cycle absorbs the one-cycle
 jitter of the synchronizers, so ``d`` does not creep.
 
+A pair whose result would leave -9..9 first sets ``pending_q``, and only an
+out-of-range pair that finds ``pending_q`` set raises the skew error, which
+stops tracking. Any pair inside the range clears ``pending_q``, and so do the
+deskew's own clear (a reset of the core or of either direction) and
+``skew_disarm`` from the configuration registers, which is 1 in the cycle of
+a ``CLEAR`` command and in the cycle of the enable's load pulse. A link that
+slips once while it retrains therefore keeps being tracked. Before release
+1.2 the first out-of-range pair raised the error.
+
 The bound follows from the largest legal skew and the unequal paths of the
 two directions, as the table below shows.
 
@@ -406,7 +418,8 @@ counts and the VC pointer are held at 0.
 The configuration bus is registered at the partition's edge. An enable
 sampled at edge ``T`` sets ``tracking`` and a one-cycle load pulse at
 ``T+1``, the tables and credits load the start values at ``T+2`` and the
-frames in flight follow at ``T+3``. The load pulse clears the pair of
+frames in flight follow at ``T+3``. The load pulse also clears the
+deskew's pending out-of-range condition (section 3.3). It clears the pair of
 messages that the sequence check would register at ``T+2``, so a frame start
 checked against the old tables cannot charge the loaded credits. The pair
 already in cycle 3 completes, and the start values then replace its credits.
@@ -502,7 +515,9 @@ Interface, section 8.3.
 The queue is a 16 x 64 FIFO in front of the output register, so it holds 17
 events under backpressure. Events arrive at most once per 8 cycles, one port
 at a time, and the merge is a plain AND-OR. The FIFO level that
-``EVENT_STATUS`` shows counts the FIFO only. The output register drives
+``EVENT_STATUS`` shows counts the FIFO only. The 16-bit lost-event counter
+saturates. Since release 1.2 it is also cleared by ``lost_clear`` from the
+register block, and a loss in the clearing cycle loads 1, so it is counted. The output register drives
 ``evt_tdata`` and ``evt_tvalid`` directly, and its data is loaded through a
 clock gate, so ``evt_tready`` reaches one enable pin rather than 64
 multiplexers.
@@ -518,6 +533,13 @@ into ``reg_ack``. The payload and the read data are written before their
 levels rise and held until the other side has answered, so they cross as
 stable data. The read data is not reset, because the front end may take it
 just as a core reset begins.
+
+A write of ``EVENT_STATUS`` is decoded in its execute cycle and registered
+in ``lost_clear_q``, whose one-cycle pulse clears the lost-event counter at
+the edge at which ``ack_level_q`` rises, well before ``reg_ack``. The
+register is a spare flop at the north edge, and its output crosses the top
+to the event queue. ``ID`` carries the version of the function, which is 2
+since release 1.2.
 
 Writes that reach a partition go out on that partition's configuration bus
 in one core cycle. An enable sends ``CTRL`` 0x0001, a ``PORT_STATUS`` write
