@@ -357,18 +357,27 @@ $(TOP)/modes/cfm_top.%.sdc: $(TOP)/modes.sha
 HANDOFF        := $(BUILD)/handoff
 MANIFEST       := scripts/write_manifest.py
 
+# The hand-off is that of the current release, 1.2: the release 1.1
+# levels changed in metal (section on release 1.2 below).
+HANDOFF_PORT   := $(BUILD)/rel12/cfm_port
+HANDOFF_TOP    := $(BUILD)/rel12/cfm_top
+HANDOFF_PORT_VIEWS := $(HANDOFF_PORT)/views/cfm_port.lef $(foreach corner,SS TT FF,$(HANDOFF_PORT)/views/cfm_port_$(corner).lib)
+HANDOFF_TOP_VIEWS  := $(foreach corner,SS FF,$(HANDOFF_TOP)/views/cfm_top_$(corner).lib)
+HANDOFF_MODES  := $(foreach mode,$(MODES),$(HANDOFF_PORT)/modes/cfm_port.$(mode).sdc $(HANDOFF_TOP)/modes/cfm_top.$(mode).sdc)
+
 layout: final-port views-port final-top
 
-handoff: layout views-top modes-port modes-top
+handoff: rel12
+	$(MAKE) $(HANDOFF_TOP_VIEWS) $(HANDOFF_MODES)
 	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/cfm_port/sdc $(HANDOFF)/cfm_top/sdc
-	cp $(PORT)/final.gds $(PORT)/final.v $(PORT)/final.spef $(PORT_VIEWS) $(PORT_MODES) $(HANDOFF)/cfm_port/
+	cp $(HANDOFF_PORT)/final.gds $(HANDOFF_PORT)/final.v $(HANDOFF_PORT)/final.spef $(HANDOFF_PORT_VIEWS) $(HANDOFF_PORT)/modes/*.sdc $(HANDOFF)/cfm_port/
 	cp $(sort $(PORT_SDC_ALL)) $(HANDOFF)/cfm_port/sdc/
-	cp $(TOP)/final.gds $(TOP)/final.v $(TOP)/final.spef $(TOP_VIEWS) $(TOP_MODES) $(HANDOFF)/cfm_top/
-	cp $(TOP)/final.lef $(HANDOFF)/cfm_top/cfm_top.lef
+	cp $(HANDOFF_TOP)/final.gds $(HANDOFF_TOP)/final.v $(HANDOFF_TOP)/final.spef $(HANDOFF_TOP_VIEWS) $(HANDOFF_TOP)/modes/*.sdc $(HANDOFF)/cfm_top/
+	cp $(HANDOFF_TOP)/final.lef $(HANDOFF)/cfm_top/cfm_top.lef
 	cp $(sort $(TOP_SDC_ALL)) $(HANDOFF)/cfm_top/sdc/
 	@cd $(HANDOFF) && for level in cfm_port cfm_top; do \
 	  for file in final.gds final.v final.spef; do mv $$level/$$file $$level/$$level.$${file#final.}; done; done
-	python3 $(MANIFEST) --handoff $(HANDOFF) --build $(BUILD) --out $(HANDOFF)/MANIFEST.txt
+	python3 $(MANIFEST) --handoff $(HANDOFF) --build $(BUILD)/rel12 --release 1.2 --out $(HANDOFF)/MANIFEST.txt
 	@find $(HANDOFF) -type f | sort
 
 # ----------------------------------------------------------------
@@ -384,6 +393,7 @@ PORT_PATCH     ?= eco/cfm_port.trial.eco
 TOP_PATCH      ?= eco/cfm_top.trial.eco
 ECO_PORT       := $(METAL_ECO)/cfm_port
 ECO_TOP        := $(METAL_ECO)/cfm_top
+ECO_PORT_VIEWS := $(ECO_PORT)/views/cfm_port.lef $(foreach corner,SS TT FF,$(ECO_PORT)/views/cfm_port_$(corner).lib)
 METAL_FLOW     := $(LATE_FLOW) flow/common/eco_round.tcl flow/common/metal_eco_stage.tcl
 
 .PHONY: metal-eco metal-eco-port metal-eco-top
@@ -396,7 +406,7 @@ check_unmoved   = @grep -Eq '^cells_differ +0$$' $(1)/reports/metal_eco.summary.
                     && grep -Eq '^legal +1$$' $(1)/reports/metal_eco.summary.rpt \
                     || { echo "metal eco: a cell moved or the placement is not legal, see $(1)/reports/metal_eco.summary.rpt"; exit 1; }
 
-metal-eco-port: $(ECO_PORT)/final.gds
+metal-eco-port: $(ECO_PORT)/final.gds $(ECO_PORT_VIEWS)
 	$(call check_markers,$(ECO_PORT))
 	$(call check_unmoved,$(ECO_PORT))
 
@@ -406,7 +416,7 @@ metal-eco-top: $(ECO_TOP)/final.gds
 
 $(ECO_PORT)/final.sha: $(PORT)/final.odb $(PORT_PATCH) $(PORT_SDC_ALL) flow/cfm_port/setup.tcl flow/cfm_port/metal_eco.tcl $(METAL_FLOW) FORCE
 	$(call stamp,$(PNR_VERSION) $(LATE_SETTINGS))
-$(ECO_TOP)/final.sha: $(TOP)/final.odb $(PORT_VIEWS) $(TOP_PATCH) $(TOP_SDC_ALL) flow/cfm_top/setup.tcl flow/cfm_top/metal_eco.tcl $(METAL_FLOW) FORCE
+$(ECO_TOP)/final.sha: $(TOP)/final.odb $(ECO_PORT_VIEWS) $(TOP_PATCH) $(TOP_SDC_ALL) flow/cfm_top/setup.tcl flow/cfm_top/metal_eco.tcl $(METAL_FLOW) FORCE
 	$(call stamp,$(PNR_VERSION) $(LATE_SETTINGS))
 
 $(ECO_PORT)/final.odb $(ECO_PORT)/final.def $(ECO_PORT)/final.v $(ECO_PORT)/final.spef: $(ECO_PORT)/final.sha
@@ -416,10 +426,35 @@ $(ECO_PORT)/final.odb $(ECO_PORT)/final.def $(ECO_PORT)/final.v $(ECO_PORT)/fina
 	  || { tail -20 $(ECO_PORT)/logs/final.log; rm -f $(ECO_PORT)/final.odb $(ECO_PORT)/final.def; exit 1; }
 	@$(pnr_check_log) $(ECO_PORT)/logs/final.log || { rm -f $(ECO_PORT)/final.odb $(ECO_PORT)/final.def; exit 1; }
 
-$(ECO_TOP)/final.odb $(ECO_TOP)/final.def $(ECO_TOP)/final.v $(ECO_TOP)/final.spef: $(ECO_TOP)/final.sha
+# The changed partition's own views, one corner a session as above,
+# time it at the top.
+
+$(ECO_PORT)/views.sha: $(ECO_PORT)/final.odb $(PORT_SDC_ALL) $(PORT_VIEWS_SDC) flow/cfm_port/setup.tcl flow/cfm_port/views.tcl $(COMMON_FLOW) FORCE
+	$(call stamp,$(PNR_VERSION) $(KIT_SETTINGS) $(ABSTRACT_ARGS))
+
+$(ECO_PORT)/views/cfm_port.lef: $(ECO_PORT)/views.sha
+	@mkdir -p $(@D)
+	@echo "views metal eco cfm_port abstract: $(ECO_PORT)/logs/views_lef.log"
+	@$(VIEWS_ENV) BUILD_DIR=$(ECO_PORT) VIEW=lef $(pnr_run) flow/cfm_port/views.tcl > $(ECO_PORT)/logs/views_lef.log 2>&1 \
+	  || { tail -20 $(ECO_PORT)/logs/views_lef.log; exit 1; }
+
+$(ECO_PORT)/views/cfm_port_%.lib: $(ECO_PORT)/views.sha
+	@mkdir -p $(@D)
+	@echo "views metal eco cfm_port $*: $(ECO_PORT)/logs/views_$*.log"
+	@$(VIEWS_ENV) BUILD_DIR=$(ECO_PORT) VIEW=$* LIB_FILES='$(strip $(call corner_libs,$*))' \
+	  $(pnr_run) flow/cfm_port/views.tcl > $(ECO_PORT)/logs/views_$*.log 2>&1 \
+	  || { tail -20 $(ECO_PORT)/logs/views_$*.log; exit 1; }
+
+# The top's change reads the changed partition's timing views. Its
+# database keeps the released partition abstract, which a change in
+# metal inside the outline leaves as it is.
+ECO_TOP_ENV     = $(TOP_ENV) BUILD_DIR=$(ECO_TOP) START_DB=$(TOP)/final.odb PATCH=$(TOP_PATCH) \
+                  MACRO_LIBS='$(SRAM_LIB) $(ECO_PORT)/views/cfm_port_SS.lib' \
+                  MACRO_LIBS_FF='$(SRAM_LIB) $(ECO_PORT)/views/cfm_port_FF.lib'
+
+$(ECO_TOP)/final.odb $(ECO_TOP)/final.def $(ECO_TOP)/final.v $(ECO_TOP)/final.spef $(ECO_TOP)/final.lef: $(ECO_TOP)/final.sha
 	@echo "metal eco cfm_top: $(ECO_TOP)/logs/final.log"
-	@$(TOP_ENV) BUILD_DIR=$(ECO_TOP) START_DB=$(TOP)/final.odb PATCH=$(TOP_PATCH) \
-	  $(pnr_run) flow/cfm_top/metal_eco.tcl > $(ECO_TOP)/logs/final.log 2>&1 \
+	@$(ECO_TOP_ENV) $(pnr_run) flow/cfm_top/metal_eco.tcl > $(ECO_TOP)/logs/final.log 2>&1 \
 	  || { tail -20 $(ECO_TOP)/logs/final.log; rm -f $(ECO_TOP)/final.odb $(ECO_TOP)/final.def; exit 1; }
 	@$(pnr_check_log) $(ECO_TOP)/logs/final.log || { rm -f $(ECO_TOP)/final.odb $(ECO_TOP)/final.def; exit 1; }
 
@@ -429,12 +464,110 @@ $(ECO_PORT)/final.gds: $(ECO_PORT)/final.def $(GDS_MERGE) $(CELL_GDS) $(LAYER_MA
 	  --gds $(CELL_GDS) --pin-metal > $(ECO_PORT)/logs/stream.log 2>&1 \
 	  || { tail -20 $(ECO_PORT)/logs/stream.log; rm -f $@; exit 1; }
 
-$(ECO_TOP)/final.gds: $(ECO_TOP)/final.def $(PORT)/final.gds $(GDS_MERGE) $(CELL_GDS) $(LAYER_MAP)
+# The changed partition comes in whole from its own GDS.
+$(ECO_TOP)/final.gds: $(ECO_TOP)/final.def $(ECO_PORT)/final.gds $(GDS_MERGE) $(CELL_GDS) $(LAYER_MAP)
 	@echo "stream metal eco cfm_top: $(ECO_TOP)/logs/stream.log"
 	@$(gds_merge) --def $< --top cfm_top --out $@ --tech $(LAYER_MAP) \
-	  --lef $(TECH_LEF) $(CELL_LEFS) $(TOP_MACRO_LEFS) --gds $(CELL_GDS) $(PORT)/final.gds \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(TOP_MACRO_LEFS) --gds $(CELL_GDS) $(ECO_PORT)/final.gds \
 	  --empty fakeram_256x64 > $(ECO_TOP)/logs/stream.log 2>&1 \
 	  || { tail -20 $(ECO_TOP)/logs/stream.log; rm -f $@; exit 1; }
+
+# The changed top's views and each level's written constraints, as
+# for the released levels above, for the hand-off.
+$(ECO_TOP)/views.sha: $(ECO_TOP)/final.odb $(ECO_PORT_VIEWS) $(TOP_SDC_ALL) $(TOP_VIEWS_SDC) flow/cfm_top/setup.tcl flow/cfm_top/views.tcl $(COMMON_FLOW) FORCE
+	$(call stamp,$(PNR_VERSION) $(KIT_SETTINGS) $(SRAM_LIB))
+
+$(ECO_TOP)/views/cfm_top_%.lib: $(ECO_TOP)/views.sha
+	@mkdir -p $(@D)
+	@echo "views metal eco cfm_top $*: $(ECO_TOP)/logs/views_$*.log"
+	@$(TOP_ENV) BUILD_DIR=$(ECO_TOP) SDC_FILE=$(TOP_VIEWS_SDC) VIEW=$* LIB_FILES='$(strip $(call corner_libs,$*))' \
+	  MACRO_LIBS='$(SRAM_LIB) $(ECO_PORT)/views/cfm_port_$*.lib' \
+	  $(pnr_run) flow/cfm_top/views.tcl > $(ECO_TOP)/logs/views_$*.log 2>&1 \
+	  || { tail -20 $(ECO_TOP)/logs/views_$*.log; rm -f $@; exit 1; }
+
+$(ECO_PORT)/modes.sha: $(ECO_PORT)/final.odb $(PORT_SDC_ALL) $(MODE_SCRIPT) FORCE
+	$(call stamp,$(PNR_VERSION) $(LIBS_SS) $(LIBS_FF))
+$(ECO_TOP)/modes.sha: $(ECO_TOP)/final.odb $(ECO_PORT_VIEWS) $(TOP_SDC_ALL) $(MODE_SCRIPT) FORCE
+	$(call stamp,$(PNR_VERSION) $(LIBS_SS) $(LIBS_FF) $(SRAM_LIB))
+
+$(ECO_PORT)/modes/cfm_port.%.sdc: $(ECO_PORT)/modes.sha
+	@mkdir -p $(@D)
+	@echo "constraints metal eco cfm_port $*: $(ECO_PORT)/logs/modes_$*.log"
+	@DATABASE=$(ECO_PORT)/final.odb SDC_FILE=constraints/cfm_port.$*.sdc OUTPUT_SDC=$@ \
+	  LIB_FILES='$(LIBS_SS)' LIB_FILES_FF='$(LIBS_FF)' \
+	  $(pnr_run) $(MODE_SCRIPT) > $(ECO_PORT)/logs/modes_$*.log 2>&1 \
+	  || { tail -20 $(ECO_PORT)/logs/modes_$*.log; rm -f $@; exit 1; }
+	@$(pnr_check_log) $(ECO_PORT)/logs/modes_$*.log || { rm -f $@; exit 1; }
+
+$(ECO_TOP)/modes/cfm_top.%.sdc: $(ECO_TOP)/modes.sha
+	@mkdir -p $(@D)
+	@echo "constraints metal eco cfm_top $*: $(ECO_TOP)/logs/modes_$*.log"
+	@DATABASE=$(ECO_TOP)/final.odb SDC_FILE=constraints/cfm_top.$*.sdc OUTPUT_SDC=$@ \
+	  LIB_FILES='$(LIBS_SS) $(SRAM_LIB) $(ECO_PORT)/views/cfm_port_SS.lib' \
+	  LIB_FILES_FF='$(LIBS_FF) $(SRAM_LIB) $(ECO_PORT)/views/cfm_port_FF.lib' \
+	  $(pnr_run) $(MODE_SCRIPT) > $(ECO_TOP)/logs/modes_$*.log 2>&1 \
+	  || { tail -20 $(ECO_TOP)/logs/modes_$*.log; rm -f $@; exit 1; }
+	@$(pnr_check_log) $(ECO_TOP)/logs/modes_$*.log || { rm -f $@; exit 1; }
+
+# ----------------------------------------------------------------
+# Release 1.2, a change of function in metal alone
+# ----------------------------------------------------------------
+
+# rtl/, model/ and tb/ stay those of release 1.1, so that the steps
+# above still build its base. The change of the sources is a patch that
+# is applied to a copy, and the copy is synthesized again as the
+# reference of the equivalence check. The spare-cell patches then change
+# the routed release 1.1 levels in metal alone, the partition first.
+REL12          := $(BUILD)/rel12
+REL12_SRC      := $(REL12)/src
+REL12_SYNTH    := $(REL12)/synth
+REL12_PATCH    := eco/rel12/source.patch
+REL12_PORT_ECO := eco/rel12/cfm_port.eco
+REL12_TOP_ECO  := eco/rel12/cfm_top.eco
+REL12_PORT_RTL := $(addprefix $(REL12_SRC)/,$(PORT_RTL))
+REL12_TOP_RTL  := $(addprefix $(REL12_SRC)/,$(TOP_RTL))
+REL12_SOURCES  := $(sort $(PORT_RTL) $(TOP_RTL) $(RTL_HEADERS) $(wildcard model/*.sv model/*.v tb/*.sv))
+
+.PHONY: rel12 rel12-source rel12-synth
+
+rel12: rel12-synth
+	$(MAKE) metal-eco METAL_ECO=$(REL12) PORT_PATCH=$(REL12_PORT_ECO) TOP_PATCH=$(REL12_TOP_ECO)
+
+rel12-source: $(REL12_SRC)/files.sha256
+rel12-synth: $(REL12_SYNTH)/cfm_port/synth.v $(REL12_SYNTH)/cfm_top/synth.v
+
+$(REL12)/source.sha: $(REL12_PATCH) $(REL12_SOURCES) FORCE
+	$(call stamp,)
+
+# The copy's file hashes stand for its content in the stamps below.
+$(REL12_SRC)/files.sha256: $(REL12)/source.sha
+	@echo "release 1.2 sources: $(REL12_SRC)"
+	@rm -rf $(REL12_SRC) && mkdir -p $(REL12_SRC)
+	@cp -r rtl model tb $(REL12_SRC)/
+	@patch -d $(REL12_SRC) -p1 -s -f --no-backup-if-mismatch < $(REL12_PATCH) \
+	  || { echo "release 1.2: $(REL12_PATCH) does not apply"; rm -rf $(REL12_SRC); exit 1; }
+	@cd $(REL12_SRC) && find rtl model tb -type f | sort | xargs sha256sum > files.sha256
+
+$(REL12_SYNTH)/%/synth.sha: $(REL12_SRC)/files.sha256 $(PORT_SDC_ALL) $(TOP_SDC_ALL) $(SYNTH_SCRIPT) tools/tools.mk FORCE
+	$(call stamp,$(SYNTH_VERSION) $(KIT_SETTINGS) $(SRAM_LIB) $(PORT_SDC) $(TOP_SDC))
+
+$(REL12_SYNTH)/cfm_port/synth.v: $(REL12_SYNTH)/cfm_port/synth.sha
+	@echo "synthesis release 1.2 cfm_port: $(@D)/logs/synth.log"
+	@rm -rf $(@D)/stages
+	@DESIGN=cfm_port RTL_FILES='$(REL12_PORT_RTL)' RTL_INCLUDE=$(REL12_SRC)/rtl BLACKBOXES='' \
+	 SDC_FILE=$(PORT_SDC) SDC_HELPERS=$(SDC_HELPERS) LIB_FILES='$(LIBS_SS)' DONT_USE='$(DONT_USE)' \
+	 OUT_DIR=$(@D) THREADS=$(THREADS) $(synth_run) > $(@D)/logs/synth.log 2>&1 \
+	  || { tail -20 $(@D)/logs/synth.log; rm -f $@; exit 1; }
+	@grep -h "FLOW-040" $(@D)/logs/synth.log
+
+$(REL12_SYNTH)/cfm_top/synth.v: $(REL12_SYNTH)/cfm_top/synth.sha
+	@echo "synthesis release 1.2 cfm_top: $(@D)/logs/synth.log"
+	@rm -rf $(@D)/stages
+	@DESIGN=cfm_top RTL_FILES='$(REL12_TOP_RTL)' RTL_INCLUDE=$(REL12_SRC)/rtl BLACKBOXES='cfm_port' \
+	 SDC_FILE=$(TOP_SDC) SDC_HELPERS=$(SDC_HELPERS) LIB_FILES='$(LIBS_SS) $(SRAM_LIB)' DONT_USE='$(DONT_USE)' \
+	 OUT_DIR=$(@D) THREADS=$(THREADS) $(synth_run) > $(@D)/logs/synth.log 2>&1 \
+	  || { tail -20 $(@D)/logs/synth.log; rm -f $@; exit 1; }
+	@grep -h "FLOW-040" $(@D)/logs/synth.log
 
 # ----------------------------------------------------------------
 # Equivalence of the placed partition
@@ -529,7 +662,7 @@ ci-flow: place-port
 # ----------------------------------------------------------------
 
 clean:
-	rm -rf $(PORT) $(TOP)
+	rm -rf $(PORT) $(TOP) $(BUILD)/rel12 $(BUILD)/metal_eco $(HANDOFF)
 
 -include scripts/checks.mk
 -include scripts/proofs.mk
@@ -543,10 +676,12 @@ clean:
 ci:
 	scripts/ci.sh
 
-# A clean rebuild of every level to GDS, a whole sign-off run of the
-# partition and then of the top, and the project's own checks. Each
-# sign-off run writes build/signoff/<level>/ and its verdict line, and
-# renews that level's row of runs/signoff.csv. The top and the checks
+# A clean rebuild of every level to GDS, release 1.2's change in metal
+# included, a whole sign-off run of the partition and then of the top
+# for release 1.1 and then for release 1.2, and the project's own checks
+# of both releases. Each sign-off run writes build/signoff/<config>/
+# and its verdict line, and renews that configuration's row of
+# runs/signoff.csv. The top and the checks
 # run even when the partition is open, so that every miss is seen; the
 # target fails at the end if any step failed.
 SIGNOFF_ARGS   ?= --record
@@ -555,8 +690,10 @@ signoff:
 	$(MAKE) clean
 	$(MAKE) layout handoff
 	@failed=""; \
-	 signoff run signoff/cfm_port.toml -j $(THREADS) $(SIGNOFF_ARGS) || failed="$$failed cfm_port"; \
-	 signoff run signoff/cfm_top.toml -j $(THREADS) $(SIGNOFF_ARGS) || failed="$$failed cfm_top"; \
+	 for config in cfm_port cfm_top cfm_port_rel12 cfm_top_rel12; do \
+	   signoff run signoff/$$config.toml -j $(THREADS) $(SIGNOFF_ARGS) || failed="$$failed $$config"; \
+	 done; \
 	 $(MAKE) checks || failed="$$failed checks"; \
+	 $(MAKE) checks-rel12 || failed="$$failed checks-rel12"; \
 	 if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	 echo "make signoff: every step passed"

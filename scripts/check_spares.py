@@ -184,14 +184,38 @@ def check_level(level, def_path, macros, plant_corner):
                         for kind in MODULE])
     print()
 
-    # Distances from the placed flops
+    # Spares that a change has put to use: an input off its module's tie
+    # net, or an output that drives a net.
+    def pin_direction(cell, pin):
+        return macros[components[cell]["master"]]["pins"][pin]["direction"]
+
+    used_cells = set()
+    for (cell, pin), net in connections.items():
+        if cell not in spares or pin == "CLK" or kind_of(spares[cell]["master"]) == "TIELOx1":
+            continue
+        tie = f"spare_{SPARE.match(cell).group(1)}_low"
+        if (pin_direction(cell, pin) == "INPUT" and net != tie) or pin_direction(cell, pin) == "OUTPUT":
+            used_cells.add(cell)
+    if used_cells:
+        print(f"-- {level}: spare cells in use")
+        common.print_table(["cell", "kind", "region"],
+                           [[name, kind_of(spares[name]["master"]), region_of(name)] for name in sorted(used_cells)])
+        print()
+
+    # Distances from the placed flops. The plan holds for the whole set;
+    # the reach of the spares left after a change is printed beside it.
     centres = {name: centre(design, macros, name) for name in list(spares) + flops}
     spares_of_kind = defaultdict(list)
+    left_of_kind = defaultdict(list)
     for name, component in spares.items():
         spares_of_kind[kind_of(component["master"])].append(centres[name])
+        if name not in used_cells:
+            left_of_kind[kind_of(component["master"])].append(centres[name])
 
     def farthest(sources, targets):
         worst, where = 0.0, None
+        if not targets:
+            return float("inf"), None
         for source in sources:
             x, y = centres[source]
             nearest = min(abs(x - tx) + abs(y - ty) for tx, ty in targets)
@@ -202,12 +226,14 @@ def check_level(level, def_path, macros, plant_corner):
     rows = []
     for kind in MODULE:
         worst, where = farthest(flops, spares_of_kind[kind])
+        left, _ = farthest(flops, left_of_kind[kind])
         ok = worst <= plan["kind_um"]
-        rows.append([kind, len(spares_of_kind[kind]), f"{worst:.1f}", plan["kind_um"], where, "pass" if ok else "MISS"])
+        rows.append([kind, len(spares_of_kind[kind]), f"{worst:.1f}", plan["kind_um"], where, "pass" if ok else "MISS",
+                     len(left_of_kind[kind]), f"{left:.1f}"])
         if not ok:
             misses.append(f"{level}: {kind} {worst:.1f} um from flop {where}, plan {plan['kind_um']} um")
     print(f"-- {level}: farthest placed flop from a spare of each kind")
-    common.print_table(["kind", "spares", "distance_um", "plan_um", "flop", "result"], rows)
+    common.print_table(["kind", "spares", "distance_um", "plan_um", "flop", "result", "left", "left_um"], rows)
     print()
 
     flop_clock = {name: clock_of(name, connections, drivers, design, macros) for name in flops}
@@ -220,20 +246,24 @@ def check_level(level, def_path, macros, plant_corner):
     for clock, limit in plan["clock_um"].items():
         sources = [name for name, c in flop_clock.items() if c == clock]
         targets = [centres[name] for name, c in spare_clock.items() if c == clock]
+        left_targets = [centres[name] for name, c in spare_clock.items() if c == clock and name not in used_cells]
         if not sources or not targets:
             misses.append(f"{level}: clock {clock} has {len(sources)} flops and {len(targets)} spare flops")
-            rows.append([clock, len(sources), len(targets), "-", limit, "-", "MISS"])
+            rows.append([clock, len(sources), len(targets), "-", limit, "-", "MISS", len(left_targets), "-"])
             continue
         worst, where = farthest(sources, targets)
+        left, _ = farthest(sources, left_targets)
         ok = worst <= limit
-        rows.append([clock, len(sources), len(targets), f"{worst:.1f}", limit, where, "pass" if ok else "MISS"])
+        rows.append([clock, len(sources), len(targets), f"{worst:.1f}", limit, where, "pass" if ok else "MISS",
+                     len(left_targets), f"{left:.1f}"])
         if not ok:
             misses.append(f"{level}: {clock} flop {where} {worst:.1f} um from a spare flop on its clock, plan {limit} um")
     others = sorted({c for c in flop_clock.values() if c and c not in plan["clock_um"]})
     if others:
         misses.append(f"{level}: flops on clocks outside the plan: {', '.join(others)}")
     print(f"-- {level}: farthest placed flop from a spare flop on its own clock")
-    common.print_table(["clock", "flops", "spare_flops", "distance_um", "plan_um", "flop", "result"], rows)
+    common.print_table(["clock", "flops", "spare_flops", "distance_um", "plan_um", "flop", "result", "left",
+                        "left_um"], rows)
     print()
 
     used = sum(1 for name, kinds in modules.items()
@@ -242,9 +272,9 @@ def check_level(level, def_path, macros, plant_corner):
                       if cell.startswith(f"spare_{name}_") and pin not in ("CLK", "L")
                       and macros[components[cell]["master"]]["pins"][pin]["direction"] == "INPUT"))
     print(f"{level}: {len(modules)} modules, {len(spares)} spare cells, {share:.2f}% of "
-          f"{len(logic)} placed cells, {used} modules with a used input")
+          f"{len(logic)} placed cells, {used} modules with a used input, {len(used_cells)} spare cells in use")
     print()
-    return misses, [level, len(logic), len(spares), f"{share:.2f}", len(modules), used]
+    return misses, [level, len(logic), len(spares), f"{share:.2f}", len(modules), used, len(used_cells)]
 
 
 def main():
@@ -268,7 +298,7 @@ def main():
         level_misses, row = check_level(name, path, macros, args.plant_corner)
         misses += level_misses
         rows.append(row)
-    common.print_table(["level", "placed_cells", "spares", "share_pct", "modules", "used"], rows)
+    common.print_table(["level", "placed_cells", "spares", "share_pct", "modules", "used_modules", "used_cells"], rows)
     return common.finish(NAME, misses)
 
 

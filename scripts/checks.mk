@@ -3,7 +3,7 @@
 # Design checks beyond sign-off, and their failure runs
 # ----------------------------------------------------------------
 
-.PHONY: checks checks-faults check-flat-timing check-clock-tree check-utilization \
+.PHONY: checks checks-faults checks-rel12 check-masks check-flat-timing check-clock-tree check-utilization \
         check-gray check-latency check-slvt check-xprop check-scan-shift check-models check-spares
 
 # ----------------------------------------------------------------
@@ -173,6 +173,26 @@ check-scan-shift: $(CELL_MODELS) $(CHECK_INPUTS)
 	  --port-netlist $(CHECK_PORT_NETLIST) --top-netlist $(CHECK_TOP_NETLIST) --top-chains $(CHECK_TOP_CHAINS) \
 	  --out $(CHECKS)/scan_shift/cfm_top)
 
+# Release 1.2: every check above on the levels changed in metal, whose
+# scan chains are those of release 1.1, and the list of the masks that
+# the change touches.
+REL12_CHECKS    = $(BUILD)/rel12/checks
+MASK_CHANGES    = $(LAYOUT_PYTHON) scripts/mask_changes.py
+
+checks-rel12:
+	@$(MAKE) --no-print-directory -k -f $(firstword $(MAKEFILE_LIST)) $(CHECK_TARGETS) \
+	  PORT=$(BUILD)/rel12/cfm_port TOP=$(BUILD)/rel12/cfm_top CHECKS=$(REL12_CHECKS) \
+	  CHECK_PORT_CHAINS=$(PORT)/scan_chains.txt CHECK_TOP_CHAINS=$(TOP)/scan_chains.txt
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-masks
+
+check-masks:
+	@mkdir -p $(REL12_CHECKS)/masks
+	@$(MASK_CHANGES) --old $(PORT)/final.gds --new $(BUILD)/rel12/cfm_port/final.gds --top cfm_port \
+	  > $(REL12_CHECKS)/masks/cfm_port.log 2>&1; status=$$?; cat $(REL12_CHECKS)/masks/cfm_port.log; \
+	 $(MASK_CHANGES) --old $(TOP)/final.gds --new $(BUILD)/rel12/cfm_top/final.gds --top cfm_top \
+	  > $(REL12_CHECKS)/masks/cfm_top.log 2>&1; top_status=$$?; cat $(REL12_CHECKS)/masks/cfm_top.log; \
+	 [ $$status -eq 0 ] && [ $$top_status -eq 0 ]
+
 # Each level's Liberty views at SS and FF against the routed level
 # that they stand for, timed with its own parasitics.
 check-models:
@@ -213,6 +233,14 @@ checks-faults: $(CHECK_INPUTS) $(CELL_MODELS)
 	  --instance 'u_decode_rx.ack_q*' --pin SE --tie 0
 	$(call expect_miss,scan_shift,check_scan_shift.py --level cfm_port $(SCAN_ARGS) \
 	  --port-netlist $(FAULTS)/port_scan.v --out $(FAULTS)/scan_shift)
+# The mask list on a change that moves one cell must report a base
+# layer.
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) METAL_ECO=$(BUILD)/metal_eco_move \
+	  PORT_PATCH=tests/cases/cfm_port.move.eco $(BUILD)/metal_eco_move/cfm_port/final.gds
+	@$(MASK_CHANGES) --old $(PORT)/final.gds --new $(BUILD)/metal_eco_move/cfm_port/final.gds --top cfm_port \
+	  > $(FAULTS)/masks.log 2>&1; status=$$?; grep -E "^(MISS|ERROR)" $(FAULTS)/masks.log | head -3; \
+	 if [ $$status -eq 1 ]; then echo "fault masks: failed as expected"; \
+	 else echo "fault masks: exit $$status, expected 1 (log $(FAULTS)/masks.log)"; exit 1; fi
 # One setup arc of the partition's view is moved 5 ps, beyond the
 # check's 2 ps.
 ifeq ($(CHECK_STAGE),final)

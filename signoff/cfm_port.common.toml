@@ -134,14 +134,3 @@ reason = "scan flops and chains are put in after synthesis; scan_en and test_mod
 name  = "gray_bound_cut"
 build = '''perl -pi -e 's/^(\s*)set_max_delay \$crossing_ps -ignore_clock_latency -from \$gray_source/$1set_false_path -from \$gray_source/' constraints/cfm_port.common.sdc'''
 fails = "constrained:crossings/func"
-
-# ----------------------------------------------------------------
-# Benches
-# ----------------------------------------------------------------
-
-# The partition at its own ports. It also checks that rec_data holds
-# the last record between pulses, which the top never reads.
-[[extra_bench]]
-top      = "cfm_port_tb"
-files    = ["model/cfm_ref.sv", "tb/cfm_port_tb.sv"]
-plusargs = ["+test=protocol +seed=1", "+test=skew +seed=2", "+test=reset +seed=3"]

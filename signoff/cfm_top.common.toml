@@ -27,7 +27,7 @@ model = ["model/fakeram_256x64.v"]
 [[macro]]
 name = "cfm_port"
 lef  = "$port_views/cfm_port.lef"
-gds  = "build/cfm_port/final.gds"
+gds  = "$port_gds"
 lib  = { slow = "$port_views/cfm_port_SS.lib", typical = "$port_views/cfm_port_TT.lib", fast = "$port_views/cfm_port_FF.lib" }
 
 # ----------------------------------------------------------------

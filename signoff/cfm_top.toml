@@ -11,6 +11,7 @@ patience = 2
 # partition (-D port_views=FOLDER), so that paths into it are judged.
 [vars]
 port_views = "build/cfm_port/views"
+port_gds   = "build/cfm_port/final.gds"
 
 [files]
 synth = "build/cfm_top/synth.v"

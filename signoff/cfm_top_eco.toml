@@ -7,10 +7,13 @@ include  = ["signoff/cfm_top.limits.toml", "signoff/cfm_top.common.toml"]
 design   = "design.json"
 patience = 2
 
-# The patched layout lies in a folder of its own (-D eco=FOLDER).
+# The patched layouts lie in a folder of their own (-D eco=FOLDER),
+# the changed partition's views and GDS among them (-D port_views and
+# -D port_gds).
 [vars]
 eco        = "build/metal_eco"
-port_views = "build/cfm_port/views"
+port_views = "build/metal_eco/cfm_port/views"
+port_gds   = "build/metal_eco/cfm_port/final.gds"
 
 # The trial patch keeps the function, so the released synthesis is the
 # reference of the equivalence check.

@@ -5,3 +5,9 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/common/metal_eco_stage.tcl
+
+# ----------------------------------------------------------------
+# Abstract
+# ----------------------------------------------------------------
+
+write_abstract_lef -bloat_occupied_layers $::env(BUILD_DIR)/final.lef
