@@ -368,7 +368,7 @@ HANDOFF_MODES  := $(foreach mode,$(MODES),$(HANDOFF_PORT)/modes/cfm_port.$(mode)
 layout: final-port views-port final-top
 
 handoff: rel12
-	$(MAKE) $(HANDOFF_TOP_VIEWS) $(HANDOFF_MODES)
+	$(REL12_MAKE) $(HANDOFF_TOP_VIEWS) $(HANDOFF_MODES)
 	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/cfm_port/sdc $(HANDOFF)/cfm_top/sdc
 	cp $(HANDOFF_PORT)/final.gds $(HANDOFF_PORT)/final.v $(HANDOFF_PORT)/final.spef $(HANDOFF_PORT_VIEWS) $(HANDOFF_PORT)/modes/*.sdc $(HANDOFF)/cfm_port/
 	cp $(sort $(PORT_SDC_ALL)) $(HANDOFF)/cfm_port/sdc/
@@ -530,8 +530,11 @@ REL12_SOURCES  := $(sort $(PORT_RTL) $(TOP_RTL) $(RTL_HEADERS) $(wildcard model/
 
 .PHONY: rel12 rel12-source rel12-synth
 
+# The metal-only change steps above, on the release 1.2 patches
+REL12_MAKE      = $(MAKE) METAL_ECO=$(REL12) PORT_PATCH=$(REL12_PORT_ECO) TOP_PATCH=$(REL12_TOP_ECO)
+
 rel12: rel12-synth
-	$(MAKE) metal-eco METAL_ECO=$(REL12) PORT_PATCH=$(REL12_PORT_ECO) TOP_PATCH=$(REL12_TOP_ECO)
+	$(REL12_MAKE) metal-eco
 
 rel12-source: $(REL12_SRC)/files.sha256
 rel12-synth: $(REL12_SYNTH)/cfm_port/synth.v $(REL12_SYNTH)/cfm_top/synth.v

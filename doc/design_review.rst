@@ -20,6 +20,11 @@ found by the link and tracker models, and each one led to a rule that the
 RTL now follows. Later work that changes the architecture is reviewed the
 same way and added here.
 
+The change of release 1.2 (Specification, section 11) was reviewed the same
+way before it was built, by a reader who had the requirements, the change
+plan and the design's documents and RTL. Its findings R12 to R16 are in
+section 3.
+
 The current Specification, Interface and Integration Notes include all fixes
 below.
 
@@ -265,3 +270,77 @@ read and 30 free cycles per SRAM and frame, the partition and top outlines
 with their pin counts, and the IR-drop shares adding to 3%. The fixes of
 the second reading keep the buffer occupancy (12 of 16 at the new bound) and
 the event latency (11 cycles against a limit of 12) within their limits.
+
+
+-----------------------------------
+3 Release 1.2 change
+-----------------------------------
+
+The findings on the plan of the release 1.2 change are listed below with
+their fix and the test or run that covers them. The plan was corrected for
+each, and no requirement was relaxed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 32 20
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - R12
+     - serious
+     - The change's sign-off configurations reused the released design
+       file and shared settings, so the RTL check compared the patched
+       netlist with the unpatched Verilog, gate simulation ran the
+       unpatched testbench (which expects ``ID`` version 1), and the
+       partition testbench expected a skew error after one out-of-range
+       pair.
+     - Each change configuration has its own design file over the patched
+       copy (RTL, model, both testbenches), and the partition's extra
+       testbench is named in each configuration, not in the shared
+       settings.
+     - Whole sign-off run of ``cfm_port_rel12`` and ``cfm_top_rel12``
+       (Run 16)
+   * - R13
+     - serious
+     - The model changed in place would predict version 2 and the filtered
+       skew error, so the released configurations' testbench in CI would
+       fail and release 1.1 could no longer pass sign-off.
+     - The model change is part of ``eco/rel12/source.patch``, applied to
+       a copy with the RTL and testbench changes. ``rtl/``, ``model/`` and
+       ``tb/`` stay those of release 1.1.
+     - CI runs the testbench of the released and of the change
+       configurations; Run 16 signs off both
+   * - R14
+     - serious
+     - An out-of-range pair armed while the port was stopped survived
+       ``CLEAR`` and a later enable, so after a restart one slip stopped
+       tracking again, and a test's outcome depended on hidden history.
+     - ``CLEAR`` and the load edge of an enable also disarm the pending
+       condition (Interface, section 5.1).
+     - Partition testbench ``+test=skew``: out-of-range pair, ``CLEAR``,
+       out-of-range pair, and the same with an enable, no skew error
+   * - R15
+     - minor
+     - DRC windows chosen by the patch's named nets miss nets that the
+       router moves, and the partition's changed nets also lie in the top's
+       windows over the partitions, which the draws favour least.
+     - The windows come from the difference of the routed nets between the
+       two layouts (``scripts/changed_windows.py``), at both levels, the
+       top's windows over each partition instance included, and the seeds
+       that cover them are recorded.
+     - DRC window record of Run 16
+   * - R16
+     - serious
+     - The top's change did not fit about ten gates: clearing 16 counter
+       bits, the write decode of 0x007 and the version bits needed about
+       24 gates, with 3 spare modules at the event output about 150 um
+       from the register block.
+     - The write decode is registered in a spare core-clock flop of the
+       register block, the counter is cleared through its existing reset
+       terms, and the gates were counted on the released netlist first:
+       9 gates and one flop at the top, 6 gates and one flop in the
+       partition.
+     - Gate count and slack of the changed paths in Run 16

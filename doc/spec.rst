@@ -1193,3 +1193,102 @@ of that flow equal to the RTL. ``make signoff`` rebuilds both levels from a
 clean checkout and runs the command and the scripts. The measured figures
 and the open items are kept in the run records, and this document quotes
 only figures that name their run.
+
+-------------------------------
+11 Release 1.2 in metal
+-------------------------------
+
+11.1 Method
+===========
+
+Release 1.2 changes three functions of release 1.1 (Interface, section 11)
+without new base layers. The sources in ``rtl/``, ``model/`` and ``tb/``
+stay those of release 1.1, so that the flow still rebuilds its base. The
+change of the RTL, the reference model and both testbenches is the patch
+``eco/rel12/source.patch``, which ``make rel12-source`` applies to a copy
+under ``build/rel12/src``. Synthesis builds the copy again, and that netlist
+is the reference of the equivalence check. The patches
+``eco/rel12/cfm_port.eco`` and ``eco/rel12/cfm_top.eco`` then wire the
+change onto spare cells of the routed release 1.1 levels, and the router
+routes again only the nets whose pins changed (``make rel12``). The
+partition comes first, and the top is changed with the changed partition's
+timing views and merged with its GDS. Each level has a sign-off
+configuration of its own for the change (``signoff/cfm_port_rel12.toml`` and
+``signoff/cfm_top_rel12.toml``), with its own design file over the patched
+copy, the same limits, the release 1.1 layout as the frozen start, and goals
+of no cell added, removed or moved.
+
+The gates were counted on the released netlists before the patches were
+written. The RTL change is written so that its synthesized function is that
+of the spare-cell patch, register by register, and the equivalence check
+proves it.
+
+11.2 Partition
+==============
+
+The pending condition is the plain spare flop of module ``spare_core4``,
+about 5 um from the deskew's error register. Its next state is built from
+nets that the released netlist already has: the residual's valid bit and
+its inverse, the deskew's clear, and the out-of-range term with the clear
+folded in, which fed the error register. The disarm term (``CLEAR`` or the
+enable's load pulse) is one gate in module ``spare_core6`` beside the
+configuration registers. The cells used are listed below.
+
+==============================  ===============================================
+Spare cell                      Function
+==============================  ===============================================
+``spare_core6_and``             ``CLEAR`` and load pulse, both inverted, give
+                                the disarm term, inverted
+``spare_core4_dff``             ``pending_q``
+``spare_core4_nor0``            pending and no clear
+``spare_core4_ao22``            next state: out-of-range term on a valid
+                                residual, else the held state
+``spare_core4_and``             next state gated by the disarm term
+``spare_core4_nand0``,          skew error: out-of-range term and pending,
+``spare_core4_inv0``            into the error register's D pin
+==============================  ===============================================
+
+11.3 Top
+========
+
+The ``EVENT_STATUS`` decode takes two gates in module ``spare_regs0``,
+because the released netlist already holds the local-page write term and
+the read select of address 0x07. The spare scan flop of that module, on
+``clk_core``, registers it as ``lost_clear_q``, and the module's buffer
+drives its inverted output over about 135 um to module ``spare_event2`` at
+the event queue. There the clear joins the counter's own reset terms: an
+AND2 replaces the reset level on the twelve pins of the sixteen bits'
+logic that used it, and a NAND2 replaces the inverted reset level on the
+eight pins of the load select, so that a clear loads 0 into every bit. A
+NAND2, a NOR2 and an AO22 then load 1 into bit 0 when an event is lost at
+the clearing edge.
+
+``ID`` needs one gate. The term that sets bit 0 for index 0 is removed from
+bit 0 by giving its AND4 a repeated input, and a NAND2 of module
+``spare_regs0`` adds that term to bit 1. The cells used are listed below.
+
+==============================  ===============================================
+Spare cell                      Function
+==============================  ===============================================
+``spare_regs0_inv0``,           write of ``EVENT_STATUS`` in the execute state
+``spare_regs0_nor0``
+``spare_regs0_sdff``            ``lost_clear_q``
+``spare_regs0_buf``             drives the clear to the event queue
+``spare_regs0_nand0``           index 0 term into bit 1 of the read word
+``spare_event2_and``            counter reset level, with the clear
+``spare_event2_nand0``          counter load select, with the clear
+``spare_event2_nand1``,         loss at the clearing edge into bit 0
+``spare_event2_nor0``,
+``spare_event2_ao22``
+==============================  ===============================================
+
+11.4 Scan and what stays open
+=============================
+
+The spare flops put to use (``spare_core4_dff`` in each partition and
+``spare_regs0_sdff`` at the top) are not in any scan chain, as section 5.3
+plans, so scan does not test the pending condition or the clear register.
+The chains and their lengths are those of release 1.1. After the change
+the event-output region has fewer spare gates left, so a
+later change near the event queue must reach further (the spare check
+prints the reach of the spares left).

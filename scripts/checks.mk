@@ -3,7 +3,7 @@
 # Design checks beyond sign-off, and their failure runs
 # ----------------------------------------------------------------
 
-.PHONY: checks checks-faults checks-rel12 check-masks check-flat-timing check-clock-tree check-utilization \
+.PHONY: checks checks-faults checks-rel12 check-masks changed-paths check-flat-timing check-clock-tree check-utilization \
         check-gray check-latency check-slvt check-xprop check-scan-shift check-models check-spares
 
 # ----------------------------------------------------------------
@@ -184,6 +184,25 @@ checks-rel12:
 	  PORT=$(BUILD)/rel12/cfm_port TOP=$(BUILD)/rel12/cfm_top CHECKS=$(REL12_CHECKS) \
 	  CHECK_PORT_CHAINS=$(PORT)/scan_chains.txt CHECK_TOP_CHAINS=$(TOP)/scan_chains.txt
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-masks
+
+# Slack through each net that the change rerouted, on release 1.1 and
+# on release 1.2, for the run record.
+CHANGED_PATHS   = $(REL12_CHECKS)/changed_paths
+
+changed-paths:
+	@mkdir -p $(CHANGED_PATHS)
+	@for level in cfm_port cfm_top; do for release in rel11 rel12; do \
+	   if [ $$release = rel11 ]; then database=$(BUILD)/$$level/final.odb; port_views=$(PORT)/views; \
+	   else database=$(BUILD)/rel12/$$level/final.odb; port_views=$(BUILD)/rel12/cfm_port/views; fi; \
+	   macros_ss=""; macros_ff=""; \
+	   if [ $$level = cfm_top ]; then macros_ss="$(SRAM_LIB) $$port_views/cfm_port_SS.lib"; \
+	     macros_ff="$(SRAM_LIB) $$port_views/cfm_port_FF.lib"; fi; \
+	   DATABASE=$$database SDC_FILE=constraints/$$level.func.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+	   LIB_FILES="$(LIBS_SS) $$macros_ss" LIB_FILES_FF="$(LIBS_FF) $$macros_ff" \
+	   SUMMARY=$(BUILD)/rel12/$$level/reports/metal_eco.summary.rpt OUTPUT=$(CHANGED_PATHS)/$$level.$$release.txt \
+	     $(pnr_run) scripts/changed_paths.tcl > $(CHANGED_PATHS)/$$level.$$release.log 2>&1 \
+	     || { tail -20 $(CHANGED_PATHS)/$$level.$$release.log; exit 1; }; \
+	 done; paste $(CHANGED_PATHS)/$$level.rel11.txt $(CHANGED_PATHS)/$$level.rel12.txt; done
 
 check-masks:
 	@mkdir -p $(REL12_CHECKS)/masks

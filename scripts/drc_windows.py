@@ -71,11 +71,27 @@ def window_of(path, tile_width, tile_height, columns, rows):
     return found[0]
 
 
+# A window list holds "x,y" names, several to a line, under "#" lines
+# that name the nets of each group.
+def read_needed(path, columns, rows):
+    needed = set()
+    for line in Path(path).read_text().splitlines():
+        if line.startswith("#"):
+            continue
+        for name in line.split():
+            x, y = (int(value) for value in name.split(","))
+            if not (0 <= x < columns and 0 <= y < rows):
+                raise ValueError(f"window {name} lies outside the {columns} x {rows} grid")
+            needed.add((x, y))
+    return needed
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--die", nargs=2, type=float, required=True, metavar=("WIDTH", "HEIGHT"),
                         help="die size in um")
     parser.add_argument("--jobs", type=int, default=1, help="clips read at a time")
+    parser.add_argument("--need", help="window list that the runs must cover")
     parser.add_argument("runs", nargs="+", help="sign-off output folders with drc/window*.gds")
     args = parser.parse_args()
 
@@ -83,6 +99,17 @@ def main():
     rows = math.ceil(args.die[1] / WINDOW_UM)
     tile_width = args.die[0] / columns
     tile_height = args.die[1] / rows
+    needed = set()
+    if args.need:
+        try:
+            needed = read_needed(args.need, columns, rows)
+        except (OSError, ValueError) as error:
+            print(f"ERROR {args.need}: {error}")
+            return 2
+        if not needed:
+            print(f"ERROR {args.need}: no windows listed")
+            return 2
+
     checked = set()
     for run in args.runs:
         clips = sorted(Path(run, "drc").glob("window*.gds"))
@@ -104,8 +131,12 @@ def main():
     print(f"windows checked: {len(checked)} of {columns * rows} ({columns} x {rows})")
     if missing:
         print("not checked: " + " ".join(f"{x},{y}" for x, y in missing))
-        return 1
-    return 0
+    if args.need:
+        for x, y in sorted(needed - checked):
+            print(f"MISS window {x},{y}")
+        print(f"needed windows checked: {len(needed & checked)} of {len(needed)}")
+        return 1 if needed - checked else 0
+    return 1 if missing else 0
 
 
 if __name__ == "__main__":
