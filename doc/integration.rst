@@ -743,3 +743,34 @@ equivalence, DRC, LVS and timing checks of their configurations, with the
 release's worst slacks unchanged. A patch that also moves one spare buffer
 (``tests/cases/cfm_port.move.eco``) fails the frozen check on its base
 layers and placement.
+
+10.4 Release 1.2
+================
+
+Release 1.2 is release 1.1 changed in the metal and via masks alone, on its
+spare cells. Its changes of function are listed in Interface, section 11:
+one out-of-range marker pair no longer stops tracking, a write of
+``EVENT_STATUS`` clears the lost-event counter, and ``ID`` reads
+0xCF401002. Software that must know whether the counter can be cleared
+reads the version field of ``ID``.
+
+The base layers of both levels are those of release 1.1. The masks that
+change are listed below, as the mask change list compares the GDS of the
+two releases (``make check-masks``).
+
+============  =========================================  ================
+Level         Changed masks                              Base layers
+============  =========================================  ================
+``cfm_port``  M1 to M5, V1 to V4                         unchanged
+``cfm_top``   M1 to M7, V1 to V6 (the partitions' too)   unchanged
+============  =========================================  ================
+
+No cell was added, removed, moved or resized, and the pins, their order,
+the outlines and the clock trees are those of release 1.1. The spare flops
+that the change puts to use are not in any scan chain: ``spare_core4_dff``
+in each of ``u_port0`` to ``u_port3`` and ``spare_regs0_sdff`` at the top,
+five flops in all. The chains and their lengths are unchanged, so scan does
+not test the deskew's pending condition or the register that clears the
+lost-event counter. The hand-off views are rebuilt from the changed layouts
+and their manifest names release 1.2. The top's abstract and the
+partition's abstract keep the pins of release 1.1.
