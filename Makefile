@@ -621,7 +621,8 @@ check-top: $(TOP)/place.def
 VIEWER         := openroad
 IMAGES         := doc/images/cfm_port_place.png doc/images/cfm_top_place.png \
                   doc/images/cfm_port_route.png doc/images/cfm_top_route.png \
-                  doc/images/cfm_port_spares.png doc/images/cfm_top_spares.png
+                  doc/images/cfm_port_spares.png doc/images/cfm_top_spares.png \
+                  doc/images/cfm_port_rel12_spares.png doc/images/cfm_top_rel12_spares.png
 
 images: $(IMAGES)
 
@@ -640,6 +641,12 @@ doc/images/%_route.png: $(BUILD)/%/final.def flow/common/picture.tcl
 
 # The spare cells (yellow) among the flops of the routed layout, drawn
 # by KLayout's Python module.
+# The spares that release 1.2 uses are ringed in red.
+doc/images/%_rel12_spares.png: $(BUILD)/rel12/%/final.def scripts/spare_picture.py
+	@echo "picture $*: $@"
+	@$(LAYOUT_PYTHON) scripts/spare_picture.py --def $< --out $@ \
+	  --lef $(CELL_LEFS) $(if $(filter cfm_top,$*),$(TOP_MACRO_LEFS))
+
 doc/images/%_spares.png: $(BUILD)/%/final.def scripts/spare_picture.py
 	@echo "picture $*: $@"
 	@$(LAYOUT_PYTHON) scripts/spare_picture.py --def $< --out $@ \

@@ -22,7 +22,12 @@ STYLES = {
     "macro":  (3, 0x606060, True),
     "flop":   (4, 0x707070, True),
     "spare":  (5, 0xffd000, True),
+    "used":   (6, 0xff3030, False),
 }
+
+# Half-width of the square drawn round a spare that a change uses, so
+# that one cell shows at the picture's scale
+USED_MARK_UM = 2.5
 
 
 def main():
@@ -54,6 +59,14 @@ def main():
         rx1, ry1, rx2, ry2 = (int(v) / scale for v in region)
         top.shapes(layers["region"]).insert(box(rx1, ry1, rx2, ry2))
 
+    # A spare in use has a pin, the clock's aside, off its module's tie net.
+    used = set()
+    for net, pins in design["nets"].items():
+        for cell, pin in pins:
+            match = re.match(r"spare_([a-z]+\d+)_", cell)
+            if match and pin != "CLK" and net != f"spare_{match.group(1)}_low":
+                used.add(cell)
+
     for name, component in design["components"].items():
         master = component["master"]
         if component["place"] is None or master not in macros:
@@ -71,6 +84,10 @@ def main():
         else:
             continue
         top.shapes(layers[kind]).insert(box(x, y, x + width, y + height))
+        if name in used:
+            centre_x, centre_y = x + width / 2, y + height / 2
+            top.shapes(layers["used"]).insert(box(centre_x - USED_MARK_UM, centre_y - USED_MARK_UM,
+                                                  centre_x + USED_MARK_UM, centre_y + USED_MARK_UM))
 
     view = lay.LayoutView()
     view.set_config("background-color", "#000000")
