@@ -320,8 +320,9 @@ each, and no requirement was relaxed.
        tracking again, and a test's outcome depended on hidden history.
      - ``CLEAR`` and the load edge of an enable also disarm the pending
        condition (Interface, section 5.1).
-     - Partition testbench ``+test=skew``: out-of-range pair, ``CLEAR``,
-       out-of-range pair, and the same with an enable, no skew error
+     - ``+test=skew`` of the partition testbench and of the top testbench:
+       out-of-range pair, ``CLEAR``, out-of-range pair, and the same with
+       an enable, no skew error
    * - R15
      - minor
      - DRC windows chosen by the patch's named nets miss nets that the

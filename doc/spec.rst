@@ -1282,7 +1282,43 @@ Spare cell                      Function
 ``spare_event2_ao22``
 ==============================  ===============================================
 
-11.4 Scan and what stays open
+11.4 Tests
+==========
+
+The patch changes the testbenches with the model, from the Interface text
+of release 1.2. The tests that expected release 1.1 and the new cases are
+listed below. Every new case fails on the release 1.1 RTL.
+
+=====================================  ============================================================
+Run                                    Change
+=====================================  ============================================================
+``+test=protocol`` (top)               ``ID`` read against 0xCF401002; the ``EVENT_STATUS`` write
+                                       of 0xFFFFFFFF is now a clear of a count of 0
+``+test=reset_phase`` (top)            the request held across the power-up resets reads
+                                       0xCF401002
+``+test=skew`` (top)                   out-of-range pairs on ports 0 and 3 come in twos, the first
+                                       forgiven with tracking on; on port 1 one out-of-range pair,
+                                       then one disarm (an in-range pair that moves ``d``, one back
+                                       to 0, one with ``|r|`` of 1 or less, ``CLEAR``, an enable, a
+                                       receive reset), then another, with no error after each
+``+test=rules`` (top)                  each stop by a skew error is armed by one pair first
+``+test=backpressure`` (top)           losses counted, reads that do not clear, a write of 0 that
+                                       leaves 0 and the FIFO level, a write of 0xFFFFFFFF, the
+                                       write swept over eight places around a loss every 8 cycles
+                                       (0 or 1 after it, never falling as the loss moves later),
+                                       and a clear at 65535
+``+test=skew`` (partition)             one pair forgiven with ``d`` and tracking unchanged; out, in
+                                       range, out; out, ``|r|`` of 1 or less, out; ``CLEAR`` and
+                                       an enable alone; each reset alone (core, tx, rx); two pairs
+                                       in a row with and without tracking set the error
+=====================================  ============================================================
+
+The testbench cannot tell a clear that drops a loss at its own edge from a
+clear one edge later, because the Interface does not fix the core edge of a
+register write. A fault that loads 0 in place of 1 at the clearing edge
+therefore passes every run.
+
+11.5 Scan and what stays open
 =============================
 
 The spare flops put to use (``spare_core4_dff`` in each partition and
