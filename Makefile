@@ -698,7 +698,7 @@ SIGNOFF_ARGS   ?= --record
 
 signoff:
 	$(MAKE) clean
-	$(MAKE) layout handoff
+	$(MAKE) layout views-top handoff
 	@failed=""; \
 	 for config in cfm_port cfm_top cfm_port_rel12 cfm_top_rel12; do \
 	   signoff run signoff/$$config.toml -j $(THREADS) $(SIGNOFF_ARGS) || failed="$$failed $$config"; \
