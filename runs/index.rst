@@ -47,6 +47,8 @@ without macros or partitions).
    14      Release 1.1, spare cells           cfm_top      release    +40.9 (FF)  0            +7.9 (FF)   0          0            30,395 [#top]_
    15      Metal-only change trial            cfm_port     ECO        +12.3 (FF)  0            +8.8 (FF)   0          0            3,250
    15      Metal-only change trial            cfm_top      ECO        +40.9 (FF)  0            +7.9 (FF)   0          0            30,395 [#top]_
+   16      Release 1.2, change in metal       cfm_port     release    +12.3 (FF)  0            +8.8 (FF)   0          0            3,250
+   16      Release 1.2, change in metal       cfm_top      release    +40.9 (FF)  0            +7.9 (FF)   0          0            30,395 [#top]_
    ======  =================================  ===========  =========  ==========  ===========  ==========  =========  ===========  ============
 
 .. [#top] The top's figure counts the core's whole cell area, partitions and
@@ -75,8 +77,14 @@ signoff`` from a clean clone beside the locked limits and ``--release``
 passed at both levels, and runs/signoff.csv holds its figures. Run 15
 tried the metal-only change stage on two spare inverters of each level of
 that layout, in a folder of its own; the area is unchanged, since no cell
-was added.
+was added. Run 16 is release 1.2, release 1.1 changed in metal on its
+spare cells: ``make signoff`` from a clean clone beside the locked limits
+rebuilt release 1.1 and applied the change, all four configurations
+(``cfm_port``, ``cfm_top``, ``cfm_port_rel12``, ``cfm_top_rel12``) passed,
+and ``--release`` passed on both change configurations. Its rows hold the
+change configurations' figures; the area is that of release 1.1, since no
+cell was added.
 
 The file runs/signoff.csv is written by the sign-off command's
-``--record`` option in ``make signoff``, and holds the figures of run 14,
+``--record`` option in ``make signoff``, and holds the figures of run 16,
 which later whole runs are compared with.
