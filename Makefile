@@ -357,18 +357,17 @@ $(TOP)/modes/cfm_top.%.sdc: $(TOP)/modes.sha
 HANDOFF        := $(BUILD)/handoff
 MANIFEST       := scripts/write_manifest.py
 
-# The hand-off is that of the current release, 1.2: the release 1.1
-# levels changed in metal (section on release 1.2 below).
-HANDOFF_PORT   := $(BUILD)/rel12/cfm_port
-HANDOFF_TOP    := $(BUILD)/rel12/cfm_top
+# The hand-off is that of the current release, 1.3, built from RTL.
+HANDOFF_PORT   := $(PORT)
+HANDOFF_TOP    := $(TOP)
 HANDOFF_PORT_VIEWS := $(HANDOFF_PORT)/views/cfm_port.lef $(foreach corner,SS TT FF,$(HANDOFF_PORT)/views/cfm_port_$(corner).lib)
 HANDOFF_TOP_VIEWS  := $(foreach corner,SS FF,$(HANDOFF_TOP)/views/cfm_top_$(corner).lib)
 HANDOFF_MODES  := $(foreach mode,$(MODES),$(HANDOFF_PORT)/modes/cfm_port.$(mode).sdc $(HANDOFF_TOP)/modes/cfm_top.$(mode).sdc)
 
 layout: final-port views-port final-top
 
-handoff: rel12
-	$(REL12_MAKE) $(HANDOFF_TOP_VIEWS) $(HANDOFF_MODES)
+handoff: layout
+	$(MAKE) $(HANDOFF_TOP_VIEWS) $(HANDOFF_MODES)
 	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/cfm_port/sdc $(HANDOFF)/cfm_top/sdc
 	cp $(HANDOFF_PORT)/final.gds $(HANDOFF_PORT)/final.v $(HANDOFF_PORT)/final.spef $(HANDOFF_PORT_VIEWS) $(HANDOFF_PORT)/modes/*.sdc $(HANDOFF)/cfm_port/
 	cp $(sort $(PORT_SDC_ALL)) $(HANDOFF)/cfm_port/sdc/
@@ -377,7 +376,7 @@ handoff: rel12
 	cp $(sort $(TOP_SDC_ALL)) $(HANDOFF)/cfm_top/sdc/
 	@cd $(HANDOFF) && for level in cfm_port cfm_top; do \
 	  for file in final.gds final.v final.spef; do mv $$level/$$file $$level/$$level.$${file#final.}; done; done
-	python3 $(MANIFEST) --handoff $(HANDOFF) --build $(BUILD)/rel12 --release 1.2 --out $(HANDOFF)/MANIFEST.txt
+	python3 $(MANIFEST) --handoff $(HANDOFF) --build $(BUILD) --release 1.3 --out $(HANDOFF)/MANIFEST.txt
 	@find $(HANDOFF) -type f | sort
 
 # ----------------------------------------------------------------
@@ -510,69 +509,6 @@ $(ECO_TOP)/modes/cfm_top.%.sdc: $(ECO_TOP)/modes.sha
 	@$(pnr_check_log) $(ECO_TOP)/logs/modes_$*.log || { rm -f $@; exit 1; }
 
 # ----------------------------------------------------------------
-# Release 1.2, a change of function in metal alone
-# ----------------------------------------------------------------
-
-# rtl/, model/ and tb/ stay those of release 1.1, so that the steps
-# above still build its base. The change of the sources is a patch that
-# is applied to a copy, and the copy is synthesized again as the
-# reference of the equivalence check. The spare-cell patches then change
-# the routed release 1.1 levels in metal alone, the partition first.
-REL12          := $(BUILD)/rel12
-REL12_SRC      := $(REL12)/src
-REL12_SYNTH    := $(REL12)/synth
-REL12_PATCH    := eco/rel12/source.patch
-REL12_PORT_ECO := eco/rel12/cfm_port.eco
-REL12_TOP_ECO  := eco/rel12/cfm_top.eco
-REL12_PORT_RTL := $(addprefix $(REL12_SRC)/,$(PORT_RTL))
-REL12_TOP_RTL  := $(addprefix $(REL12_SRC)/,$(TOP_RTL))
-REL12_SOURCES  := $(sort $(PORT_RTL) $(TOP_RTL) $(RTL_HEADERS) $(wildcard model/*.sv model/*.v tb/*.sv))
-
-.PHONY: rel12 rel12-source rel12-synth
-
-# The metal-only change steps above, on the release 1.2 patches
-REL12_MAKE      = $(MAKE) METAL_ECO=$(REL12) PORT_PATCH=$(REL12_PORT_ECO) TOP_PATCH=$(REL12_TOP_ECO)
-
-rel12: rel12-synth
-	$(REL12_MAKE) metal-eco
-
-rel12-source: $(REL12_SRC)/files.sha256
-rel12-synth: $(REL12_SYNTH)/cfm_port/synth.v $(REL12_SYNTH)/cfm_top/synth.v
-
-$(REL12)/source.sha: $(REL12_PATCH) $(REL12_SOURCES) FORCE
-	$(call stamp,)
-
-# The copy's file hashes stand for its content in the stamps below.
-$(REL12_SRC)/files.sha256: $(REL12)/source.sha
-	@echo "release 1.2 sources: $(REL12_SRC)"
-	@rm -rf $(REL12_SRC) && mkdir -p $(REL12_SRC)
-	@cp -r rtl model tb $(REL12_SRC)/
-	@patch -d $(REL12_SRC) -p1 -s -f --no-backup-if-mismatch < $(REL12_PATCH) \
-	  || { echo "release 1.2: $(REL12_PATCH) does not apply"; rm -rf $(REL12_SRC); exit 1; }
-	@cd $(REL12_SRC) && find rtl model tb -type f | sort | xargs sha256sum > files.sha256
-
-$(REL12_SYNTH)/%/synth.sha: $(REL12_SRC)/files.sha256 $(PORT_SDC_ALL) $(TOP_SDC_ALL) $(SYNTH_SCRIPT) tools/tools.mk FORCE
-	$(call stamp,$(SYNTH_VERSION) $(KIT_SETTINGS) $(SRAM_LIB) $(PORT_SDC) $(TOP_SDC))
-
-$(REL12_SYNTH)/cfm_port/synth.v: $(REL12_SYNTH)/cfm_port/synth.sha
-	@echo "synthesis release 1.2 cfm_port: $(@D)/logs/synth.log"
-	@rm -rf $(@D)/stages
-	@DESIGN=cfm_port RTL_FILES='$(REL12_PORT_RTL)' RTL_INCLUDE=$(REL12_SRC)/rtl BLACKBOXES='' \
-	 SDC_FILE=$(PORT_SDC) SDC_HELPERS=$(SDC_HELPERS) LIB_FILES='$(LIBS_SS)' DONT_USE='$(DONT_USE)' \
-	 OUT_DIR=$(@D) THREADS=$(THREADS) $(synth_run) > $(@D)/logs/synth.log 2>&1 \
-	  || { tail -20 $(@D)/logs/synth.log; rm -f $@; exit 1; }
-	@grep -h "FLOW-040" $(@D)/logs/synth.log
-
-$(REL12_SYNTH)/cfm_top/synth.v: $(REL12_SYNTH)/cfm_top/synth.sha
-	@echo "synthesis release 1.2 cfm_top: $(@D)/logs/synth.log"
-	@rm -rf $(@D)/stages
-	@DESIGN=cfm_top RTL_FILES='$(REL12_TOP_RTL)' RTL_INCLUDE=$(REL12_SRC)/rtl BLACKBOXES='cfm_port' \
-	 SDC_FILE=$(TOP_SDC) SDC_HELPERS=$(SDC_HELPERS) LIB_FILES='$(LIBS_SS) $(SRAM_LIB)' DONT_USE='$(DONT_USE)' \
-	 OUT_DIR=$(@D) THREADS=$(THREADS) $(synth_run) > $(@D)/logs/synth.log 2>&1 \
-	  || { tail -20 $(@D)/logs/synth.log; rm -f $@; exit 1; }
-	@grep -h "FLOW-040" $(@D)/logs/synth.log
-
-# ----------------------------------------------------------------
 # Equivalence of the placed partition
 # ----------------------------------------------------------------
 
@@ -621,8 +557,7 @@ check-top: $(TOP)/place.def
 VIEWER         := openroad
 IMAGES         := doc/images/cfm_port_place.png doc/images/cfm_top_place.png \
                   doc/images/cfm_port_route.png doc/images/cfm_top_route.png \
-                  doc/images/cfm_port_spares.png doc/images/cfm_top_spares.png \
-                  doc/images/cfm_port_rel12_spares.png doc/images/cfm_top_rel12_spares.png
+                  doc/images/cfm_port_spares.png doc/images/cfm_top_spares.png
 
 images: $(IMAGES)
 
@@ -641,12 +576,6 @@ doc/images/%_route.png: $(BUILD)/%/final.def flow/common/picture.tcl
 
 # The spare cells (yellow) among the flops of the routed layout, drawn
 # by KLayout's Python module.
-# The spares that release 1.2 uses are ringed in red.
-doc/images/%_rel12_spares.png: $(BUILD)/rel12/%/final.def scripts/spare_picture.py
-	@echo "picture $*: $@"
-	@$(LAYOUT_PYTHON) scripts/spare_picture.py --def $< --out $@ \
-	  --lef $(CELL_LEFS) $(if $(filter cfm_top,$*),$(TOP_MACRO_LEFS))
-
 doc/images/%_spares.png: $(BUILD)/%/final.def scripts/spare_picture.py
 	@echo "picture $*: $@"
 	@$(LAYOUT_PYTHON) scripts/spare_picture.py --def $< --out $@ \
@@ -672,7 +601,7 @@ ci-flow: place-port
 # ----------------------------------------------------------------
 
 clean:
-	rm -rf $(PORT) $(TOP) $(BUILD)/rel12 $(BUILD)/metal_eco $(HANDOFF)
+	rm -rf $(PORT) $(TOP) $(BUILD)/metal_eco $(BUILD)/metal_eco_move $(HANDOFF)
 
 -include scripts/checks.mk
 -include scripts/proofs.mk
@@ -686,12 +615,11 @@ clean:
 ci:
 	scripts/ci.sh
 
-# A clean rebuild of every level to GDS, release 1.2's change in metal
-# included, a whole sign-off run of the partition and then of the top
-# for release 1.1 and then for release 1.2, and the project's own checks
-# of both releases. Each sign-off run writes build/signoff/<config>/
-# and its verdict line, and renews that configuration's row of
-# runs/signoff.csv. The top and the checks
+# A clean rebuild of every level to GDS, a whole sign-off run of the
+# partition and then of the top, and the project's own checks. Each
+# sign-off run writes build/signoff/<config>/ and its verdict line, and
+# renews that configuration's row of runs/signoff.csv. The top and the
+# checks
 # run even when the partition is open, so that every miss is seen; the
 # target fails at the end if any step failed.
 SIGNOFF_ARGS   ?= --record
@@ -700,10 +628,9 @@ signoff:
 	$(MAKE) clean
 	$(MAKE) layout views-top handoff
 	@failed=""; \
-	 for config in cfm_port cfm_top cfm_port_rel12 cfm_top_rel12; do \
+	 for config in cfm_port cfm_top; do \
 	   signoff run signoff/$$config.toml -j $(THREADS) $(SIGNOFF_ARGS) || failed="$$failed $$config"; \
 	 done; \
 	 $(MAKE) checks || failed="$$failed checks"; \
-	 $(MAKE) checks-rel12 || failed="$$failed checks-rel12"; \
 	 if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	 echo "make signoff: every step passed"

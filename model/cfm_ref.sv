@@ -38,6 +38,9 @@ package cfm_ref;
   localparam int  PART_WRITE_HI  = 6;
   localparam int  TOP_WRITE_LO   = 2;
   localparam int  TOP_WRITE_HI   = 3;
+  // Edges around X at which an EVENT_STATUS write may clear the lost count.
+  localparam int  LOST_CLEAR_LO  = 2;
+  localparam int  LOST_CLEAR_HI  = 4;
   // Read snapshots taken around the access edge X.
   localparam int  READ_LO        = 6;
   localparam int  READ_HI        = 4;
@@ -111,6 +114,7 @@ package cfm_ref;
   localparam int ACT_EVENT_EN   = 7;
   localparam int ACT_TL_SELECT  = 8;
   localparam int ACT_START      = 9;
+  localparam int ACT_LOST_CLEAR = 10;
 
   // ----------------------------------------------------------------
   // Utility functions
@@ -281,6 +285,7 @@ package cfm_ref;
     int      marker_slack;
     int      match_count     [PORTS];
     int      skew_errors_seen[PORTS];
+    bit      skew_pending    [PORTS];
 
     // Words
     longint  words_sure      [PORTS][2];
@@ -317,6 +322,8 @@ package cfm_ref;
     bit      out_valid;
     bit [63:0] out_data;
     int      lost;
+    int      lost_extra;
+    longint  loss_edges[$];
     int      events_written;
     int      compares;
     entry_t  holding[$];
@@ -423,6 +430,7 @@ package cfm_ref;
         ovf[p][0] = 0; ovf[p][1] = 0;
         skew_error[p] = 0; underflow[p] = 0; seq_error[p] = 0; bad_vc[p] = 0;
         d_lo[p] = 0; d_hi[p] = 0;
+        skew_pending[p] = 0;
         hint_lo[p] = 1000; hint_hi[p] = -1000;
         hold_valid[p][0] = 0; hold_valid[p][1] = 0;
         for (int v = 0; v < MAX_VC; v++) begin
@@ -457,6 +465,8 @@ package cfm_ref;
       out_valid = 0;
       out_data  = 0;
       lost      = 0;
+      lost_extra = 0;
+      loss_edges.delete();
       holding.delete();
     endfunction
 
@@ -478,6 +488,7 @@ package cfm_ref;
       clear_port(p);
       ovf[p][dir] = 0;
       d_lo[p] = 0; d_hi[p] = 0;
+      skew_pending[p] = 0;
       hold_valid[p][0] = 0; hold_valid[p][1] = 0;
       words_sure[p][dir] = 0;
       words_maybe[p][dir] = 0;
@@ -666,6 +677,14 @@ package cfm_ref;
         if (error_any && !error_all)
           fault($sformatf("port %0d marker %0d: skew error depends on crossing phase", p, id));
         match_count[p]++;
+
+        // A lone out-of-range pair only arms the pending condition, and a
+        // pair inside the range disarms it.
+        if (error_all && !skew_pending[p]) begin
+          skew_pending[p] = 1'b1;
+          error_all       = 1'b0;
+        end else if (!error_any)
+          skew_pending[p] = 1'b0;
         if (error_all) begin
           skew_error[p] = 1'b1;
           skew_errors_seen[p]++;
@@ -1000,6 +1019,7 @@ package cfm_ref;
                    enable_unsure_from  = x - TOP_WRITE_LO;
                    enable_unsure_until = x + TOP_WRITE_HI;
                  end
+        12'h007: schedule(x + LOST_CLEAR_HI, 1, 0, ACT_LOST_CLEAR, 0, x - LOST_CLEAR_LO);
         12'h010: schedule(x, 1, 0, ACT_TL_SELECT, 0, data & 32'h0000_FF13);
         default: begin
           if (addr >= 12'h100 && addr < 12'h200) begin
@@ -1044,10 +1064,17 @@ package cfm_ref;
             idle_from_lo[p][v] = a.at_edge - PART_WRITE_LO - PART_WRITE_LO;
             idle_from_hi[p][v] = a.at_edge + PART_WRITE_HI;
           end
+          skew_pending[p] = 1'b0;
         end
         ACT_CLEAR: begin
           ovf[p][0] = 0; ovf[p][1] = 0;
           skew_error[p] = 0; underflow[p] = 0; seq_error[p] = 0; bad_vc[p] = 0;
+          skew_pending[p] = 1'b0;
+        end
+        ACT_LOST_CLEAR: begin
+          lost       = 0;
+          lost_extra = 0;
+          foreach (loss_edges[i]) if (loss_edges[i] >= a.value) lost_extra++;
         end
         ACT_STALL:     stall_thresh = a.value;
         ACT_FREEZE:    for (int q = 0; q < PORTS; q++) begin
@@ -1112,7 +1139,7 @@ package cfm_ref;
       longint    value;
       if (core_in_reset) return;
       case (a)
-        12'h000: add_value(rc, {16'hCF40, vc_count[7:0], 8'h01}, {16'hCF40, vc_count[7:0], 8'h01}, 0);
+        12'h000: add_value(rc, {16'hCF40, vc_count[7:0], 8'h02}, {16'hCF40, vc_count[7:0], 8'h02}, 0);
         12'h001: begin
           value = 0;
           for (int q = 0; q < PORTS; q++) begin
@@ -1131,8 +1158,10 @@ package cfm_ref;
         12'h005: add_value(rc, leak_thresh, leak_thresh, 0);
         12'h006: add_value(rc, storm_thresh, storm_thresh, 0);
         12'h007: begin
+          longint most = lost + lost_extra;
+          if (most > 65535) most = 65535;
           value = (longint'(fifo.size()) << 16) | longint'(lost);
-          add_value(rc, value, value, 0);
+          add_value(rc, value, (longint'(fifo.size()) << 16) | most, 0);
         end
         12'h008: add_value(rc, event_enable, event_enable, 0);
         12'h009: begin
@@ -1365,7 +1394,11 @@ package cfm_ref;
       for (int i = 0; i < event_writes.size(); i++)
         if (event_writes[i].at_edge <= k) begin
           if (fifo.size() < QUEUE_DEPTH) fifo.push_back(event_writes[i].data);
-          else if (lost < 65535) lost++;
+          else begin
+            if (lost < 65535) lost++;
+            loss_edges.push_back(k);
+            if (loss_edges.size() > 8) void'(loss_edges.pop_front());
+          end
           events_written++;
           event_writes.delete(i);
           i--;

@@ -25,6 +25,7 @@ module cfm_deskew (
 
   input  wire        tx_reset_seen,
   input  wire        rx_reset_seen,
+  input  wire        pending_clear,
   output wire [4:0]  skew,
   output wire        skew_error
 );
@@ -183,6 +184,8 @@ module cfm_deskew (
   wire       skew_in_range  = skew_sum[6] ? (skew_sum >= (7'd0 - LIMIT)) : (skew_sum <= LIMIT);
   wire       skew_update    = residual_valid_q && residual_large;
   wire [4:0] skew_next      = skew_sum[4:0];
+  wire       out_of_range   = skew_update && !skew_in_range;
+  reg        pending_q;
 
   always @(posedge clk) begin
     if (clear) begin
@@ -192,11 +195,21 @@ module cfm_deskew (
     end
   end
 
+  // A single out-of-range pair only arms the pending condition, so that
+  // one slip during a retrain does not stop tracking.
+  always @(posedge clk) begin
+    if (clear || pending_clear) begin
+      pending_q <= 1'b0;
+    end else if (residual_valid_q) begin
+      pending_q <= out_of_range;
+    end
+  end
+
   always @(posedge clk) begin
     if (clear) begin
       skew_error_q <= 1'b0;
     end else begin
-      skew_error_q <= skew_update && !skew_in_range;
+      skew_error_q <= out_of_range && pending_q;
     end
   end
 

@@ -18,6 +18,7 @@ module cfm_event_queue (
   input  wire         evt_tready,
 
   // Status
+  input  wire         lost_clear,
   output wire [15:0]  lost_count,
   output wire [4:0]   level
 );
@@ -74,10 +75,13 @@ module cfm_event_queue (
   end
 
   // An event that meets a full queue is dropped, even if the output
-  // register takes the head in the same cycle.
+  // register takes the head in the same cycle. A loss at the clearing
+  // edge is counted after the clear.
   always @(posedge clk) begin
     if (!rst_n) begin
       lost_q <= 16'd0;
+    end else if (lost_clear) begin
+      lost_q <= {15'd0, write_valid & full};
     end else if (write_valid & full & (lost_q != 16'hffff)) begin
       lost_q <= lost_q + 16'd1;
     end

@@ -86,6 +86,7 @@ module cfm_port #(
 
   wire [4:0]  skew;
   wire        skew_error_event;
+  wire        skew_disarm;
 
   cfm_elastic u_elastic_tx (
     .wr_clk        (rck_tx),
@@ -140,6 +141,7 @@ module cfm_port #(
     .rx_pop_marker (rx_pop_data[`CFM_MARKER_RANGE]),
     .tx_reset_seen (tx_reset_seen),
     .rx_reset_seen (rx_reset_seen),
+    .pending_clear (skew_disarm),
     .skew          (skew),
     .skew_error    (skew_error_event)
   );
@@ -241,6 +243,7 @@ module cfm_port #(
     .bad_vc_event     (tx_bad_vc || rx_bad_vc),
     .tracking         (tracking),
     .start_load       (start_load),
+    .skew_disarm      (skew_disarm),
     .stall_thresh     (stall_thresh),
     .start_credits    (start_credits),
     .start_inflight   (start_inflight),

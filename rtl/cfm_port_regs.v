@@ -25,6 +25,7 @@ module cfm_port_regs #(
 
   output wire                   tracking,
   output wire                   start_load,
+  output wire                   skew_disarm,
   output wire [11:0]            stall_thresh,
   output wire [VC_COUNT*12-1:0] start_credits,
   output wire [VC_COUNT*12-1:0] start_inflight,
@@ -196,5 +197,9 @@ module cfm_port_regs #(
   assign underflow    = underflow_q;
   assign seq_error    = seq_error_q;
   assign bad_vc       = bad_vc_q;
+
+  // CLEAR and the load edge of an enable disarm the deskew's pending
+  // out-of-range condition.
+  assign skew_disarm  = clear_cmd || start_load_q;
 
 endmodule

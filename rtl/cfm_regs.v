@@ -39,6 +39,7 @@ module cfm_regs #(
   output wire [11:0]  leak_thresh,
   output wire [15:0]  storm_thresh,
   output wire [3:0]   event_enable,
+  output wire         lost_clear,
 
   // Top status
   input  wire [15:0]  lost_count,
@@ -61,7 +62,7 @@ module cfm_regs #(
   // ----------------------------------------------------------------
   localparam [7:0]  VC_COUNT_FIELD = VC_COUNT;
   localparam [7:0]  WINDOW_K_MAX   = 255 / VC_COUNT;
-  localparam [31:0] ID_VALUE       = {16'hcf40, VC_COUNT_FIELD, 8'd1};
+  localparam [31:0] ID_VALUE       = {16'hcf40, VC_COUNT_FIELD, 8'd2};
 
   localparam [2:0] CORE_IDLE    = 3'd0;
   localparam [2:0] CORE_EXEC    = 3'd1;
@@ -330,6 +331,7 @@ module cfm_regs #(
   wire        hit_leak;
   wire        hit_storm;
   wire        hit_event_enable;
+  wire        hit_event_status;
   wire        hit_tl_select;
   wire        hit_port_status;
   wire        hit_start;
@@ -350,6 +352,7 @@ module cfm_regs #(
   assign hit_leak         = exec_write & local_page & (local_index == 5'h05);
   assign hit_storm        = exec_write & local_page & (local_index == 5'h06);
   assign hit_event_enable = exec_write & local_page & (local_index == 5'h08);
+  assign hit_event_status = exec_write & local_page & (local_index == 5'h07);
   assign hit_tl_select    = exec_write & local_page & (local_index == 5'h10);
   assign hit_port_status  = exec_write & port_page & (port_offset == 6'h00) & (cmd_wdata_q[6:1] != 6'd0);
   assign hit_start        = exec_write & port_page & (port_offset[5:4] != 2'd0) & ({1'b0, port_offset[3:0]} < VC_COUNT);
@@ -415,11 +418,20 @@ module cfm_regs #(
     end
   end
 
+  // A write of EVENT_STATUS clears the lost-event counter one edge
+  // later, before ack_level_q rises.
+  reg lost_clear_q;
+
+  always @(posedge clk_core) begin
+    lost_clear_q <= hit_event_status;
+  end
+
   assign freeze       = freeze_q;
   assign window_size  = window_size_q;
   assign leak_thresh  = leak_thresh_q;
   assign storm_thresh = storm_thresh_q;
   assign event_enable = event_enable_q;
+  assign lost_clear   = lost_clear_q;
   assign tl_read_req  = tl_read_req_q;
   assign tl_port      = tl_port_q;
   assign tl_ring      = tl_ring_q;

@@ -119,6 +119,7 @@ module cfm_top (
   wire [3:0]            event_valid;
   wire [255:0]          event_data;
   wire [15:0]           lost_count;
+  wire                  lost_clear;
   wire [4:0]            queue_level;
 
   assign tracking = {sts_flags[24], sts_flags[16], sts_flags[8], sts_flags[0]};
@@ -489,6 +490,7 @@ module cfm_top (
     .evt_tvalid  (evt_tvalid),
     .evt_tdata   (evt_tdata),
     .evt_tready  (evt_tready),
+    .lost_clear  (lost_clear),
     .lost_count  (lost_count),
     .level       (queue_level)
   );
@@ -526,6 +528,7 @@ module cfm_top (
     .leak_thresh  (leak_thresh),
     .storm_thresh (storm_thresh),
     .event_enable (event_enable),
+    .lost_clear   (lost_clear),
     .lost_count   (lost_count),
     .queue_level  (queue_level),
     .frame        (frame),

@@ -3,7 +3,7 @@
 # Design checks beyond sign-off, and their failure runs
 # ----------------------------------------------------------------
 
-.PHONY: checks checks-faults checks-rel12 check-masks changed-paths check-flat-timing check-clock-tree check-utilization \
+.PHONY: checks checks-faults check-masks changed-paths check-flat-timing check-clock-tree check-utilization \
         check-gray check-latency check-slvt check-xprop check-scan-shift check-models check-spares
 
 # ----------------------------------------------------------------
@@ -173,43 +173,34 @@ check-scan-shift: $(CELL_MODELS) $(CHECK_INPUTS)
 	  --port-netlist $(CHECK_PORT_NETLIST) --top-netlist $(CHECK_TOP_NETLIST) --top-chains $(CHECK_TOP_CHAINS) \
 	  --out $(CHECKS)/scan_shift/cfm_top)
 
-# Release 1.2: every check above on the levels changed in metal, whose
-# scan chains are those of release 1.1, and the list of the masks that
-# the change touches.
-REL12_CHECKS    = $(BUILD)/rel12/checks
+# The metal-only change stage (make metal-eco): the list of the masks
+# that the change touches, and the slack through each net that it
+# rerouted, before and after the change, for the run record.
+CHANGE_CHECKS   = $(METAL_ECO)/checks
 MASK_CHANGES    = $(LAYOUT_PYTHON) scripts/mask_changes.py
-
-checks-rel12:
-	@$(MAKE) --no-print-directory -k -f $(firstword $(MAKEFILE_LIST)) $(CHECK_TARGETS) \
-	  PORT=$(BUILD)/rel12/cfm_port TOP=$(BUILD)/rel12/cfm_top CHECKS=$(REL12_CHECKS) \
-	  CHECK_PORT_CHAINS=$(PORT)/scan_chains.txt CHECK_TOP_CHAINS=$(TOP)/scan_chains.txt
-	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-masks
-
-# Slack through each net that the change rerouted, on release 1.1 and
-# on release 1.2, for the run record.
-CHANGED_PATHS   = $(REL12_CHECKS)/changed_paths
+CHANGED_PATHS   = $(CHANGE_CHECKS)/changed_paths
 
 changed-paths:
 	@mkdir -p $(CHANGED_PATHS)
-	@for level in cfm_port cfm_top; do for release in rel11 rel12; do \
-	   if [ $$release = rel11 ]; then database=$(BUILD)/$$level/final.odb; port_views=$(PORT)/views; \
-	   else database=$(BUILD)/rel12/$$level/final.odb; port_views=$(BUILD)/rel12/cfm_port/views; fi; \
+	@for level in cfm_port cfm_top; do for layout in base change; do \
+	   if [ $$layout = base ]; then database=$(BUILD)/$$level/final.odb; port_views=$(PORT)/views; \
+	   else database=$(METAL_ECO)/$$level/final.odb; port_views=$(ECO_PORT)/views; fi; \
 	   macros_ss=""; macros_ff=""; \
 	   if [ $$level = cfm_top ]; then macros_ss="$(SRAM_LIB) $$port_views/cfm_port_SS.lib"; \
 	     macros_ff="$(SRAM_LIB) $$port_views/cfm_port_FF.lib"; fi; \
 	   DATABASE=$$database SDC_FILE=constraints/$$level.func.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
 	   LIB_FILES="$(LIBS_SS) $$macros_ss" LIB_FILES_FF="$(LIBS_FF) $$macros_ff" \
-	   SUMMARY=$(BUILD)/rel12/$$level/reports/metal_eco.summary.rpt OUTPUT=$(CHANGED_PATHS)/$$level.$$release.txt \
-	     $(pnr_run) scripts/changed_paths.tcl > $(CHANGED_PATHS)/$$level.$$release.log 2>&1 \
-	     || { tail -20 $(CHANGED_PATHS)/$$level.$$release.log; exit 1; }; \
-	 done; paste $(CHANGED_PATHS)/$$level.rel11.txt $(CHANGED_PATHS)/$$level.rel12.txt; done
+	   SUMMARY=$(METAL_ECO)/$$level/reports/metal_eco.summary.rpt OUTPUT=$(CHANGED_PATHS)/$$level.$$layout.txt \
+	     $(pnr_run) scripts/changed_paths.tcl > $(CHANGED_PATHS)/$$level.$$layout.log 2>&1 \
+	     || { tail -20 $(CHANGED_PATHS)/$$level.$$layout.log; exit 1; }; \
+	 done; paste $(CHANGED_PATHS)/$$level.base.txt $(CHANGED_PATHS)/$$level.change.txt; done
 
 check-masks:
-	@mkdir -p $(REL12_CHECKS)/masks
-	@$(MASK_CHANGES) --old $(PORT)/final.gds --new $(BUILD)/rel12/cfm_port/final.gds --top cfm_port \
-	  > $(REL12_CHECKS)/masks/cfm_port.log 2>&1; status=$$?; cat $(REL12_CHECKS)/masks/cfm_port.log; \
-	 $(MASK_CHANGES) --old $(TOP)/final.gds --new $(BUILD)/rel12/cfm_top/final.gds --top cfm_top \
-	  > $(REL12_CHECKS)/masks/cfm_top.log 2>&1; top_status=$$?; cat $(REL12_CHECKS)/masks/cfm_top.log; \
+	@mkdir -p $(CHANGE_CHECKS)/masks
+	@$(MASK_CHANGES) --old $(PORT)/final.gds --new $(ECO_PORT)/final.gds --top cfm_port \
+	  > $(CHANGE_CHECKS)/masks/cfm_port.log 2>&1; status=$$?; cat $(CHANGE_CHECKS)/masks/cfm_port.log; \
+	 $(MASK_CHANGES) --old $(TOP)/final.gds --new $(ECO_TOP)/final.gds --top cfm_top \
+	  > $(CHANGE_CHECKS)/masks/cfm_top.log 2>&1; top_status=$$?; cat $(CHANGE_CHECKS)/masks/cfm_top.log; \
 	 [ $$status -eq 0 ] && [ $$top_status -eq 0 ]
 
 # Each level's Liberty views at SS and FF against the routed level

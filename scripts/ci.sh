@@ -46,11 +46,6 @@ mkdir -p build/ci
 step "signoff function cfm_port" signoff_step signoff/cfm_port.toml build/ci/port_function --only lock,design,bench,coverage,mutants
 step "signoff function cfm_top"  signoff_step signoff/cfm_top.toml  build/ci/top_function  --only lock,design,bench,coverage,mutants
 
-# Release 1.2 on its patched copy of the sources
-step "release 1.2 sources" make rel12-source
-step "signoff function cfm_port 1.2" signoff_step signoff/cfm_port_rel12.toml build/ci/port_rel12_function --only lock,design,bench,coverage,mutants
-step "signoff function cfm_top 1.2"  signoff_step signoff/cfm_top_rel12.toml  build/ci/top_rel12_function  --only lock,design,bench,coverage,mutants
-
 # Partition flow through global placement, equivalence, floorplan targets
 step "partition flow" make ci-flow
 

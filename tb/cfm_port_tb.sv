@@ -723,6 +723,95 @@ module cfm_port_tb;
                       model.d_hi[0], lo, hi));
   endtask
 
+  // Tracking and skew_error at the pins, against the values given.
+  task automatic expect_port(bit tracking, bit skew_error);
+    wait_quiet();
+    if (sts_flags[0] !== tracking || sts_flags[3] !== skew_error)
+      error($sformatf("sts_flags %b, expected tracking %b skew_error %b", sts_flags, tracking,
+                      skew_error));
+  endtask
+
+  // An out-of-range pair, which must leave the error clear and d as it was.
+  task automatic forgiven_pair(int id, real delta, bit tracking);
+    bit [4:0] skew_before;
+    wait_quiet();
+    skew_before = sts_skew;
+    align(id, delta);
+    expect_port(tracking, 1'b0);
+    if (sts_skew !== skew_before)
+      error($sformatf("sts_skew %0d after an out-of-range pair, %0d before it", signed5(sts_skew),
+                      signed5(skew_before)));
+  endtask
+
+  // Pairs of ten words, with one disarm between them each time.
+  task automatic pending_cases();
+    real      out = 10.0 * RCK_NOM;
+    bit [4:0] skew_before;
+
+    // one pair: tracking goes on and records follow
+    enable_port();
+    tx_frame_once(9, 1);
+    forgiven_pair(50, out, 1'b1);
+    wait_rotation();
+
+    // a pair inside the range that moves d, then one with |r| of 1 or less
+    align(51, 3.0 * RCK_NOM);
+    forgiven_pair(52, -out, 1'b1);
+    skew_before = sts_skew;
+    align(53, 3.0 * RCK_NOM);
+    if (sts_skew !== skew_before) error("bench: the repeated pair moved the skew");
+    forgiven_pair(54, out, 1'b1);
+    align(55, 0.0);
+    forgiven_pair(56, -out, 1'b1);
+
+    // CLEAR alone, then an enable alone
+    clear_status();
+    forgiven_pair(57, out, 1'b1);
+    enable_port();
+    forgiven_pair(58, -out, 1'b1);
+
+    // a core reset
+    core_reset_pulse(80);
+    wait_cycles(100);
+    forgiven_pair(59, out, 1'b0);
+    core_reset_pulse(80);
+    wait_cycles(100);
+    enable_port();
+    forgiven_pair(60, -out, 1'b1);
+
+    // a transmit reset, then a receive reset
+    wait_reset_slot(TX);
+    dir_reset_pulse(TX, 16);
+    wait_quiet();
+    forgiven_pair(61, out, 1'b0);
+    wait_reset_slot(RX);
+    dir_reset_pulse(RX, 16);
+    wait_quiet();
+    forgiven_pair(62, -out, 1'b0);
+
+    // two pairs in a row on a port that is not tracking
+    align(63, out);
+    expect_port(1'b0, 1'b1);
+    wait_rotation();
+    clear_status();
+
+    // and again while tracking, which stops it
+    enable_port();
+    forgiven_pair(64, out, 1'b1);
+    align(65, -out);
+    expect_port(1'b0, 1'b1);
+    wait_rotation();
+    clear_status();
+  endtask
+
+  task automatic tx_frame_once(int v, int seq);
+    bit [71:0] tx[$];
+    bit [71:0] rx[$];
+    tx = {w_frame(v, seq)};
+    rx = {};
+    send_wait(tx, rx);
+  endtask
+
   // A frame start and its return, the return gap ns behind in link time.
   task automatic skewed_exchange(int v, int seq, real gap);
     bit [71:0] tx[$];
@@ -1024,14 +1113,17 @@ module cfm_port_tb;
     skewed_exchange(4, 1, 4.0);
     fill_idle[RX] = 1'b1;
 
-    // back to zero, then eight words on a tracking port
+    // Back to zero, then eight words twice on a tracking port. The first
+    // pair is forgiven and the second sets the error.
     align(2, 0.0421);
     expect_skew(0, 1);
     tx = {w_frame(5, 1)};
     rx = {};
     send_wait(tx, rx);
-    align(3, 8.0 * RCK_NOM + 0.0421);
-    if (model.tracking[0] || !model.skew_error[0]) error("bench: no skew error");
+    forgiven_pair(3, 8.0 * RCK_NOM + 0.0421, 1'b1);
+    wait_next_sample(5);
+    align(40, 8.0 * RCK_NOM + 0.0421);
+    expect_port(1'b0, 1'b1);
     wait_rotation();
     clear_status();
 
@@ -1073,14 +1165,18 @@ module cfm_port_tb;
     send_wait(tx, rx);
     wait_rotation();
 
-    // ten words on a tracking port
+    // ten words twice on a tracking port
     tx = {w_frame(2, 1)};
     rx = {};
     send_wait(tx, rx);
-    align(6, 10.0 * RCK_NOM);
-    if (model.tracking[0] || !model.skew_error[0]) error("bench: the port kept tracking");
+    forgiven_pair(6, 10.0 * RCK_NOM, 1'b1);
+    align(41, -10.0 * RCK_NOM);
+    expect_port(1'b0, 1'b1);
     wait_rotation();
     clear_status();
+
+    // each disarm alone between two out-of-range pairs
+    pending_cases();
 
     // receive overflow from a clock far above its range
     begin

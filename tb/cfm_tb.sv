@@ -38,6 +38,8 @@ module cfm_tb;
   localparam bit [11:0] A_TL_LO        = 12'h011;
   localparam bit [11:0] A_TL_HI        = 12'h012;
 
+  localparam bit [31:0] ID_VALUE = {16'hCF40, 8'(VC), 8'h02};
+
   localparam int O_STATUS   = 6'h00;
   localparam int O_WORDS_TX = 6'h01;
   localparam int O_WORDS_RX = 6'h02;
@@ -691,7 +693,7 @@ module cfm_tb;
       bit ok;
       wait_reg_ack(1'b1, 400, ok);
       if (!ok) error("request held across the power-up resets never completed");
-      else if (reg_rdata !== {16'hCF40, 8'(VC), 8'h01})
+      else if (reg_rdata !== ID_VALUE)
         error($sformatf("request held across the power-up resets read %h", reg_rdata));
       reg_req = 1'b0;
       wait_reg_ack(1'b0, 400, ok);
@@ -1050,6 +1052,7 @@ module cfm_tb;
     bit [71:0] tx[$];
     bit [71:0] rx[$];
     bit [11:0] unmapped[$];
+    bit [31:0] value;
     int        a = 1;
     int        b = 3;
     power_up(1'b0);
@@ -1057,6 +1060,8 @@ module cfm_tb;
 
     // register map
     reg_check(A_ID);
+    reg_rd(A_ID, value);
+    if (value !== ID_VALUE) error($sformatf("ID reads %h, not %h", value, ID_VALUE));
     reg_check(A_EVENT_ENABLE);
     reg_check(A_EVENT_STATUS);
     reg_check(A_FRAME);
@@ -1086,6 +1091,7 @@ module cfm_tb;
     reg_check(A_ID);
     reg_wr(A_FRAME, 32'hFFFF_FFFF);
     reg_check(A_FRAME);
+    // a write clears the lost count, which is still 0 here
     reg_wr(A_EVENT_STATUS, 32'hFFFF_FFFF);
     reg_check(A_EVENT_STATUS);
     unmapped = {12'h00A, 12'h00F, 12'h013, 12'h0FF, 12'h104, 12'h13F, 12'h1C8, 12'h200, 12'hFFF};
@@ -1343,9 +1349,106 @@ module cfm_tb;
     end
   endtask
 
+  // Core reset whose release edge R has the given parity, which sets the
+  // phase of clk_reg to the event slots.
+  task automatic core_reset_parity(int parity);
+    @(negedge clk_core);
+    rst_core_n = 1'b0;
+    repeat (80) @(negedge clk_core);
+    if (((cycle + 1) % 2) != parity) @(negedge clk_core);
+    rst_core_n = 1'b1;
+    @(posedge clk_core);
+    @(posedge clk_core);
+  endtask
+
+  // Every VC of every port stalls, so each sample raises an event.
+  task automatic stall_every_port(int seq, bit enable);
+    if (enable) begin
+      configure(1, 1, 0, 0, 4'hF);
+      for (int p = 0; p < 4; p++) enable_port(p);
+    end
+    fork
+      stall_all(0, seq);
+      stall_all(1, seq);
+      stall_all(2, seq);
+      stall_all(3, seq);
+    join
+  endtask
+
+  task automatic wait_losses(int count);
+    int first = model.lost;
+    while (model.lost < first + count && model.lost < 65535) @(posedge clk_core);
+  endtask
+
+  // An EVENT_STATUS write placed in slots lo..hi of port 0, with the queue
+  // drained from just after the clear, so that only the one loss that may
+  // meet the clearing edge is in doubt. Returns that loss's edge less X, or
+  // NO_LOSS, and whether the read after the write counted it.
+  localparam int NO_LOSS = 99;
+
+  task automatic clear_lost_at(int lo, int hi, output int rel, output int counted);
+    bit [31:0] value;
+    int        seen = requests_raised;
+    place_slot_lo = lo;
+    place_slot_hi = hi;
+    rel = NO_LOSS;
+    fork
+      reg_wr(A_EVENT_STATUS, $urandom, PLACE_SLOT, 0);
+      begin
+        while (requests_raised == seen) @(posedge clk_core);
+        wait_edge(request_edge + LOST_CLEAR_HI);
+
+        // The model cannot take a head at the edge at which an event is
+        // written into a full queue, so tready rises away from those edges.
+        @(negedge clk_core);
+        if ((cycle + 1 - r_edge) % 8 == 0) @(negedge clk_core);
+        tready_mode = TREADY_HIGH;
+        evt_tready  = 1'b1;
+        foreach (model.loss_edges[i])
+          if (model.loss_edges[i] >= request_edge - LOST_CLEAR_LO &&
+              model.loss_edges[i] < request_edge + LOST_CLEAR_HI)
+            rel = int'(model.loss_edges[i] - request_edge);
+      end
+    join
+    reg_rd(A_EVENT_STATUS, value);
+    counted = int'(value[15:0]) - model.lost;
+  endtask
+
+  // Clears swept over the slots of port 0 while an event is lost every 8
+  // cycles. The count after each clear must not fall as the loss moves later
+  // against the clear, and the sweep must see the loss both before and after.
+  task automatic sweep_lost_clear(inout int rel_seen[$], inout int counted_seen[$],
+                                  inout int slot_seen[$], inout int parity_seen[$]);
+    int rel;
+    int counted;
+    for (int slot = 0; slot < 8; slot++) begin
+      tready_mode = TREADY_LOW;
+      while (model.fifo.size() < QUEUE_DEPTH) @(posedge clk_core);
+      wait_losses(2);
+      clear_lost_at(slot, slot + 1, rel, counted);
+      if (rel != NO_LOSS) begin
+        rel_seen.push_back(rel);
+        counted_seen.push_back(counted);
+        slot_seen.push_back(slot);
+        parity_seen.push_back(int'(r_edge % 2));
+      end
+    end
+  endtask
+
   task automatic test_backpressure();
     bit [71:0] tx[$];
     bit [71:0] rx[$];
+    bit [31:0] first;
+    bit [31:0] again;
+    int        rel_seen[$];
+    int        counted_seen[$];
+    int        slot_seen[$];
+    int        parity_seen[$];
+    int        hit_parity = -1;
+    int        hit_slot = -1;
+    int        hit_rel  = NO_LOSS;
+    int        rel;
+    int        counted;
     power_up(1'b0);
     all_fill(1'b1);
     configure(1, 1, 0, 0, 4'hF);
@@ -1411,6 +1514,86 @@ module cfm_tb;
     wait_cycles(5);
     core_reset_pulse(80);
     wait_cycles(40);
+    reg_check(A_EVENT_STATUS);
+
+    // losses counted, then stopped with the queue full
+    tready_mode = TREADY_LOW;
+    stall_every_port(1, 1'b1);
+    wait_losses(20);
+    reg_check(A_EVENT_STATUS);
+    fork
+      answer_all(0, 1);
+      answer_all(1, 1);
+      answer_all(2, 1);
+      answer_all(3, 1);
+    join
+    wait_cycles(32 * VC + 64);
+
+    // reads leave the count, a write of any value clears it and not the level
+    reg_rd(A_EVENT_STATUS, first);
+    reg_rd(A_EVENT_STATUS, again);
+    if (first[15:0] == 0 || again !== first)
+      error($sformatf("EVENT_STATUS read %h then %h, a read must not clear it", first, again));
+    if (first[20:16] != 5'd16)
+      error($sformatf("EVENT_STATUS level %0d with the queue full", first[20:16]));
+    reg_wr(A_EVENT_STATUS, 32'd0);
+    reg_rd(A_EVENT_STATUS, again);
+    if (again !== {11'd0, 5'd16, 16'd0})
+      error($sformatf("EVENT_STATUS read %h after its clear, expected %h", again,
+                      {11'd0, 5'd16, 16'd0}));
+    reg_wr(A_EVENT_STATUS, 32'hFFFF_FFFF);
+    reg_check(A_EVENT_STATUS);
+
+    // clears placed against a loss, at both phases of clk_reg to the slots
+    stall_every_port(2, 1'b0);
+    sweep_lost_clear(rel_seen, counted_seen, slot_seen, parity_seen);
+    core_reset_parity(1 - r_edge % 2);
+    wait_cycles(40);
+    tready_mode = TREADY_LOW;
+    stall_every_port(1, 1'b1);
+    sweep_lost_clear(rel_seen, counted_seen, slot_seen, parity_seen);
+    foreach (rel_seen[i]) begin
+      $display("lost-count clear with a loss %0d edges from X (slot %0d): counted %0d", rel_seen[i],
+               slot_seen[i], counted_seen[i]);
+      if (counted_seen[i] != 0 && counted_seen[i] != 1)
+        error($sformatf("lost count after a clear with one loss in doubt is off by %0d",
+                        counted_seen[i]));
+      if (counted_seen[i] == 1 && rel_seen[i] < hit_rel) begin
+        hit_rel    = rel_seen[i];
+        hit_slot   = slot_seen[i];
+        hit_parity = parity_seen[i];
+      end
+      foreach (rel_seen[j])
+        if (rel_seen[j] > rel_seen[i] && counted_seen[j] < counted_seen[i])
+          error($sformatf("loss %0d edges from X counted but loss %0d edges from X not",
+                          rel_seen[i], rel_seen[j]));
+    end
+    if (!(0 inside {counted_seen}) || !(1 inside {counted_seen}))
+      error("bench: the clears never straddled a loss");
+
+    // a clear at the top of the count, and reads there
+    if (hit_parity >= 0 && hit_parity != r_edge % 2) begin
+      core_reset_parity(hit_parity);
+      wait_cycles(40);
+      stall_every_port(1, 1'b1);
+    end
+    // The recovered clocks run slow and offer nothing while the count climbs,
+    // which only saves simulation time.
+    tready_mode = TREADY_LOW;
+    all_fill(1'b0);
+    for (int s = 0; s < STREAMS; s++) rck_period[s] = 100.0;
+    while (model.lost < 65535) @(posedge clk_core);
+    for (int s = 0; s < STREAMS; s++) rck_period[s] = RCK_NOM;
+    wait_cycles(200);
+    wait_losses(1);
+    all_fill(1'b1);
+    reg_rd(A_EVENT_STATUS, first);
+    reg_rd(A_EVENT_STATUS, again);
+    if (first[15:0] != 16'hFFFF || again[15:0] != 16'hFFFF)
+      error($sformatf("EVENT_STATUS read %h then %h at the top of the count", first, again));
+    if (hit_slot < 0) hit_slot = 0;
+    clear_lost_at(hit_slot, hit_slot + 1, rel, counted);
+    $display("lost-count clear at 65535 with a loss %0d edges from X: counted %0d", rel, counted);
     reg_check(A_EVENT_STATUS);
   endtask
 
@@ -1533,6 +1716,63 @@ module cfm_tb;
     check_sample(p, v);
   endtask
 
+  // Tracking and skew_error of port p read back, against the values given.
+  task automatic expect_tracking(int p, bit tracking, bit skew_error);
+    bit [31:0] value;
+    wait_quiet(p);
+    reg_rd(port_addr(p, O_STATUS), value);
+    if (value[0] !== tracking || value[3] !== skew_error)
+      error($sformatf("port %0d PORT_STATUS %h, expected tracking %b skew_error %b", p, value,
+                      tracking, skew_error));
+  endtask
+
+  // An out-of-range pair of ten words, with the skew read before and after.
+  task automatic forgiven_pair(int p, int id, bit tracking);
+    bit [31:0] earlier;
+    bit [31:0] later;
+    wait_quiet(p);
+    reg_rd(port_addr(p, O_STATUS), earlier);
+    align(p, id, ((id % 2) ? -10.0 : 10.0) * RCK_NOM);
+    reg_rd(port_addr(p, O_STATUS), later);
+    if (later[3] !== 1'b0 || later[0] !== tracking || later[12:8] !== earlier[12:8])
+      error($sformatf("port %0d PORT_STATUS %h after an out-of-range pair, %h before it", p, later,
+                      earlier));
+  endtask
+
+  task automatic pending_cases(int p);
+    // out, in range, out
+    enable_port(p);
+    forgiven_pair(p, 20, 1'b1);
+    align(p, 21, 3.0 * RCK_NOM);
+    forgiven_pair(p, 22, 1'b1);
+    align(p, 23, 0.0);
+    forgiven_pair(p, 24, 1'b1);
+    align(p, 25, 0.3);
+    forgiven_pair(p, 26, 1'b1);
+
+    // out, CLEAR, out
+    clear_status(p);
+    forgiven_pair(p, 27, 1'b1);
+
+    // out, enable, out
+    enable_port(p);
+    wait_quiet(p);
+    forgiven_pair(p, 28, 1'b1);
+
+    // out, receive reset, out on a port that is not tracking
+    wait_reset_slot(p, RX);
+    dir_reset_pulse(p, RX, 16);
+    wait_quiet(p);
+    forgiven_pair(p, 29, 1'b0);
+    check_status(p);
+
+    // the second of two successive pairs sets the error while not tracking
+    align(p, 30, 10.0 * RCK_NOM);
+    expect_tracking(p, 1'b0, 1'b1);
+    clear_status(p);
+    check_status(p);
+  endtask
+
   task automatic test_skew();
     real t0 = 0.313;
     bit [71:0] tx[$];
@@ -1563,12 +1803,16 @@ module cfm_tb;
     skewed_exchange(0, 2, 1, 3.0);
     skewed_exchange(1, 2, 1, 3.0);
 
-    // back to zero, then eight words on port 0 is beyond the range
+    // Back to zero, then eight words on port 0 is beyond the range. The
+    // first such pair is forgiven and the second sets the error.
     align(0, 2, 0.0421);
     expect_skew(0, 0, 1);
     align(0, 3, 8.0 * RCK_NOM + 0.0421);
     check_status(0);
-    if (!model.skew_error[0]) error("bench: no skew error on port 0");
+    expect_tracking(0, 1'b1, 1'b0);
+    align(0, 4, 8.0 * RCK_NOM + 0.0421);
+    check_status(0);
+    expect_tracking(0, 1'b0, 1'b1);
     clear_status(0);
     check_status(0);
 
@@ -1599,15 +1843,22 @@ module cfm_tb;
     fill_idle[5] = 1'b1;
     check_status(2);
 
-    // ten words on a tracking port
+    // ten words twice on a tracking port
     enable_port(3);
     tx = {w_frame(1, 1)};
     rx = {};
     send_wait(3, tx, rx);
     align(3, 1, 10.0 * RCK_NOM);
     check_status(3);
-    if (model.tracking[3] || !model.skew_error[3]) error("bench: port 3 kept tracking");
+    expect_tracking(3, 1'b1, 1'b0);
+    check_sample(3, 1);
+    align(3, 2, -10.0 * RCK_NOM);
+    check_status(3);
+    expect_tracking(3, 1'b0, 1'b1);
     clear_status(3);
+
+    // each disarm alone between two out-of-range pairs on port 1
+    pending_cases(1);
 
     // overflow of the receive buffer of port 3 from a clock far above its range
     begin
@@ -2250,7 +2501,10 @@ module cfm_tb;
     end
     check_status(2);
 
-    // tracking lost with an underflowing return or a bad ack just ahead
+    // Tracking lost with an underflowing return or a bad ack just ahead. A
+    // first out-of-range pair arms the skew error for the pair that stops it.
+    align(1, 5, 10.0 * RCK_NOM);
+    check_status(1);
     tx = {w_marker(7)};
     rx = {};
     for (int i = 0; i < 9; i++) rx.push_back(idle_word(RX));
@@ -2263,6 +2517,7 @@ module cfm_tb;
     clear_status(1);
     enable_port(1);
     wait_quiet(1);
+    align(1, 6, 10.0 * RCK_NOM);
     tx = {w_marker(8)};
     rx = {};
     for (int i = 0; i < 10; i++) rx.push_back(idle_word(RX));
@@ -2364,6 +2619,7 @@ module cfm_tb;
     trace_registers = $test$plusargs("trace_registers");
     model_trace     = $test$plusargs("trace_model");
     watchdog_ns = (test_name == "ranges") ? 160000.0 : 80000.0;
+    if (test_name == "backpressure") watchdog_ns = 800000.0;
     if ($value$plusargs("period_ns=%f", period_arg)) core_period = period_arg;
     void'($urandom(seed));
     model = new(VC, core_period);
