@@ -606,9 +606,11 @@ is dropped, even if the output register takes the head at the same edge, and
 the lost-event counter advances. The counter saturates at 65535. It is
 cleared by a core reset and by a write of any value to ``EVENT_STATUS``
 (section 9.2), so that software can count losses over an interval without
-stopping a port. An event lost at the edge at which a write clears the
-counter is counted after the clear, so the counter reads 1, as a sticky
-event wins over ``CLEAR``. A read does not clear the counter.
+stopping a port. The write clears the counter at core edge ``Q+4`` of
+section 9.1. An event lost at that edge is counted after the clear, so the
+counter reads 1, as a sticky event wins over ``CLEAR``. An event lost at
+``Q+3`` is cleared, and one lost at ``Q+5`` is counted. A read does not
+clear the counter.
 
 
 -----------------
@@ -634,6 +636,36 @@ takes about 6 to 7 ``clk_reg`` cycles, and ``reg_ack`` rises within 8
 ``reg_ack`` rises, to the value read or to 0 after a write, and holds until
 the next access. A request waits while the core is in reset. ``reg_addr`` is
 a word address.
+
+The core edges of an access are fixed for a request that finds the port
+idle, that is, when the first ``clk_reg`` edge that samples ``reg_req`` at 1
+comes at least two ``clk_reg`` cycles after the edge at which ``reg_ack``
+fell, or after the front end has left reset. That ``clk_reg`` edge is ``K``.
+The request level towards the core rises at ``clk_reg`` edge ``K+1``, and
+``Q`` is the first rising edge of ``clk_core`` that samples it, the first
+core edge more than 50 ps after ``K+1``. A core edge within 50 ps of ``K+1``
+may take either role. The edges are listed below.
+
+==========================================  ===================================
+Step                                        Edge
+==========================================  ===================================
+Request taken, payload held                 ``clk_reg`` edge ``K``
+Request level rises towards the core        ``clk_reg`` edge ``K+1``
+First core edge that samples the request    ``Q``
+Write applied to a register of the top      ``Q+3``
+Lost-event counter cleared by a write of    ``Q+4``
+``EVENT_STATUS``
+Read: values sampled                        held after ``Q+3``
+``reg_ack`` rises after a write             20 to 30 ns after ``Q+4``, the
+                                            third ``clk_reg`` edge after it
+``reg_ack`` rises after a read              20 to 30 ns after ``Q+5``, except
+                                            for ``TL_DATA_LO``, which waits
+                                            for a free SRAM slot
+==========================================  ===================================
+
+``reg_ack`` therefore cannot mark a core edge. It rises two to three
+``clk_reg`` periods after the core has acted, by the phase of the two
+clocks.
 
 9.2 Register map
 ================
