@@ -125,7 +125,7 @@ $(PORT)/synth.v: $(PORT)/synth.sha
 
 place-port: $(PORT)/place.odb
 
-$(PORT)/floorplan.sha: $(PORT)/synth.v $(PORT_SDC_ALL) flow/cfm_port/setup.tcl flow/cfm_port/floorplan.tcl $(COMMON_FLOW) FORCE
+$(PORT)/floorplan.sha: $(PORT)/synth.v $(PORT_SDC_ALL) flow/cfm_port/setup.tcl flow/cfm_port/floorplan.tcl flow/cfm_port/pin_plan.tcl $(COMMON_FLOW) FORCE
 	$(call stamp,$(PNR_VERSION) $(KIT_SETTINGS))
 $(PORT)/power.sha: $(PORT)/floorplan.odb flow/cfm_port/setup.tcl flow/cfm_port/power.tcl $(COMMON_FLOW) FORCE
 	$(call stamp,$(PNR_VERSION) $(KIT_SETTINGS))
@@ -233,7 +233,7 @@ $(TOP)/synth.v: $(TOP)/synth.sha
 
 place-top: $(TOP)/place.odb
 
-$(TOP)/floorplan.sha: $(TOP)/synth.v $(PORT_VIEWS) $(TOP_SDC_ALL) flow/cfm_top/setup.tcl flow/cfm_top/floorplan.tcl $(COMMON_FLOW) FORCE
+$(TOP)/floorplan.sha: $(TOP)/synth.v $(PORT_VIEWS) $(TOP_SDC_ALL) flow/cfm_top/setup.tcl flow/cfm_top/floorplan.tcl flow/cfm_top/pin_plan.tcl $(COMMON_FLOW) FORCE
 	$(call stamp,$(PNR_VERSION) $(KIT_SETTINGS) $(SRAM_LEF) $(SRAM_LIB))
 $(TOP)/power.sha: $(TOP)/floorplan.odb flow/cfm_top/setup.tcl flow/cfm_top/power.tcl $(COMMON_FLOW) FORCE
 	$(call stamp,$(PNR_VERSION) $(KIT_SETTINGS))

@@ -16,23 +16,20 @@ report_cell_mix synth
 # Outline
 # ----------------------------------------------------------------
 
-# The core is sized for the netlist as it is placed, scan flops
-# included, at the target utilization. The outline (core and margin)
-# has the aspect of setup.tcl (height over width), which gives the
-# core height as the root of
-#   h^2 + 2 m (1 - aspect) h - aspect A = 0.
+# The outline is that of the released abstract, which the top's column
+# of partitions and its pin plan are built around. It was sized once,
+# for the netlist of release 1.1 with scan flops at the target
+# utilization and the aspect of setup.tcl, and stays fixed so that a
+# new netlist keeps the abstract's outline. The floorplan check holds
+# each netlist's utilization to the target.
 set row_height  0.27
 set site_width  0.054
 set cell_area   [expr {[design_area] + [scan_area_delta]}]
-set core_area   [expr {$cell_area / $utilization}]
 
 set margin      $core_margin
-set core_height [expr {-$margin * (1 - $aspect)
-                        + sqrt(pow($margin * (1 - $aspect), 2) + $aspect * $core_area)}]
-set core_height [snap $core_height [expr {2 * $row_height}]]
-set core_width  [snap [expr {$core_area / $core_height}] [expr {2 * $site_width}]]
-set die_width   [expr {$core_width + 2 * $margin}]
-set die_height  [expr {$core_height + 2 * $margin}]
+lassign $die_size die_width die_height
+set core_width  [expr {$die_width - 2 * $margin}]
+set core_height [expr {$die_height - 2 * $margin}]
 
 initialize_floorplan -site asap7sc7p5t \
     -die_area  [list 0 0 $die_width $die_height] \
@@ -48,24 +45,12 @@ puts [format "outline %.3f x %.3f um, core %.3f x %.3f um, cells %.1f um2" \
 # ----------------------------------------------------------------
 
 # West edge: each direction's mirror word, clock and reset, transmit in
-# the north half and receive in the south half. East edge: the rest.
+# the north half and receive in the south half, each in bit order.
+# East edge: the rest. The pins stand where the released abstract has
+# them, so that the top and its partition column need no change. The
+# plan is written from the released layout by scripts/pin_plan.py.
+source [file join [file dirname [info script]] pin_plan.tcl]
 set half [expr {$die_height / 2.0}]
-set tx_pins [concat [port_names {rck_tx rst_tx_n mir_tx_valid}] [port_names mir_tx_data*]]
-set rx_pins [concat [port_names {rck_rx rst_rx_n mir_rx_valid}] [port_names mir_rx_data*]]
-set west_pins [concat $tx_pins $rx_pins]
-set east_pins {}
-foreach port [get_ports *] {
-    if {[lsearch -exact $west_pins [get_name $port]] < 0} {
-        lappend east_pins [get_name $port]
-    }
-}
-
-set_io_pin_constraint -pin_names $tx_pins -region "left:[expr {$half + 1}]-[expr {$die_height - 1}]"
-set_io_pin_constraint -pin_names $rx_pins -region "left:1-[expr {$half - 1}]"
-set_io_pin_constraint -pin_names $tx_pins -group -order
-set_io_pin_constraint -pin_names $rx_pins -group -order
-set_io_pin_constraint -pin_names $east_pins -region "right:*"
-place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 1
 
 # ----------------------------------------------------------------
 # Taps and end caps

@@ -17,6 +17,7 @@ set design          cfm_port
 set utilization     0.58
 set aspect          0.5
 set core_margin     1.08
+set die_size        {103.032 51.84}
 set tap_distance    25
 set place_density   0.68
 

@@ -42,13 +42,16 @@ if {[llength $sram_insts] != 8 || [llength $block_insts] != 4} {
     error "expected 8 SRAMs and 4 partitions, found [llength $sram_insts] and [llength $block_insts]"
 }
 
+# The outline is that of the released top. It was sized once, for the
+# netlist of release 1.1 with scan flops at the target utilization and
+# the aspect of setup.tcl, and stays fixed so that a new netlist keeps
+# the outline, ports and pins. The floorplan check holds each
+# netlist's utilization to the target.
 set cell_area   [expr {[design_area] + [scan_area_delta]}]
-set core_area   [expr {$cell_area / $utilization}]
-set core_width  [snap [expr {sqrt($core_area / $aspect)}] [expr {2 * $site_width}]]
-set core_height [snap [expr {$core_area / $core_width}] [expr {2 * $row_height}]]
 set margin      $core_margin
-set die_width   [expr {$core_width + 2 * $margin}]
-set die_height  [expr {$core_height + 2 * $margin}]
+lassign $die_size die_width die_height
+set core_width  [expr {$die_width - 2 * $margin}]
+set core_height [expr {$die_height - 2 * $margin}]
 
 initialize_floorplan -site asap7sc7p5t \
     -die_area  [list 0 0 $die_width $die_height] \
@@ -129,45 +132,13 @@ foreach inst [concat $sram_insts $block_insts] {
 # ----------------------------------------------------------------
 
 # West: each top port on a partition's west pin sits at the same
-# height, so that its band of pins lines up with the partition.
-set pin_width  0.024
-set pin_length 0.1
-foreach name $partitions {
-    set inst [$block findInst $name]
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL"} {
-            continue
-        }
-        set pin_box [$iterm getBBox]
-        if {[microns [$pin_box xMin]] > $block_x + 0.1} {
-            continue
-        }
-        foreach bterm [$net getBTerms] {
-            set y [microns [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
-            place_pin -pin_name [$bterm getName] -layer M4 -location [list 0 $y] \
-                -pin_size [list $pin_length $pin_width]
-        }
-    }
-}
-
-# North: core clock and reset at the middle, the register port and its
-# clock on the east half above the register block. East: events and
-# stall flags at mid-height. South: scan.
-set north_core [port_names {clk_core rst_core_n}]
-set north_reg  [concat [port_names {clk_reg rst_reg_n reg_req reg_write reg_ack}] \
-                    [port_names {reg_addr* reg_wdata* reg_rdata*}]]
-set east       [port_names {evt_* vc_stall*}]
-set south      [port_names {scan_en test_mode scan_in* scan_out*}]
-
-set_io_pin_constraint -pin_names $north_core \
-    -region "top:[expr {0.45 * $die_width}]-[expr {0.55 * $die_width}]"
-set_io_pin_constraint -pin_names $north_reg \
-    -region "top:[expr {0.6 * $die_width}]-[expr {$die_width - 2}]"
-set_io_pin_constraint -pin_names $east \
-    -region "right:[expr {0.3 * $die_height}]-[expr {0.7 * $die_height}]"
-set_io_pin_constraint -pin_names $south -region "bottom:*"
-place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2
+# height, so that its band of pins lines up with the partition. North:
+# core clock and reset at the middle, the register port and its clock
+# on the east half above the register block. East: events and stall
+# flags at mid-height. South: scan. The pins stand where the released
+# top has them, so that the chip's floorplan needs no change. The plan
+# is written from the released layout by scripts/pin_plan.py.
+source [file join [file dirname [info script]] pin_plan.tcl]
 
 # ----------------------------------------------------------------
 # Taps and end caps

@@ -17,6 +17,7 @@ set design          cfm_top
 set utilization     0.52
 set aspect          1.5
 set core_margin     2.16
+set die_size        {196.884 293.22}
 set tap_distance    25
 set place_density   0.62
 
