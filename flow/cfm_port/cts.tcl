@@ -107,6 +107,78 @@ foreach direction {tx rx} {
 }
 
 # ----------------------------------------------------------------
+# Spare flops
+# ----------------------------------------------------------------
+
+# A module in a recovered-clock region has its plain flop on that
+# clock and its scan flop on the core clock, since the region also
+# holds the core side of the buffer.
+source $flow_dir/common/spare_cells.tcl
+set spare_flops [hang_spare_flops {
+    spare_tx*_dff  rck_tx
+    spare_rx*_dff  rck_rx
+    spare_*        clk_core
+}]
+puts "spare flops hung on leaves: $spare_flops"
+
+# ----------------------------------------------------------------
+# Early leaves of the recovered clocks
+# ----------------------------------------------------------------
+
+# The ungated flops of a recovered clock (pointers, synchronizers and
+# reset flops) sit on a few lightly loaded leaves, which the tree
+# builder brings in 15 to 20 ps ahead of the gated store leaves that
+# hold most of the domain. They, not the store, set the low end of the
+# domain's skew. Each ungated leaf whose earliest rising-edge flop
+# arrives more than early_limit ahead of the domain's median gets a
+# delay stage for its flops. The capture flops' stages stay as they
+# are.
+set early_limit  8.0
+set early_buffer BUFx2_ASAP7_75t_R
+
+read_constraints_again
+estimate_parasitics -placement
+
+proc rise_arrival {pin clock} {
+    with_output_to_variable text {report_arrival -scene ss -digits 2 $pin}
+    foreach line [split $text "\n"] {
+        if {[scan $line "($clock ^) r %s f %s" rise fall] == 2} {
+            return [lindex [split $rise :] 1]
+        }
+    }
+    error "no $clock arrival at [get_full_name $pin]"
+}
+
+foreach clock {rck_tx rck_rx} {
+    set leaves [dict create]
+    set arrivals {}
+    foreach pin [all_registers -clock_pins -rise_clock $clock] {
+        set arrival [rise_arrival $pin $clock]
+        lappend arrivals $arrival
+        dict lappend leaves [get_name [get_nets -of_objects $pin]] [list [get_full_name $pin] $arrival]
+    }
+    set ungated [spare_ungated_nets $clock]
+    set sorted [lsort -real $arrivals]
+    set median [lindex $sorted [expr {[llength $sorted] / 2}]]
+    set index 0
+    dict for {net sinks} $leaves {
+        if {![dict exists $ungated $net]} {
+            continue
+        }
+        set earliest [tcl::mathfunc::min {*}[lmap sink $sinks {lindex $sink 1}]]
+        if {$earliest > $median - $early_limit} {
+            continue
+        }
+        set buffer [insert_buffer -buffer_cell $early_buffer -load_pins [lmap sink $sinks {lindex $sink 0}] \
+                        -buffer_name early_delay_${clock}_$index -net_name early_clk_${clock}_$index]
+        set_dont_touch $buffer
+        puts [format "early leaf %-8s %-28s %2d flops at %6.1f ps, median %6.1f ps" $clock $net \
+                  [llength $sinks] $earliest $median]
+        incr index
+    }
+}
+
+# ----------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------
 

@@ -20,12 +20,11 @@ set logic_box [list [expr {max([lindex $tx_box 2], [lindex $rx_box 2])}] $core_y
 # Modules
 # ----------------------------------------------------------------
 
-# A module in a recovered-clock region has its plain flop on that
-# clock and its scan flop on the core clock, since the region also
-# holds the core side of the buffer.
-#                                  region box        cols rows flops  dff       sdff
+# Each square of a region that holds at least 20 of its flops gets a
+# module at their centroid.
+#                                  region box        cols rows flops
 set spare_modules 0
-incr spare_modules [insert_spare_region tx   $tx_box    2    2    20     rck_tx    clk_core]
-incr spare_modules [insert_spare_region rx   $rx_box    2    2    20     rck_rx    clk_core]
-incr spare_modules [insert_spare_region core $logic_box 4    3    20     clk_core  clk_core]
+incr spare_modules [insert_spare_region tx   $tx_box    2    2    20]
+incr spare_modules [insert_spare_region rx   $rx_box    2    2    20]
+incr spare_modules [insert_spare_region core $logic_box 4    3    20]
 puts "spare modules: $spare_modules"

@@ -236,6 +236,19 @@ foreach tap $taps {
 }
 
 # ----------------------------------------------------------------
+# Spare flops
+# ----------------------------------------------------------------
+
+# The register block's modules have their plain flop on the register
+# clock.
+source $flow_dir/common/spare_cells.tcl
+set spare_flops [hang_spare_flops {
+    spare_regs*_dff  clk_reg
+    spare_*          clk_core
+}]
+puts "spare flops hung on leaves: $spare_flops"
+
+# ----------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------
 

@@ -11,22 +11,21 @@ source $flow_dir/common/spare_cells.tcl
 
 # Each region of the floorplan gets its own modules: the record
 # receive and detector column of each port, the channel between its
-# SRAMs, the event output and the register block. The register block's
-# modules have their plain flop on the register clock.
-#                                  region    box                                cols rows flops  dff      sdff
+# SRAMs, the event output and the register block.
+#                                  region    box                                cols rows flops
 set spare_modules 0
 set regions {}
 foreach port {0 1 2 3} {
     set band [spare_region_box band_$port]
     set channel [spare_region_box channel_$port]
-    incr spare_modules [insert_spare_region column$port  $band                           1    2    10     clk_core clk_core]
-    incr spare_modules [insert_spare_region channel$port $channel                        1    1    10     clk_core clk_core]
+    incr spare_modules [insert_spare_region column$port  $band                           1    2    10]
+    incr spare_modules [insert_spare_region channel$port $channel                        1    1    10]
     lappend regions $band $channel
 }
 set east [spare_region_box east_edge]
 set registers [spare_region_box register_block]
-incr spare_modules     [insert_spare_region event        $east                           1    3    10     clk_core clk_core]
-incr spare_modules     [insert_spare_region regs         $registers                      2    1    5      clk_reg  clk_core]
+incr spare_modules     [insert_spare_region event        $east                           1    3    10]
+incr spare_modules     [insert_spare_region regs         $registers                      2    1    5]
 lappend regions $east $registers
 
 # ----------------------------------------------------------------
@@ -35,5 +34,5 @@ lappend regions $east $registers
 
 # The rest of the top's logic lies around the SRAMs and between the
 # partitions. Its flops get modules in squares of about 48 um.
-incr spare_modules [insert_spare_region logic [spare_core_box] 4 6 20 clk_core clk_core $regions]
+incr spare_modules [insert_spare_region logic [spare_core_box] 4 6 20 $regions]
 puts "spare modules: $spare_modules"

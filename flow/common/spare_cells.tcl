@@ -113,10 +113,11 @@ proc spare_clock_net {clock} {
     return [$port getNet]
 }
 
-# Creates one module with its origin near (x, y), ties every data input
-# low and hangs the two flops on the roots of their clocks, so that the
-# tree builder takes them as sinks.
-proc insert_spare_module {name x y dff_clock sdff_clock} {
+# Creates one module with its origin near (x, y) and ties every input
+# low, the flops' clock pins included, so that the tree builder does
+# not see them. hang_spare_flops gives the flops their clocks once the
+# trees are built.
+proc insert_spare_module {name x y} {
     set block [ord::get_db_block]
     set db [ord::get_db]
     set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
@@ -125,7 +126,6 @@ proc insert_spare_module {name x y dff_clock sdff_clock} {
     set origin_x [expr {[dbu $x] / $site_width * $site_width}]
     set origin_y [expr {[dbu $y] / $row_height * $row_height}]
     set tie_net [odb::dbNet_create $block ${name}_low]
-    set clocks [dict create dff [spare_clock_net $dff_clock] sdff [spare_clock_net $sdff_clock]]
 
     # The legalizer keeps cells outside a placement region unless they
     # belong to it.
@@ -168,11 +168,7 @@ proc insert_spare_module {name x y dff_clock sdff_clock} {
                 }
                 continue
             }
-            if {$type eq "CLOCK"} {
-                $iterm connect [dict get $clocks $suffix]
-            } else {
-                $iterm connect $tie_net
-            }
+            $iterm connect $tie_net
         }
 
         # The tree builder stops on a flop that is dont_touch.
@@ -186,14 +182,13 @@ proc insert_spare_module {name x y dff_clock sdff_clock} {
 # Modules of one region, named <prefix><region><n>, at the flop
 # centroids of its squares. Flops in the excluded boxes are left to
 # the modules of their own regions.
-proc insert_spare_region {region box columns rows min_flops dff_clock sdff_clock {exclude {}}} {
+proc insert_spare_region {region box columns rows min_flops {exclude {}}} {
     set sites [spare_sites $box $columns $rows $min_flops $exclude]
     set number 0
     foreach site $sites {
         lassign $site x y
-        insert_spare_module $::spare_prefix$region$number $x $y $dff_clock $sdff_clock
-        puts [format "spare module %-16s at %7.2f %7.2f  flops on %s, %s" \
-                  $::spare_prefix$region$number $x $y $dff_clock $sdff_clock]
+        insert_spare_module $::spare_prefix$region$number $x $y
+        puts [format "spare module %-16s at %7.2f %7.2f" $::spare_prefix$region$number $x $y]
         incr number
     }
     return $number
@@ -224,4 +219,110 @@ proc spare_region_box {name} {
 proc spare_core_box {} {
     set core [[ord::get_db_block] getCoreArea]
     return [list [microns [$core xMin]] [microns [$core yMin]] [microns [$core xMax]] [microns [$core yMax]]]
+}
+
+# ----------------------------------------------------------------
+# Clocks of the spare flops
+# ----------------------------------------------------------------
+
+# Nets of a clock's tree that the port reaches through buffers alone,
+# so neither through a clock gate nor through the capture flops' delay
+# stages.
+proc spare_ungated_nets {clock} {
+    set nets [dict create]
+    set queue [list [spare_clock_net $clock]]
+    while {[llength $queue] > 0} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        if {[dict exists $nets [$net getName]]} {
+            continue
+        }
+        dict set nets [$net getName] $net
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]
+                || [string match capture_delay_* [$inst getName]]} {
+                continue
+            }
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend queue [$output getNet]
+                }
+            }
+        }
+    }
+    return $nets
+}
+
+# Hangs each spare flop on the leaf net of the flop nearest to it among
+# those on the ungated tree of its clock. It adds one clock pin to a
+# leaf that is already balanced and builds no branch of its own, so the
+# spares change neither the tree nor its skew. Release 1.1 hung them on
+# the clock roots before the tree was built, and the tree builder gave
+# them branches that raised the rck_rx skew from 66.3 to 75.9 ps.
+# Each entry of the map is a pattern of spare flop names and a clock;
+# the first pattern that matches a flop gives its clock.
+proc hang_spare_flops {map} {
+    set block [ord::get_db_block]
+    set sinks [dict create]
+    foreach {pattern clock} $map {
+        if {[dict exists $sinks $clock]} {
+            continue
+        }
+        set points {}
+        dict for {name net} [spare_ungated_nets $clock] {
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                set master [$inst getMaster]
+                if {[$iterm isInputSignal] && [$master isSequential] && ![$master isBlock]
+                    && ![string match ICG* [$master getName]] && [spare_is_logic $inst]} {
+                    lassign [$iterm getAvgXY] placed x y
+                    lappend points [list $x $y $net]
+                }
+            }
+        }
+        if {[llength $points] == 0} {
+            error "spare cells: no ungated leaf on clock $clock"
+        }
+        dict set sinks $clock $points
+    }
+
+    set hung 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[string first $::spare_prefix $name] != 0 || ![[$inst getMaster] isSequential]} {
+            continue
+        }
+        set clock ""
+        foreach {pattern candidate} $map {
+            if {[string match $pattern $name]} {
+                set clock $candidate
+                break
+            }
+        }
+        if {$clock eq ""} {
+            error "spare cells: no clock for $name"
+        }
+        set pin [$inst findITerm CLK]
+        lassign [$pin getAvgXY] placed x y
+        set best ""
+        set best_distance 0
+        foreach point [dict get $sinks $clock] {
+            lassign $point sink_x sink_y net
+            set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
+            if {$best eq "" || $distance < $best_distance} {
+                set best $net
+                set best_distance $distance
+            }
+        }
+        set tie_net [$pin getNet]
+        $tie_net setDoNotTouch 0
+        $pin disconnect
+        $tie_net setDoNotTouch 1
+        $pin connect $best
+        puts [format "spare flop %-20s on %-8s leaf %-28s %6.2f um" $name $clock [$best getName] \
+                  [microns $best_distance]]
+        incr hung
+    }
+    return $hung
 }
