@@ -33,6 +33,9 @@ lappend regions $east $registers
 # ----------------------------------------------------------------
 
 # The rest of the top's logic lies around the SRAMs and between the
-# partitions. Its flops get modules in squares of about 48 um.
-incr spare_modules [insert_spare_region logic [spare_core_box] 4 6 20 $regions]
+# partitions. Its flops get modules in squares of about 48 um, where a
+# square holds at least 16 of them. With 20, the release 1.3 placement
+# left the square at about (134, 210) without the module that release
+# 1.1 had there.
+incr spare_modules [insert_spare_region logic [spare_core_box] 4 6 16 $regions]
 puts "spare modules: $spare_modules"
