@@ -41,6 +41,8 @@ package cfm_ref;
   // Edges around X at which an EVENT_STATUS write may clear the lost count.
   localparam int  LOST_CLEAR_LO  = 2;
   localparam int  LOST_CLEAR_HI  = 4;
+  // Edge after Q at which the write clears the count, for a known Q.
+  localparam int  LOST_CLEAR_Q   = 4;
   // Read snapshots taken around the access edge X.
   localparam int  READ_LO        = 6;
   localparam int  READ_HI        = 4;
@@ -1035,6 +1037,12 @@ package cfm_ref;
           end
         end
       endcase
+    endfunction
+
+    // An EVENT_STATUS write whose first core edge Q is known, so that the
+    // clear lands on exactly one edge and no loss is in doubt.
+    function void lost_clear_after(longint q);
+      schedule(q + LOST_CLEAR_Q, 1, 0, ACT_LOST_CLEAR, 0, q + LOST_CLEAR_Q);
     endfunction
 
     function void mark_global(longint x);

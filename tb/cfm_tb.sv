@@ -53,6 +53,7 @@ module cfm_tb;
   localparam int PLACE_TOP  = 2;
   localparam int PLACE_AT   = 3;
   localparam int PLACE_SLOT = 4;
+  localparam int PLACE_Q    = 5;
 
   function automatic bit [11:0] port_addr(int p, int offset);
     return 12'h100 + 12'h040 * p[1:0] + offset[5:0];
@@ -171,7 +172,10 @@ module cfm_tb;
     end
   end
 
-  // clk_reg rises REG_OFFSET after a clk_core edge, so its phase to the core is fixed.
+  // clk_reg rises REG_OFFSET after a clk_core edge, so its phase to the core is
+  // fixed. reg_step lengthens one low phase, which moves that phase in steps.
+  real reg_step = 0.0;
+
   initial begin : reg_clock
     clk_reg = 1'b0;
     wait (clocks_go);
@@ -180,7 +184,8 @@ module cfm_tb;
       clk_reg = 1'b1;
       #(REG_PERIOD / 2.0);
       clk_reg = 1'b0;
-      #(REG_PERIOD / 2.0);
+      #(REG_PERIOD / 2.0 + reg_step);
+      reg_step = 0.0;
     end
   end
 
@@ -366,9 +371,11 @@ module cfm_tb;
   longint place_target_hi;
   int  place_slot_lo;
   int  place_slot_hi;
+  int  place_q_slot;
   bit  reg_abort  = 1'b0;
   int   requests_raised = 0;
   longint request_edge;
+  longint request_q;
   bit        rq_pending = 1'b0;
   int        rq_asked   = 0;
   int        rq_served  = 0;
@@ -386,8 +393,20 @@ module cfm_tb;
     return int'(((d % 32) + 32) % 32);
   endfunction
 
-  // True when an access seen by the core at edge x suits the placement.
-  function automatic bit placement_ok(longint x, int place, int p);
+  // Edge Q of a request that clk_reg samples at its next rising edge K: the
+  // first core edge more than 50 ps after K+1. Called at a falling edge of
+  // clk_reg, with no phase step under way.
+  function automatic longint next_request_q();
+    real    t_level = $realtime + REG_PERIOD / 2.0 + REG_PERIOD;
+    longint q       = model.edge_floor(t_level + 0.05) + 1;
+    if (model.edge_time(q - 1) > t_level - 0.05)
+      error($sformatf("bench: core edge %0d lies within 50 ps of clk_reg edge K+1", q - 1));
+    return q;
+  endfunction
+
+  // True when an access seen by the core at edge x, and first sampled there
+  // at edge q, suits the placement.
+  function automatic bit placement_ok(longint x, longint q, int place, int p);
     longint first, last;
     case (place)
       PLACE_PART: begin
@@ -408,6 +427,7 @@ module cfm_tb;
       end
       PLACE_AT: return x >= place_target_lo && x <= place_target_hi;
       PLACE_SLOT: return slot_offset(x, p) >= place_slot_lo && slot_offset(x, p) <= place_slot_hi;
+      PLACE_Q: return slot_offset(q, p) % 8 == place_q_slot;
       default: ;
     endcase
     return 1'b1;
@@ -457,6 +477,7 @@ module cfm_tb;
   initial begin : register_master
     longint    p_edge;
     longint    x;
+    longint    q;
     read_check rc;
     bit        ok;
     int        tries;
@@ -471,7 +492,8 @@ module cfm_tb;
         forever begin
           p_edge = model.edge_floor($realtime + REG_PERIOD / 2.0);
           x      = p_edge + cal_lo;
-          if (!calibrated || placement_ok(x, rq_place, rq_port)) break;
+          q      = next_request_q();
+          if (!calibrated || placement_ok(x, q, rq_place, rq_port)) break;
           tries++;
           if (tries > 64) begin
             error($sformatf("no clk_reg edge suits placement %0d of port %0d", rq_place, rq_port));
@@ -484,10 +506,15 @@ module cfm_tb;
         reg_wdata = rq_wdata;
         reg_req   = 1'b1;
         request_edge = x;
+        request_q    = q;
         requests_raised++;
         rc = null;
+
+        // A lost-count clear placed by its edge Q is predicted at its own edge.
         if (rq_check && calibrated) begin
-          if (rq_write) model.reg_write(rq_addr, rq_wdata, x);
+          if (rq_write && rq_addr == A_EVENT_STATUS && rq_place == PLACE_Q)
+            model.lost_clear_after(q);
+          else if (rq_write) model.reg_write(rq_addr, rq_wdata, x);
           else rc = model.read_open(rq_addr, x, rq_loose);
         end
         wait_reg_ack(1'b1, model.core_in_reset ? 4000 : 400, ok);
@@ -1389,6 +1416,8 @@ module cfm_tb;
   task automatic clear_lost_at(int lo, int hi, output int rel, output int counted);
     bit [31:0] value;
     int        seen = requests_raised;
+    longint    q;
+    longint    loss;
     place_slot_lo = lo;
     place_slot_hi = hi;
     rel = NO_LOSS;
@@ -1396,6 +1425,7 @@ module cfm_tb;
       reg_wr(A_EVENT_STATUS, $urandom, PLACE_SLOT, 0);
       begin
         while (requests_raised == seen) @(posedge clk_core);
+        q = request_q;
         wait_edge(request_edge + LOST_CLEAR_HI);
 
         // The model cannot take a head at the edge at which an event is
@@ -1408,10 +1438,16 @@ module cfm_tb;
           if (model.loss_edges[i] >= request_edge - LOST_CLEAR_LO &&
               model.loss_edges[i] < request_edge + LOST_CLEAR_HI)
             rel = int'(model.loss_edges[i] - request_edge);
+        loss = request_edge + rel;
       end
     join
     reg_rd(A_EVENT_STATUS, value);
     counted = int'(value[15:0]) - model.lost;
+
+    // exact side of the clearing edge
+    if (rel != NO_LOSS && counted != int'(loss >= q + LOST_CLEAR_Q))
+      error($sformatf("lost count after a clear at Q+%0d with a loss at Q+%0d is off by %0d",
+                      LOST_CLEAR_Q, loss - q, counted - int'(loss >= q + LOST_CLEAR_Q)));
   endtask
 
   // Clears swept over the slots of port 0 while an event is lost every 8
@@ -1433,6 +1469,65 @@ module cfm_tb;
         parity_seen.push_back(int'(r_edge % 2));
       end
     end
+  endtask
+
+  // Moves clk_reg one core period later against the core, between accesses.
+  task automatic step_reg_phase();
+    while (rq_pending) @(posedge clk_core);
+    rq_pending = 1'b1;
+    @(posedge clk_reg);
+    reg_step = core_period;
+    @(posedge clk_reg);
+    rq_pending = 1'b0;
+  endtask
+
+  // An EVENT_STATUS write with its clearing edge Q+4 placed so that an event
+  // is lost at Q+offset, and the count read back afterwards. Port 0 queues
+  // its events at slot 6, and the other ports 8, 16 and 24 slots later.
+  task automatic clear_edge_trial(int offset);
+    bit [31:0] value;
+    int        seen = requests_raised;
+    int        slot = (6 - offset + 8) % 8;
+    int        expected = 0;
+    longint    q;
+    longint    loss;
+
+    // full queue, an event lost every 8 cycles
+    tready_mode = TREADY_LOW;
+    while (model.fifo.size() < QUEUE_DEPTH) @(posedge clk_core);
+    wait_losses(2);
+
+    // Q moves by 10 core edges from one clk_reg edge to the next. A slot of
+    // the other parity therefore needs a phase step first.
+    while (rq_pending) @(posedge clk_core);
+    @(negedge clk_reg);
+    if ((slot_offset(next_request_q(), 0) - slot) % 2 != 0) step_reg_phase();
+
+    place_q_slot = slot;
+    fork
+      reg_wr(A_EVENT_STATUS, $urandom, PLACE_Q, 0);
+      begin
+        while (requests_raised == seen) @(posedge clk_core);
+        q    = request_q;
+        loss = q + offset;
+
+        // tready rises after the loss, so that no later event is lost
+        while (cycle < loss) @(negedge clk_core);
+        tready_mode = TREADY_HIGH;
+        evt_tready  = 1'b1;
+      end
+    join
+    if (!(loss inside {model.loss_edges}))
+      error($sformatf("bench: no event lost at Q+%0d", offset));
+    foreach (model.loss_edges[i])
+      if (model.loss_edges[i] >= q + LOST_CLEAR_Q) expected++;
+
+    reg_rd(A_EVENT_STATUS, value);
+    $display("%.1f ns  lost-count clear at Q+%0d with an event lost at Q+%0d: count %0d, expected %0d",
+             $realtime, LOST_CLEAR_Q, offset, value[15:0], expected);
+    if (value[15:0] != expected)
+      error($sformatf("EVENT_STATUS counts %0d after a clear with an event lost at Q+%0d, expected %0d",
+                      value[15:0], offset, expected));
   endtask
 
   task automatic test_backpressure();
@@ -1594,6 +1689,12 @@ module cfm_tb;
     if (hit_slot < 0) hit_slot = 0;
     clear_lost_at(hit_slot, hit_slot + 1, rel, counted);
     $display("lost-count clear at 65535 with a loss %0d edges from X: counted %0d", rel, counted);
+    reg_check(A_EVENT_STATUS);
+
+    // a loss one edge before, at and one edge after the clearing edge
+    clear_edge_trial(3);
+    clear_edge_trial(4);
+    clear_edge_trial(5);
     reg_check(A_EVENT_STATUS);
   endtask
 
@@ -1773,6 +1874,40 @@ module cfm_tb;
     check_status(p);
   endtask
 
+  // Credit returns on a paused receive stream, so that each one reaches an
+  // empty buffer and waits there on the skew. Each credit is answer_gap ns
+  // behind its frame start in link time and must pop after it.
+  task automatic waiting_credits(int p, int v, int count, real answer_gap);
+    longint n;
+    longint seen;
+    real    lead_ns;
+    item_t  item;
+    fill_idle[2 * p + 1] = 1'b0;
+    for (int i = 0; i < count; i++) begin
+      lead_ns = real'(model.d_lo[p]) * core_period;
+      if (lead_ns + answer_gap >= 0.0)
+        error($sformatf("bench: port %0d skew %0d does not let rx lead", p, model.d_lo[p]));
+      seen = captured[2 * p + 1];
+      send_pair(p, RX, w_credit(v, 1), w_frame(v, i + 1), -(lead_ns + answer_gap), n);
+      while (captured[2 * p + 1] == seen) @(posedge clk_core);
+
+      // Two idle words trail each credit by 5 and 10 ns. Over the turns of
+      // the buffer pointer the credits then take every entry, and each entry
+      // that a credit takes was last written by a trailing word.
+      for (int k = 1; k <= 2; k++) begin
+        item.data    = make_word(KIND_IDLE, 0, 0, 0, 0, $urandom);
+        item.cap_min = last_capture[2 * p + 1] + 5.0 * k;
+        item.cap_max = model.capture_hi(p, RX, n);
+        item.pair    = 1'b0;
+        stream_q[2 * p + 1].push_back(item);
+      end
+    end
+    wait_edge(model.sample_edge(p, n) + 1);
+    fill_idle[2 * p + 1] = 1'b1;
+    check_status(p);
+    check_sample(p, v);
+  endtask
+
   task automatic test_skew();
     real t0 = 0.313;
     bit [71:0] tx[$];
@@ -1878,6 +2013,12 @@ module cfm_tb;
     rx = {};
     send_wait(3, tx, rx);
     check_sample(3, 2);
+
+    // credits waiting on the skew, rx leading
+    align(0, 5, -6.0 * RCK_NOM + 0.0421);
+    expect_skew(0, -8, -7);
+    enable_port(0);
+    waiting_credits(0, 7, 12, 4.0);
     for (int p = 0; p < 4; p++) check_status(p);
   endtask
 
