@@ -136,6 +136,7 @@ module cfm_port_tb;
     real       cap_min;
     real       cap_max;
     bit        pair;
+    bit        hidden;
   } item_t;
 
   item_t  stream_q     [2][$];
@@ -154,8 +155,11 @@ module cfm_port_tb;
     return make_word(kind, $urandom_range(0, VC - 1), $urandom, $urandom, $urandom, payload);
   endfunction
 
+  // A hidden word is shown to the model as an idle word, so that it is
+  // counted but changes no state there.
   function automatic void next_word(int dir, output bit valid, output bit [71:0] data);
     bit  pair      = 1'b0;
+    bit  hidden    = 1'b0;
     real t_capture = $realtime + cur_period[dir] * cur_duty[dir];
     real t_write   = $realtime + cur_period[dir];
     if (stream_q[dir].size() != 0 && stream_q[dir][0].cap_min <= t_capture) begin
@@ -166,8 +170,9 @@ module cfm_port_tb;
         error($sformatf("bench: %s word %h offered late (%.3f > %.3f)", dir == TX ? "tx" : "rx",
                         item.data, t_capture, item.cap_max));
       valid = 1'b1;
-      data  = item.data;
-      pair  = item.pair;
+      data   = item.data;
+      pair   = item.pair;
+      hidden = item.hidden;
     end else if (fill_idle[dir]) begin
       valid = 1'b1;
       data  = idle_word(dir);
@@ -175,7 +180,7 @@ module cfm_port_tb;
       valid = 1'b0;
       data  = {$urandom, $urandom, $urandom};
     end
-    if (valid) model.offer(0, dir, data, t_capture, t_write, pair);
+    if (valid) model.offer(0, dir, hidden ? {KIND_IDLE, data[67:0]} : data, t_capture, t_write, pair);
   endfunction
 
   for (genvar dir = 0; dir < 2; dir++) begin : g_stream
@@ -232,6 +237,10 @@ module cfm_port_tb;
   int        last_d_hi     = 0;
   int        last_matches  = 0;
   longint    status_hold_until = 0;
+  real       core_rise     = 0.0;
+
+  // While the bench checks the port itself, the model is not compared.
+  bit        hand_check    = 1'b0;
 
   function automatic int slot_offset(longint e);
     longint d = e - r_edge - 2;
@@ -244,7 +253,8 @@ module cfm_port_tb;
   endfunction
 
   always @(posedge clk_core) begin
-    cycle = cycle + 1;
+    cycle     = cycle + 1;
+    core_rise = $realtime;
     if (cycle == 1) model.edge_base = $realtime - core_period;
     if (rst_core_n !== 1'b1) begin
       if (!core_low_seen) model.core_reset_assert(cycle);
@@ -396,9 +406,11 @@ module cfm_port_tb;
       checks++;
       if ($isunknown({rec_valid, vc_stall}))
         error($sformatf("unknown control output: rec_valid %b vc_stall %b", rec_valid, vc_stall));
-      check_stall();
+      if (!hand_check) check_stall();
       if (model.core_in_reset) begin
         if (rec_valid !== 1'b0) error("rec_valid high during a core reset");
+      end else if (hand_check) begin
+        if (rec_valid === 1'b1) rec_held = rec_data;
       end else begin
         check_record();
         check_status();
@@ -1175,8 +1187,10 @@ module cfm_port_tb;
     wait_rotation();
     clear_status();
 
-    // each disarm alone between two out-of-range pairs
+    // each disarm alone between two out-of-range pairs, then CLEAR and
+    // enable at the edge of a pair's judgement
     pending_cases();
+    exact_cfg_cases();
 
     // receive overflow from a clock far above its range
     begin
@@ -1249,6 +1263,528 @@ module cfm_port_tb;
     link_marker_every = 4;
     link_run(40);
     wait_rotation();
+
+    // resets at the edge of a pair's judgement
+    exact_reset_cases();
+  endtask
+
+  // ----------------------------------------------------------------
+  // Marker pairs at exact core edges
+  // ----------------------------------------------------------------
+  // At 0 ppm, 25 recovered cycles last exactly 32 core cycles, so a word
+  // captured one frame (32 ns) later pops exactly 32 edges later. A
+  // pair is judged at the pop of its second marker, and the bench finds
+  // that edge from the change of d on an in-range pair whose second
+  // marker uses the same capture phase.
+  localparam real RCK_EXACT  = 1.28;
+  localparam real FRAME_NS   = 32.0;
+
+  // Leads of a pair in recovered cycles, for results of 0 to 2, 3 to 5,
+  // 7 to 9 and 10 to 13 core cycles
+  localparam int  AHEAD_DOWN = 1;
+  localparam int  AHEAD_NEAR = 3;
+  localparam int  AHEAD_FAR  = 6;
+  localparam int  AHEAD_OUT  = 9;
+
+  int     hand_faults = 0;
+  int     marker_id   = 1000;
+  int     exact_cases = 0;
+  real    saved_period [2];
+  real    saved_duty   [2];
+  real    cal_fall     [2][$];
+  longint cal_edge     [2][$];
+
+  task automatic wait_rise(int dir);
+    if (dir == TX) @(posedge rck_line[TX]);
+    else @(posedge rck_line[RX]);
+  endtask
+
+  // Moves a recovered clock to exactly 1.28 ns with every edge 15 to 25 ps
+  // off the grid of core edges, so that no edge ties with a core edge.
+  task automatic lock_clock(int dir);
+    real next_rise;
+    real offset;
+    int  tries = 0;
+    forever begin
+      wait_rise(dir);
+      next_rise = $realtime + cur_period[dir];
+      offset    = next_rise - core_rise;
+      offset    = offset - 0.04 * $floor(offset / 0.04);
+      if (offset > 0.015 && offset < 0.025) break;
+      tries++;
+      if (tries > 1000) begin
+        error("bench: no recovered edge fell between the core edges");
+        break;
+      end
+    end
+    rck_period[dir] = RCK_EXACT;
+    rck_duty[dir]   = 0.5;
+    repeat (2) wait_rise(dir);
+  endtask
+
+  function automatic real next_fall(int dir, real t);
+    real fall = rise_time[dir] + 0.5 * RCK_EXACT;
+    if (fall < t) fall += RCK_EXACT * $ceil((t - fall) / RCK_EXACT - 1.0e-6);
+    return fall;
+  endfunction
+
+  function automatic real edge_at(longint e);
+    return core_rise + real'(e - cycle) * core_period;
+  endfunction
+
+  // Skew d seen from the side of the second marker, positive when that
+  // direction leads and its words never wait.
+  function automatic int lead(int second);
+    return (second == RX) ? signed5(sts_skew) : -signed5(sts_skew);
+  endfunction
+
+  task automatic queue_marker(int dir, int id, real fall);
+    item_t item;
+    if (fall - 0.5 * RCK_EXACT < $realtime + 0.05)
+      error($sformatf("bench: marker capture at %.3f ns has passed", fall));
+    item.data    = w_marker(id);
+    item.cap_min = fall - 0.3;
+    item.cap_max = fall + 0.3;
+    item.pair    = 1'b0;
+    item.hidden  = 1'b1;
+    stream_q[dir].push_back(item);
+  endtask
+
+  // The second marker is captured on dir second at fall, and the first
+  // leads it on the other direction by ahead recovered cycles, within half
+  // a cycle.
+  task automatic queue_pair(int second, real fall, int ahead);
+    int first = 1 - second;
+    marker_id++;
+    queue_marker(first, marker_id, next_fall(first, fall - (real'(ahead) + 0.5) * RCK_EXACT));
+    queue_marker(second, marker_id, fall);
+  endtask
+
+  // A pair is judged when its later marker pops. The first marker waits
+  // d cycles, so the second marker is the later one only while it leads
+  // by more than d. A pair with a lead of one cycle first brings d to 0
+  // to 2, and a far pair then moves it and is judged at the pop of its
+  // second marker, which never waits.
+  task automatic pair_edge(int second, real fall, output longint at);
+    bit [4:0] skew_was;
+    queue_pair(second, fall - FRAME_NS, AHEAD_DOWN);
+    queue_pair(second, fall, AHEAD_FAR);
+    while ($realtime < fall - 12.0) @(negedge clk_core);
+    skew_was = sts_skew;
+    at = -1;
+    while (at < 0) begin
+      @(negedge clk_core);
+      if (sts_skew !== skew_was) at = cycle;
+      else if ($realtime > fall + 24.0) begin
+        error($sformatf("bench: the pair captured at %.3f ns left d at %0d", fall, signed5(skew_was)));
+        at = cycle;
+      end
+    end
+    wait_cycles(2);
+  endtask
+
+  function automatic longint table_edge(int second, real fall);
+    foreach (cal_fall[second][i]) begin
+      real    frames = (fall - cal_fall[second][i]) / FRAME_NS;
+      longint n      = longint'($floor(frames + 0.5));
+      if (frames - real'(n) < 1.0e-4 && real'(n) - frames < 1.0e-4)
+        return cal_edge[second][i] + 32 * n;
+    end
+    return -1;
+  endfunction
+
+  // Judgement edges of all 25 capture phases of the second marker.
+  task automatic calibrate(int second);
+    real fall = next_fall(second, $realtime + 40.0);
+    cal_fall[second].delete();
+    cal_edge[second].delete();
+    for (int i = 0; i < 25; i++) begin
+      longint at;
+      pair_edge(second, fall, at);
+      cal_fall[second].push_back(fall);
+      cal_edge[second].push_back(at);
+      fall += 14.0 * RCK_EXACT;
+      while (fall - FRAME_NS - 3.0 * RCK_EXACT < $realtime + 2.0) fall += FRAME_NS;
+    end
+  endtask
+
+  // An in-range pair that disarms the pending condition and leaves d at 3
+  // to 5 towards the second marker, so that a reset is seen to clear it
+  // and the first marker of a later pair waits little.
+  task automatic small_skew(int second);
+    real fall = next_fall(second, $realtime + 16.0);
+    queue_pair(second, fall, AHEAD_NEAR);
+    while ($realtime < fall + 24.0) @(negedge clk_core);
+    if (lead(second) < 3 || lead(second) > 5)
+      error($sformatf("bench: d %0d after a near pair", signed5(sts_skew)));
+  endtask
+
+  function automatic real fall_for_edge(int second, longint x, real not_before);
+    real fall = next_fall(second, edge_at(x) - 16.0);
+    for (int k = 0; k < 14; k++) begin
+      if (fall >= not_before && table_edge(second, fall) == x) return fall;
+      fall += RCK_EXACT;
+    end
+    return -1.0;
+  endfunction
+
+  function automatic bit reachable(int second, longint x);
+    foreach (cal_edge[second][i])
+      if (((cal_edge[second][i] - x) % 32 + 32) % 32 == 0) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // CLEAR and enable with their edges checked: sticky bits clear at T+1
+  // and tracking rises at T+1.
+  task automatic clear_exact();
+    longint t = cycle + 3;
+    cfg_write_at(C_CTRL, 16'h0002, t);
+    if (sts_flags[6:1] === 6'd0) error("bench: CLEAR with no sticky bit set");
+    @(negedge clk_core);
+    if (sts_flags[6:1] !== 6'd0)
+      error($sformatf("sts_flags %b after the CLEAR edge %0d", sts_flags, cycle));
+  endtask
+
+  task automatic enable_exact();
+    longint t = cycle + 3;
+    cfg_write_at(C_CTRL, 16'h0001, t);
+    if (sts_flags[0] !== 1'b0) error("tracking before the enable's tracking edge");
+    @(negedge clk_core);
+    if (sts_flags[0] !== 1'b1) error($sformatf("tracking 0 after the enable's edge %0d", cycle));
+  endtask
+
+  // Both recovered clocks at 0 ppm and d towards the second marker
+  task automatic hand_begin(int second);
+    wait_quiet();
+    hand_check  = 1'b1;
+    hand_faults = model.faults.size();
+    for (int dir = 0; dir < 2; dir++) begin
+      saved_period[dir] = rck_period[dir];
+      saved_duty[dir]   = rck_duty[dir];
+      lock_clock(dir);
+    end
+    queue_pair(second, next_fall(second, $realtime + 16.0), AHEAD_NEAR);
+    wait_cycles(40);
+  endtask
+
+  // The model takes the port's state as the pins show it, and its
+  // placement faults while it was not compared are dropped.
+  task automatic hand_end();
+    if (sts_flags[6:1] !== 6'd0) clear_exact();
+    else cfg_write(C_CTRL, 16'h0002);
+    for (int dir = 0; dir < 2; dir++) begin
+      rck_period[dir] = saved_period[dir];
+      rck_duty[dir]   = saved_duty[dir];
+    end
+    wait_quiet();
+    model.set_skew(0, signed5(sts_skew));
+    model.skew_pending[0] = 1'b0;
+    if (sts_flags[0] !== 1'b1 && model.tracking[0]) model.clear_port(0);
+    wait_cycles(40);
+    while (model.faults.size() > hand_faults) void'(model.faults.pop_back());
+    words_settle = cycle + 40;
+    skew_settle  = cycle + 6;
+    hand_check   = 1'b0;
+    $display("%0d exact-edge cases", exact_cases);
+  endtask
+
+  function automatic string placement(int delta);
+    return (delta < 0) ? "one edge before" : (delta == 0) ? "at" : "one edge after";
+  endfunction
+
+  // First edge after which skew_error reads 1, up to edge last
+  task automatic watch_error(longint last, output longint rise);
+    rise = -1;
+    while (cycle < last) begin
+      @(negedge clk_core);
+      if (rise < 0 && sts_flags[3] === 1'b1) rise = cycle;
+    end
+  endtask
+
+  // After an outcome without an error, a further out-of-range pair tells
+  // whether the condition is armed. It also arms it.
+  task automatic probe_pending(int second, bit armed_expected, string name, output bit armed_seen);
+    real    fall = next_fall(second, $realtime + 20.0);
+    longint x;
+    longint rise;
+    for (int k = 0; k < 25 && table_edge(second, fall) < 0; k++) fall += RCK_EXACT;
+    x = table_edge(second, fall);
+    if (x < 0) error("bench: no calibrated capture phase");
+    queue_pair(second, fall, AHEAD_OUT);
+    watch_error(x + 4, rise);
+    armed_seen = (rise >= 0);
+    if (armed_expected && rise != x + 1)
+      error($sformatf("%s: condition not armed after the pair (skew_error rose at %0d, expected %0d)",
+                      name, rise, x + 1));
+    if (!armed_expected && rise >= 0)
+      error($sformatf("%s: condition armed after the pair (skew_error rose at %0d)", name, rise));
+  endtask
+
+  // An out-of-range pair judged delta edges after a CLEAR (load 0) or
+  // the load edge of an enable (load 1) takes effect.
+  task automatic exact_cfg_case(bit load, bit armed, int delta);
+    string    name = {load ? "enable" : "CLEAR", armed ? " armed" : " not armed", ", pair ",
+                      placement(delta), " the edge"};
+    bit       error_expected   = armed && delta <= 0;
+    bit       pending_expected = delta > 0;
+    bit       tracking_before;
+    bit       tracking_expected;
+    bit [4:0] skew_before;
+    real      fall;
+    longint   found;
+    longint   judged;
+    longint   event_edge;
+    longint   t;
+    longint   rise;
+    bit [7:0] flags_after;
+    bit       armed_after;
+
+    if (sts_flags[6:1] !== 6'd0) clear_exact();
+    if (!load && sts_flags[0] !== 1'b1) enable_exact();
+    tracking_before   = sts_flags[0];
+    tracking_expected = (load || tracking_before) && !error_expected;
+
+    // the same capture phase two frames apart
+    fall = next_fall(RX, $realtime + 40.0);
+    pair_edge(RX, fall, found);
+    cal_fall[RX].push_back(fall);
+    cal_edge[RX].push_back(found);
+    skew_before = sts_skew;
+    if (armed) queue_pair(RX, fall + FRAME_NS, AHEAD_OUT);
+    queue_pair(RX, fall + 2.0 * FRAME_NS, AHEAD_OUT);
+    judged     = found + 64;
+    event_edge = judged - delta;
+    t          = load ? event_edge - 2 : event_edge - 1;
+    cfg_write_at(C_CTRL, load ? 16'h0001 : 16'h0002, t);
+    if (sts_flags[3] !== 1'b0) error($sformatf("%s: skew_error before the pair", name));
+    if (load && !tracking_before) begin
+      @(negedge clk_core);
+      if (sts_flags[0] !== 1'b1) error($sformatf("%s: tracking 0 after edge %0d", name, cycle));
+    end
+    watch_error(judged + 8, rise);
+
+    if (error_expected && rise != judged + 1)
+      error($sformatf("%s: skew_error rose at edge %0d, expected %0d", name, rise, judged + 1));
+    if (!error_expected && rise >= 0)
+      error($sformatf("%s: skew_error rose at edge %0d, expected none", name, rise));
+    if (sts_flags[0] !== tracking_expected)
+      error($sformatf("%s: tracking %b, expected %b", name, sts_flags[0], tracking_expected));
+    if (sts_skew !== skew_before)
+      error($sformatf("%s: d %0d, expected %0d", name, signed5(sts_skew), signed5(skew_before)));
+    flags_after = sts_flags;
+    if (!error_expected) probe_pending(RX, pending_expected, name, armed_after);
+    $display("exact: %s: judged at %0d (in range at %0d), %s at %0d, skew_error %b tracking %b armed %s",
+             name, judged, found, load ? "load" : "CLEAR", event_edge, flags_after[3], flags_after[0],
+             error_expected ? "-" : armed_after ? "1" : "0");
+    exact_cases++;
+  endtask
+
+  task automatic exact_cfg_cases();
+    hand_begin(RX);
+    for (int load = 0; load < 2; load++)
+      for (int armed = 1; armed >= 0; armed--)
+        for (int delta = -1; delta <= 1; delta++)
+          exact_cfg_case(load[0], armed[0], delta);
+    hand_end();
+  endtask
+
+  // ----------------------------------------------------------------
+  // Resets at exact core edges
+  // ----------------------------------------------------------------
+  bit dir_reset_busy = 1'b0;
+
+  task automatic dir_reset_at(int dir, real t_assert, int length);
+    #(t_assert - $realtime);
+    if (dir == TX) rst_tx_n = 1'b0;
+    else rst_rx_n = 1'b0;
+    model.dir_reset(0, dir, t_assert, t_assert + RCK_EXACT * length, RCK_EXACT);
+    #(RCK_EXACT * length);
+    if (dir == TX) rst_tx_n = 1'b1;
+    else rst_rx_n = 1'b1;
+    dir_reset_busy = 1'b0;
+  endtask
+
+  // Edge after which d reads 0, with d not 0 before it.
+  task automatic watch_clear(longint last, output longint cleared, output longint rise);
+    cleared = -1;
+    rise    = -1;
+    if (sts_skew === 5'd0) error("bench: d is 0 before the reset");
+    while (cycle < last) begin
+      @(negedge clk_core);
+      if (cleared < 0 && sts_skew === 5'd0) cleared = cycle;
+      if (rise < 0 && sts_flags[3] === 1'b1) rise = cycle;
+    end
+  endtask
+
+  task automatic dir_reset_probe(int dir, real t_assert, output longint cleared);
+    longint words_edge = -1;
+    dir_reset_busy = 1'b1;
+    fork
+      dir_reset_at(dir, t_assert, 16);
+    join_none
+    cleared = -1;
+    while ($realtime < t_assert + 30.0) begin
+      @(negedge clk_core);
+      if (words_edge < 0 && (dir == TX ? sts_words_tx : sts_words_rx) === 32'd0) words_edge = cycle;
+      if (cleared < 0 && sts_skew === 5'd0) cleared = cycle;
+      if (cleared >= 0 && sts_flags[0] !== 1'b0) error("tracking after the reset cleared d");
+    end
+    if (cleared < 0) error("bench: the reset did not clear d");
+    $display("exact: %s reset asserted at %.3f ns: d cleared at edge %0d, word counter at %0d",
+             dir == TX ? "transmit" : "receive", t_assert, cleared, words_edge);
+    while (dir_reset_busy) @(negedge clk_core);
+    wait_cycles(60);
+  endtask
+
+  // An out-of-range pair judged delta edges after the edge at which the
+  // core first sees a direction reset.
+  task automatic exact_dir_reset(int dir, real t_probe, longint z_probe, int delta, bit armed);
+    int     second = 1 - dir;
+    string  name   = {dir == TX ? "transmit" : "receive", " reset", armed ? " armed" : " not armed",
+                        ", pair ", placement(delta), " the edge"};
+    bit     error_expected = armed && delta < 0;
+    longint m;
+    real    t_assert;
+    longint z_plan;
+    longint judged;
+    real    fall;
+    longint cleared;
+    longint rise;
+    bit     armed_after;
+
+    if (sts_flags[6:1] !== 6'd0) clear_exact();
+    small_skew(second);
+    if (sts_flags[0] !== 1'b1) enable_exact();
+    m        = longint'($ceil(($realtime + 80.0 - t_probe) / FRAME_NS));
+    t_assert = t_probe + FRAME_NS * m;
+    z_plan   = z_probe + 32 * m;
+    judged   = z_plan + delta;
+    fall     = fall_for_edge(second, judged, $realtime + 48.0);
+    if (fall < 0.0) begin
+      error($sformatf("bench: %s: no capture phase is judged at edge %0d", name, judged));
+      return;
+    end
+    if (armed) queue_pair(second, fall - FRAME_NS, AHEAD_OUT);
+    queue_pair(second, fall, AHEAD_OUT);
+    dir_reset_busy = 1'b1;
+    fork
+      dir_reset_at(dir, t_assert, 16);
+    join_none
+    watch_clear(judged + 8, cleared, rise);
+    while (dir_reset_busy) @(negedge clk_core);
+    wait_cycles(60);
+
+    if (cleared != z_plan)
+      error($sformatf("bench: %s: reset seen at edge %0d, planned %0d", name, cleared, z_plan));
+    if (error_expected && rise != judged + 1)
+      error($sformatf("%s: skew_error rose at edge %0d, expected %0d", name, rise, judged + 1));
+    if (!error_expected && rise >= 0)
+      error($sformatf("%s: skew_error rose at edge %0d, expected none", name, rise));
+    if (sts_flags[3] !== error_expected || sts_flags[0] !== 1'b0 || sts_skew !== 5'd0)
+      error($sformatf("%s: sts_flags %b, d %0d after the reset, expected skew_error %b, untracked, d 0",
+                      name, sts_flags, signed5(sts_skew), error_expected));
+    $display("exact: %s: judged at %0d, reset at %0d, skew_error %b tracking %b d %0d", name, judged,
+             cleared, sts_flags[3], sts_flags[0], signed5(sts_skew));
+    if (error_expected) clear_exact();
+    else probe_pending(second, 1'b0, name, armed_after);
+    exact_cases++;
+  endtask
+
+  task automatic exact_dir_reset_cases(int dir);
+    int     second = 1 - dir;
+    real    t_probe;
+    longint z_probe;
+    bit     found = 1'b0;
+
+    // A reset phase whose edge Z has Z-1, Z and Z+1 among the judgement
+    // edges. Each try asserts the reset one recovered cycle later in the
+    // frame, a quarter cycle after a rising edge.
+    t_probe = $realtime;
+    for (int shift = 0; shift < 4 && !found; shift++) begin
+      small_skew(second);
+      t_probe = next_fall(dir, t_probe + FRAME_NS * $ceil(($realtime + 4.0 - t_probe) / FRAME_NS))
+                - 0.25 * RCK_EXACT + shift * RCK_EXACT;
+      dir_reset_probe(dir, t_probe, z_probe);
+      found = reachable(second, z_probe - 1) && reachable(second, z_probe) &&
+              reachable(second, z_probe + 1);
+    end
+    if (!found) error("bench: no reset phase reaches the judgement edges");
+    for (int delta = -1; delta <= 1; delta++) exact_dir_reset(dir, t_probe, z_probe, delta, 1'b1);
+    exact_dir_reset(dir, t_probe, z_probe, 0, 1'b0);
+  endtask
+
+  // rst_core_n falls after edge assert_edge and is held 80 cycles.
+  task automatic core_reset_at(longint assert_edge, output longint cleared, output longint rise);
+    cleared = -1;
+    rise    = -1;
+    if (sts_skew === 5'd0) error("bench: d is 0 before the reset");
+    while (cycle < assert_edge) @(negedge clk_core);
+    rst_core_n = 1'b0;
+    repeat (80) begin
+      @(negedge clk_core);
+      if (cleared < 0 && sts_skew === 5'd0) cleared = cycle;
+      if (rise < 0 && sts_flags[3] === 1'b1) rise = cycle;
+    end
+    rst_core_n = 1'b1;
+    while (model.core_in_reset) begin
+      @(negedge clk_core);
+      if (rise < 0 && sts_flags[3] === 1'b1) rise = cycle;
+    end
+    wait_cycles(100);
+  endtask
+
+  task automatic exact_core_reset(int latency, int delta, bit armed);
+    string  name = {"core reset", armed ? " armed" : " not armed", ", pair ", placement(delta),
+                    " the edge"};
+    real    fall;
+    longint judged;
+    longint cleared;
+    longint rise;
+    bit     armed_after;
+
+    small_skew(RX);
+    fall = next_fall(RX, $realtime + 56.0);
+    for (int k = 0; k < 25 && table_edge(RX, fall) < 0; k++) fall += RCK_EXACT;
+    judged = table_edge(RX, fall);
+    if (armed) queue_pair(RX, fall - FRAME_NS, AHEAD_OUT);
+    queue_pair(RX, fall, AHEAD_OUT);
+    core_reset_at(judged - delta - latency, cleared, rise);
+
+    if (cleared != judged - delta)
+      error($sformatf("bench: %s: reset seen at edge %0d, planned %0d", name, cleared, judged - delta));
+    if (rise >= 0) error($sformatf("%s: skew_error rose at edge %0d, expected none", name, rise));
+    if (sts_flags[6:0] !== 7'd0 || sts_skew !== 5'd0)
+      error($sformatf("%s: sts_flags %b, d %0d after the reset", name, sts_flags, signed5(sts_skew)));
+    $display("exact: %s: judged at %0d, reset at %0d, skew_error %b tracking %b d %0d", name, judged,
+             cleared, sts_flags[3], sts_flags[0], signed5(sts_skew));
+    probe_pending(RX, 1'b0, name, armed_after);
+    exact_cases++;
+  endtask
+
+  task automatic exact_reset_cases();
+    longint cleared;
+    longint rise;
+    longint assert_edge;
+    int     latency;
+
+    hand_begin(RX);
+    calibrate(RX);
+    exact_dir_reset_cases(TX);
+    queue_pair(TX, next_fall(TX, $realtime + 16.0), AHEAD_NEAR);
+    wait_cycles(40);
+    calibrate(TX);
+    exact_dir_reset_cases(RX);
+
+    // core reset: its edge from the pins, then the pair around it
+    small_skew(RX);
+    assert_edge = cycle + 2;
+    core_reset_at(assert_edge, cleared, rise);
+    latency = int'(cleared - assert_edge);
+    if (rise >= 0) error("core reset: skew_error rose with no pair");
+    $display("exact: core reset asserted after edge %0d: d cleared at edge %0d", assert_edge, cleared);
+    for (int delta = -1; delta <= 1; delta++) exact_core_reset(latency, delta, 1'b1);
+    exact_core_reset(latency, 0, 1'b0);
+    hand_end();
   endtask
 
   // ----------------------------------------------------------------
