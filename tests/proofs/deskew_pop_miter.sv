@@ -17,7 +17,8 @@ module deskew_pop_miter (
   input wire [3:0]  rx_pop_type,
   input wire [15:0] rx_pop_marker,
   input wire        tx_reset_seen,
-  input wire        rx_reset_seen
+  input wire        rx_reset_seen,
+  input wire        pending_clear
 );
 
   wire       tx_pop;
@@ -42,6 +43,7 @@ module deskew_pop_miter (
     .rx_pop_marker (rx_pop_marker),
     .tx_reset_seen (tx_reset_seen),
     .rx_reset_seen (rx_reset_seen),
+    .pending_clear (pending_clear),
     .skew          (skew),
     .skew_error    (skew_error)
   );

@@ -112,7 +112,8 @@ module echo_miter #(
   input wire        tx_pop_valid,
   input wire [3:0]  tx_pop_type,
   input wire [15:0] tx_pop_marker,
-  input wire        tx_reset_seen
+  input wire        tx_reset_seen,
+  input wire        pending_clear
 );
 
   // ----------------------------------------------------------------
@@ -250,6 +251,7 @@ module echo_miter #(
     .rx_pop_type                              (gold_pop_data[71:68]),
     .rx_pop_marker                            (gold_pop_data[43:28]),
     .tx_reset_seen                            (tx_reset_seen),
+    .pending_clear                            (pending_clear),
     .rx_reset_seen                            (gold_reset_seen),
     .skew                                     (gold_skew),
     .skew_error                               (gold_skew_error),
@@ -288,6 +290,7 @@ module echo_miter #(
     .rx_pop_type                              (gold_pop_data[71:68]),
     .rx_pop_marker                            (gold_pop_data[43:28]),
     .tx_reset_seen                            (tx_reset_seen),
+    .pending_clear                            (pending_clear),
     .rx_reset_seen                            (gold_reset_seen),
     .skew                                     (mutant_skew),
     .skew_error                               (mutant_skew_error),
