@@ -25,6 +25,12 @@ way before it was built, by a reader who had the requirements, the change
 plan and the design's documents and RTL. Its findings R12 to R16 are in
 section 3.
 
+The plan of release 1.3 (Specification, section 11.2) was reviewed in one
+round by two readers working apart, with the requirements, the plan and the
+design's documents, RTL, make and CI scripts and run records. Its findings
+R17 to R26 are in section 4, with the rows of the release's new tests (T1 to
+T3).
+
 The current Specification, Interface and Integration Notes include all fixes
 below.
 
@@ -345,3 +351,127 @@ each, and no requirement was relaxed.
        9 gates and one flop at the top, 6 gates and one flop in the
        partition.
      - Gate count and slack of the changed paths in Run 16
+
+
+-----------------------------------
+4 Release 1.3 revision
+-----------------------------------
+
+The findings on the plan of release 1.3 are listed below with their fix and
+the test or run that covers them, followed by the release's new tests. The
+plan was corrected for each, and no requirement was relaxed. A row whose
+run has not yet been made says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 32 20
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - R17
+     - serious
+     - The clear of the lost-event counter was to be fixed at a core edge
+       relative to ``reg_ack``, which rises two to three ``clk_reg``
+       periods after the core acts, so a test keyed to it missed by edges.
+     - Interface, section 9.1, fixes the clearing edge at ``Q+4``, counted
+       from the first core edge that samples the request, and gives
+       ``reg_ack`` as a range.
+     - T3
+   * - R18
+     - serious
+     - The exact-edge cases of an out-of-range pair with ``CLEAR``, an
+       enable or a reset were to be driven as if the bench drove the core
+       side, but a pair is judged behind the Gray synchronizer and a
+       direction reset reaches the core behind its synchronizers.
+     - Each case first finds its edge from the ports at fixed phases and
+       0 ppm, then places the pair at it and one edge either side. The
+       core reset's meeting edge is covered by a proved property.
+     - T2 and ``deskew_reset_wins``
+   * - R19
+     - serious
+     - DRC on every window of a new layout does not fit one session, and
+       seeds drawn on earlier layouts do not carry over.
+     - The release runs over several sessions, and the draws are mapped on
+       the 1.3 layout before seeds are chosen. The README lists the top's
+       DRC as open until all 600 windows are checked.
+     - DRC window record of release 1.3, not yet made
+   * - R20
+     - minor
+     - The README would name release 1.2 buildable from e522172, whose
+       ``make signoff`` failed at the checks.
+     - Release 1.2 is named buildable from 1110ce4.
+     - README
+   * - R21
+     - minor
+     - The top testbench has 11 runs of the 12 allowed, so new runs would
+       fail the bench check.
+     - The new cases go into existing runs, each within its time.
+     - Bench check in CI (Run 17)
+   * - R22
+     - minor
+     - The change-stage trial failed on the throughput goal without the
+       testbench, the move case names release 1.1 positions, and removing
+       the release 1.2 steps would drop the mask list and changed-path
+       slack.
+     - The trial runs the testbench too, the move case is regenerated for
+       release 1.3, and the mask list and changed-path steps stay, pointed
+       at the change stage's output.
+     - Change-stage trial on the 1.3 layouts, not yet made
+   * - R23
+     - minor
+     - The skew target read both as a figure and as a recorded cause, and
+       could be met by moving capture leaves earlier at the cost of hold
+       margin at FF.
+     - One target: at most release 1.0's 66.3 ps (``rck_rx``) and 58.2 ps
+       (``rck_tx``), not by earlier capture leaves. A miss after three
+       different attempts is listed with its cause.
+     - Clock-tree check of release 1.3, not yet made; tree-stage
+       figures in Specification, section 11.2
+   * - R24
+     - minor
+     - "Every functional flop in a chain" contradicted the specification,
+       which keeps synchronizers and reset synchronizers out.
+     - Every flop but those synchronizers is in a chain.
+     - Scan shift check of release 1.3, not yet made
+   * - R25
+     - serious
+     - Removing the release 1.2 steps would break the long run: the
+       hand-off depended on them, ``make signoff`` ran their
+       configurations and CI built their sources.
+     - The hand-off, ``make signoff``, CI and ``make clean`` were
+       repointed to the levels built from RTL in the same step.
+     - ``make -n signoff`` and CI (Run 17); ``make signoff`` of release
+       1.3, not yet made
+   * - R26
+     - serious
+     - The skew fix named release 1.1's own method, which hung the spare
+       flops on the clock roots before the tree.
+     - The spare flops' clock pins are tied low through the tree and then
+       connected to the nearest ungated leaf, tried on the partition
+       through the tree stage with skew and reach measured together.
+     - Specification, section 11.2; Run 17
+   * - T1
+     - test
+     - Partition mutant 18 (the deskew's arrival compare with bit 4 of the
+       receive read pointer stuck at 0) survived the top testbench.
+     - A receive wait of 7 or 8 cycles and credit returns that carry the
+       read pointer through both halves of its range.
+     - ``+test=skew`` of the top testbench (Run 17)
+   * - T2
+     - test
+     - No testbench placed an out-of-range pair at the edge of ``CLEAR``,
+       an enable's load or a reset.
+     - 24 cases, each at the edge found and one edge either side.
+     - ``+test=skew`` and ``+test=reset`` of the partition testbench
+       (Run 17)
+   * - T3
+     - test
+     - No testbench told a clear that drops a loss at its own edge from a
+       clear one edge later.
+     - Losses at ``Q+3``, ``Q+4`` and ``Q+5`` of clears placed by their
+       edge ``Q``.
+     - ``+test=backpressure`` of the top testbench (Run 17)
+

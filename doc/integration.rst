@@ -774,3 +774,24 @@ not test the deskew's pending condition or the register that clears the
 lost-event counter. The hand-off views are rebuilt from the changed layouts
 and their manifest names release 1.2. The top's abstract and the
 partition's abstract keep the pins of release 1.1.
+
+10.5 Release 1.3
+================
+
+Release 1.3 carries the function of release 1.2 in its sources and is laid
+out again from them, so every mask changes. The function, ``ID`` included,
+is that of release 1.2, and the top's ports, pins, pin order and outline and
+the partition abstract's pins and outline are those of release 1.2, placed
+from a frozen pin plan. The integration of release 1.2 therefore stands.
+
+The deskew's pending condition and the register that clears the lost-event
+counter are ordinary flops again and join the scan chains of their clocks,
+one more flop in a ``clk_core`` chain of each partition and of the top. The
+spare flops of the new layout are in no chain, as before. Their clock pins
+are connected to the nearest ungated leaf of their clock after the tree is
+built, so a change that uses one needs no work on the clock tree.
+
+Release 1.3 has not yet been through the release run. Its chain lengths,
+figures and hand-off are given in its run record once that run has been
+made, and until then the hand-off of release 1.2 (commit 1110ce4) is the
+one to integrate.

@@ -885,7 +885,9 @@ changes at it.
 
 Each release is listed below with its changes of function. Release 1.2 is
 a change of the metal and via masks of release 1.1, made on its spare
-cells, and its base layers are those of release 1.1.
+cells, and its base layers are those of release 1.1. Release 1.3 has the
+function of release 1.2 and new masks throughout, with the same ports,
+pins and outline.
 
 =========  ==============================================================  ==============
 Release    Change                                                          Sections
@@ -899,4 +901,7 @@ Release    Change                                                          Secti
            lost-event counter. In 1.1 only a core reset cleared it.
 1.2        The version field of ``ID`` is 2, so ``ID`` reads 0xCF401002.   9.2
            In 1.1 it read 0xCF401001.
+1.3        No change of function, and ``ID`` still reads 0xCF401002.      8.4, 9.1
+           Every mask is new. The core edges of a register access and
+           of the lost-event clear are now given.
 =========  ==============================================================  ==============

@@ -16,9 +16,10 @@ four ports.
 
 The ports, formats, tracking rules and registers are given in the Interface
 document, which is the reference for verification. This document describes
-release 1.2. Its three changes of function were made in metal alone on the
-spare cells of release 1.1, and section 11 describes how. The revisions are
-listed in Interface, section 11.
+release 1.3, which carries the function of release 1.2 in its sources and is
+laid out again from them. Release 1.2 made its three changes of function in
+metal alone on the spare cells of release 1.1. Section 11 describes both
+releases, and the revisions are listed in Interface, section 11.
 
 
 ----------
@@ -517,7 +518,8 @@ events under backpressure. Events arrive at most once per 8 cycles, one port
 at a time, and the merge is a plain AND-OR. The FIFO level that
 ``EVENT_STATUS`` shows counts the FIFO only. The 16-bit lost-event counter
 saturates. Since release 1.2 it is also cleared by ``lost_clear`` from the
-register block, and a loss in the clearing cycle loads 1, so it is counted. The output register drives
+register block, and a loss in the clearing cycle loads 1, so it is counted.
+The output register drives
 ``evt_tdata`` and ``evt_tvalid`` directly, and its data is loaded through a
 clock gate, so ``evt_tready`` reaches one enable pin rather than 64
 multiplexers.
@@ -536,10 +538,10 @@ just as a core reset begins.
 
 A write of ``EVENT_STATUS`` is decoded in its execute cycle and registered
 in ``lost_clear_q``, whose one-cycle pulse clears the lost-event counter at
-the edge at which ``ack_level_q`` rises, well before ``reg_ack``. The
-register is a spare flop at the north edge, and its output crosses the top
-to the event queue. ``ID`` carries the version of the function, which is 2
-since release 1.2.
+the edge at which ``ack_level_q`` rises, edge ``Q+4`` of Interface, section
+9.1, two to three ``clk_reg`` periods before ``reg_ack``. The register's
+output crosses the top to the event queue. ``ID`` carries the version of the
+function, which is 2 since release 1.2.
 
 Writes that reach a partition go out on that partition's configuration bus
 in one core cycle. An enable sends ``CTRL`` 0x0001, a ``PORT_STATUS`` write
@@ -741,7 +743,7 @@ Record receive and detector column, a port  1 x 2             8        ``clk_cor
 Channel between a port's SRAMs              1 x 1             4        ``clk_core``
 Event output at the east edge               1 x 3             3        ``clk_core``
 Register block                              2 x 1             2        ``clk_reg``
-Other logic, outside these regions          4 x 6, 20 flops   5        ``clk_core``
+Other logic, outside these regions          4 x 6, 16 flops   5        ``clk_core``
                                             at least
 ==========================================  ================  =======  ====================
 
@@ -773,13 +775,18 @@ one place can draw on the modules within twice the reach, which is at least
 three modules anywhere: about 39 gates and 6 flops in the partition, and
 more at the top. A change of a few gates and two flops fits in one module.
 
-The spare flops are hung on the roots of their clocks before the tree is
-built, so that the tree builder balances them with the other sinks. A
-change can then use a spare flop without any work on the clock tree, which a
-metal-only change could not do well, since it can neither add a clock buffer
-nor move one. The cost is the clock-pin power of 40 and 44 more sinks, about
-1% of the 4,199 and 4,051 flops of the two levels, and the leakage of the
-idle spares.
+The spare flops are clocked, so that a change can use one without any work
+on the clock tree, which a metal-only change could not do well, since it can
+neither add a clock buffer nor move one. Their clock pins are tied low
+through placement and the building of the tree, which therefore does not see
+them. Once the tree is built, each spare flop is connected to the leaf net
+of the nearest flop on the ungated tree of its clock, so it adds one clock
+pin to a leaf that is already balanced and gets no branch of its own.
+Release 1.1 hung them on the clock roots before the tree was built, and the
+tree builder gave them branches that raised the ``rck_rx`` skew in the
+partition from 66.3 to 75.9 ps (Run 14). The cost is the clock-pin power of
+40 and 44 more sinks, about 1% of the flops of the two levels, and the
+leakage of the idle spares.
 
 The spare flops are not in the scan chains. They hold a constant and drive
 nothing, so scan would test no logic of the product through them, and a
@@ -1195,136 +1202,132 @@ and the open items are kept in the run records, and this document quotes
 only figures that name their run.
 
 -------------------------------
-11 Release 1.2 in metal
+11 Releases 1.2 and 1.3
 -------------------------------
 
-11.1 Method
-===========
+11.1 Release 1.2
+================
 
-Release 1.2 changes three functions of release 1.1 (Interface, section 11)
-without new base layers. The sources in ``rtl/``, ``model/`` and ``tb/``
-stay those of release 1.1, so that the flow still rebuilds its base. The
-change of the RTL, the reference model and both testbenches is the patch
-``eco/rel12/source.patch``, which ``make rel12-source`` applies to a copy
-under ``build/rel12/src``. Synthesis builds the copy again, and that netlist
-is the reference of the equivalence check. The patches
-``eco/rel12/cfm_port.eco`` and ``eco/rel12/cfm_top.eco`` then wire the
-change onto spare cells of the routed release 1.1 levels, and the router
-routes again only the nets whose pins changed (``make rel12``). The
-partition comes first, and the top is changed with the changed partition's
-timing views and merged with its GDS. Each level has a sign-off
-configuration of its own for the change (``signoff/cfm_port_rel12.toml`` and
-``signoff/cfm_top_rel12.toml``), with its own design file over the patched
-copy, the same limits, the release 1.1 layout as the frozen start, and goals
-of no cell added, removed or moved.
+Release 1.2 changed three functions of release 1.1 (Interface, section 11)
+in the metal and via masks alone. Its sources stayed those of release 1.1,
+and the change of the RTL, the reference model and both testbenches was a
+patch, applied to a copy and synthesized again as the reference of the
+equivalence check. Spare-cell patches then wired the change onto the
+routed release 1.1 levels: one flop and six gates of modules
+``spare_core4`` and ``spare_core6`` in the partition, and one flop and nine
+gates of modules ``spare_regs0`` and ``spare_event2`` at the top, with no
+cell added, removed or moved. The patches, the sign-off configurations of
+the change and their description stand in commit 1110ce4, which rebuilds
+release 1.2, and Run 16 records its sign-off.
 
-The gates were counted on the released netlists before the patches were
-written. The RTL change is written so that its synthesized function is that
-of the spare-cell patch, register by register, and the equivalence check
-proves it.
+The change left four weaknesses. The pending condition and the
+lost-event clear were spare flops outside the scan chains. The spare flops
+had joined the recovered clocks' trees, and the ``rck_rx`` skew in the
+partition was 75.9 ps against 66.3 ps in release 1.0. The spares left in
+the event output region lay 65 to 67 um from some flops. The testbench
+could not place a loss at the clearing edge of the lost-event counter, nor
+an out-of-range marker pair at the edge of a ``CLEAR``, an enable or a
+reset.
 
-11.2 Partition
-==============
+11.2 Release 1.3
+================
 
-The pending condition is the plain spare flop of module ``spare_core4``,
-about 5 um from the deskew's error register. Its next state is built from
-nets that the released netlist already has: the residual's valid bit and
-its inverse, the deskew's clear, and the out-of-range term with the clear
-folded in, which fed the error register. The disarm term (``CLEAR`` or the
-enable's load pulse) is one gate in module ``spare_core6`` beside the
-configuration registers. The cells used are listed below.
+Release 1.3 has the function of release 1.2, ``ID`` included, and every
+mask is new. ``rtl/`` is the copy that release 1.2's patch wrote from
+commit e522172, byte for byte, and ``model/`` and ``tb/`` are that copy
+with the tests of section 11.3 added. Both levels are laid out again from
+the RTL with the floorplan of release 1.2. The outline is fixed in each
+level's ``setup.tcl`` and every signal pin stands where release 1.2 has it
+(``flow/<level>/pin_plan.tcl``, written by ``scripts/pin_plan.py`` from the
+routed DEF of release 1.2), so the top's ports and the partition's abstract
+keep their pins and outlines. The partitions and SRAMs are placed by the
+same rules as before.
 
-==============================  ===============================================
-Spare cell                      Function
-==============================  ===============================================
-``spare_core6_and``             ``CLEAR`` and load pulse, both inverted, give
-                                the disarm term, inverted
-``spare_core4_dff``             ``pending_q``
-``spare_core4_nor0``            pending and no clear
-``spare_core4_ao22``            next state: out-of-range term on a valid
-                                residual, else the held state
-``spare_core4_and``             next state gated by the disarm term
-``spare_core4_nand0``,          skew error: out-of-range term and pending,
-``spare_core4_inv0``            into the error register's D pin
-==============================  ===============================================
+The pending condition (``pending_q`` in ``cfm_deskew``) and the lost-event
+clear (``lost_clear_q`` in ``cfm_regs``) are ordinary registers of the RTL
+again, so scan insertion puts them in the chains of their clocks with
+every other flop but the synchronizers (section 8). The spare flops of the
+new layout stay outside the chains.
 
-11.3 Top
-========
+The spare modules are placed as in section 5.3, but their flops no longer
+join the clock trees while these are built. Their clock pins are tied low
+until the tree is built and are then connected to the nearest ungated leaf
+of their clock. The top's remaining logic gets a module for each square of
+at least 16 flops, which keeps the plan's 22 modules with the new
+placement. After the tree, each ungated leaf of a recovered clock that
+arrives more than 8 ps ahead of the domain's median gets one delay stage
+for its flops, because these few pointer and synchronizer flops, not the
+store, set the low end of the skew. The capture flops' own stages are
+unchanged.
 
-The ``EVENT_STATUS`` decode takes two gates in module ``spare_regs0``,
-because the released netlist already holds the local-page write term and
-the read select of address 0x07. The spare scan flop of that module, on
-``clk_core``, registers it as ``lost_clear_q``, and the module's buffer
-drives its inverted output over about 135 um to module ``spare_event2`` at
-the event queue. There the clear joins the counter's own reset terms: an
-AND2 replaces the reset level on the twelve pins of the sixteen bits'
-logic that used it, and a NAND2 replaces the inverted reset level on the
-eight pins of the load select, so that a clear loads 0 into every bit. A
-NAND2, a NOR2 and an AO22 then load 1 into bit 0 when an event is lost at
-the clearing edge.
+The skew of the recovered clocks in the partition was measured at the
+tree stage on one placement of the 1.3 netlist, with the three ways of
+clocking the spare flops below. The figures are the slow corner's with
+parasitics estimated from the placement, from the partition's clock pins.
 
-``ID`` needs one gate. The term that sets bit 0 for index 0 is removed from
-bit 0 by giving its AND4 a repeated input, and a NAND2 of module
-``spare_regs0`` adds that term to bit 1. The cells used are listed below.
+=================================================  ==========  ==========
+Spare flops' clocks                                ``rck_tx``  ``rck_rx``
+=================================================  ==========  ==========
+On the clock roots before the tree (release 1.1)   65.1 ps     58.9 ps
+On the nearest ungated leaf after the tree         51.6 ps     46.0 ps
+As above, with the early ungated leaves delayed    49.4 ps     46.2 ps
+=================================================  ==========  ==========
 
-==============================  ===============================================
-Spare cell                      Function
-==============================  ===============================================
-``spare_regs0_inv0``,           write of ``EVENT_STATUS`` in the execute state
-``spare_regs0_nor0``
-``spare_regs0_sdff``            ``lost_clear_q``
-``spare_regs0_buf``             drives the clear to the event queue
-``spare_regs0_nand0``           index 0 term into bit 1 of the read word
-``spare_event2_and``            counter reset level, with the clear
-``spare_event2_nand0``          counter load select, with the clear
-``spare_event2_nand1``,         loss at the clearing edge into bit 0
-``spare_event2_nor0``,
-``spare_event2_ao22``
-==============================  ===============================================
+The spares' reach was within the plan with each of them. The figures of
+the routed layout are those of the release run.
 
-11.4 Tests
-==========
+11.3 Tests of release 1.3
+=========================
 
-The patch changes the testbenches with the model, from the Interface text
-of release 1.2. The tests that expected release 1.1 and the new cases are
-listed below. Every new case fails on the release 1.1 RTL.
+The tests below were added for release 1.3, inside the existing runs.
+Each was seen to fail on a copy of the RTL with a fault that acts only at
+the edge that it tests, and to pass on the RTL as it stands.
 
 =====================================  ============================================================
-Run                                    Change
+Run                                    Case
 =====================================  ============================================================
-``+test=protocol`` (top)               ``ID`` read against 0xCF401002; the ``EVENT_STATUS`` write
-                                       of 0xFFFFFFFF is now a clear of a count of 0
-``+test=reset_phase`` (top)            the request held across the power-up resets reads
-                                       0xCF401002
-``+test=skew`` (top)                   out-of-range pairs on ports 0 and 3 come in twos, the first
-                                       forgiven with tracking on; on port 1 one out-of-range pair,
-                                       then one disarm (an in-range pair that moves ``d``, one back
-                                       to 0, one with ``|r|`` of 1 or less, ``CLEAR``, an enable, a
-                                       receive reset), then another, with no error after each
-``+test=rules`` (top)                  each stop by a skew error is armed by one pair first
-``+test=backpressure`` (top)           losses counted, reads that do not clear, a write of 0 that
-                                       leaves 0 and the FIFO level, a write of 0xFFFFFFFF, the
-                                       write swept over eight places around a loss every 8 cycles
-                                       (0 or 1 after it, never falling as the loss moves later),
-                                       and a clear at 65535
-``+test=skew`` (partition)             one pair forgiven with ``d`` and tracking unchanged; out, in
-                                       range, out; out, ``|r|`` of 1 or less, out; ``CLEAR`` and
-                                       an enable alone; each reset alone (core, tx, rx); two pairs
-                                       in a row with and without tracking set the error
+``+test=skew`` (top)                   ``d`` set to -8 or -7 so that every receive word waits 7 or
+                                       8 cycles, then twelve credit returns on VC 7, each 4 ns
+                                       behind its frame start after the wait, with idle words that
+                                       carry the receive read pointer through both halves of its
+                                       range. A credit popped on arrival goes before its frame and
+                                       sets the underflow status. Catches the deskew's arrival
+                                       compare with bit 4 of the read pointer stuck at 0.
+``+test=backpressure`` (top)           three ``EVENT_STATUS`` clears whose edge ``Q`` the
+                                       testbench computes from its own clocks (Interface, section
+                                       9.1), with a loss placed at ``Q+3``, ``Q+4`` and ``Q+5``,
+                                       read back as 0, 1 and 1. One low phase of ``clk_reg`` is
+                                       lengthened by one core period where a slot of the other
+                                       parity is needed. Fails on a clear that drops the loss at
+                                       its own edge and on a clear one edge later or earlier.
+``+test=skew`` (partition)             ``CLEAR`` and the load edge of an enable, each with the
+                                       pending condition armed and not armed, and an out-of-range
+                                       pair judged one edge before, at and one edge after that
+                                       edge. The judgement edge is first found from the change of
+                                       ``d`` on an in-range pair with the same capture phase, at
+                                       0 ppm.
+``+test=reset`` (partition)            a transmit, a receive and a core reset, each with the
+                                       condition armed and not armed, and an out-of-range pair
+                                       judged one edge before, at and one edge after the edge at
+                                       which the reset clears ``d``, found from the ports first.
 =====================================  ============================================================
 
-The testbench cannot tell a clear that drops a loss at its own edge from a
-clear one edge later, because the Interface does not fix the core edge of a
-register write. A fault that loads 0 in place of 1 at the clearing edge
-therefore passes every run.
+A core reset is held for at least 80 cycles and clears, at each of them,
+every register that a marker pair touches, so no fault that acts only at
+the edge where a pair meets it can show at the ports. The property
+``deskew_reset_wins`` (``tests/proofs``) covers that edge on the RTL: after
+every edge at which a core or direction reset is in force, ``d``, the
+pending condition and the error event are 0, and after a core reset edge
+``skew_error`` and tracking are 0 too. It is proved by PDR.
 
-11.5 Scan and what stays open
-=============================
+The partition's mutant 6 (the record capture's clock gate enabled while not
+in reset) changes ``rec_data`` only between record pulses and during a core
+reset, which the top never reads, so only the partition's own testbench
+catches it. The same change is top mutant 13, proved equivalent at the top
+(``record_capture``).
 
-The spare flops put to use (``spare_core4_dff`` in each partition and
-``spare_regs0_sdff`` at the top) are not in any scan chain, as section 5.3
-plans, so scan does not test the pending condition or the clear register.
-The chains and their lengths are those of release 1.1. After the change
-the event-output region has fewer spare gates left, so a
-later change near the event queue must reach further (the spare check
-prints the reach of the spares left).
+The tests that release 1.2 changed are those of its patch, listed with
+commit 1110ce4. The ``+test=skew`` run of the top passes with the seed
+that the sign-off uses (5) and stops with a testbench error (a word offered
+late) with seeds 1 to 3, with and without the new case, so the stream
+scheduling of that run depends on its seed.

@@ -49,6 +49,8 @@ without macros or partitions).
    15      Metal-only change trial            cfm_top      ECO        +40.9 (FF)  0            +7.9 (FF)   0          0            30,395 [#top]_
    16      Release 1.2, change in metal       cfm_port     release    +12.3 (FF)  0            +8.8 (FF)   0          0            3,250
    16      Release 1.2, change in metal       cfm_top      release    +40.9 (FF)  0            +7.9 (FF)   0          0            30,395 [#top]_
+   17      Release 1.3 sources, trial layout  cfm_port     GDS        +9.7 (FF)   0            +6.9 (FF)   0          0 [#drc]_    3,273
+   17      Release 1.3 sources, trial layout  cfm_top      GDS        +39.2 (FF)  0            +7.2 (FF)   0          4 [#drc]_    30,330 [#top]_
    ======  =================================  ===========  =========  ==========  ===========  ==========  =========  ===========  ============
 
 .. [#top] The top's figure counts the core's whole cell area, partitions and
@@ -83,7 +85,11 @@ rebuilt release 1.1 and applied the change, all four configurations
 (``cfm_port``, ``cfm_top``, ``cfm_port_rel12``, ``cfm_top_rel12``) passed,
 and ``--release`` passed on both change configurations. Its rows hold the
 change configurations' figures; the area is that of release 1.1, since no
-cell was added.
+cell was added. Run 17 takes release 1.2's function into the sources,
+adds the exact-edge tests and tries the spare flops' new clocking; its
+rows are a trial layout of both levels, with the flow's own slack at its
+final stage, and not a sign-off run. The trial top ended with four router
+markers.
 
 The file runs/signoff.csv is written by the sign-off command's
 ``--record`` option in ``make signoff``, and holds the figures of run 16,
