@@ -29,82 +29,65 @@ runs/.
 
 ## Status
 
-Both levels are signed off, and this is release 1.2: release 1.1 with
-three changes of function (Interface, section 11) made in the metal and
-via masks alone, on the spare cells of release 1.1. `rtl/`, `model/` and
-`tb/` hold the frozen base of release 1.1, and `eco/rel12/` holds the
-change: the patch of the sources and the two spare-cell patches. `make
-signoff` from a clean clone of commit e522172, placed beside the
-checkout that holds the locked limits, rebuilt release 1.1 from RTL to GDS,
-applied the change to both routed levels, and the sign-off command gave
-SIGNOFF PASS for the released configurations (`cfm_port`, `cfm_top`) and
-for the change configurations (`cfm_port_rel12`, `cfm_top_rel12`) with the
-lock compared. Every own check passed on release 1.2, the mask change
-list among them: only metal and via layers differ. On release 1.1 one own
-check could not run in that run, the top's timing views against its routed
-level, because the hand-off now builds release 1.2's views and no step
-built release 1.1's; commit 5aa429d makes `make signoff` build them, and
-`make views-top` and `make checks` then passed in the same clone on the
-same build. `signoff run --release` passed on both change configurations
-(run 16). Release 1.1 stays
-buildable from commit 949607b (run 14) and release 1.0 from 9a3e0c8 (run
-11). signoff/pending is empty.
+The head is release 1.3 in preparation, and it is not signed off. Release
+1.3 carries the function of release 1.2 in its sources and lays both
+levels out again from them (specification, section 11.2). `rtl/` is
+release 1.2's patched copy byte for byte, the testbenches hold the new
+exact-edge tests, and the flow keeps release 1.2's outline and pins and
+clocks the spare flops from the leaves of the finished tree. No `make
+signoff` has run on this head yet: run 17 checked the function at both
+levels (lock, design, testbench, coverage, mutants) and made a trial
+layout, whose top still had four router markers.
 
-The weaknesses below are known and listed in the run records, the
-specification and the integration notes.
+The last signed-off release is 1.2 (run 16). It is built from commit
+1110ce4, whose `make signoff` passes from commit 5aa429d on. Release 1.1
+stays buildable from commit 949607b (run 14) and release 1.0 from 9a3e0c8
+(run 11). signoff/pending is empty, because the head has had no whole
+sign-off run to list misses from.
 
-- DRC runs on a sample of windows in each run. The windows that hold a net
-  rerouted by the change were taken from the difference of the routed nets
-  (`scripts/changed_windows.py`): all 12 of the partition's were checked,
-  and 38 of the top's 63, which include the top's windows over each
-  partition instance. The rest lie mostly over the partitions, which the
-  draws favour least, and none of them was drawn in the 24 draws known on
-  this layout (run 16). No run found a marker beyond the stock rules.
-- The testbench cannot tell a lost-event clear that drops a loss at its own
-  edge from a clear one edge later, because the Interface does not fix the
-  core edge of a register write (specification, section 11.4).
-- The spare flops put to use (one in each partition, one at the top) are
-  not scanned, and the event output region has fewer spare gates left for
-  a later change (specification, section 11).
-- Mutant survivors: 7 and 9 in the partition, 13 and 98 at the top, with
-  the shares caught above the limits. All four are proved equivalent under
-  the documented rules (run 12). Survivors 6 and 18 are caught by the
-  partition's own testbench, which does not count at a release. Survivor
-  18 is new in release 1.2's draw (the deskew's `arriving` compare with
-  bit 4 of the receive read pointer stuck at 0), and no better test of the
-  top's testbench has been written for it yet (run 16).
-- The spare flops joined the recovered clocks' trees, and the `rck_rx`
-  skew inside the partition is 75.9 ps of its 80 ps (run 14, unchanged in
-  run 16).
+The items below are open.
+
+- Release 1.3's layout, `make signoff`, `signoff run --release`, the
+  hashes of the final GDS and DEF, its hand-off and pictures, and the
+  comparison of its LEFs with release 1.2's have not been made.
+- DRC of release 1.3: none of the partition's 66 and the top's 600
+  windows has been checked. The top's DRC stays open until all 600 are.
+- The metal-only change stage has not been tried on the 1.3 layouts, and
+  the move case in tests/cases still names release 1.1 positions.
+- Recovered-clock skew: on the trial layout `rck_rx` is well within
+  release 1.0's 66.3 ps, and `rck_tx` is estimated at about 61.6 ps
+  against release 1.0's 58.2 ps. Three ways of clocking the spare flops
+  and of lifting early leaves were tried (run 17).
+- The trial top layout left four shorts on M5 at each partition's
+  `mir_tx_data[63]` pin (run 17).
+- Partition mutant 6 is caught only by the partition's own testbench,
+  since it changes `rec_data` only where the top never reads it; at the
+  top the same change (mutant 13) is proved equivalent. Survivors 7, 9,
+  13 and 98 are proved equivalent (`make proofs`).
+- The top's `+test=skew` run stops with a testbench error (a word offered
+  late) with seeds 1 to 3; the sign-off uses seed 5, which passes.
 - The top's timing goes through the partition's views and the SRAM's
-  typical-only view, so its figures are estimates. The top's ECO stage
-  repairs the reset paths to the partition pins at 700 ps, and flat timing
-  is the check of them (run 14).
+  typical-only view, so its figures are estimates.
 
-The figures below come from run 16 unless the table names another run.
+## Release 1.3
+
+Release 1.3 is the function of release 1.2 with every mask new and the
+same ports, pins and outlines (Interface, section 11). The new tests are
+listed in the specification, section 11.3: an `EVENT_STATUS` clear placed
+by its core edge `Q` with a loss at `Q+3`, `Q+4` and `Q+5`; a receive wait
+that catches the deskew fault which only the partition's testbench caught
+before; and out-of-range marker pairs judged at the edge of a `CLEAR`, an
+enable's load or a reset and one edge either side. Each was seen to fail on
+a copy of the RTL with a fault at its edge (run 17). The deskew's pending
+condition and the lost-event clear are ordinary flops again, so scan
+insertion puts them in the chains.
 
 ## Release 1.2
 
-Release 1.2 is commit e522172, from which run 16 built and signed off
-both releases. Its changes of function are listed below (Interface,
-section 11).
-
-- A single out-of-range marker pair only arms a pending condition, and
-  `skew_error` is set by the second of two successive ones; an in-range
-  pair, a reset, `CLEAR` or the load of an enable disarm it.
-- A write of any value to `EVENT_STATUS` clears the lost-event counter; a
-  loss at the clearing edge is counted.
-- `ID` reads 0xCF401002.
-
-The change uses one flop and six gates of two spare modules in the
-partition, and one flop and nine gates of two modules at the top. It
-moves one pin of a released cell onto a new net in the partition and 23 at
-the top, and no cell is added, removed or moved
-(specification, section 11; run 16). `make rel12` applies it: the source
-patch to a copy under build/rel12/src, which synthesis builds again as the
-reference of the equivalence check, and then the spare-cell patches to the
-routed release 1.1 levels, the partition first. The hand-off is rebuilt
-from the changed layouts and its manifest names release 1.2.
+Release 1.2 (commit 1110ce4, run 16) changed three functions of release
+1.1 in metal alone, on its spare cells: one out-of-range marker pair is
+forgiven, a write of `EVENT_STATUS` clears the lost-event counter, and `ID`
+reads 0xCF401002 (Interface, section 11).
 
 ## Release 1.1
 
@@ -116,7 +99,8 @@ Its RTL, testbench, constraints and targets are those of release 1.0.
 ## Targets and results
 
 Each target of the specification is listed with the figure measured and
-the run that measured it. Slack is the sign-off command's, with extracted
+the run that measured it. The figures are those of release 1.2, the last
+release signed off, until the release run of 1.3 has been made. Slack is the sign-off command's, with extracted
 parasitics and 5% OCV; the figures of the own checks come from the scripts
 in scripts/ (`make checks`).
 
@@ -139,8 +123,8 @@ in scripts/ (`make checks`).
 | Channels between partitions | <= 12 um | 10.3 um | 02 |
 | Static IR drop | 1.0% partition, 2.0% top | 0.12% (partition), 1.56% (top) | 16 |
 | DRC, LVS | no error beyond a stock block's | 0 beyond stock rules, LVS pass, at both levels of both releases; of the windows that hold a net the change rerouted, all 12 of the partition's and 38 of the top's 63 checked on release 1.2 | 16 |
-| Coverage, lines / branches | >= 90% | 100 / 99.4% (partition), 100 / 99.7% (top), on release 1.2's patched RTL | 16 |
-| Mutants caught, all / control | >= 85% / 70% | 86.7 / 100% (partition at a release, where only the top's testbench counts; 93.3% with the partition's own), 96.7 / 95% (top), on release 1.2 | 16 |
+| Coverage, lines / branches | >= 90% | 100 / 99.4% (partition), 100 / 99.7% (top), on the head's RTL | 17 |
+| Mutants caught, all / control | >= 85% / 70% | 90.0 / 100% (partition at a release, where only the top's testbench counts; 93.3% with the partition's own), 96.7 / 95% (top), on the head's RTL | 17 |
 | Scan shift, one bit per flop | every chain | 29 chains at the top, 6 in the partition, no mismatch | 16 |
 | Size | about 111,000 placed cells | 105,921 placed standard cells (4 x 20,870 + 22,441) and 1,632 spare cells, 107,553 in all, without fill, decap, taps and end caps | 16 |
 | Spare cells | 1% to 2% of each level, within reach of every flop | 1.53% and 1.57%; farthest flop 18.5 um (plan 22 um) and 30.2 um (plan 35 um); 7 spare cells in use in each partition and 10 at the top | 16 |
@@ -160,18 +144,16 @@ and the synthesis, layout, simulation and equivalence tools named in
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutants checks at both levels of release 1.1 and of release 1.2 on its patched copy of the sources, the partition flow through global placement with its equivalence proof and floorplan check, and sign-off's early check at both levels |
+| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutants checks at both levels, the partition flow through global placement with its equivalence proof and floorplan check, and sign-off's early check at both levels |
 | `make layout` | both levels from RTL to GDS |
-| `make handoff` | GDS, LEF, Liberty (partition SS, TT, FF; top SS, FF), netlist, SPEF and the constraints of each mode of both levels of release 1.2 in build/handoff/, with MANIFEST.txt |
+| `make handoff` | GDS, LEF, Liberty (partition SS, TT, FF; top SS, FF), netlist, SPEF and the constraints of each mode of both levels in build/handoff/, with MANIFEST.txt naming release 1.3 |
 | `make checks` | the project's own checks on the final layouts, the timing views' and the spare cells' checks among them |
 | `make checks-faults` | each own check on its bad input, where it must fail |
-| `make proofs` | the equivalence proofs of the surviving mutants (outside CI, about a minute) |
+| `make proofs` | the equivalence proofs of the surviving mutants and the deskew's reset property (outside CI, about two minutes) |
 | `make model` | the two protocol models (outside CI, about five minutes) |
-| `make rel12` | release 1.2: the patched copy of the sources in build/rel12/src, its synthesis, and the change in metal of both routed release 1.1 levels into build/rel12, judged by `signoff run signoff/<level>_rel12.toml` |
-| `make checks-rel12` | the own checks on the release 1.2 layouts and the mask change list |
-| `make metal-eco` | a metal-only change on the spare cells of both routed levels, from the patches in eco/ (`PORT_PATCH`, `TOP_PATCH`), into build/metal_eco (`METAL_ECO`), judged by `signoff run signoff/<level>_eco.toml` |
+| `make metal-eco` | a metal-only change on the spare cells of both routed levels, from the patches in eco/ (`PORT_PATCH`, `TOP_PATCH`), into build/metal_eco (`METAL_ECO`), judged by `signoff run signoff/<level>_eco.toml`; `make check-masks` and `make changed-paths` then list the masks it changes and the slack through the nets it rerouted |
 | `make images` | the layout pictures in doc/images, the spare cells' among them |
-| `make signoff` | a clean rebuild of release 1.1 and of the release 1.2 change, a whole sign-off run of each level of both releases that renews runs/signoff.csv, then the own checks of both (about an hour and three quarters at 8 threads) |
+| `make signoff` | a clean rebuild of both levels from RTL to GDS and the hand-off, a whole sign-off run of the partition and then of the top that renews runs/signoff.csv, then the own checks |
 
 build/ may be a link to a folder elsewhere; everything in it is rebuilt
 from the committed files.
