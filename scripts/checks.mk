@@ -3,7 +3,7 @@
 # Design checks beyond sign-off, and their failure runs
 # ----------------------------------------------------------------
 
-.PHONY: checks checks-faults check-masks changed-paths check-flat-timing check-clock-tree check-utilization \
+.PHONY: checks checks-faults check-masks compare-abstracts changed-paths check-flat-timing check-clock-tree check-utilization \
         check-gray check-latency check-slvt check-xprop check-scan-shift check-models check-spares
 
 # ----------------------------------------------------------------
@@ -202,6 +202,16 @@ check-masks:
 	 $(MASK_CHANGES) --old $(TOP)/final.gds --new $(ECO_TOP)/final.gds --top cfm_top \
 	  > $(CHANGE_CHECKS)/masks/cfm_top.log 2>&1; top_status=$$?; cat $(CHANGE_CHECKS)/masks/cfm_top.log; \
 	 [ $$status -eq 0 ] && [ $$top_status -eq 0 ]
+
+# Outline and pins of each level's abstract in the hand-off against those
+# of an earlier hand-off (OLD_HANDOFF, such as release 1.2's, built from
+# its own commit).
+compare-abstracts:
+	@test -n "$(OLD_HANDOFF)" || { echo "compare-abstracts: set OLD_HANDOFF to an earlier build/handoff"; exit 1; }
+	@status=0; for level in cfm_port cfm_top; do \
+	   python3 scripts/compare_lef_pins.py --old $(OLD_HANDOFF)/$$level/$$level.lef \
+	     --new $(HANDOFF)/$$level/$$level.lef --macro $$level || status=1; \
+	 done; exit $$status
 
 # Each level's Liberty views at SS and FF against the routed level
 # that they stand for, timed with its own parasitics.
