@@ -172,9 +172,28 @@ leaves whose latest flop arrived more than 8 ps ahead of the median, gave
 setup at SS, +9.7 ps at FF and +6.9 ps hold at FF, and its spare check
 passed. The trial top reached +65.0 and +39.2 ps setup and +7.2 ps hold,
 but detailed routing left four shorts on M5, one at each partition's
-``mir_tx_data[63]`` pin, where the router climbed to M5 and M6 to reach a
-pin that the abstract's M4 obstruction surrounds. These figures are of a
-trial, not of the release.
+``mir_tx_data[63]`` pin.
+
+.. code-block:: text
+
+   violation type: Short
+           srcs: net:net5986 inst:u_port3
+           bbox = (7.2000, 65.4610) - (7.2240, 65.5450) on Layer M5
+
+The router reached the pin through M5 and M6 and dropped back through M5
+inside the partition's M5 obstruction. The abstract keeps real shapes in a
+1 um band along the edges, and there an M4 obstruction (0 to 1 um, 38.496
+to 42.936 um) ran over 46 west pins on their own layer. Release 1.1's
+abstract had the same rectangle, and its top happened to reach the pin
+along M4. The views step now cuts every obstruction on a signal pin's
+layer that meets an edge pin back to 0.2 um from the edge (two on the west
+edge and eight on the east). With that abstract the trial top routed with
+no marker, at +56.1 and +35.4 ps setup and +6.9 ps hold (flow figures).
+``make compare-abstracts`` (``scripts/compare_lef_pins.py``) found the
+trial's partition abstract and top abstract equal to release 1.2's
+hand-off in outline and in all 366 and 875 pins; a copy with one pin moved
+by two tracks failed it. These figures are of a trial, not of the
+release.
 
 4. Not done in this run
 =======================
@@ -182,5 +201,5 @@ trial, not of the release.
 The release layout of 1.3, ``make signoff``, ``--release``, the hashes of
 the final GDS and DEF, the DRC windows of the new layout (none of 66 and
 600 checked), the change-stage trial with its regenerated move case and
-the hand-off of release 1.3 were not run. The pictures and the comparison
-of the two hand-offs' LEFs wait for that layout.
+the hand-off of release 1.3 were not part of this run. The pictures wait
+for the release layout.

@@ -37,7 +37,7 @@ exact-edge tests, and the flow keeps release 1.2's outline and pins and
 clocks the spare flops from the leaves of the finished tree. No `make
 signoff` has run on this head yet: run 17 checked the function at both
 levels (lock, design, testbench, coverage, mutants) and made a trial
-layout, whose top still had four router markers.
+layout of both levels.
 
 The last signed-off release is 1.2 (run 16). It is built from commit
 1110ce4, whose `make signoff` passes from commit 5aa429d on. Release 1.1
@@ -58,8 +58,6 @@ The items below are open.
   release 1.0's 66.3 ps, and `rck_tx` is estimated at about 61.6 ps
   against release 1.0's 58.2 ps. Three ways of clocking the spare flops
   and of lifting early leaves were tried (run 17).
-- The trial top layout left four shorts on M5 at each partition's
-  `mir_tx_data[63]` pin (run 17).
 - Partition mutant 6 is caught only by the partition's own testbench,
   since it changes `rec_data` only where the top never reads it; at the
   top the same change (mutant 13) is proved equivalent. Survivors 7, 9,
