@@ -1241,7 +1241,10 @@ level's ``setup.tcl`` and every signal pin stands where release 1.2 has it
 (``flow/<level>/pin_plan.tcl``, written by ``scripts/pin_plan.py`` from the
 routed DEF of release 1.2), so the top's ports and the partition's abstract
 keep their pins and outlines. The partitions and SRAMs are placed by the
-same rules as before.
+same rules as before. The partition's abstract now cuts its obstructions
+on a signal pin's layer back to 0.2 um from the edge pins, because with the
+new layout the top's router reached one west pin of each partition through
+the partition's M5 obstruction.
 
 The pending condition (``pending_q`` in ``cfm_deskew``) and the lost-event
 clear (``lost_clear_q`` in ``cfm_regs``) are ordinary registers of the RTL
