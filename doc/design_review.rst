@@ -397,7 +397,8 @@ run has not yet been made says so.
      - The release runs over several sessions, and the draws are mapped on
        the 1.3 layout before seeds are chosen. The README lists the top's
        DRC as open until all 600 windows are checked.
-     - DRC window record of release 1.3, not yet made
+     - DRC window record of release 1.3: 36 of 66 and 120 of 600 so far
+       (Run 18)
    * - R20
      - minor
      - The README would name release 1.2 buildable from e522172, whose
@@ -428,14 +429,14 @@ run has not yet been made says so.
      - One target: at most release 1.0's 66.3 ps (``rck_rx``) and 58.2 ps
        (``rck_tx``), not by earlier capture leaves. A miss after three
        different attempts is listed with its cause.
-     - Clock-tree check of release 1.3, not yet made; tree-stage
-       figures in Specification, section 11.2
+     - Clock-tree check of release 1.3 (Run 18): 55.4 ps ``rck_rx``,
+       61.1 ps ``rck_tx``, the latter a listed miss after three attempts
    * - R24
      - minor
      - "Every functional flop in a chain" contradicted the specification,
        which keeps synchronizers and reset synchronizers out.
      - Every flop but those synchronizers is in a chain.
-     - Scan shift check of release 1.3, not yet made
+     - Scan shift check of release 1.3 (Run 18)
    * - R25
      - serious
      - Removing the release 1.2 steps would break the long run: the
@@ -444,7 +445,7 @@ run has not yet been made says so.
      - The hand-off, ``make signoff``, CI and ``make clean`` were
        repointed to the levels built from RTL in the same step.
      - ``make -n signoff`` and CI (Run 17); ``make signoff`` of release
-       1.3, not yet made
+       1.3 (Run 18)
    * - R26
      - serious
      - The skew fix named release 1.1's own method, which hung the spare
@@ -452,7 +453,7 @@ run has not yet been made says so.
      - The spare flops' clock pins are tied low through the tree and then
        connected to the nearest ungated leaf, tried on the partition
        through the tree stage with skew and reach measured together.
-     - Specification, section 11.2; Run 17
+     - Specification, section 11.2; Runs 17 and 18
    * - T1
      - test
      - Partition mutant 18 (the deskew's arrival compare with bit 4 of the

@@ -785,13 +785,26 @@ the partition abstract's pins and outline are those of release 1.2, placed
 from a frozen pin plan. The integration of release 1.2 therefore stands.
 
 The deskew's pending condition and the register that clears the lost-event
-counter are ordinary flops again and join the scan chains of their clocks,
-one more flop in a ``clk_core`` chain of each partition and of the top. The
-spare flops of the new layout are in no chain, as before. Their clock pins
-are connected to the nearest ungated leaf of their clock after the tree is
-built, so a change that uses one needs no work on the clock tree.
+counter are ordinary flops again and join the scan chains of their clocks.
+The chains are listed below with their lengths in release 1.3 (Run 18).
+Each recovered-clock chain has one lockup latch, which is not counted.
 
-Release 1.3 has not yet been through the release run. Its chain lengths,
-figures and hand-off are given in its run record once that run has been
-made, and until then the hand-off of release 1.2 (commit 1110ce4) is the
-one to integrate.
+============  =====================================  =====================================
+Level         Chains                                 Flops
+============  =====================================  =====================================
+``cfm_port``  ``rck_tx``, ``rck_rx``, 4 ``clk_core``  628, 764, 676, 676, 676, 677
+``cfm_top``   4 ``clk_core``, ``clk_reg``            977, 978, 977, 978, 68
+============  =====================================  =====================================
+
+The spare flops of the new layout are in no chain, as before. Their clock
+pins are connected to the nearest ungated leaf of their clock after the
+tree is built, so a change that uses one needs no work on the clock tree.
+The spare plan is that of section 5.3 of the specification: 20 modules in
+each partition and 22 at the top, every flop within 22 um and 35 um of a
+spare of each kind, and the event output region within the plan again.
+
+The hand-off of release 1.3 (``make handoff``) is built from these layouts,
+and its manifest names release 1.3. Its abstracts equal those of release
+1.2 in outline and pins (``make compare-abstracts``, Run 18). The
+recovered-clock skew inside the partition is 61.1 ps (``rck_tx``) and
+55.4 ps (``rck_rx``) at SS, within the 80 ps budget.

@@ -1276,8 +1276,15 @@ On the nearest ungated leaf after the tree         51.6 ps     46.0 ps
 As above, with the early ungated leaves delayed    49.4 ps     46.2 ps
 =================================================  ==========  ==========
 
-The spares' reach was within the plan with each of them. The figures of
-the routed layout are those of the release run.
+The spares' reach was within the plan with each of them. On the routed
+layout of release 1.3 the skew is 61.1 ps on ``rck_tx`` and 55.4 ps on
+``rck_rx`` (Run 18), against 58.2 and 66.3 ps in release 1.0 and 70.3 and
+75.9 ps in release 1.2. ``rck_tx`` thus stays 2.9 ps above release 1.0's
+figure after three attempts: the two ways of the table and a delay stage on
+every early leaf, gated ones too, which gave more skew on the partition
+alone (55.8 against 53.0 ps, Run 17) and was dropped. Its high end is the capture flops' delay
+stage, which was left as it is, and its low end an early gated store
+leaf.
 
 11.3 Tests of release 1.3
 =========================

@@ -51,6 +51,8 @@ without macros or partitions).
    16      Release 1.2, change in metal       cfm_top      release    +40.9 (FF)  0            +7.9 (FF)   0          0            30,395 [#top]_
    17      Release 1.3 sources, trial layout  cfm_port     GDS        +9.7 (FF)   0            +6.9 (FF)   0          0 [#drc]_    3,273
    17      Release 1.3 sources, trial layout  cfm_top      GDS        +39.2 (FF)  0            +7.2 (FF)   0          4 [#drc]_    30,330 [#top]_
+   18      Release 1.3, make signoff          cfm_port     release    +11.2 (FF)  0            +7.2 (FF)   0          0            3,251
+   18      Release 1.3, make signoff          cfm_top      release    +35.5 (FF)  0            +6.0 (FF)   0          0            30,353 [#top]_
    ======  =================================  ===========  =========  ==========  ===========  ==========  =========  ===========  ============
 
 .. [#top] The top's figure counts the core's whole cell area, partitions and
@@ -89,8 +91,10 @@ cell was added. Run 17 takes release 1.2's function into the sources,
 adds the exact-edge tests and tries the spare flops' new clocking; its
 rows are a trial layout of both levels, with the flow's own slack at its
 final stage, and not a sign-off run. The trial top ended with four router
-markers.
+markers. Run 18 is release 1.3, laid out again from RTL: ``make signoff``
+from a clean clone beside the locked limits and ``--release`` passed at
+both levels, and runs/signoff.csv holds its figures.
 
 The file runs/signoff.csv is written by the sign-off command's
-``--record`` option in ``make signoff``, and holds the figures of run 16,
+``--record`` option in ``make signoff``, and holds the figures of run 18,
 which later whole runs are compared with.

@@ -29,35 +29,31 @@ runs/.
 
 ## Status
 
-The head is release 1.3 in preparation, and it is not signed off. Release
-1.3 carries the function of release 1.2 in its sources and lays both
-levels out again from them (specification, section 11.2). `rtl/` is
-release 1.2's patched copy byte for byte, the testbenches hold the new
-exact-edge tests, and the flow keeps release 1.2's outline and pins and
-clocks the spare flops from the leaves of the finished tree. No `make
-signoff` has run on this head yet: run 17 checked the function at both
-levels (lock, design, testbench, coverage, mutants) and made a trial
-layout of both levels.
+Both levels are signed off, and this is release 1.3: the function of
+release 1.2, carried in the sources and laid out again from them, with
+every mask new and the ports, pins and outlines of release 1.2
+(specification, section 11.2). `make signoff` from a clean clone of commit
+582f378, placed beside the checkout that holds the locked limits, rebuilt
+both levels from RTL to GDS and the hand-off, and the sign-off command gave
+SIGNOFF PASS for `cfm_port` and `cfm_top` with the lock compared. Every own
+check passed, and `signoff run --release` passed on both levels (run 18).
+Release 1.2 stays buildable from commit 1110ce4, whose `make signoff`
+passes from commit 5aa429d on (run 16), release 1.1 from 949607b (run 14)
+and release 1.0 from 9a3e0c8 (run 11). signoff/pending is empty.
 
-The last signed-off release is 1.2 (run 16). It is built from commit
-1110ce4, whose `make signoff` passes from commit 5aa429d on. Release 1.1
-stays buildable from commit 949607b (run 14) and release 1.0 from 9a3e0c8
-(run 11). signoff/pending is empty, because the head has had no whole
-sign-off run to list misses from.
+The items below are open, and the run records, the specification and the
+integration notes list them too.
 
-The items below are open.
-
-- Release 1.3's layout, `make signoff`, `signoff run --release`, the
-  hashes of the final GDS and DEF, its hand-off and pictures, and the
-  comparison of its LEFs with release 1.2's have not been made.
-- DRC of release 1.3: none of the partition's 66 and the top's 600
-  windows has been checked. The top's DRC stays open until all 600 are.
+- DRC runs on a sample of windows in each run. On the layout of release
+  1.3, 36 of the partition's 66 windows and 120 of the top's 600 have been
+  checked, with no marker beyond the stock rules (run 18). The top's DRC
+  stays open until all 600 are checked.
 - The metal-only change stage has not been tried on the 1.3 layouts, and
   the move case in tests/cases still names release 1.1 positions.
-- Recovered-clock skew: on the trial layout `rck_rx` is well within
-  release 1.0's 66.3 ps, and `rck_tx` is estimated at about 61.6 ps
-  against release 1.0's 58.2 ps. Three ways of clocking the spare flops
-  and of lifting early leaves were tried (run 17).
+- Recovered-clock skew in the partition: 55.4 ps on `rck_rx`, within
+  release 1.0's 66.3 ps, and 61.1 ps on `rck_tx`, 2.9 ps above release
+  1.0's 58.2 ps after three attempts; both within the 80 ps limit and
+  below release 1.2's 70.3 and 75.9 ps (run 18).
 - Partition mutant 6 is caught only by the partition's own testbench,
   since it changes `rec_data` only where the top never reads it; at the
   top the same change (mutant 13) is proved equivalent. Survivors 7, 9,
@@ -97,35 +93,34 @@ Its RTL, testbench, constraints and targets are those of release 1.0.
 ## Targets and results
 
 Each target of the specification is listed with the figure measured and
-the run that measured it. The figures are those of release 1.2, the last
-release signed off, until the release run of 1.3 has been made. Slack is the sign-off command's, with extracted
+the run that measured it. Slack is the sign-off command's, with extracted
 parasitics and 5% OCV; the figures of the own checks come from the scripts
 in scripts/ (`make checks`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, clk_core, 1.0 GHz | setup slack >= 0 at SS and FF | +48.1 / +12.3 ps (partition), +75.2 / +40.9 ps (top) | 16 |
-| Hold at FF | >= 0 | +8.8 ps (partition), +7.9 ps (top) | 16 |
-| Flat timing across the hierarchy | >= 0 | setup +37.6 ps (SS), +40.8 ps (FF); hold +7.6 ps (FF) | 16 |
-| Throughput | >= 1.0 accepted word per cycle | 1.0000 | 16 |
-| Event latency | equal for all ports, <= 12 cycles | 11 on every port | 16 |
-| Gray-bus spread, SS / FF | <= 150 ps | 36.9 / 16.4 ps | 16 |
-| Gray-bus delay, SS / FF | <= 800 ps | 166.4 / 75.3 ps | 16 |
-| clk_core insertion from the top pin | <= 595 ps | 431.1 ps (SS) | 16 |
-| Recovered-clock insertion from the top pin | <= 350 ps | 260.5 ps (SS) | 16 |
-| Skew within a partition, per domain | <= 80 ps | 75.9 ps (rck_rx, SS) | 16 |
-| clk_core skew across the hierarchy | <= 100 ps | 50.4 ps (SS), 36.0 ps (FF) | 16 |
-| SLVT share | <= 28% of instances | 8.8% (10.1% partition, 3.9% top) | 16 |
-| Starting utilization | 58% partition, 52% top | 58.3%, 52.0% | 02 |
-| Outline | <= 5,400 um2 partition, <= 58,300 um2 top | 5,341.2 um2, 57,730 um2 | 16 |
-| Channels between partitions | <= 12 um | 10.3 um | 02 |
-| Static IR drop | 1.0% partition, 2.0% top | 0.12% (partition), 1.56% (top) | 16 |
-| DRC, LVS | no error beyond a stock block's | 0 beyond stock rules, LVS pass, at both levels of both releases; of the windows that hold a net the change rerouted, all 12 of the partition's and 38 of the top's 63 checked on release 1.2 | 16 |
+| Clock, clk_core, 1.0 GHz | setup slack >= 0 at SS and FF | +72.8 / +11.2 ps (partition), +65.2 / +35.5 ps (top) | 18 |
+| Hold at FF | >= 0 | +7.2 ps (partition), +6.0 ps (top) | 18 |
+| Flat timing across the hierarchy | >= 0 | setup +56.1 ps (SS), +36.1 ps (FF); hold +6.9 ps (FF) | 18 |
+| Throughput | >= 1.0 accepted word per cycle | 1.0000 | 18 |
+| Event latency | equal for all ports, <= 12 cycles | 11 on every port | 18 |
+| Gray-bus spread, SS / FF | <= 150 ps | 36.7 / 17.7 ps | 18 |
+| Gray-bus delay, SS / FF | <= 800 ps | 167.2 / 75.1 ps | 18 |
+| clk_core insertion from the top pin | <= 595 ps | 418.1 ps (SS) | 18 |
+| Recovered-clock insertion from the top pin | <= 350 ps | 271.2 ps (SS) | 18 |
+| Skew within a partition, per domain | <= 80 ps | 61.1 ps (rck_tx, SS), 55.4 ps (rck_rx, SS) | 18 |
+| clk_core skew across the hierarchy | <= 100 ps | 54.6 ps (SS), 47.1 ps (FF) | 18 |
+| SLVT share | <= 28% of instances | 10.9% (12.7% partition, 4.4% top) | 18 |
+| Starting utilization | 58% partition, 52% top | 58.2%, 52.0% | 18 |
+| Outline | <= 5,400 um2 partition, <= 58,300 um2 top | 5,341.2 um2, 57,730 um2 | 18 |
+| Channels between partitions | <= 12 um | 10.8 um | 18 |
+| Static IR drop | 1.0% partition, 2.0% top | 0.13% (partition), 1.56% (top) | 18 |
+| DRC, LVS | no error beyond a stock block's | 0 beyond stock rules, LVS pass, at both levels; 36 of 66 partition windows and 120 of 600 top windows checked | 18 |
 | Coverage, lines / branches | >= 90% | 100 / 99.4% (partition), 100 / 99.7% (top), on the head's RTL | 17 |
 | Mutants caught, all / control | >= 85% / 70% | 90.0 / 100% (partition at a release, where only the top's testbench counts; 93.3% with the partition's own), 96.7 / 95% (top), on the head's RTL | 17 |
-| Scan shift, one bit per flop | every chain | 29 chains at the top, 6 in the partition, no mismatch | 16 |
-| Size | about 111,000 placed cells | 105,921 placed standard cells (4 x 20,870 + 22,441) and 1,632 spare cells, 107,553 in all, without fill, decap, taps and end caps | 16 |
-| Spare cells | 1% to 2% of each level, within reach of every flop | 1.53% and 1.57%; farthest flop 18.5 um (plan 22 um) and 30.2 um (plan 35 um); 7 spare cells in use in each partition and 10 at the top | 16 |
+| Scan shift, one bit per flop | every chain | 29 chains at the top, 6 in the partition, no mismatch; every flop but the synchronizers in a chain | 18 |
+| Size | about 111,000 placed cells | 105,148 placed standard cells (4 x 20,787 + 22,000) and 1,632 spare cells, 106,780 in all, without fill, decap, taps and end caps | 18 |
+| Spare cells | 1% to 2% of each level, within reach of every flop | 1.54% and 1.60%; farthest flop 18.3 um (plan 22 um) and 30.6 um (plan 35 um); none in use | 18 |
 
 The top's slack is timed through the partition's timing views, and its
 paths into the SRAMs rest on the SRAM's typical-only view, so the top's
