@@ -8,8 +8,8 @@
 # setup slack. The function does not change.
 net     eco_trial_a
 net     eco_trial_b
-connect spare_regs0_inv0             A  _10242_
-connect spare_regs0_inv0             Y  eco_trial_a
-connect spare_regs0_inv1             A  eco_trial_a
-connect spare_regs0_inv1             Y  eco_trial_b
+connect spare_regs0_inv0               A  _10221_
+connect spare_regs0_inv0               Y  eco_trial_a
+connect spare_regs0_inv1               A  eco_trial_a
+connect spare_regs0_inv1               Y  eco_trial_b
 connect u_regs.hold_write_q$_DFFE_PP_  D  eco_trial_b
