@@ -600,8 +600,8 @@ handed off are kept as ``runs/reports/release-gray-bus.txt`` and
 ``runs/reports/release-latency.txt``. The first gives the spread and delay
 of each of the 16 pointer buses at SS and FF, and the second the register
 stages from the elastic-buffer read to the event output of each port (11 on
-every port in runs 08 to 14). Both come from the build of release 1.1
-(run 14).
+every port in runs 08 to 18). Both come from the build of release 1.3
+(run 18).
 
 9.3 Limits of the design
 ========================
