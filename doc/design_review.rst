@@ -420,7 +420,7 @@ run has not yet been made says so.
      - The trial runs the testbench too, the move case is regenerated for
        release 1.3, and the mask list and changed-path steps stay, pointed
        at the change stage's output.
-     - Change-stage trial on the 1.3 layouts, not yet made
+     - Change-stage trial on the 1.3 layouts (Run 19)
    * - R23
      - minor
      - The skew target read both as a figure and as a recorded cause, and

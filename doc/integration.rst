@@ -736,13 +736,17 @@ configurations compare against the release's synthesis.
 
 The trial patches in ``eco/`` put the inverter pair of one spare module into
 one net of each level, in the partition ahead of the D input of
-``u_vc_track.tick_q`` and at the top ahead of ``u_regs.hold_write_q``. Each
-reroutes four nets (the net, the two new nets and the module's tie net) in
-about 12 s and moves no cell (run 15). Both patched levels pass the frozen,
-equivalence, DRC, LVS and timing checks of their configurations, with the
-release's worst slacks unchanged. A patch that also moves one spare buffer
-(``tests/cases/cfm_port.move.eco``) fails the frozen check on its base
-layers and placement.
+``u_vc_track.tick_q`` (module ``spare_core11``, the nearest) and at the top
+ahead of ``u_regs.hold_write_q`` (module ``spare_regs0``). On the layouts of
+release 1.3 each reroutes four nets (the net, the two new nets and the
+module's tie net) in about 25 s and moves no cell, and the pair costs 39 ps
+of setup at the partition and 33 ps at the top on paths with 434 ps and
+4.7 ns to spare (run 19). Both patched levels pass the frozen,
+equivalence, DRC, LVS, timing, testbench and goal checks of their
+configurations with the release's worst slacks unchanged. A patch that also
+moves one spare buffer (``tests/cases/cfm_port.move.eco``) is refused by
+make and fails the frozen check on its base layers and placement. The
+trials of release 1.1 are recorded in run 15.
 
 10.4 Release 1.2
 ================

@@ -53,6 +53,8 @@ without macros or partitions).
    17      Release 1.3 sources, trial layout  cfm_top      GDS        +39.2 (FF)  0            +7.2 (FF)   0          4 [#drc]_    30,330 [#top]_
    18      Release 1.3, make signoff          cfm_port     release    +11.2 (FF)  0            +7.2 (FF)   0          0            3,251
    18      Release 1.3, make signoff          cfm_top      release    +35.5 (FF)  0            +6.0 (FF)   0          0            30,353 [#top]_
+   19      Change-stage trial, release 1.3    cfm_port     ECO        +11.2 (FF)  0            +7.2 (FF)   0          0            3,251
+   19      Change-stage trial, release 1.3    cfm_top      ECO        +35.5 (FF)  0            +6.0 (FF)   0          0            30,353 [#top]_
    ======  =================================  ===========  =========  ==========  ===========  ==========  =========  ===========  ============
 
 .. [#top] The top's figure counts the core's whole cell area, partitions and
@@ -93,7 +95,10 @@ rows are a trial layout of both levels, with the flow's own slack at its
 final stage, and not a sign-off run. The trial top ended with four router
 markers. Run 18 is release 1.3, laid out again from RTL: ``make signoff``
 from a clean clone beside the locked limits and ``--release`` passed at
-both levels, and runs/signoff.csv holds its figures.
+both levels, and runs/signoff.csv holds its figures. Run 19 tried the
+metal-only change stage on the layouts of release 1.3, with the testbench
+in each change's sign-off and the move case regenerated; the area is
+unchanged, since no cell was added.
 
 The file runs/signoff.csv is written by the sign-off command's
 ``--record`` option in ``make signoff``, and holds the figures of run 18,

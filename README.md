@@ -48,8 +48,6 @@ integration notes list them too.
   1.3, 36 of the partition's 66 windows and 120 of the top's 600 have been
   checked, with no marker beyond the stock rules (run 18). The top's DRC
   stays open until all 600 are checked.
-- The metal-only change stage has not been tried on the 1.3 layouts, and
-  the move case in tests/cases still names release 1.1 positions.
 - Recovered-clock skew in the partition: 55.4 ps on `rck_rx`, within
   release 1.0's 66.3 ps, and 61.1 ps on `rck_tx`, 2.9 ps above release
   1.0's 58.2 ps after three attempts; both within the 80 ps limit and
@@ -87,7 +85,11 @@ reads 0xCF401002 (Interface, section 11).
 
 Release 1.1 (commit 949607b, run 14) added spare cells to both levels (20
 modules of 16 cells in the partition and 22 at the top), the spare check,
-the metal-only change stage (`make metal-eco`) and its trial (run 15).
+the metal-only change stage (`make metal-eco`) and its trial (run 15). The
+stage was tried again on the layouts of release 1.3, and both changed
+levels passed the frozen, equivalence, DRC, LVS, timing, testbench and goal
+checks of their change configurations, while a patch that moves one cell
+failed them (run 19).
 Its RTL, testbench, constraints and targets are those of release 1.0.
 
 ## Targets and results
