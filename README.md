@@ -72,7 +72,10 @@ before; and out-of-range marker pairs judged at the edge of a `CLEAR`, an
 enable's load or a reset and one edge either side. Each was seen to fail on
 a copy of the RTL with a fault at its edge (run 17). The deskew's pending
 condition and the lost-event clear are ordinary flops again, so scan
-insertion puts them in the chains.
+insertion puts them in the chains. The metal-only change stage was tried
+on the layouts of release 1.3: both changed levels passed the frozen,
+equivalence, DRC, LVS, timing, testbench and goal checks of their change
+configurations, and a patch that moves one cell failed them (run 19).
 
 ## Release 1.2
 
@@ -85,11 +88,7 @@ reads 0xCF401002 (Interface, section 11).
 
 Release 1.1 (commit 949607b, run 14) added spare cells to both levels (20
 modules of 16 cells in the partition and 22 at the top), the spare check,
-the metal-only change stage (`make metal-eco`) and its trial (run 15). The
-stage was tried again on the layouts of release 1.3, and both changed
-levels passed the frozen, equivalence, DRC, LVS, timing, testbench and goal
-checks of their change configurations, while a patch that moves one cell
-failed them (run 19).
+the metal-only change stage (`make metal-eco`) and its trial (run 15).
 Its RTL, testbench, constraints and targets are those of release 1.0.
 
 ## Targets and results
