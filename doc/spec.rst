@@ -1337,7 +1337,7 @@ catches it. The same change is top mutant 13, proved equivalent at the top
 (``record_capture``).
 
 The tests that release 1.2 changed are those of its patch, listed with
-commit 1110ce4. The ``+test=skew`` run of the top passes with the seed
-that the sign-off uses (5) and stops with a testbench error (a word offered
-late) with seeds 1 to 3, with and without the new case, so the stream
-scheduling of that run depends on its seed.
+commit 1110ce4. The out-of-range marker pairs of the top's ``+test=skew``
+run are spaced by whole periods of the second marker's own clock, so the
+second marker is captured exactly ten words after the first for any phase
+of the core clock, and the run passes with seeds 1 to 10.

@@ -1831,9 +1831,15 @@ module cfm_tb;
   task automatic forgiven_pair(int p, int id, bit tracking);
     bit [31:0] earlier;
     bit [31:0] later;
+    real       phase = rck_start[2 * p + 1] - rck_start[2 * p];
     wait_quiet(p);
     reg_rd(port_addr(p, O_STATUS), earlier);
-    align(p, id, ((id % 2) ? -10.0 : 10.0) * RCK_NOM);
+
+    // The gap carries the receive clock's phase against the transmit clock, so
+    // the second marker meets an edge of its stream ten words on. Without it the
+    // marker can slip to the eleventh word and miss the receive window that a
+    // skew of -9 leaves.
+    align(p, id, ((id % 2) ? -10.0 : 10.0) * RCK_NOM + phase);
     reg_rd(port_addr(p, O_STATUS), later);
     if (later[3] !== 1'b0 || later[0] !== tracking || later[12:8] !== earlier[12:8])
       error($sformatf("port %0d PORT_STATUS %h after an out-of-range pair, %h before it", p, later,

@@ -56,8 +56,11 @@ integration notes list them too.
   since it changes `rec_data` only where the top never reads it; at the
   top the same change (mutant 13) is proved equivalent. Survivors 7, 9,
   13 and 98 are proved equivalent (`make proofs`).
-- The top's `+test=skew` run stops with a testbench error (a word offered
-  late) with seeds 1 to 3; the sign-off uses seed 5, which passes.
+- The top testbench seeds only its main process from `+seed`. Under the
+  compiled simulator of the sign-off command that seed reaches every
+  process, but under the four-state simulator of the own checks the
+  stream processes draw from the simulator's own seed, so a change of
+  `+seed` alone does not vary them there (run 20).
 - The top's timing goes through the partition's views and the SRAM's
   typical-only view, so its figures are estimates.
 
