@@ -55,6 +55,7 @@ without macros or partitions).
    18      Release 1.3, make signoff          cfm_top      release    +35.5 (FF)  0            +6.0 (FF)   0          0            30,353 [#top]_
    19      Change-stage trial, release 1.3    cfm_port     ECO        +11.2 (FF)  0            +7.2 (FF)   0          0            3,251
    19      Change-stage trial, release 1.3    cfm_top      ECO        +35.5 (FF)  0            +6.0 (FF)   0          0            30,353 [#top]_
+   20      Skew run's seeds, testbench        cfm_top      RTL        --          --           --          --         --           --
    ======  =================================  ===========  =========  ==========  ===========  ==========  =========  ===========  ============
 
 .. [#top] The top's figure counts the core's whole cell area, partitions and
@@ -98,7 +99,8 @@ from a clean clone beside the locked limits and ``--release`` passed at
 both levels, and runs/signoff.csv holds its figures. Run 19 tried the
 metal-only change stage on the layouts of release 1.3, with the testbench
 in each change's sign-off and the move case regenerated; the area is
-unchanged, since no cell was added.
+unchanged, since no cell was added. Run 20 mended the top testbench's skew
+run, which failed with seeds 1 to 3, and made no layout.
 
 The file runs/signoff.csv is written by the sign-off command's
 ``--record`` option in ``make signoff``, and holds the figures of run 18,
