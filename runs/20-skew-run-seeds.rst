@@ -100,8 +100,13 @@ not vary their stimulus there. With that simulator's seed set equal to
 and the new one passes seeds 1 to 10. The testbench is unchanged in this
 respect, and the weakness is listed.
 
-5. Not run
-==========
+5. Continuous integration
+=========================
 
-Coverage and mutants were not run again for this change here; the
-continuous-integration run of the head runs both at both levels.
+``.ci/run`` on a clean clone of commit 030e24f with an empty HOME passed
+its six steps in 858 s. The bench, coverage and mutant checks ran at both
+levels on the new testbench, and the mutant shares are those of run 17:
+93.3% of all and 100% of control mutants in the partition (with its own
+testbench), 96.7% and 95% at the top. The layout of release 1.3 and its
+sign-off (run 18) were not run again, since the change lies in the
+testbench alone.
