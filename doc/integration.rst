@@ -627,23 +627,24 @@ The limits below are part of the design.
 9.4 Known weaknesses
 ====================
 
-The weaknesses below stand in the run records of runs 10 to 15.
+The weaknesses below stand in the run records of runs 10 to 21.
 
 ===============================  ==============================================================
 Item                             State
 ===============================  ==============================================================
-Surviving mutants                7 and 9 in the partition, 13 and 98 at the top, with the
-                                 shares caught above the limits (run 11). All four are proved
-                                 equivalent under the documented rules (runs 10 and 12).
-                                 Survivor 6 is caught by the partition's own bench, which
-                                 does not count at a release.
-Top DRC                          465 of the top's 600 windows checked on the layout of release
-                                 1.1 over 22 draws, and all 66 of the partition's, no marker
-                                 beyond the stock rules (run 14); release 1.0's layout had all
-                                 600 (runs 10 to 13); no single run covers a whole die
-``rck_rx`` skew                  75.9 ps at SS against 80 ps (run 14; 66.3 ps before the
-                                 spare flops joined the tree), because the capture leaves are
-                                 clocked late on purpose
+Surviving mutants                7 and 9 in the partition, 13 and 98 at the top, all four
+                                 proved equivalent under the documented rules (``make
+                                 proofs``, run 17). Partition mutant 6 is caught by the
+                                 partition's own bench, which does not count at a release.
+Top DRC                          596 of the top's 600 windows checked on the layout of release
+                                 1.3 over 39 draws, and all 66 of the partition's over 4,
+                                 no marker beyond the stock rules (runs 18 and 21); windows
+                                 3,14, 6,9, 8,2 and 10,17 not yet checked
+Recovered-clock skew             ``rck_tx`` 61.1 ps at SS against release 1.0's 58.2 ps, after
+                                 three attempts (run 18); ``rck_rx`` 55.4 ps; limit 80 ps
+Testbench seeds                  ``+seed`` seeds the main process only, so the four-state
+                                 simulator of the own checks varies the stream processes by
+                                 its own seed (run 20)
 Crossing checks                  structure only. Gray coding and the stability of store words,
                                  payload and read data rest on the design, not on a check.
 LVS                              metal and vias traced to the cells' pins, no device
@@ -652,11 +653,11 @@ DRC                              run on sampled windows, with markers of rules t
                                  blocks break left unjudged
 Power                            activity from simulation without delays, so glitch power is
                                  left out
-Spare cells                      not simulated in use. The trial of run 15 connected two
-                                 inverters of each level and nothing else.
+Spare cells                      not simulated in use. The trials of runs 15 and 19 connected
+                                 two inverters of each level and nothing else.
 Metal-only change stage          destroys the wires of only the nets whose pins change, but
                                  the router may move a neighbour's wires (one net at the
-                                 top in run 15)
+                                 top in run 15, none in run 19)
 Merged GDS                       differs in its bytes between two streams of the same layout
                                  only in the time stamps of its records (1,016 bytes of the
                                  top's, run 10)

@@ -56,6 +56,8 @@ without macros or partitions).
    19      Change-stage trial, release 1.3    cfm_port     ECO        +11.2 (FF)  0            +7.2 (FF)   0          0            3,251
    19      Change-stage trial, release 1.3    cfm_top      ECO        +35.5 (FF)  0            +6.0 (FF)   0          0            30,353 [#top]_
    20      Skew run's seeds, testbench        cfm_top      RTL        --          --           --          --         --           --
+   21      DRC windows, release 1.3           cfm_port     DRC only   +11.2 (FF)  0            +7.2 (FF)   0          0            3,251
+   21      DRC windows, release 1.3           cfm_top      DRC only   +35.5 (FF)  0            +6.0 (FF)   0          0            30,353 [#top]_
    ======  =================================  ===========  =========  ==========  ===========  ==========  =========  ===========  ============
 
 .. [#top] The top's figure counts the core's whole cell area, partitions and
@@ -100,7 +102,9 @@ both levels, and runs/signoff.csv holds its figures. Run 19 tried the
 metal-only change stage on the layouts of release 1.3, with the testbench
 in each change's sign-off and the move case regenerated; the area is
 unchanged, since no cell was added. Run 20 mended the top testbench's skew
-run, which failed with seeds 1 to 3, and made no layout.
+run, which failed with seeds 1 to 3, and made no layout. Run 21 ran DRC
+alone with further seeds on the layout of run 18: all 66 partition windows
+and 596 of the 600 top windows are now checked.
 
 The file runs/signoff.csv is written by the sign-off command's
 ``--record`` option in ``make signoff``, and holds the figures of run 18,
