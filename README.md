@@ -39,7 +39,9 @@ SIGNOFF PASS for `cfm_port` and `cfm_top` with the lock compared. Every own
 check passed, and `signoff run --release` passed on both levels (run 18).
 Release 1.2 stays buildable from commit 1110ce4, whose `make signoff`
 passes from commit 5aa429d on (run 16), release 1.1 from 949607b (run 14)
-and release 1.0 from 9a3e0c8 (run 11). signoff/pending is empty.
+and release 1.0 from 9a3e0c8 (run 11). signoff/pending is empty. After
+run 18 only the top testbench changed (run 20), and its bench, coverage
+and mutant checks pass on the head in continuous integration.
 
 The items below are open, and the run records, the specification and the
 integration notes list them too.
