@@ -397,7 +397,7 @@ run has not yet been made says so.
      - The release runs over several sessions, and the draws are mapped on
        the 1.3 layout before seeds are chosen. The README lists the top's
        DRC as open until all 600 windows are checked.
-     - DRC window record of release 1.3: 66 of 66 and 596 of 600 so far
+     - DRC window record of release 1.3: 66 of 66 and 600 of 600
        (Runs 18 and 21)
    * - R20
      - minor

@@ -636,10 +636,10 @@ Surviving mutants                7 and 9 in the partition, 13 and 98 at the top,
                                  proved equivalent under the documented rules (``make
                                  proofs``, run 17). Partition mutant 6 is caught by the
                                  partition's own bench, which does not count at a release.
-Top DRC                          596 of the top's 600 windows checked on the layout of release
-                                 1.3 over 39 draws, and all 66 of the partition's over 4,
-                                 no marker beyond the stock rules (runs 18 and 21); windows
-                                 3,14, 6,9, 8,2 and 10,17 not yet checked
+Top DRC                          all 600 of the top's windows checked on the layout of release
+                                 1.3 over 43 draws, and all 66 of the partition's over 4,
+                                 no marker beyond the stock rules (runs 18 and 21); no
+                                 single run covers a whole die
 Recovered-clock skew             ``rck_tx`` 61.1 ps at SS against release 1.0's 58.2 ps, after
                                  three attempts (run 18); ``rck_rx`` 55.4 ps; limit 80 ps
 Testbench seeds                  ``+seed`` seeds the main process only, so the four-state

@@ -34,17 +34,16 @@ that added most windows not yet checked or being checked, and the choice
 was renewed as runs ended and draws were mapped.
 
 The draws favour the top's own logic. Windows over the partitions and the SRAMs are drawn
-rarely: after the runs below, the four top windows still unchecked were
-each drawn by only two to five of the 212 mapped seeds, and by none of the
-seeds run. Three of them (3,14, 6,9 and 10,17) were also among the last
-windows found on release 1.0's layout (run 13).
+rarely: each of the last four top windows checked was drawn by only two to
+five of the 212 mapped seeds. Three of them (3,14, 6,9 and 10,17) were also
+among the last windows found on release 1.0's layout (run 13).
 
 3. DRC runs
 ===========
 
 ``signoff run signoff/<level>.toml --only drc --seed N`` ran for each seed
 below, with its own output folder, three to five at a time (``-j 2`` for
-the partition, ``-j 3`` at the top). Every run passed with no marker beyond
+the partition, ``-j 3`` at the top and ``-j 4`` for its last four). Every run passed with no marker beyond
 the rules that stock blocks break. The SRAMs have no layout and are
 checked as their LEF pins, as in every earlier run. One run's lines (seed
 7) are below.
@@ -56,7 +55,7 @@ checked as their LEF pins, as in every earlier run. One run's lines (seed
            note: the deck ran on 120 of the die's 600 windows; --seed draws others
            note: 58144 markers lie in 16 rules that stock blocks break too, and are not judged
 
-The partition's three runs and the top's 38 runs are listed below in the order
+The partition's three runs and the top's 42 runs are listed below in the order
 they ended, with the markers of the stock rules and the number of those
 rules, as each run's report gives them. Two starts of seeds already
 running (638 and 644) were refused by the command because their folder was
@@ -116,6 +115,10 @@ it again with the same result; only complete runs are listed.
    638      pass     0              60,252 in 16     1,387
    650      pass     0              60,889 in 16     1,368
    459      pass     0              60,873 in 16     1,417
+   111      pass     0              59,874 in 16     1,376
+   114      pass     0              59,862 in 16     1,382
+   106      pass     0              60,604 in 16     1,390
+   27       pass     0              60,362 in 16     1,391
    =======  =======  =============  ===============  =============
 
 4. Count
@@ -127,27 +130,25 @@ The count by ``scripts/drc_windows.py``, over the draw of ``make signoff``
 
 .. code-block:: text
 
-   cfm_top_s19: 120 windows, 3 new, 582 of 600 so far
-   cfm_top_s618: 120 windows, 3 new, 585 of 600 so far
-   cfm_top_s43: 120 windows, 3 new, 588 of 600 so far
-   cfm_top_s644: 120 windows, 2 new, 590 of 600 so far
-   cfm_top_s638: 120 windows, 2 new, 592 of 600 so far
    cfm_top_s650: 120 windows, 2 new, 594 of 600 so far
    cfm_top_s459: 120 windows, 2 new, 596 of 600 so far
-   windows checked: 596 of 600 (20 x 30)
-   not checked: 3,14 6,9 8,2 10,17
-   exit 1
+   cfm_top_s111: 120 windows, 1 new, 597 of 600 so far
+   cfm_top_s114: 120 windows, 1 new, 598 of 600 so far
+   cfm_top_s106: 120 windows, 1 new, 599 of 600 so far
+   cfm_top_s27: 120 windows, 1 new, 600 of 600 so far
+   windows checked: 600 of 600 (20 x 30)
+   exit 0
 
 The partition's count reached all 66 windows with the third run and
-exited with 0. The top's exits with 1, since four windows are left.
+exited with 0, and the top's reached all 600 with its last run and
+exited with 0.
 
 5. Not checked
 ==============
 
-Four of the top's windows, 3,14, 6,9, 8,2 and 10,17 (column and row
-from the south-west), have not been checked on this layout. Seeds 111, 106,
-114 and 27 draw one each and were not run, for lack of time in the
-session, so the top's DRC stays open.
+Every window of both levels of this layout has now been checked: the
+partition's 66 over four draws and the top's 600 over 43, with no marker
+beyond the stock rules.
 
 The markers of the stock rules are not judged, by the sign-off command's
 rule for the kit, which has no sign-off deck. The SRAMs are

@@ -46,11 +46,10 @@ and mutant checks pass on the head in continuous integration.
 The items below are open, and the run records, the specification and the
 integration notes list them too.
 
-- DRC runs on a sample of windows in each run. On the layout of release
-  1.3 all 66 of the partition's windows and 596 of the top's 600 have been
-  checked, with no marker beyond the stock rules (runs 18 and 21). The
-  top's windows 3,14, 6,9, 8,2 and 10,17 (column, row) are not checked
-  yet, and the top's DRC stays open until they are.
+- DRC runs on a sample of windows in each run, and no single run covers a
+  whole die. On the layout of release 1.3 every window has been checked,
+  the partition's 66 over four runs and the top's 600 over 43, with no
+  marker beyond the stock rules (runs 18 and 21).
 - Recovered-clock skew in the partition: 55.4 ps on `rck_rx`, within
   release 1.0's 66.3 ps, and 61.1 ps on `rck_tx`, 2.9 ps above release
   1.0's 58.2 ps after three attempts; both within the 80 ps limit and
@@ -122,7 +121,7 @@ in scripts/ (`make checks`).
 | Outline | <= 5,400 um2 partition, <= 58,300 um2 top | 5,341.2 um2, 57,730 um2 | 18 |
 | Channels between partitions | <= 12 um | 10.8 um | 18 |
 | Static IR drop | 1.0% partition, 2.0% top | 0.13% (partition), 1.56% (top) | 18 |
-| DRC, LVS | no error beyond a stock block's | 0 beyond stock rules, LVS pass, at both levels; 66 of 66 partition windows and 596 of 600 top windows checked | 18, 21 |
+| DRC, LVS | no error beyond a stock block's | 0 beyond stock rules, LVS pass, at both levels; every window checked, 66 of 66 (partition) and 600 of 600 (top) | 18, 21 |
 | Coverage, lines / branches | >= 90% | 100 / 99.4% (partition), 100 / 99.7% (top), on the head's RTL | 17 |
 | Mutants caught, all / control | >= 85% / 70% | 90.0 / 100% (partition at a release, where only the top's testbench counts; 93.3% with the partition's own), 96.7 / 95% (top), on the head's RTL | 17 |
 | Scan shift, one bit per flop | every chain | 29 chains at the top, 6 in the partition, no mismatch; every flop but the synchronizers in a chain | 18 |
