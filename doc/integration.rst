@@ -794,12 +794,12 @@ counter are ordinary flops again and join the scan chains of their clocks.
 The chains are listed below with their lengths in release 1.3 (Run 18).
 Each recovered-clock chain has one lockup latch, which is not counted.
 
-============  =====================================  =====================================
-Level         Chains                                 Flops
-============  =====================================  =====================================
-``cfm_port``  ``rck_tx``, ``rck_rx``, 4 ``clk_core``  628, 764, 676, 676, 676, 677
-``cfm_top``   4 ``clk_core``, ``clk_reg``            977, 978, 977, 978, 68
-============  =====================================  =====================================
+============  =======================================  =================================
+Level         Chains                                   Flops
+============  =======================================  =================================
+``cfm_port``  ``rck_tx``, ``rck_rx``, 4 ``clk_core``   628, 764, 676, 676, 676, 677
+``cfm_top``   4 ``clk_core``, ``clk_reg``              977, 978, 977, 978, 68
+============  =======================================  =================================
 
 The spare flops of the new layout are in no chain, as before. Their clock
 pins are connected to the nearest ungated leaf of their clock after the
