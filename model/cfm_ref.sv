@@ -49,6 +49,8 @@ package cfm_ref;
   localparam int  TL_READ_HI     = 16;
   // Recovery after a reset release before mirror words are surely kept, ns.
   localparam real RELEASE_MARGIN = 16.0;
+  // Largest |d| in core cycles that a marker pair may leave.
+  localparam int  SKEW_BOUND     = 10;
 
   // ----------------------------------------------------------------
   // Types
@@ -668,7 +670,7 @@ package cfm_ref;
             int result;
             if (r >= -1 && r <= 1) begin
               result = d; error_all = 0; ok_any = 1;
-            end else if (vis > 9 || vis < -9) begin
+            end else if (vis > SKEW_BOUND || vis < -SKEW_BOUND) begin
               result = d; error_any = 1;
             end else begin
               result = vis; error_all = 0; ok_any = 1;

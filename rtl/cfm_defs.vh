@@ -16,7 +16,7 @@
 `define CFM_CREDIT_WIDTH           12
 `define CFM_COUNT_WIDTH            8
 `define CFM_SKEW_WIDTH             5
-`define CFM_SKEW_LIMIT             9
+`define CFM_SKEW_LIMIT             10
 `define CFM_TIME_WIDTH             6
 `define CFM_BUFFER_DEPTH           16
 `define CFM_POINTER_WIDTH          5
