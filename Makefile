@@ -589,6 +589,17 @@ model:
 	scripts/run_models.sh
 
 # ----------------------------------------------------------------
+# Testbenches across the core periods of both grades
+# ----------------------------------------------------------------
+
+# Every run of both benches at 1.0, 0.952 and 0.909 ns, outside CI.
+BENCH_PERIODS ?= 1.0 0.952 0.909
+
+.PHONY: bench-periods
+bench-periods:
+	python3 scripts/bench_periods.py --periods $(BENCH_PERIODS) --out $(BUILD)/bench_periods
+
+# ----------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------
 
