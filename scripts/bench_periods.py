@@ -32,7 +32,7 @@ VERILATOR_FLAGS = [
 def bench_list(rtl_dir):
     """The two benches: name, top module, files, plusargs."""
     design = json.loads((ROOT / "design.json").read_text())
-    config = tomllib.loads((ROOT / "signoff" / "cfm_port.toml").read_text())
+    config = tomllib.loads((ROOT / "signoff" / "cfm_port.common.toml").read_text())
 
     def local(path):
         if path.startswith("rtl/"):

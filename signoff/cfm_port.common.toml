@@ -8,10 +8,6 @@
 # ----------------------------------------------------------------
 
 [[mode]]
-name = "func"
-sdc  = ["constraints/cfm_port.func.sdc"]
-
-[[mode]]
 name = "shift"
 sdc  = ["constraints/cfm_port.shift.sdc"]
 
@@ -19,23 +15,14 @@ sdc  = ["constraints/cfm_port.shift.sdc"]
 # Port budgets
 # ----------------------------------------------------------------
 
-# The top's budgets less the top's own share, derived in the
-# functional constraints.
+# The top's budget less the top's own share, derived in the functional
+# constraints. The core-side budgets depend on the grade and stand in
+# each grade's settings.
 [[timing.port]]
 name      = ["mir*"]
 modes     = ["func"]
 input_ns  = [0.05, 0.58]
 against   = "pin"
-
-[[timing.port]]
-name      = ["rec_sample", "cfg_*"]
-modes     = ["func"]
-input_ns  = [-0.03, 0.50]
-
-[[timing.port]]
-name      = ["rec_valid", "rec_data", "vc_stall", "sts_*"]
-modes     = ["func"]
-output_ns = [-0.06, 0.50]
 
 # The tester's share is 30% of the clock period. Scan flops time their
 # scan inputs in every mode, so the scan ports keep it in func too.
@@ -54,6 +41,17 @@ output_pct = [0.0, 30.0]
 name    = ["*"]
 driver  = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
+
+# ----------------------------------------------------------------
+# Benches
+# ----------------------------------------------------------------
+
+# The partition at its own ports. It also checks that rec_data holds
+# the last record between pulses, which the top never reads.
+[[extra_bench]]
+top      = "cfm_port_tb"
+files    = ["model/cfm_ref.sv", "tb/cfm_port_tb.sv"]
+plusargs = ["+test=protocol +seed=1", "+test=skew +seed=2", "+test=reset +seed=3"]
 
 # ----------------------------------------------------------------
 # Crossings

@@ -3,7 +3,7 @@
 # Sign-off of a metal-only change to the port partition
 # ----------------------------------------------------------------
 
-include = ["signoff/cfm_port.limits.toml", "signoff/cfm_port.common.toml"]
+include = ["signoff/cfm_port.limits.toml", "signoff/cfm_port.func.toml", "signoff/cfm_port.common.toml"]
 design  = "designs/cfm_port.json"
 
 # The patched layout lies in a folder of its own (-D eco=FOLDER).
@@ -40,14 +40,3 @@ max    = 0
 [[goal]]
 figure = "cells_moved"
 max    = 0
-
-# ----------------------------------------------------------------
-# Benches
-# ----------------------------------------------------------------
-
-# The partition at its own ports. It also checks that rec_data holds
-# the last record between pulses, which the top never reads.
-[[extra_bench]]
-top      = "cfm_port_tb"
-files    = ["model/cfm_ref.sv", "tb/cfm_port_tb.sv"]
-plusargs = ["+test=protocol +seed=1", "+test=skew +seed=2", "+test=reset +seed=3"]

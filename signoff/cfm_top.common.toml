@@ -8,10 +8,6 @@
 # ----------------------------------------------------------------
 
 [[mode]]
-name = "func"
-sdc  = ["constraints/cfm_top.func.sdc"]
-
-[[mode]]
 name = "shift"
 sdc  = ["constraints/cfm_top.shift.sdc"]
 
@@ -23,12 +19,6 @@ sdc  = ["constraints/cfm_top.shift.sdc"]
 [[macro]]
 name  = "fakeram_256x64"
 model = ["model/fakeram_256x64.v"]
-
-[[macro]]
-name = "cfm_port"
-lef  = "$port_views/cfm_port.lef"
-gds  = "$port_gds"
-lib  = { slow = "$port_views/cfm_port_SS.lib", typical = "$port_views/cfm_port_TT.lib", fast = "$port_views/cfm_port_FF.lib" }
 
 # ----------------------------------------------------------------
 # Port budgets

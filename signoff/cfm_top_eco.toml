@@ -3,7 +3,7 @@
 # Sign-off of a metal-only change to the monitor top
 # ----------------------------------------------------------------
 
-include  = ["signoff/cfm_top.limits.toml", "signoff/cfm_top.common.toml"]
+include  = ["signoff/cfm_top.limits.toml", "signoff/cfm_top.func.toml", "signoff/cfm_top.common.toml"]
 design   = "design.json"
 patience = 2
 
