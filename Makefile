@@ -595,9 +595,13 @@ model:
 # Every run of both benches at 1.0, 0.952 and 0.909 ns, outside CI.
 BENCH_PERIODS ?= 1.0 0.952 0.909
 
-.PHONY: bench-periods
+.PHONY: bench-periods bench-faults
 bench-periods:
 	python3 scripts/bench_periods.py --periods $(BENCH_PERIODS) --out $(BUILD)/bench_periods
+
+# Each fault copy of tests/cases/bench_faults must fail its run.
+bench-faults:
+	python3 scripts/bench_faults.py --out $(BUILD)/bench_faults
 
 # ----------------------------------------------------------------
 # Continuous integration
