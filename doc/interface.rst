@@ -15,7 +15,7 @@ that can be observed from outside. The Specification describes how the design
 implements them. In this document ``p`` is a port number (0 to 3) and ``v`` a
 VC number below ``VC_COUNT``, which is 16. Bit fields are given as
 ``[msb:lsb]``, and sequence arithmetic is modulo 4096. The document
-describes release 1.2, and section 11 lists what changed from earlier
+describes release 1.4, and section 11 lists what changed from earlier
 releases.
 
 
@@ -110,8 +110,11 @@ the last record between pulses and is 0 after a core reset.
 3.1 Clocks
 ==========
 
-``clk_core`` runs at 1.0 GHz and ``clk_reg`` at 100 MHz, and both are used on
-their rising edge. Each recovered clock runs at 781.25 MHz ±200 ppm with a
+``clk_core`` runs at 1.0 GHz in the 1.0 GHz part and at 1.1 GHz (a period of
+0.909 ns) in the 1.1 GHz grade, and ``clk_reg`` runs at 100 MHz. Both are used
+on their rising edge. Both grades are the same design, and its function and
+throughput hold at every core period from 0.909 to 1.0 ns. A value given in
+core cycles below holds at both grades. Each recovered clock runs at 781.25 MHz ±200 ppm with a
 duty cycle from 45% to 55%. All clocks are asynchronous to each other, and
 each clock must keep running while any reset of its domain is asserted or
 released.
@@ -136,8 +139,9 @@ Each reset must be held low for at least the length below. The Specification
 ==================================  ============================================
 Reset                               Minimum length
 ==================================  ============================================
-``rst_core_n``                      80 ``clk_core`` cycles (80 ns), which covers
-                                    62 recovered-clock and 8 ``clk_reg`` cycles
+``rst_core_n``                      80 ``clk_core`` cycles (80 ns at 1.0 GHz,
+                                    72.7 ns at 1.1 GHz), which covers at least
+                                    56 recovered-clock and 7 ``clk_reg`` cycles
 ``rst_tx_n[p]``, ``rst_rx_n[p]``    16 cycles of that recovered clock (20.5 ns)
 ``rst_reg_n``                       8 ``clk_reg`` cycles (80 ns)
 ==================================  ============================================
@@ -229,8 +233,8 @@ time. When the other direction pops a marker with the same identifier, the
 residual ``r = t_rx - t_tx`` is formed modulo 64 as a signed value and both
 holds are cleared. Markers matched in the same cycle give ``r = 0``. If
 ``|r|`` is more than 1, ``d`` becomes ``d + r``, unless the result lies
-outside -9..9. A pair whose result lies outside -9..9 is out of range and
-leaves ``d`` unchanged. A marker that arrives while its own direction
+outside -10..10. A pair whose result lies outside -10..10 is out of range
+and leaves ``d`` unchanged. A marker that arrives while its own direction
 already holds an unmatched marker replaces it. A reset of the core or of
 either direction clears ``d``. Markers are matched whether or not the port
 is tracking.
@@ -243,13 +247,27 @@ the second of two successive out-of-range pairs, one edge after that pair's
 result, as a single out-of-range pair set it in release 1.1. The condition
 stays armed, also after the error, until one of the following disarms it:
 
-* a matched pair whose result lies inside -9..9, including a pair with
+* a matched pair whose result lies inside -10..10, including a pair with
   ``|r|`` of 1 or less that leaves ``d`` as it is;
 * a reset of the core or of either direction;
 * a ``CLEAR`` (section 6), at the edge at which the sticky bits clear;
 * the load edge of an enable, ``T+2`` in section 5.4.
 
 The condition is not visible at the ports.
+
+The bound of 10 core cycles is the same in both grades. The table below
+gives the largest skew between the directions that it accepts at each
+grade, in words of the recovered clock at its fast end (1.2797 ns), when
+the two directions' paths into the core differ by their full 1.15 ns
+(Specification, section 3.3). A link within six words of skew is therefore
+tracked at both grades.
+
+============  ===========  ===================  ===================
+Grade         Core period  Bound                Largest skew
+============  ===========  ===================  ===================
+1.0 GHz       1.0 ns       10 cycles, 10 ns     6.9 words (8.85 ns)
+1.1 GHz       0.909 ns     10 cycles, 9.09 ns   6.2 words (7.94 ns)
+============  ===========  ===================  ===================
 
 5.2 Per-VC state and messages
 =============================
@@ -901,7 +919,12 @@ Release    Change                                                          Secti
            lost-event counter. In 1.1 only a core reset cleared it.
 1.2        The version field of ``ID`` is 2, so ``ID`` reads 0xCF401002.   9.2
            In 1.1 it read 0xCF401001.
-1.3        No change of function, and ``ID`` still reads 0xCF401002.      8.4, 9.1
-           Every mask is new. The core edges of a register access and
-           of the lost-event clear are now given.
+1.3        No change of function, and ``ID`` still reads                   8.4, 9.1
+           0xCF401002. Every mask is new. The core edges of a register
+           access and of the lost-event clear are now given.
+1.4        The deskew bound on ``|d|`` is 10 core cycles, in place of 9,   3.1, 5.1
+           so that a skew of six words is accepted at the 1.1 GHz
+           grade too. A bound of 9 covered the 8.83 ns of the largest
+           legal skew only at core periods of 0.981 ns or more. ``ID``
+           still reads 0xCF401002.
 =========  ==============================================================  ==============

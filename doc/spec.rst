@@ -16,10 +16,13 @@ four ports.
 
 The ports, formats, tracking rules and registers are given in the Interface
 document, which is the reference for verification. This document describes
-release 1.3, which carries the function of release 1.2 in its sources and is
-laid out again from them. Release 1.2 made its three changes of function in
-metal alone on the spare cells of release 1.1. Section 11 describes both
-releases, and the revisions are listed in Interface, section 11.
+release 1.4, which is sold in two grades from one layout, the 1.0 GHz part
+and a 1.1 GHz grade with a core period of 0.909 ns. Its one change of
+function from release 1.3, a deskew bound of 10 core cycles in place of 9,
+serves both grades (section 3.3). Release 1.3 is laid out from the sources
+that carry the function of release 1.2, which was made in metal alone on the
+spare cells of release 1.1. Sections 11 and 12 describe these releases and
+the grade, and the revisions are listed in Interface, section 11.
 
 
 ----------
@@ -99,7 +102,9 @@ utilization check (``make checks``) reports the exact counts of each run.
 1.4 Performance
 ===============
 
-The figures below follow from the design at ``VC_COUNT`` 16.
+The figures below follow from the design at ``VC_COUNT`` 16. They hold at
+every core period from 0.909 to 1.0 ns, and the testbench runs at 1.0,
+0.952 and 0.909 ns.
 
 ==========================================  ===================================
 Quantity                                    Value
@@ -107,9 +112,11 @@ Quantity                                    Value
 Accepted words, each of eight streams       one per recovered-clock cycle
 Event latency, elastic-buffer read to       11 core cycles, all ports
 output register
+Core clock period                           0.909 to 1.0 ns (both grades)
 Sample period of one port                   32 core cycles
 Sample period of one VC                     512 core cycles
-Timeline depth                              256 samples (8.19 us) per port
+Timeline depth                              256 samples per port (8.19 us at
+                                            1.0 GHz, 7.45 us at 1.1 GHz)
 Window ``W``                                16 to 240 samples in steps of 16
 Events                                      at most one per port per 32 cycles
 ==========================================  ===================================
@@ -129,6 +136,8 @@ port index appended at the top (``rck_tx0`` on ``rck_tx[0]``).
 Clock                  Period       Source and entry                     Contents
 =====================  ===========  ===================================  =================================
 ``clk_core``           1.000 ns     switch clock spine, top north edge   everything not listed below
+                       (0.909 ns,
+                       1.1 GHz)
 ``rck_tx[p]``,         1.2797 ns    port PHY, top west edge, in the      mirror capture (falling edge),
 ``rck_rx[p]``                       band of partition p                  elastic-buffer write side
 ``clk_reg``            10.0 ns      management domain, top north edge    register front end
@@ -188,7 +197,8 @@ Core copy back to the write side              3
 Write pointer cleared                         1
 Held after the echo                           2
 Total                                         12 (15.4 ns)
-Specified                                     16 (20.5 ns, 20 core cycles)
+Specified                                     16 (20.5 ns, 20 to 22 core
+                                              cycles)
 ============================================  ==============================
 
 The core side of the buffer needs the level for one core cycle to clear its
@@ -206,9 +216,11 @@ pointer clear and hold                         cycles (12.8 ns)
 Register crossing: acknowledge level low at    5 ``clk_reg`` cycles (50 ns)
 the front end, request level seen again by
 the core, front end ready
-Specified                                      80 core cycles (80 ns),
-                                               which is 62 recovered-clock
-                                               and 8 ``clk_reg`` cycles
+Specified                                      80 core cycles (72.7 ns
+                                               at 1.1 GHz, 80 ns at
+                                               1.0 GHz), at least 56
+                                               recovered-clock and 7
+                                               ``clk_reg`` cycles
 =============================================  ============================
 
 The register reset must let the core side see the request level fall, drop
@@ -216,7 +228,7 @@ its acknowledge level, and let that fall reach the front end before a new
 request is taken. That is 1 ``clk_reg`` cycle to clear the request level, 3
 core cycles into the core, 1 core cycle to drop the acknowledge level and 3
 ``clk_reg`` cycles back, about 5 ``clk_reg`` cycles. The specified minimum is
-8 ``clk_reg`` cycles (80 ns, 80 core cycles).
+8 ``clk_reg`` cycles (80 ns, 80 to 88 core cycles).
 
 The specified minimum lengths are collected in Interface, section 3.3.
 
@@ -309,7 +321,7 @@ markers update it by the rule in Interface, section 5.1. The waits follow
 ``d`` one cycle later. The dead band of one cycle absorbs the one-cycle
 jitter of the synchronizers, so ``d`` does not creep.
 
-A pair whose result would leave -9..9 first sets ``pending_q``, and only an
+A pair whose result would leave -10..10 first sets ``pending_q``, and only an
 out-of-range pair that finds ``pending_q`` set raises the skew error, which
 stops tracking. Any pair inside the range clears ``pending_q``, and so do the
 deskew's own clear (a reset of the core or of either direction) and
@@ -319,7 +331,9 @@ slips once while it retrains therefore keeps being tracked. Before release
 1.2 the first out-of-range pair raised the error.
 
 The bound follows from the largest legal skew and the unequal paths of the
-two directions, as the table below shows.
+two directions. The skew is fixed in time, so the bound in core cycles is
+set by the shortest core period, that of the 1.1 GHz grade, as the table
+below shows. One bound serves both grades, since they share the netlist.
 
 =============================================  ==========
 Contribution                                   ns
@@ -328,16 +342,23 @@ Six words of skew at 1.28 ns                   7.68
 Difference of Gray-bus delays (bound 0.8 ns)   0.80
 Difference of recovered-clock insertion        0.35
 Total                                          8.83
-Bound on ``|d|``                               9 cycles
+The total at 0.909 ns                          9.71 cycles
+Bound on ``|d|``                               10 cycles
+Spare at 0.909 ns (9.09 ns less 8.83 ns)       0.26
 =============================================  ==========
 
-The worst occupancy of a buffer, seen from the core side, is derived below.
+Release 1.3 had a bound of 9 cycles, derived at 1.0 ns, which covers the
+8.83 ns only at core periods of 0.981 ns or more. At 0.909 ns a legal
+six-word skew could then be judged out of range and stop tracking.
+
+The wait is longest in time at the longest core period, so the worst
+occupancy of a buffer, seen from the core side, is derived at 1.0 ns below.
 
 =============================================  ==========
 Contribution                                   Entries
 =============================================  ==========
-Words arriving during a 9-cycle wait           8 (7.03)
-(9 ns at 1.2797 ns)
+Words arriving during a 10-cycle wait          8 (7.81)
+(10 ns at 1.2797 ns)
 Words in flight across the synchronizer        3
 Marker handling                                1
 Total                                          12 of 16
@@ -967,6 +988,9 @@ Clock          ``func``   ``shift``         Setup            Hold
 ``rck_*``      1.2797 ns  10.0 ns           40 ps            8 ps
 ``clk_reg``    10.0 ns    10.0 ns           300 ps           8 ps
 =============  =========  ================  ===============  =================
+
+The 1.1 GHz grade has ``clk_core`` at 0.909 ns in ``func`` and every other
+setting above, in constraints of its own (``constraints/g1100``).
 
 Timing is signed off at SS (0.63 V, 100 C) for setup and hold and at FF for
 hold, with 5% OCV derates on data and clock paths. The clocks are not
