@@ -65,7 +65,10 @@ endif
 $(CHECK_TARGETS) checks checks-faults: THREADS = 4
 $(CHECKS)/stage/%: THREADS = 4
 
-FLAT_ARGS       = --router '$(pnr_run)' --platform $(PLATFORM_DIR) --constraints constraints \
+# The top's func constraints are TOP_SDC, so that a speed grade's file
+# reaches the flat sessions. Shift mode and the partition's crossing
+# bounds are shared by every grade and stay in constraints/.
+FLAT_ARGS       = --router '$(pnr_run)' --platform $(PLATFORM_DIR) --constraints constraints --top-func-sdc $(TOP_SDC) \
                   --top-netlist $(CHECK_TOP_NETLIST) --port-netlist $(CHECK_PORT_NETLIST) \
                   --top-spef $(CHECK_TOP_SPEF) --port-spef $(CHECK_PORT_SPEF) \
                   --clock-tree-built $(CHECK_TREE_BUILT) --ideal-recovered-latency $(CHECK_IDEAL_RCK_PS)

@@ -352,6 +352,7 @@ def add_flat_arguments(parser):
     parser.add_argument("--router", required=True, help="command line of the router's shell")
     parser.add_argument("--platform", required=True)
     parser.add_argument("--constraints", default="constraints")
+    parser.add_argument("--top-func-sdc", help="the top's func constraints, by default those in --constraints")
     parser.add_argument("--top-netlist", required=True)
     parser.add_argument("--port-netlist", required=True)
     parser.add_argument("--top-spef", nargs=2, metavar=("SS", "FF"), required=True)
@@ -370,6 +371,9 @@ def flat_inputs(args):
 def run_flat_session(args, script, mode, corner, extra_env=None):
     corner_index = CORNERS.index(corner)
     base = Path(args.out) / f"{mode}_{corner}"
+    top_sdc = Path(args.constraints) / f"cfm_top.{mode}.sdc"
+    if mode == "func" and args.top_func_sdc:
+        top_sdc = Path(args.top_func_sdc)
     env = {
         "LIB_FILES":         " ".join(kit_libraries(args.platform, corner)),
         "TOP_NETLIST":       args.top_netlist,
@@ -377,6 +381,7 @@ def run_flat_session(args, script, mode, corner, extra_env=None):
         "TOP_SPEF":          args.top_spef[corner_index],
         "PORT_SPEF":         args.port_spef[corner_index],
         "CONSTRAINT_DIR":    args.constraints,
+        "TOP_SDC_FILE":      str(top_sdc),
         "CHECK_MODE":        mode,
         "CLOCK_TREE_BUILT":  str(args.clock_tree_built),
         "IDEAL_RECOVERED_LATENCY": str(args.ideal_recovered_latency if not args.clock_tree_built else 0.0),

@@ -42,10 +42,12 @@ foreach name $partitions {
 
 # The top's clock tree is built when the netlists come from the
 # clock-tree stage or later, and the port budgets then count from the
-# mean register arrival.
+# mean register arrival. The top's constraints are named apart from
+# the folder of the partition's crossing bounds, which every speed
+# grade shares.
 set ::clock_tree_built [env_value CLOCK_TREE_BUILT]
+read_sdc [need_file [env_value TOP_SDC_FILE]]
 set constraint_dir [env_value CONSTRAINT_DIR]
-read_sdc [need_file [file join $constraint_dir cfm_top.[env_value CHECK_MODE].sdc]]
 
 # The partition's crossing bounds are set inside each copy. Its cell
 # and pin names are taken below the copy, and its reset ports are the
