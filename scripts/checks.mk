@@ -3,7 +3,7 @@
 # Design checks beyond sign-off, and their failure runs
 # ----------------------------------------------------------------
 
-.PHONY: checks checks-faults check-masks compare-abstracts changed-paths check-flat-timing check-clock-tree check-utilization \
+.PHONY: checks checks-faults check-masks compare-abstracts changed-paths path-classes check-flat-timing check-clock-tree check-utilization \
         check-gray check-latency check-slvt check-xprop check-scan-shift check-models check-spares
 
 # ----------------------------------------------------------------
@@ -197,6 +197,26 @@ changed-paths:
 	     $(pnr_run) scripts/changed_paths.tcl > $(CHANGED_PATHS)/$$level.$$layout.log 2>&1 \
 	     || { tail -20 $(CHANGED_PATHS)/$$level.$$layout.log; exit 1; }; \
 	 done; paste $(CHANGED_PATHS)/$$level.base.txt $(CHANGED_PATHS)/$$level.change.txt; done
+
+# Worst setup path at SS of each path class of both levels, on the
+# stage PATH_STAGE, timed with PORT_SDC and TOP_SDC, so that a grade's
+# constraints can be read on any build.
+PATH_STAGE     ?= cts
+PATH_CLASSES    = $(CHECKS)/path_classes
+
+path-classes: THREADS = 4
+path-classes:
+	@mkdir -p $(PATH_CLASSES)
+	@DATABASE=$(PORT)/$(PATH_STAGE).odb SDC_FILE=$(PORT_SDC) LEVEL=cfm_port PLATFORM_DIR=$(PLATFORM_DIR) \
+	  LIB_FILES='$(LIBS_SS)' LIB_FILES_FF='$(LIBS_FF)' OUTPUT=$(PATH_CLASSES)/cfm_port.$(PATH_STAGE).txt \
+	  $(pnr_run) scripts/path_classes.tcl > $(PATH_CLASSES)/cfm_port.$(PATH_STAGE).log 2>&1 \
+	  || { tail -20 $(PATH_CLASSES)/cfm_port.$(PATH_STAGE).log; exit 1; }
+	@DATABASE=$(TOP)/$(PATH_STAGE).odb SDC_FILE=$(TOP_SDC) LEVEL=cfm_top PLATFORM_DIR=$(PLATFORM_DIR) \
+	  LIB_FILES='$(LIBS_SS) $(TOP_MACRO_LIBS)' LIB_FILES_FF='$(LIBS_FF) $(TOP_MACRO_FF)' \
+	  OUTPUT=$(PATH_CLASSES)/cfm_top.$(PATH_STAGE).txt \
+	  $(pnr_run) scripts/path_classes.tcl > $(PATH_CLASSES)/cfm_top.$(PATH_STAGE).log 2>&1 \
+	  || { tail -20 $(PATH_CLASSES)/cfm_top.$(PATH_STAGE).log; exit 1; }
+	@cat $(PATH_CLASSES)/cfm_port.$(PATH_STAGE).txt $(PATH_CLASSES)/cfm_top.$(PATH_STAGE).txt
 
 check-masks:
 	@mkdir -p $(CHANGE_CHECKS)/masks
