@@ -1013,6 +1013,32 @@ top pin is bounded at 1.6 ns and not at 0.8 ns. A reset is asynchronous and
 its release is taken up by the two-stage synchronizer, so the longer bound
 only delays the release by a fraction of a cycle.
 
+9.4 Speed grade
+===============
+
+The 1.1 GHz grade is the same layout signed off with ``clk_core`` at
+0.909 ns in ``func``. Every other clock, uncertainty, budget in ns and
+mode of this section is that of the 1.0 GHz part, and the scan ports keep
+the tester's 30% of the period. On the partition's core-side ports
+(``rec_sample`` and ``cfg_*`` in, ``rec_valid``, ``rec_data``,
+``vc_stall`` and ``sts_*`` out) the top's share is its register's delay,
+up to 280 um of wire and its setup, which do not shrink with the clock.
+The top keeps its 0.50 ns, and the partition's own part of each path, the
+period less the top's share and the setup uncertainty, takes the whole
+cut of 91 ps. The budgets at both grades are listed below.
+
+============  ===========  ================  ===========  ==============  ====================
+Grade         Period       Top's share,      Setup        Partition's     Top's share, min
+                           in and out (max)  uncertainty  own part        (in / out)
+============  ===========  ================  ===========  ==============  ====================
+1.0 GHz       1.000 ns     0.500 ns          30 ps        0.470 ns        -0.03 / -0.06 ns
+1.1 GHz       0.909 ns     0.500 ns          30 ps        0.379 ns        -0.03 / -0.06 ns
+============  ===========  ================  ===========  ==============  ====================
+
+The top's share is the input and output delay of the partition's
+constraints at both grades. The grade's functional constraints of both
+levels are kept in ``constraints/g1100``.
+
 -----------------------------------
 10 Verification and sign-off
 -----------------------------------
