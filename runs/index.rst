@@ -58,6 +58,10 @@ without macros or partitions).
    20      Skew run's seeds, testbench        cfm_top      RTL        --          --           --          --         --           --
    21      DRC windows, release 1.3           cfm_port     DRC only   +11.2 (FF)  0            +7.2 (FF)   0          0            3,251
    21      DRC windows, release 1.3           cfm_top      DRC only   +35.5 (FF)  0            +6.0 (FF)   0          0            30,353 [#top]_
+   22      1.1 GHz grade trial, 0.909 ns      cfm_port     CTS        +23.9       0            +15.0 (FF)  not run    not run      3,426
+   22      1.1 GHz grade trial, 0.909 ns      cfm_top      CTS        +23.0       0            +14.8 (FF)  not run    not run      30,043 [#top]_
+   22      1.1 GHz grade trial, 1.0 ns        cfm_port     CTS        +56.3       0            +15.0 (FF)  not run    not run      3,265
+   22      1.1 GHz grade trial, 1.0 ns        cfm_top      CTS        +64.1       0            +15.0 (FF)  not run    not run      30,083 [#top]_
    ======  =================================  ===========  =========  ==========  ===========  ==========  =========  ===========  ============
 
 .. [#top] The top's figure counts the core's whole cell area, partitions and
@@ -104,7 +108,12 @@ in each change's sign-off and the move case regenerated; the area is
 unchanged, since no cell was added. Run 20 mended the top testbench's skew
 run, which failed with seeds 1 to 3, and made no layout. Run 21 ran DRC
 alone with further seeds on the layout of run 18, until every window of
-both levels had been checked.
+both levels had been checked. Run 22 tried the 1.1 GHz grade by building
+both levels from RTL to the top's clock trees with ``clk_core`` at
+0.909 ns and, beside it, at 1.0 ns. Its rows are the flow's own figures at
+the clock-tree stage (CTS), with parasitics estimated from the placement,
+and not sign-off figures. The flat check failed at 0.909 ns on a reset
+bound, by 173.9 ps.
 
 The file runs/signoff.csv is written by the sign-off command's
 ``--record`` option in ``make signoff``, and holds the figures of run 18,
