@@ -151,6 +151,7 @@ and the synthesis, layout, simulation and equivalence tools named in
 | `make proofs` | the equivalence proofs of the surviving mutants and the deskew's reset property (outside CI, about two minutes) |
 | `make model` | the two protocol models (outside CI, about five minutes) |
 | `make metal-eco` | a metal-only change on the spare cells of both routed levels, from the patches in eco/ (`PORT_PATCH`, `TOP_PATCH`), into build/metal_eco (`METAL_ECO`), judged by `signoff run signoff/<level>_eco.toml`; `make check-masks` and `make changed-paths` then list the masks it changes and the slack through the nets it rerouted |
+| `make path-classes` | the worst setup path at SS of each path class of both levels on the clock-tree stage (`PATH_STAGE`), timed with `PORT_SDC` and `TOP_SDC`; the 1.1 GHz grade's constraints are in constraints/g1100 and its trial is run 22 |
 | `make images` | the layout pictures in doc/images, the spare cells' among them |
 | `make signoff` | a clean rebuild of both levels from RTL to GDS and the hand-off, a whole sign-off run of the partition and then of the top that renews runs/signoff.csv, then the own checks |
 
