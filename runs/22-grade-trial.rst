@@ -52,19 +52,19 @@ tester's 30% of the period. The budgets of both grades are listed below.
 
 .. table:: Core-side and scan budgets of the partition
 
-   ======================================  ==================  ==================
-   Budget                                  1.0 GHz             1.1 GHz
-   ======================================  ==================  ==================
-   Input delay, ``rec_sample``, ``cfg_*``  500 / -30 ps        500 / -30 ps
-   (max / min)
-   Output delay, ``rec_valid``,            500 / -60 ps        500 / -60 ps
+   ==========================================  ==================  ==================
+   Budget                                      1.0 GHz             1.1 GHz
+   ==========================================  ==================  ==================
+   Input delay (max / min),                    500 / -30 ps        500 / -30 ps
+   ``rec_sample``, ``cfg_*``
+   Output delay (max / min), ``rec_valid``,    500 / -60 ps        500 / -60 ps
    ``rec_data``, ``vc_stall``, ``sts_*``
-   Partition's own part after 30 ps        470 ps              379 ps
+   Partition's own part after the 30 ps        470 ps              379 ps
    uncertainty
-   Sign-off ``input_ns`` [min, max]        [-0.03, 0.50]       [-0.03, 0.50]
-   Sign-off ``output_ns`` [min, max]       [-0.06, 0.50]       [-0.06, 0.50]
-   Scan ports on ``clk_core``, max         300 ps              272.7 ps
-   ======================================  ==================  ==================
+   Sign-off ``input_ns`` [min, max]            [-0.03, 0.50]       [-0.03, 0.50]
+   Sign-off ``output_ns`` [min, max]           [-0.06, 0.50]       [-0.06, 0.50]
+   Scan ports on ``clk_core``, max             300 ps              272.7 ps
+   ==========================================  ==================  ==================
 
 3. Slack by path class
 ======================
@@ -80,7 +80,8 @@ shows the layout of the 1.0 GHz part at 0.909 ns. The script reads the
 constraints anew on the database, so the reference pins of the port
 budgets can differ from the stage's, and a port figure by a few ps from
 the stage's own report (+26.3 against +23.9 ps on ``rec_sample`` at the
-grade). Run 18 gives only each
+grade). At each grade the classes, the flat check and the SLVT check
+took 1 min 17 s together. Run 18 gives only each
 level's worst path and the flat one, after routing, so its classes are left
 open.
 
