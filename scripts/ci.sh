@@ -46,6 +46,10 @@ mkdir -p build/ci
 step "signoff function cfm_port" signoff_step signoff/cfm_port.toml build/ci/port_function --only lock,design,bench,coverage,mutants
 step "signoff function cfm_top"  signoff_step signoff/cfm_top.toml  build/ci/top_function  --only lock,design,bench,coverage,mutants
 
+# Both testbenches at the core period of the 1.1 GHz grade
+step "signoff function cfm_port_g1100" signoff_step signoff/cfm_port_g1100.toml build/ci/port_g1100_function --only lock,design,bench
+step "signoff function cfm_top_g1100"  signoff_step signoff/cfm_top_g1100.toml  build/ci/top_g1100_function  --only lock,design,bench
+
 # Partition flow through global placement, equivalence, floorplan targets
 step "partition flow" make ci-flow
 
