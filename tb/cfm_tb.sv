@@ -23,6 +23,7 @@ module cfm_tb;
   localparam real RCK_SLOW   = 1.280256;
   localparam real REG_PERIOD = 10.0;
   localparam real REG_OFFSET = 0.25;
+  localparam real REG_GUARD  = 0.1;
 
   localparam bit [11:0] A_ID           = 12'h000;
   localparam bit [11:0] A_ENABLE       = 12'h001;
@@ -163,6 +164,7 @@ module cfm_tb;
   initial begin : core_clock
     clk_core = 1'b0;
     wait (clocks_go);
+    core_origin = $realtime + core_period / 2.0;
     #(core_period / 2.0);
     forever begin
       clk_core = 1'b1;
@@ -172,20 +174,39 @@ module cfm_tb;
     end
   end
 
-  // clk_reg rises REG_OFFSET after a clk_core edge, so its phase to the core is
-  // fixed. reg_step lengthens one low phase, which moves that phase in steps.
-  real reg_step = 0.0;
+  // clk_reg first rises REG_OFFSET after a clk_core edge. Only at a core period
+  // that divides REG_PERIOD does that phase stay put, so a rising edge that
+  // would come within REG_GUARD of a core edge is delayed to REG_GUARD after
+  // it. The 50 ps band of the register crossing then never holds a clk_reg
+  // edge, at any core period. reg_step lengthens one low phase, which moves
+  // the phase in steps.
+  real core_origin;
+  real reg_step      = 0.0;
+  real reg_next_rise = 0.0;
+
+  function automatic real reg_clear(real t);
+    real since = t - core_origin;
+    real phase = since - $floor(since / core_period) * core_period;
+    if (phase < REG_GUARD) return t + REG_GUARD - phase;
+    if (phase > core_period - REG_GUARD) return t + core_period - phase + REG_GUARD;
+    return t;
+  endfunction
 
   initial begin : reg_clock
+    real rise;
     clk_reg = 1'b0;
     wait (clocks_go);
-    #(core_period / 2.0 + REG_OFFSET);
+    rise          = $realtime + core_period / 2.0 + REG_OFFSET;
+    reg_next_rise = rise;
+    #(rise - $realtime);
     forever begin
       clk_reg = 1'b1;
       #(REG_PERIOD / 2.0);
-      clk_reg = 1'b0;
-      #(REG_PERIOD / 2.0 + reg_step);
-      reg_step = 0.0;
+      rise          = reg_clear(rise + REG_PERIOD + reg_step);
+      reg_step      = 0.0;
+      reg_next_rise = rise;
+      clk_reg       = 1'b0;
+      #(rise - $realtime);
     end
   end
 
@@ -397,7 +418,7 @@ module cfm_tb;
   // first core edge more than 50 ps after K+1. Called at a falling edge of
   // clk_reg, with no phase step under way.
   function automatic longint next_request_q();
-    real    t_level = $realtime + REG_PERIOD / 2.0 + REG_PERIOD;
+    real    t_level = reg_clear(reg_next_rise + REG_PERIOD);
     longint q       = model.edge_floor(t_level + 0.05) + 1;
     if (model.edge_time(q - 1) > t_level - 0.05)
       error($sformatf("bench: core edge %0d lies within 50 ps of clk_reg edge K+1", q - 1));
@@ -475,7 +496,6 @@ module cfm_tb;
   endtask
 
   initial begin : register_master
-    longint    p_edge;
     longint    x;
     longint    q;
     read_check rc;
@@ -490,9 +510,8 @@ module cfm_tb;
       wait_reg_ack(1'b0, 400, ok);
       if (ok) begin
         forever begin
-          p_edge = model.edge_floor($realtime + REG_PERIOD / 2.0);
-          x      = p_edge + cal_lo;
-          q      = next_request_q();
+          q = next_request_q();
+          x = q + cal_lo;
           if (!calibrated || placement_ok(x, q, rq_place, rq_port)) break;
           tries++;
           if (tries > 64) begin
@@ -561,19 +580,19 @@ module cfm_tb;
     reg_access(1'b0, addr, 32'd0, unused);
   endtask
 
-  // The core sees a request a fixed number of edges after clk_reg samples it,
-  // because the two clocks keep one phase. Each FRAME read is started where a
+  // The core acts on a request a fixed number of edges after its edge Q, which
+  // the bench knows from its own clocks. Each FRAME read is started where a
   // frame boundary splits the remaining candidates, so a few reads pin that
-  // number down to the two edges that one clk_reg phase cannot tell apart.
-  task automatic frame_read(longint target, output longint p_edge, output bit [31:0] value);
+  // number down to at most two edges.
+  task automatic frame_read(longint target, output longint q, output bit [31:0] value);
     bit ok;
     int tries = 0;
     @(negedge clk_reg);
     wait_reg_ack(1'b0, 400, ok);
     forever begin
-      p_edge = model.edge_floor($realtime + REG_PERIOD / 2.0);
+      q = next_request_q();
       if (target < 0 || tries > 40) break;
-      if ((((p_edge + target - r_edge - 1) % 32) + 32) % 32 <= 1) break;
+      if ((((q + target - r_edge - 1) % 32) + 32) % 32 <= 1) break;
       tries++;
       @(negedge clk_reg);
     end
@@ -588,28 +607,28 @@ module cfm_tb;
   endtask
 
   task automatic calibrate();
-    int         lo = 1;
-    int         hi = 100;
+    int         lo = 0;
+    int         hi = 40;
     bit [31:0]  value;
-    longint     p_edge;
+    longint     q;
     calibrated = 1'b0;
     while (rq_pending) @(posedge clk_core);
     rq_pending = 1'b1;
-    frame_read(-1, p_edge, value);
+    frame_read(-1, q, value);
     for (int c = lo; c <= hi; c++) begin
-      if (model.frame_of_edge(p_edge + c) != value[23:0]) begin
+      if (model.frame_of_edge(q + c) != value[23:0]) begin
         if (c == lo) lo++;
       end
     end
     for (int i = 0; i < 24 && hi - lo > 1; i++) begin
       int mid = (lo + hi + 1) / 2;
-      frame_read(mid, p_edge, value);
+      frame_read(mid, q, value);
       for (int c = hi; c >= lo; c--)
-        if (model.frame_of_edge(p_edge + c) != value[23:0]) begin
+        if (model.frame_of_edge(q + c) != value[23:0]) begin
           if (c == hi) hi--;
         end
       for (int c = lo; c <= hi; c++)
-        if (model.frame_of_edge(p_edge + c) != value[23:0]) begin
+        if (model.frame_of_edge(q + c) != value[23:0]) begin
           if (c == lo) lo++;
         end
     end
@@ -622,7 +641,7 @@ module cfm_tb;
       cal_hi = 4;
     end
     calibrated = 1'b1;
-    $display("%.1f ns  register access reaches the core %0d..%0d edges after clk_reg samples it",
+    $display("%.1f ns  register access reaches the core %0d..%0d edges after its edge Q",
              $realtime, cal_lo, cal_hi);
   endtask
 
@@ -1497,8 +1516,9 @@ module cfm_tb;
     while (model.fifo.size() < QUEUE_DEPTH) @(posedge clk_core);
     wait_losses(2);
 
-    // Q moves by 10 core edges from one clk_reg edge to the next. A slot of
-    // the other parity therefore needs a phase step first.
+    // Where a clk_reg period holds an even number of core periods (10 at
+    // 1.0 ns), Q keeps its parity from one clk_reg edge to the next, so a
+    // slot of the other parity needs a phase step first.
     while (rq_pending) @(posedge clk_core);
     @(negedge clk_reg);
     if ((slot_offset(next_request_q(), 0) - slot) % 2 != 0) step_reg_phase();
@@ -1552,12 +1572,15 @@ module cfm_tb;
     tready_mode = TREADY_LOW;
     fork
       begin
-        for (int p = 0; p < 4; p++) begin
-          tx = {};
-          for (int v = 0; v < VC; v++) tx.push_back(w_frame(v, 1));
-          rx = {};
-          send_wait(p, tx, rx);
-        end
+        // Half the VCs a window, because 16 words fill more than a window
+        // at 0.909 ns.
+        for (int p = 0; p < 4; p++)
+          for (int half = 0; half < 2; half++) begin
+            tx = {};
+            for (int v = half * VC / 2; v < (half + 1) * VC / 2; v++) tx.push_back(w_frame(v, 1));
+            rx = {};
+            send_wait(p, tx, rx);
+          end
       end
     join
     wait_cycles(100);
@@ -1712,6 +1735,11 @@ module cfm_tb;
     reg_check(port_addr(p, O_RING));
   endtask
 
+  // Core edges that Q may move by from one clk_reg edge to the next.
+  function automatic int reg_edges();
+    return $rtoi($ceil(REG_PERIOD / core_period - 1.0e-6));
+  endfunction
+
   // Reads the entry that port p is about to write, with the access landing
   // offset edges from that write.
   task automatic read_write_slot(int p, int ring_sel, int offset);
@@ -1725,7 +1753,7 @@ module cfm_tb;
                       entry, p));
     reg_wr(A_TL_SELECT, (entry << 8) | (ring_sel << 4) | p);
     place_target_lo = e_first + offset;
-    place_target_hi = e_first + offset + 9;
+    place_target_hi = e_first + offset + reg_edges() - 1;
     reg_access(1'b0, A_TL_LO, 32'd0, unused, PLACE_AT, p);
     reg_access(1'b0, A_TL_HI, 32'd0, unused);
     if (model.holding.size() == 1)
@@ -2108,7 +2136,7 @@ module cfm_tb;
       @(posedge clk_core);
       begin
         bit ok = 1'b1;
-        for (longint e = cycle - 2; e <= cycle + $rtoi(span) + 4; e++) begin
+        for (longint e = cycle - 2; e <= cycle + $rtoi(span / core_period) + 4; e++) begin
           int o = slot_offset(e, p);
           if (o >= 26 || o <= 2) ok = 1'b0;
         end
