@@ -24,6 +24,8 @@ module cfm_tb;
   localparam real REG_PERIOD = 10.0;
   localparam real REG_OFFSET = 0.25;
   localparam real REG_GUARD  = 0.1;
+  // six words at 1.28 ns, Gray-bus and insertion differences (ns)
+  localparam real LEGAL_SKEW = 6.0 * 1.28 + 0.80 + 0.35;
 
   localparam bit [11:0] A_ID           = 12'h000;
   localparam bit [11:0] A_ENABLE       = 12'h001;
@@ -1091,6 +1093,14 @@ module cfm_tb;
                       model.d_lo[p], model.d_hi[p], lo, hi));
   endtask
 
+  // A pair delta ns apart leaves d at delta in core cycles, rounded either way.
+  task automatic expect_skew_ns(int p, real delta);
+    real cycles = delta / core_period;
+    int  lo     = $rtoi($floor(cycles + 1.0e-6));
+    int  hi     = $rtoi($ceil(cycles - 1.0e-6));
+    expect_skew(p, lo, hi);
+  endtask
+
   // ----------------------------------------------------------------
   // Register map, sequence and credit rules
   // ----------------------------------------------------------------
@@ -1942,15 +1952,107 @@ module cfm_tb;
     check_sample(p, v);
   endtask
 
+  // Receive clock of port p against its transmit clock, in ns.
+  function automatic real rx_lag(int p);
+    return rck_start[2 * p + 1] - rck_start[2 * p];
+  endfunction
+
+  // The smallest pair of whole words plus the port's lag that lies more than
+  // one core cycle beyond the bound, so every crossing phase judges it out of
+  // range.
+  function automatic real beyond_bound(int p);
+    real delta = rx_lag(p);
+    while (delta <= real'(SKEW_BOUND + 1) * core_period + 0.01) delta += RCK_NOM;
+    return delta;
+  endfunction
+
+  // Capture time of the first word of stream s in lo..hi whose write edge
+  // lies in part `part` of `parts` of a core cycle, or -1.
+  function automatic real capture_in_phase(int s, real lo, real hi, int part, int parts);
+    real period = rck_period[s];
+    int  k      = 1;
+    forever begin
+      real t_capture = rise_time[s] + period * (real'(k) + rck_duty[s]);
+      real since     = rise_time[s] + period * real'(k + 1) - core_origin;
+      real phase     = since / core_period - $floor(since / core_period);
+      if (t_capture > hi) return -1.0;
+      if (t_capture >= lo && phase >= real'(part) / parts && phase < real'(part + 1) / parts)
+        return t_capture;
+      k++;
+    end
+  endfunction
+
+  // Markers delta ns apart, the first written in the given part of a core
+  // cycle. The lag of the port's clocks makes the second land exactly.
+  task automatic phased_pair(int p, int id, real delta, int part, int parts);
+    int     first_dir = (delta >= 0.0) ? TX : RX;
+    int     s1        = 2 * p + first_dir;
+    int     s2        = 2 * p + 1 - first_dir;
+    real    gap       = (delta >= 0.0) ? delta : -delta;
+    real    t1;
+    longint n;
+    longint seen;
+    item_t  item;
+    while (stream_q[2 * p].size() != 0 || stream_q[2 * p + 1].size() != 0) @(posedge clk_core);
+    n = next_window(p, $realtime + 2.0 * RCK_SLOW + 1.0);
+    forever begin
+      real lo = model.capture_lo(p, first_dir, n);
+      real hi = model.capture_hi(p, first_dir, n);
+      if (model.capture_lo(p, 1 - first_dir, n) - gap > lo) lo = model.capture_lo(p, 1 - first_dir, n) - gap;
+      if (model.capture_hi(p, 1 - first_dir, n) - gap < hi) hi = model.capture_hi(p, 1 - first_dir, n) - gap;
+      t1 = capture_in_phase(s1, lo, hi, part, parts);
+      if (t1 > 0.0) break;
+      n++;
+    end
+    seen         = captured[s2];
+    item.data    = w_marker(id);
+    item.cap_min = t1 - 0.005;
+    item.cap_max = model.capture_hi(p, first_dir, n);
+    item.pair    = 1'b0;
+    stream_q[s1].push_back(item);
+    item.cap_min = t1 + gap - 0.005;
+    item.cap_max = model.capture_hi(p, 1 - first_dir, n);
+    stream_q[s2].push_back(item);
+    while (captured[s2] == seen) @(posedge clk_core);
+    if (last_capture[s2] - last_capture[s1] > gap + 0.001 || last_capture[s2] - last_capture[s1] < gap - 0.001)
+      error($sformatf("bench: port %0d markers %0d captured %.4f ns apart, meant %.4f", p, id,
+                      last_capture[s2] - last_capture[s1], gap));
+    wait_edge(model.sample_edge(p, n) + 1);
+    wait_quiet(p);
+  endtask
+
+  // The largest legal skew, six words and the Gray-bus and insertion
+  // differences, with both pairs of each step written in one part of a core
+  // cycle. No pair may arm the pending condition, so the second never sets
+  // skew_error, and d must land at the skew in cycles.
+  task automatic legal_skew_sweep(int p, int first_id, real delta, int parts);
+    for (int part = 0; part < parts; part++) begin
+      int id = first_id + 3 * part;
+      align(p, id, rx_lag(p));
+      expect_skew_ns(p, rx_lag(p));
+      for (int i = 1; i <= 2; i++) begin
+        phased_pair(p, id + i, delta, part, parts);
+        expect_skew_ns(p, delta);
+        reg_check(port_addr(p, O_STATUS));
+      end
+      $display("%.1f ns  port %0d: two pairs %.2f ns apart in part %0d of %0d of a core cycle, d %0d..%0d",
+               $realtime, p, delta, part, parts, model.d_lo[p], model.d_hi[p]);
+      expect_tracking(p, 1'b0, 1'b0);
+    end
+  endtask
+
   task automatic test_skew();
-    real t0 = 0.313;
+    real t0  = 0.313;
+    real lag = LEGAL_SKEW - 7.0 * RCK_NOM;
     bit [71:0] tx[$];
     bit [71:0] rx[$];
     longint    n;
-    // receive clock of port 0 lags 0.0421 ns, so 7 words make exactly 9 ns
+
+    // Port 0's receive clock and port 1's transmit clock lag by the legal skew
+    // less seven words, so a pair of that skew lands exactly.
     set_clock(0, RCK_NOM, 0.5, t0);
-    set_clock(1, RCK_NOM, 0.5, t0 + 0.0421);
-    set_clock(2, RCK_NOM, 0.5, t0 + 0.5 + 0.0421);
+    set_clock(1, RCK_NOM, 0.5, t0 + lag);
+    set_clock(2, RCK_NOM, 0.5, t0 + 0.5 + lag);
     set_clock(3, RCK_NOM, 0.5, t0 + 0.5);
     set_clock(4, RCK_NOM, 0.5, t0 + 0.21);
     set_clock(5, RCK_NOM, 0.5, t0 + 0.21);
@@ -1960,11 +2062,11 @@ module cfm_tb;
     all_fill(1'b1);
     configure(1, 0, 0, 0, 4'hF);
 
-    // +9 and -9 cycles are accepted
-    align(0, 0, 7.0 * RCK_NOM + 0.0421);
-    align(1, 0, -(7.0 * RCK_NOM + 0.0421));
-    expect_skew(0, 9, 9);
-    expect_skew(1, -9, -9);
+    // the largest legal skew either way, at four parts of a core cycle
+    fork
+      legal_skew_sweep(0, 100, LEGAL_SKEW, 4);
+      legal_skew_sweep(1, 100, -LEGAL_SKEW, 4);
+    join
     check_status(0);
     check_status(1);
     enable_port(0);
@@ -1972,14 +2074,14 @@ module cfm_tb;
     skewed_exchange(0, 2, 1, 3.0);
     skewed_exchange(1, 2, 1, 3.0);
 
-    // Back to zero, then eight words on port 0 is beyond the range. The
-    // first such pair is forgiven and the second sets the error.
-    align(0, 2, 0.0421);
-    expect_skew(0, 0, 1);
-    align(0, 3, 8.0 * RCK_NOM + 0.0421);
+    // Back to zero, then a pair more than one cycle beyond the bound on port
+    // 0. The first such pair is forgiven and the second sets the error.
+    align(0, 2, rx_lag(0));
+    expect_skew_ns(0, rx_lag(0));
+    align(0, 3, beyond_bound(0));
     check_status(0);
     expect_tracking(0, 1'b1, 1'b0);
-    align(0, 4, 8.0 * RCK_NOM + 0.0421);
+    align(0, 4, beyond_bound(0));
     check_status(0);
     expect_tracking(0, 1'b0, 1'b1);
     clear_status(0);
@@ -1987,7 +2089,7 @@ module cfm_tb;
 
     // six words either way on port 2, a paused stream and a direction reset
     align(2, 1, 6.0 * RCK_NOM);
-    expect_skew(2, 7, 8);
+    expect_skew_ns(2, 6.0 * RCK_NOM);
     check_status(2);
     enable_port(2);
     fill_idle[4] = 1'b0;
@@ -1996,15 +2098,16 @@ module cfm_tb;
     fill_idle[4] = 1'b1;
     check_status(2);
     align(2, 2, -6.0 * RCK_NOM);
-    expect_skew(2, -8, -7);
+    expect_skew_ns(2, -6.0 * RCK_NOM);
     check_status(2);
     skewed_exchange(2, 3, 2, 4.0);
+    wait_reset_slot(2, RX);
     dir_reset_pulse(2, RX, 16);
     reg_check(port_addr(2, O_STATUS));
     wait_quiet(2);
     check_status(2);
     align(2, 2, -6.0 * RCK_NOM);
-    expect_skew(2, -8, -7);
+    expect_skew_ns(2, -6.0 * RCK_NOM);
     check_status(2);
     enable_port(2);
     fill_idle[5] = 1'b0;
@@ -2026,7 +2129,11 @@ module cfm_tb;
     expect_tracking(3, 1'b0, 1'b1);
     clear_status(3);
 
-    // each disarm alone between two out-of-range pairs on port 1
+    // Each disarm alone between two out-of-range pairs on port 1. The port
+    // returns to zero first, because a ten-word pair against a skew of -10
+    // does not fit one frame window at 0.909 ns.
+    align(1, 19, rx_lag(1));
+    expect_skew_ns(1, rx_lag(1));
     pending_cases(1);
 
     // overflow of the receive buffer of port 3 from a clock far above its range
@@ -2049,8 +2156,8 @@ module cfm_tb;
     check_sample(3, 2);
 
     // credits waiting on the skew, rx leading
-    align(0, 5, -6.0 * RCK_NOM + 0.0421);
-    expect_skew(0, -8, -7);
+    align(0, 5, -6.0 * RCK_NOM + rx_lag(0));
+    expect_skew_ns(0, -6.0 * RCK_NOM + rx_lag(0));
     enable_port(0);
     waiting_credits(0, 7, 12, 4.0);
     for (int p = 0; p < 4; p++) check_status(p);
@@ -2712,7 +2819,7 @@ module cfm_tb;
       align(p, first + i, delta);
       reg_check(port_addr(p, O_STATUS));
     end
-    expect_skew(p, (delta > 0.0) ? 7 : -8, (delta > 0.0) ? 8 : -7);
+    expect_skew_ns(p, delta);
   endtask
 
   task automatic test_ranges();
