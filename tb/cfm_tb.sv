@@ -75,8 +75,22 @@ module cfm_tb;
   bit        output_checks = 1'b0;
   bit        run_started   = 1'b0;
   bit        trace_registers = 1'b0;
+  bit        trace_words     = 1'b0;
   bit        model_trace     = 1'b0;
   cfm_model  model;
+
+  // Each process that draws seeds its own generator from +seed and a fixed
+  // index. A four-state simulator otherwise seeds every initial process from
+  // its own seed, and +seed would reach the main process alone.
+  localparam int PROCESS_MAIN   = 0;
+  localparam int PROCESS_TEST   = 1;
+  localparam int PROCESS_READY  = 2;
+  localparam int PROCESS_STREAM = 8;
+
+  function automatic void seed_process(int index);
+    process self = process::self();
+    self.srandom(seed * 64 + index);
+  endfunction
 
   function automatic void error(string text);
     errors++;
@@ -265,6 +279,9 @@ module cfm_tb;
       data  = {$urandom, $urandom, $urandom};
     end
     if (valid) begin
+      if (trace_words)
+        $display("trace word port %0d %s %0d ps %h", p, (dir == TX) ? "tx" : "rx",
+                 $rtoi(t_capture * 1000.0 + 0.5), data);
       offered[s]++;
       offered_total[s]++;
       model.offer(p, dir, data, t_capture, t_write, pair);
@@ -292,12 +309,17 @@ module cfm_tb;
     end
 
     // Words change on the rising edge and are captured on the falling one.
-    always @(posedge rck_line[s]) begin
+    initial begin
       bit        valid;
       bit [71:0] data;
-      next_word(s, valid, data);
-      mir_valid[s] = valid;
-      mir_data[s]  = data;
+      wait (run_started);
+      seed_process(PROCESS_STREAM + s);
+      forever begin
+        @(posedge rck_line[s]);
+        next_word(s, valid, data);
+        mir_valid[s] = valid;
+        mir_data[s]  = data;
+      end
     end
   end
 
@@ -334,13 +356,18 @@ module cfm_tb;
   end
 
   // Outputs are compared half a cycle after each edge.
-  always @(negedge clk_core) begin
-    if (output_checks && cycle > 2) check_outputs();
-    case (tready_mode)
-      TREADY_HIGH:   evt_tready = 1'b1;
-      TREADY_LOW:    evt_tready = 1'b0;
-      default:       evt_tready = ($urandom_range(0, 99) < tready_percent);
-    endcase
+  initial begin : output_side
+    wait (run_started);
+    seed_process(PROCESS_READY);
+    forever begin
+      @(negedge clk_core);
+      if (output_checks && cycle > 2) check_outputs();
+      case (tready_mode)
+        TREADY_HIGH:   evt_tready = 1'b1;
+        TREADY_LOW:    evt_tready = 1'b0;
+        default:       evt_tready = ($urandom_range(0, 99) < tready_percent);
+      endcase
+    end
   end
 
   function automatic void check_outputs();
@@ -545,6 +572,9 @@ module cfm_tb;
         if (trace_registers)
           $display("%.1f ns  %s %h data %h ack %0d x %0d", $realtime, rq_write ? "write" : "read ",
                    rq_addr, rq_write ? rq_wdata : rq_rdata, ok, x);
+        if (trace_words)
+          $display("trace register %0d ps %s %h data %h", $rtoi($realtime * 1000.0 + 0.5),
+                   rq_write ? "write" : "read", rq_addr, rq_write ? rq_wdata : rq_rdata);
         if (!ok) begin
           if (!reg_abort) error($sformatf("access to %h never acknowledged", rq_addr));
         end else begin
@@ -2899,11 +2929,13 @@ module cfm_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "protocol";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     trace_registers = $test$plusargs("trace_registers");
+    trace_words     = $test$plusargs("trace") && !trace_registers && !$test$plusargs("trace_model");
     model_trace     = $test$plusargs("trace_model");
     watchdog_ns = (test_name == "ranges") ? 160000.0 : 80000.0;
     if (test_name == "backpressure") watchdog_ns = 800000.0;
     if ($value$plusargs("period_ns=%f", period_arg)) core_period = period_arg;
     void'($urandom(seed));
+    seed_process(PROCESS_MAIN);
     model = new(VC, core_period);
     model.trace = model_trace;
     for (int s = 0; s < STREAMS; s++) begin
@@ -2936,6 +2968,7 @@ module cfm_tb;
   // Each test has its own process, which keeps the simulator's coroutines small.
   initial begin : run_protocol
     wait (run_started);
+    seed_process(PROCESS_TEST);
     if (test_name == "protocol") begin
       test_protocol();
       finish_run();
@@ -2944,6 +2977,7 @@ module cfm_tb;
 
   initial begin : run_rules
     wait (run_started);
+    seed_process(PROCESS_TEST);
     if (test_name == "rules") begin
       test_rules();
       finish_run();
@@ -2952,6 +2986,7 @@ module cfm_tb;
 
   initial begin : run_ranges
     wait (run_started);
+    seed_process(PROCESS_TEST);
     if (test_name == "ranges") begin
       test_ranges();
       finish_run();
@@ -2960,6 +2995,7 @@ module cfm_tb;
 
   initial begin : run_detect
     wait (run_started);
+    seed_process(PROCESS_TEST);
     if (test_name == "detect") begin
       test_detect();
       finish_run();
@@ -2968,6 +3004,7 @@ module cfm_tb;
 
   initial begin : run_backpressure
     wait (run_started);
+    seed_process(PROCESS_TEST);
     if (test_name == "backpressure") begin
       test_backpressure();
       finish_run();
@@ -2976,6 +3013,7 @@ module cfm_tb;
 
   initial begin : run_timeline
     wait (run_started);
+    seed_process(PROCESS_TEST);
     if (test_name == "timeline") begin
       test_timeline();
       finish_run();
@@ -2984,6 +3022,7 @@ module cfm_tb;
 
   initial begin : run_skew
     wait (run_started);
+    seed_process(PROCESS_TEST);
     if (test_name == "skew") begin
       test_skew();
       finish_run();
@@ -2992,6 +3031,7 @@ module cfm_tb;
 
   initial begin : run_workload
     wait (run_started);
+    seed_process(PROCESS_TEST);
     if (test_name == "workload") begin
       test_workload();
       finish_run();
@@ -3000,6 +3040,7 @@ module cfm_tb;
 
   initial begin : run_reset_alone
     wait (run_started);
+    seed_process(PROCESS_TEST);
     if (test_name == "reset_alone") begin
       test_reset_alone();
       finish_run();
@@ -3008,6 +3049,7 @@ module cfm_tb;
 
   initial begin : run_reset_phase
     wait (run_started);
+    seed_process(PROCESS_TEST);
     if (test_name == "reset_phase") begin
       test_reset_phase();
       finish_run();
