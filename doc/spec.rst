@@ -1296,8 +1296,9 @@ the edge that it tests, and to pass on the RTL as it stands.
 =====================================  ============================================================
 Run                                    Case
 =====================================  ============================================================
-``+test=skew`` (top)                   ``d`` set to -8 or -7 so that every receive word waits 7 or
-                                       8 cycles, then twelve credit returns on VC 7, each 4 ns
+``+test=skew`` (top)                   ``d`` set by a pair six words and the clocks' lag apart (-8
+                                       or -7 at 1.0 ns, -9 or -8 at 0.909 ns), so that every
+                                       receive word waits, then twelve credit returns on VC 7, each 4 ns
                                        behind its frame start after the wait, with idle words that
                                        carry the receive read pointer through both halves of its
                                        range. A credit popped on arrival goes before its frame and
@@ -1340,4 +1341,64 @@ The tests that release 1.2 changed are those of its patch, listed with
 commit 1110ce4. The out-of-range marker pairs of the top's ``+test=skew``
 run are spaced by whole periods of the second marker's own clock, so the
 second marker is captured exactly ten words after the first for any phase
-of the core clock, and the run passes with seeds 1 to 10.
+of the core clock, and the run passes with seeds 1 to 10. Port 1 returns
+to zero skew before them, because a ten-word pair against a skew of -10
+does not fit one frame window at 0.909 ns.
+
+The top testbench holds at every core period from 0.909 to 1.0 ns
+(``+period_ns``), with the recovered clocks anywhere within ±200 ppm. It
+computes its schedules and expected values from the clocks that it
+generates, as listed below.
+
+=========================  ======================================================================
+Stimulus or value          Placement
+=========================  ======================================================================
+Register requests          ``clk_reg`` keeps its 10 ns period, but a rising edge that would fall
+                           within 100 ps of a core edge is delayed to 100 ps after it, so no
+                           edge ``K+1`` lies in the 50 ps band of Interface, section 9.1. The
+                           access edge is counted from ``Q``, and ``FRAME`` reads find the
+                           offset after power-up.
+Write-slot reads           spread over one ``clk_reg`` step in core edges (10 at 1.0 ns, 12 at
+                           0.909 ns)
+Bursts                     at most the words that one frame window holds (15 at 0.909 ns), so
+                           the backpressure run sends its 16 frames per port in two windows
+Direction resets           kept clear of the samples, counted in core edges at the run's period
+Expected skew              a pair ``t`` ns apart leaves ``d`` at ``t`` over the core period,
+                           rounded down or up
+=========================  ======================================================================
+
+The largest legal skew of section 3.3 is placed in ns. Simulation has
+neither the Gray-bus nor the insertion difference, so the testbench puts
+all 8.83 ns between the two directions. The receive clock of port 0 and
+the transmit clock of port 1 lag by 8.83 ns less seven words, so that the
+second marker of a pair is captured exactly 8.83 ns after the first. Each
+of the two ports takes a pair that returns ``d`` to zero and then two
+successive 8.83 ns pairs whose first marker is written in one quarter of a
+core cycle, for each of the four quarters. Neither pair may set
+``skew_error``, and ``d`` must read 8 or 9 at 1.0 ns and 9 or 10 at
+0.909 ns. The out-of-range pair is the smallest whole-word pair more than
+11 cycles of the run's period long (11.39 ns at 1.0 ns, 10.11 ns at
+0.909 ns). A copy of the RTL with the bound at 9 passes the run at 1.0 ns
+and fails it at 0.952 and 0.909 ns, where a quarter gives 10 cycles.
+
+Every process of the top testbench that draws random values seeds its
+own generator from ``+seed`` and a fixed index, so the stimulus depends
+on ``+seed`` alone in the compiled and in the four-state simulator.
+``+trace`` prints one line per word offered on each stream and per
+register access, and two simulator seeds give the same trace for one
+``+seed``.
+
+The fault copies of the top's cases are patches in
+``tests/cases/bench_faults``, each naming its run, its core periods and
+the line that the run must fail with. They are listed below.
+
+=============================  ====================================================  ==============
+Patch                          Fault                                                 Core periods
+=============================  ====================================================  ==============
+``deskew_rd_ptr_bit4``         receive arrival compare with bit 4 of the read        1.0, 0.909 ns
+                               pointer at 0 (mutant 18)
+``lost_clear_drops_loss``      lost-event clear that drops a loss at its own edge    1.0, 0.909 ns
+``lost_clear_late``            lost-event clear one edge later                       1.0, 0.909 ns
+``lost_clear_early``           lost-event clear one edge earlier                     1.0, 0.909 ns
+``skew_bound_9``               deskew bound of 9 cycles                              0.909 ns
+=============================  ====================================================  ==============
