@@ -23,6 +23,9 @@ module cfm_tb;
   localparam real RCK_SLOW   = 1.280256;
   localparam real REG_PERIOD = 10.0;
   localparam real REG_OFFSET = 0.25;
+  localparam real REG_GUARD  = 0.1;
+  // six words at 1.28 ns, Gray-bus and insertion differences (ns)
+  localparam real LEGAL_SKEW = 6.0 * 1.28 + 0.80 + 0.35;
 
   localparam bit [11:0] A_ID           = 12'h000;
   localparam bit [11:0] A_ENABLE       = 12'h001;
@@ -72,8 +75,22 @@ module cfm_tb;
   bit        output_checks = 1'b0;
   bit        run_started   = 1'b0;
   bit        trace_registers = 1'b0;
+  bit        trace_words     = 1'b0;
   bit        model_trace     = 1'b0;
   cfm_model  model;
+
+  // Each process that draws seeds its own generator from +seed and a fixed
+  // index. A four-state simulator otherwise seeds every initial process from
+  // its own seed, and +seed would reach the main process alone.
+  localparam int PROCESS_MAIN   = 0;
+  localparam int PROCESS_TEST   = 1;
+  localparam int PROCESS_READY  = 2;
+  localparam int PROCESS_STREAM = 8;
+
+  function automatic void seed_process(int index);
+    process self = process::self();
+    self.srandom(seed * 64 + index);
+  endfunction
 
   function automatic void error(string text);
     errors++;
@@ -163,6 +180,7 @@ module cfm_tb;
   initial begin : core_clock
     clk_core = 1'b0;
     wait (clocks_go);
+    core_origin = $realtime + core_period / 2.0;
     #(core_period / 2.0);
     forever begin
       clk_core = 1'b1;
@@ -172,20 +190,39 @@ module cfm_tb;
     end
   end
 
-  // clk_reg rises REG_OFFSET after a clk_core edge, so its phase to the core is
-  // fixed. reg_step lengthens one low phase, which moves that phase in steps.
-  real reg_step = 0.0;
+  // clk_reg first rises REG_OFFSET after a clk_core edge. Only at a core period
+  // that divides REG_PERIOD does that phase stay put, so a rising edge that
+  // would come within REG_GUARD of a core edge is delayed to REG_GUARD after
+  // it. The 50 ps band of the register crossing then never holds a clk_reg
+  // edge, at any core period. reg_step lengthens one low phase, which moves
+  // the phase in steps.
+  real core_origin;
+  real reg_step      = 0.0;
+  real reg_next_rise = 0.0;
+
+  function automatic real reg_clear(real t);
+    real since = t - core_origin;
+    real phase = since - $floor(since / core_period) * core_period;
+    if (phase < REG_GUARD) return t + REG_GUARD - phase;
+    if (phase > core_period - REG_GUARD) return t + core_period - phase + REG_GUARD;
+    return t;
+  endfunction
 
   initial begin : reg_clock
+    real rise;
     clk_reg = 1'b0;
     wait (clocks_go);
-    #(core_period / 2.0 + REG_OFFSET);
+    rise          = $realtime + core_period / 2.0 + REG_OFFSET;
+    reg_next_rise = rise;
+    #(rise - $realtime);
     forever begin
       clk_reg = 1'b1;
       #(REG_PERIOD / 2.0);
-      clk_reg = 1'b0;
-      #(REG_PERIOD / 2.0 + reg_step);
-      reg_step = 0.0;
+      rise          = reg_clear(rise + REG_PERIOD + reg_step);
+      reg_step      = 0.0;
+      reg_next_rise = rise;
+      clk_reg       = 1'b0;
+      #(rise - $realtime);
     end
   end
 
@@ -242,6 +279,9 @@ module cfm_tb;
       data  = {$urandom, $urandom, $urandom};
     end
     if (valid) begin
+      if (trace_words)
+        $display("trace word port %0d %s %0d ps %h", p, (dir == TX) ? "tx" : "rx",
+                 $rtoi(t_capture * 1000.0 + 0.5), data);
       offered[s]++;
       offered_total[s]++;
       model.offer(p, dir, data, t_capture, t_write, pair);
@@ -269,12 +309,17 @@ module cfm_tb;
     end
 
     // Words change on the rising edge and are captured on the falling one.
-    always @(posedge rck_line[s]) begin
+    initial begin
       bit        valid;
       bit [71:0] data;
-      next_word(s, valid, data);
-      mir_valid[s] = valid;
-      mir_data[s]  = data;
+      wait (run_started);
+      seed_process(PROCESS_STREAM + s);
+      forever begin
+        @(posedge rck_line[s]);
+        next_word(s, valid, data);
+        mir_valid[s] = valid;
+        mir_data[s]  = data;
+      end
     end
   end
 
@@ -311,13 +356,18 @@ module cfm_tb;
   end
 
   // Outputs are compared half a cycle after each edge.
-  always @(negedge clk_core) begin
-    if (output_checks && cycle > 2) check_outputs();
-    case (tready_mode)
-      TREADY_HIGH:   evt_tready = 1'b1;
-      TREADY_LOW:    evt_tready = 1'b0;
-      default:       evt_tready = ($urandom_range(0, 99) < tready_percent);
-    endcase
+  initial begin : output_side
+    wait (run_started);
+    seed_process(PROCESS_READY);
+    forever begin
+      @(negedge clk_core);
+      if (output_checks && cycle > 2) check_outputs();
+      case (tready_mode)
+        TREADY_HIGH:   evt_tready = 1'b1;
+        TREADY_LOW:    evt_tready = 1'b0;
+        default:       evt_tready = ($urandom_range(0, 99) < tready_percent);
+      endcase
+    end
   end
 
   function automatic void check_outputs();
@@ -397,7 +447,7 @@ module cfm_tb;
   // first core edge more than 50 ps after K+1. Called at a falling edge of
   // clk_reg, with no phase step under way.
   function automatic longint next_request_q();
-    real    t_level = $realtime + REG_PERIOD / 2.0 + REG_PERIOD;
+    real    t_level = reg_clear(reg_next_rise + REG_PERIOD);
     longint q       = model.edge_floor(t_level + 0.05) + 1;
     if (model.edge_time(q - 1) > t_level - 0.05)
       error($sformatf("bench: core edge %0d lies within 50 ps of clk_reg edge K+1", q - 1));
@@ -475,7 +525,6 @@ module cfm_tb;
   endtask
 
   initial begin : register_master
-    longint    p_edge;
     longint    x;
     longint    q;
     read_check rc;
@@ -490,9 +539,8 @@ module cfm_tb;
       wait_reg_ack(1'b0, 400, ok);
       if (ok) begin
         forever begin
-          p_edge = model.edge_floor($realtime + REG_PERIOD / 2.0);
-          x      = p_edge + cal_lo;
-          q      = next_request_q();
+          q = next_request_q();
+          x = q + cal_lo;
           if (!calibrated || placement_ok(x, q, rq_place, rq_port)) break;
           tries++;
           if (tries > 64) begin
@@ -524,6 +572,9 @@ module cfm_tb;
         if (trace_registers)
           $display("%.1f ns  %s %h data %h ack %0d x %0d", $realtime, rq_write ? "write" : "read ",
                    rq_addr, rq_write ? rq_wdata : rq_rdata, ok, x);
+        if (trace_words)
+          $display("trace register %0d ps %s %h data %h", $rtoi($realtime * 1000.0 + 0.5),
+                   rq_write ? "write" : "read", rq_addr, rq_write ? rq_wdata : rq_rdata);
         if (!ok) begin
           if (!reg_abort) error($sformatf("access to %h never acknowledged", rq_addr));
         end else begin
@@ -561,19 +612,19 @@ module cfm_tb;
     reg_access(1'b0, addr, 32'd0, unused);
   endtask
 
-  // The core sees a request a fixed number of edges after clk_reg samples it,
-  // because the two clocks keep one phase. Each FRAME read is started where a
+  // The core acts on a request a fixed number of edges after its edge Q, which
+  // the bench knows from its own clocks. Each FRAME read is started where a
   // frame boundary splits the remaining candidates, so a few reads pin that
-  // number down to the two edges that one clk_reg phase cannot tell apart.
-  task automatic frame_read(longint target, output longint p_edge, output bit [31:0] value);
+  // number down to at most two edges.
+  task automatic frame_read(longint target, output longint q, output bit [31:0] value);
     bit ok;
     int tries = 0;
     @(negedge clk_reg);
     wait_reg_ack(1'b0, 400, ok);
     forever begin
-      p_edge = model.edge_floor($realtime + REG_PERIOD / 2.0);
+      q = next_request_q();
       if (target < 0 || tries > 40) break;
-      if ((((p_edge + target - r_edge - 1) % 32) + 32) % 32 <= 1) break;
+      if ((((q + target - r_edge - 1) % 32) + 32) % 32 <= 1) break;
       tries++;
       @(negedge clk_reg);
     end
@@ -588,28 +639,28 @@ module cfm_tb;
   endtask
 
   task automatic calibrate();
-    int         lo = 1;
-    int         hi = 100;
+    int         lo = 0;
+    int         hi = 40;
     bit [31:0]  value;
-    longint     p_edge;
+    longint     q;
     calibrated = 1'b0;
     while (rq_pending) @(posedge clk_core);
     rq_pending = 1'b1;
-    frame_read(-1, p_edge, value);
+    frame_read(-1, q, value);
     for (int c = lo; c <= hi; c++) begin
-      if (model.frame_of_edge(p_edge + c) != value[23:0]) begin
+      if (model.frame_of_edge(q + c) != value[23:0]) begin
         if (c == lo) lo++;
       end
     end
     for (int i = 0; i < 24 && hi - lo > 1; i++) begin
       int mid = (lo + hi + 1) / 2;
-      frame_read(mid, p_edge, value);
+      frame_read(mid, q, value);
       for (int c = hi; c >= lo; c--)
-        if (model.frame_of_edge(p_edge + c) != value[23:0]) begin
+        if (model.frame_of_edge(q + c) != value[23:0]) begin
           if (c == hi) hi--;
         end
       for (int c = lo; c <= hi; c++)
-        if (model.frame_of_edge(p_edge + c) != value[23:0]) begin
+        if (model.frame_of_edge(q + c) != value[23:0]) begin
           if (c == lo) lo++;
         end
     end
@@ -622,7 +673,7 @@ module cfm_tb;
       cal_hi = 4;
     end
     calibrated = 1'b1;
-    $display("%.1f ns  register access reaches the core %0d..%0d edges after clk_reg samples it",
+    $display("%.1f ns  register access reaches the core %0d..%0d edges after its edge Q",
              $realtime, cal_lo, cal_hi);
   endtask
 
@@ -1072,6 +1123,14 @@ module cfm_tb;
                       model.d_lo[p], model.d_hi[p], lo, hi));
   endtask
 
+  // A pair delta ns apart leaves d at delta in core cycles, rounded either way.
+  task automatic expect_skew_ns(int p, real delta);
+    real cycles = delta / core_period;
+    int  lo     = $rtoi($floor(cycles + 1.0e-6));
+    int  hi     = $rtoi($ceil(cycles - 1.0e-6));
+    expect_skew(p, lo, hi);
+  endtask
+
   // ----------------------------------------------------------------
   // Register map, sequence and credit rules
   // ----------------------------------------------------------------
@@ -1497,8 +1556,9 @@ module cfm_tb;
     while (model.fifo.size() < QUEUE_DEPTH) @(posedge clk_core);
     wait_losses(2);
 
-    // Q moves by 10 core edges from one clk_reg edge to the next. A slot of
-    // the other parity therefore needs a phase step first.
+    // Where a clk_reg period holds an even number of core periods (10 at
+    // 1.0 ns), Q keeps its parity from one clk_reg edge to the next, so a
+    // slot of the other parity needs a phase step first.
     while (rq_pending) @(posedge clk_core);
     @(negedge clk_reg);
     if ((slot_offset(next_request_q(), 0) - slot) % 2 != 0) step_reg_phase();
@@ -1552,12 +1612,15 @@ module cfm_tb;
     tready_mode = TREADY_LOW;
     fork
       begin
-        for (int p = 0; p < 4; p++) begin
-          tx = {};
-          for (int v = 0; v < VC; v++) tx.push_back(w_frame(v, 1));
-          rx = {};
-          send_wait(p, tx, rx);
-        end
+        // Half the VCs a window, because 16 words fill more than a window
+        // at 0.909 ns.
+        for (int p = 0; p < 4; p++)
+          for (int half = 0; half < 2; half++) begin
+            tx = {};
+            for (int v = half * VC / 2; v < (half + 1) * VC / 2; v++) tx.push_back(w_frame(v, 1));
+            rx = {};
+            send_wait(p, tx, rx);
+          end
       end
     join
     wait_cycles(100);
@@ -1712,6 +1775,11 @@ module cfm_tb;
     reg_check(port_addr(p, O_RING));
   endtask
 
+  // Core edges that Q may move by from one clk_reg edge to the next.
+  function automatic int reg_edges();
+    return $rtoi($ceil(REG_PERIOD / core_period - 1.0e-6));
+  endfunction
+
   // Reads the entry that port p is about to write, with the access landing
   // offset edges from that write.
   task automatic read_write_slot(int p, int ring_sel, int offset);
@@ -1725,7 +1793,7 @@ module cfm_tb;
                       entry, p));
     reg_wr(A_TL_SELECT, (entry << 8) | (ring_sel << 4) | p);
     place_target_lo = e_first + offset;
-    place_target_hi = e_first + offset + 9;
+    place_target_hi = e_first + offset + reg_edges() - 1;
     reg_access(1'b0, A_TL_LO, 32'd0, unused, PLACE_AT, p);
     reg_access(1'b0, A_TL_HI, 32'd0, unused);
     if (model.holding.size() == 1)
@@ -1914,15 +1982,107 @@ module cfm_tb;
     check_sample(p, v);
   endtask
 
+  // Receive clock of port p against its transmit clock, in ns.
+  function automatic real rx_lag(int p);
+    return rck_start[2 * p + 1] - rck_start[2 * p];
+  endfunction
+
+  // The smallest pair of whole words plus the port's lag that lies more than
+  // one core cycle beyond the bound, so every crossing phase judges it out of
+  // range.
+  function automatic real beyond_bound(int p);
+    real delta = rx_lag(p);
+    while (delta <= real'(SKEW_BOUND + 1) * core_period + 0.01) delta += RCK_NOM;
+    return delta;
+  endfunction
+
+  // Capture time of the first word of stream s in lo..hi whose write edge
+  // lies in part `part` of `parts` of a core cycle, or -1.
+  function automatic real capture_in_phase(int s, real lo, real hi, int part, int parts);
+    real period = rck_period[s];
+    int  k      = 1;
+    forever begin
+      real t_capture = rise_time[s] + period * (real'(k) + rck_duty[s]);
+      real since     = rise_time[s] + period * real'(k + 1) - core_origin;
+      real phase     = since / core_period - $floor(since / core_period);
+      if (t_capture > hi) return -1.0;
+      if (t_capture >= lo && phase >= real'(part) / parts && phase < real'(part + 1) / parts)
+        return t_capture;
+      k++;
+    end
+  endfunction
+
+  // Markers delta ns apart, the first written in the given part of a core
+  // cycle. The lag of the port's clocks makes the second land exactly.
+  task automatic phased_pair(int p, int id, real delta, int part, int parts);
+    int     first_dir = (delta >= 0.0) ? TX : RX;
+    int     s1        = 2 * p + first_dir;
+    int     s2        = 2 * p + 1 - first_dir;
+    real    gap       = (delta >= 0.0) ? delta : -delta;
+    real    t1;
+    longint n;
+    longint seen;
+    item_t  item;
+    while (stream_q[2 * p].size() != 0 || stream_q[2 * p + 1].size() != 0) @(posedge clk_core);
+    n = next_window(p, $realtime + 2.0 * RCK_SLOW + 1.0);
+    forever begin
+      real lo = model.capture_lo(p, first_dir, n);
+      real hi = model.capture_hi(p, first_dir, n);
+      if (model.capture_lo(p, 1 - first_dir, n) - gap > lo) lo = model.capture_lo(p, 1 - first_dir, n) - gap;
+      if (model.capture_hi(p, 1 - first_dir, n) - gap < hi) hi = model.capture_hi(p, 1 - first_dir, n) - gap;
+      t1 = capture_in_phase(s1, lo, hi, part, parts);
+      if (t1 > 0.0) break;
+      n++;
+    end
+    seen         = captured[s2];
+    item.data    = w_marker(id);
+    item.cap_min = t1 - 0.005;
+    item.cap_max = model.capture_hi(p, first_dir, n);
+    item.pair    = 1'b0;
+    stream_q[s1].push_back(item);
+    item.cap_min = t1 + gap - 0.005;
+    item.cap_max = model.capture_hi(p, 1 - first_dir, n);
+    stream_q[s2].push_back(item);
+    while (captured[s2] == seen) @(posedge clk_core);
+    if (last_capture[s2] - last_capture[s1] > gap + 0.001 || last_capture[s2] - last_capture[s1] < gap - 0.001)
+      error($sformatf("bench: port %0d markers %0d captured %.4f ns apart, meant %.4f", p, id,
+                      last_capture[s2] - last_capture[s1], gap));
+    wait_edge(model.sample_edge(p, n) + 1);
+    wait_quiet(p);
+  endtask
+
+  // The largest legal skew, six words and the Gray-bus and insertion
+  // differences, with both pairs of each step written in one part of a core
+  // cycle. No pair may arm the pending condition, so the second never sets
+  // skew_error, and d must land at the skew in cycles.
+  task automatic legal_skew_sweep(int p, int first_id, real delta, int parts);
+    for (int part = 0; part < parts; part++) begin
+      int id = first_id + 3 * part;
+      align(p, id, rx_lag(p));
+      expect_skew_ns(p, rx_lag(p));
+      for (int i = 1; i <= 2; i++) begin
+        phased_pair(p, id + i, delta, part, parts);
+        expect_skew_ns(p, delta);
+        reg_check(port_addr(p, O_STATUS));
+      end
+      $display("%.1f ns  port %0d: two pairs %.2f ns apart in part %0d of %0d of a core cycle, d %0d..%0d",
+               $realtime, p, delta, part, parts, model.d_lo[p], model.d_hi[p]);
+      expect_tracking(p, 1'b0, 1'b0);
+    end
+  endtask
+
   task automatic test_skew();
-    real t0 = 0.313;
+    real t0  = 0.313;
+    real lag = LEGAL_SKEW - 7.0 * RCK_NOM;
     bit [71:0] tx[$];
     bit [71:0] rx[$];
     longint    n;
-    // receive clock of port 0 lags 0.0421 ns, so 7 words make exactly 9 ns
+
+    // Port 0's receive clock and port 1's transmit clock lag by the legal skew
+    // less seven words, so a pair of that skew lands exactly.
     set_clock(0, RCK_NOM, 0.5, t0);
-    set_clock(1, RCK_NOM, 0.5, t0 + 0.0421);
-    set_clock(2, RCK_NOM, 0.5, t0 + 0.5 + 0.0421);
+    set_clock(1, RCK_NOM, 0.5, t0 + lag);
+    set_clock(2, RCK_NOM, 0.5, t0 + 0.5 + lag);
     set_clock(3, RCK_NOM, 0.5, t0 + 0.5);
     set_clock(4, RCK_NOM, 0.5, t0 + 0.21);
     set_clock(5, RCK_NOM, 0.5, t0 + 0.21);
@@ -1932,11 +2092,11 @@ module cfm_tb;
     all_fill(1'b1);
     configure(1, 0, 0, 0, 4'hF);
 
-    // +9 and -9 cycles are accepted
-    align(0, 0, 7.0 * RCK_NOM + 0.0421);
-    align(1, 0, -(7.0 * RCK_NOM + 0.0421));
-    expect_skew(0, 9, 9);
-    expect_skew(1, -9, -9);
+    // the largest legal skew either way, at four parts of a core cycle
+    fork
+      legal_skew_sweep(0, 100, LEGAL_SKEW, 4);
+      legal_skew_sweep(1, 100, -LEGAL_SKEW, 4);
+    join
     check_status(0);
     check_status(1);
     enable_port(0);
@@ -1944,14 +2104,14 @@ module cfm_tb;
     skewed_exchange(0, 2, 1, 3.0);
     skewed_exchange(1, 2, 1, 3.0);
 
-    // Back to zero, then eight words on port 0 is beyond the range. The
-    // first such pair is forgiven and the second sets the error.
-    align(0, 2, 0.0421);
-    expect_skew(0, 0, 1);
-    align(0, 3, 8.0 * RCK_NOM + 0.0421);
+    // Back to zero, then a pair more than one cycle beyond the bound on port
+    // 0. The first such pair is forgiven and the second sets the error.
+    align(0, 2, rx_lag(0));
+    expect_skew_ns(0, rx_lag(0));
+    align(0, 3, beyond_bound(0));
     check_status(0);
     expect_tracking(0, 1'b1, 1'b0);
-    align(0, 4, 8.0 * RCK_NOM + 0.0421);
+    align(0, 4, beyond_bound(0));
     check_status(0);
     expect_tracking(0, 1'b0, 1'b1);
     clear_status(0);
@@ -1959,7 +2119,7 @@ module cfm_tb;
 
     // six words either way on port 2, a paused stream and a direction reset
     align(2, 1, 6.0 * RCK_NOM);
-    expect_skew(2, 7, 8);
+    expect_skew_ns(2, 6.0 * RCK_NOM);
     check_status(2);
     enable_port(2);
     fill_idle[4] = 1'b0;
@@ -1968,15 +2128,16 @@ module cfm_tb;
     fill_idle[4] = 1'b1;
     check_status(2);
     align(2, 2, -6.0 * RCK_NOM);
-    expect_skew(2, -8, -7);
+    expect_skew_ns(2, -6.0 * RCK_NOM);
     check_status(2);
     skewed_exchange(2, 3, 2, 4.0);
+    wait_reset_slot(2, RX);
     dir_reset_pulse(2, RX, 16);
     reg_check(port_addr(2, O_STATUS));
     wait_quiet(2);
     check_status(2);
     align(2, 2, -6.0 * RCK_NOM);
-    expect_skew(2, -8, -7);
+    expect_skew_ns(2, -6.0 * RCK_NOM);
     check_status(2);
     enable_port(2);
     fill_idle[5] = 1'b0;
@@ -1998,7 +2159,11 @@ module cfm_tb;
     expect_tracking(3, 1'b0, 1'b1);
     clear_status(3);
 
-    // each disarm alone between two out-of-range pairs on port 1
+    // Each disarm alone between two out-of-range pairs on port 1. The port
+    // returns to zero first, because a ten-word pair against a skew of -10
+    // does not fit one frame window at 0.909 ns.
+    align(1, 19, rx_lag(1));
+    expect_skew_ns(1, rx_lag(1));
     pending_cases(1);
 
     // overflow of the receive buffer of port 3 from a clock far above its range
@@ -2021,8 +2186,8 @@ module cfm_tb;
     check_sample(3, 2);
 
     // credits waiting on the skew, rx leading
-    align(0, 5, -6.0 * RCK_NOM + 0.0421);
-    expect_skew(0, -8, -7);
+    align(0, 5, -6.0 * RCK_NOM + rx_lag(0));
+    expect_skew_ns(0, -6.0 * RCK_NOM + rx_lag(0));
     enable_port(0);
     waiting_credits(0, 7, 12, 4.0);
     for (int p = 0; p < 4; p++) check_status(p);
@@ -2108,7 +2273,7 @@ module cfm_tb;
       @(posedge clk_core);
       begin
         bit ok = 1'b1;
-        for (longint e = cycle - 2; e <= cycle + $rtoi(span) + 4; e++) begin
+        for (longint e = cycle - 2; e <= cycle + $rtoi(span / core_period) + 4; e++) begin
           int o = slot_offset(e, p);
           if (o >= 26 || o <= 2) ok = 1'b0;
         end
@@ -2684,7 +2849,7 @@ module cfm_tb;
       align(p, first + i, delta);
       reg_check(port_addr(p, O_STATUS));
     end
-    expect_skew(p, (delta > 0.0) ? 7 : -8, (delta > 0.0) ? 8 : -7);
+    expect_skew_ns(p, delta);
   endtask
 
   task automatic test_ranges();
@@ -2764,11 +2929,13 @@ module cfm_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "protocol";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     trace_registers = $test$plusargs("trace_registers");
+    trace_words     = $test$plusargs("trace") && !trace_registers && !$test$plusargs("trace_model");
     model_trace     = $test$plusargs("trace_model");
     watchdog_ns = (test_name == "ranges") ? 160000.0 : 80000.0;
     if (test_name == "backpressure") watchdog_ns = 800000.0;
     if ($value$plusargs("period_ns=%f", period_arg)) core_period = period_arg;
     void'($urandom(seed));
+    seed_process(PROCESS_MAIN);
     model = new(VC, core_period);
     model.trace = model_trace;
     for (int s = 0; s < STREAMS; s++) begin
@@ -2801,6 +2968,7 @@ module cfm_tb;
   // Each test has its own process, which keeps the simulator's coroutines small.
   initial begin : run_protocol
     wait (run_started);
+    seed_process(PROCESS_TEST);
     if (test_name == "protocol") begin
       test_protocol();
       finish_run();
@@ -2809,6 +2977,7 @@ module cfm_tb;
 
   initial begin : run_rules
     wait (run_started);
+    seed_process(PROCESS_TEST);
     if (test_name == "rules") begin
       test_rules();
       finish_run();
@@ -2817,6 +2986,7 @@ module cfm_tb;
 
   initial begin : run_ranges
     wait (run_started);
+    seed_process(PROCESS_TEST);
     if (test_name == "ranges") begin
       test_ranges();
       finish_run();
@@ -2825,6 +2995,7 @@ module cfm_tb;
 
   initial begin : run_detect
     wait (run_started);
+    seed_process(PROCESS_TEST);
     if (test_name == "detect") begin
       test_detect();
       finish_run();
@@ -2833,6 +3004,7 @@ module cfm_tb;
 
   initial begin : run_backpressure
     wait (run_started);
+    seed_process(PROCESS_TEST);
     if (test_name == "backpressure") begin
       test_backpressure();
       finish_run();
@@ -2841,6 +3013,7 @@ module cfm_tb;
 
   initial begin : run_timeline
     wait (run_started);
+    seed_process(PROCESS_TEST);
     if (test_name == "timeline") begin
       test_timeline();
       finish_run();
@@ -2849,6 +3022,7 @@ module cfm_tb;
 
   initial begin : run_skew
     wait (run_started);
+    seed_process(PROCESS_TEST);
     if (test_name == "skew") begin
       test_skew();
       finish_run();
@@ -2857,6 +3031,7 @@ module cfm_tb;
 
   initial begin : run_workload
     wait (run_started);
+    seed_process(PROCESS_TEST);
     if (test_name == "workload") begin
       test_workload();
       finish_run();
@@ -2865,6 +3040,7 @@ module cfm_tb;
 
   initial begin : run_reset_alone
     wait (run_started);
+    seed_process(PROCESS_TEST);
     if (test_name == "reset_alone") begin
       test_reset_alone();
       finish_run();
@@ -2873,6 +3049,7 @@ module cfm_tb;
 
   initial begin : run_reset_phase
     wait (run_started);
+    seed_process(PROCESS_TEST);
     if (test_name == "reset_phase") begin
       test_reset_phase();
       finish_run();
