@@ -83,9 +83,11 @@ def judge(log_text):
 
 
 def first_error(log_text):
-    for line in log_text.splitlines():
-        if re.search(r"ERROR|error|FAIL", line):
-            return line.strip()
+    # Information lines of the benches can hold the word "error" itself.
+    for pattern in (r"mismatch|%Error|\$error|BENCH FAIL", r"ERROR|FAIL"):
+        for line in log_text.splitlines():
+            if re.search(pattern, line):
+                return line.strip()
     return ""
 
 
