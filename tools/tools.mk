@@ -62,3 +62,7 @@ SIM_RUN        = $(SIM) sim --seed 1 --top {top} -I {include} -f {files}
 
 # The same for a netlist with the kit's cell models, without their timing.
 SIM_GATE_RUN   = $(SIM_RUN) -nospecify
+
+# A run of a testbench with the simulator's own seed in {seed}, and the
+# bench's plusargs after it.
+SIM_SEEDED_RUN = $(SIM) sim --seed {seed} --threads 2 --top {top} -I {include} -f {files}
