@@ -603,6 +603,13 @@ bench-periods:
 bench-faults:
 	python3 scripts/bench_faults.py --out $(BUILD)/bench_faults
 
+# The top testbench's stimulus traces under two seeds of each simulator,
+# and its skew run with +seed 1 to 10 in both.
+.PHONY: bench-traces
+bench-traces:
+	@test -n '$(SIM_SEEDED_RUN)' || { echo "tools/tools.mk defines no SIM_SEEDED_RUN"; exit 1; }
+	python3 scripts/bench_traces.py --four-state '$(SIM_SEEDED_RUN)' --out $(BUILD)/bench_traces
+
 # ----------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------
