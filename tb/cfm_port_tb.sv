@@ -52,6 +52,14 @@ module cfm_port_tb;
     if (errors <= 20) $error("%.3f ns  %s", $realtime, text);
   endfunction
 
+  // Every process that draws seeds its own generator from +seed and a
+  // fixed index, so the stimulus does not follow the simulator's seed.
+  // A seeded $urandom is used because process::self() inside a task fails
+  // to compile in the simulator.
+  task automatic seed_process(int index);
+    void'($urandom(seed * 16 + index));
+  endtask
+
   // ----------------------------------------------------------------
   // Design under test
   // ----------------------------------------------------------------
@@ -184,6 +192,8 @@ module cfm_port_tb;
   endfunction
 
   for (genvar dir = 0; dir < 2; dir++) begin : g_stream
+    bit seeded = 1'b0;
+
     initial begin
       rck_line[dir]  = 1'b0;
       mir_valid[dir] = 1'b0;
@@ -205,6 +215,10 @@ module cfm_port_tb;
     always @(posedge rck_line[dir]) begin
       bit        valid;
       bit [71:0] data;
+      if (!seeded) begin
+        seed_process(1 + dir);
+        seeded = 1'b1;
+      end
       next_word(dir, valid, data);
       mir_valid[dir] = valid;
       mir_data[dir]  = data;
@@ -1229,8 +1243,12 @@ module cfm_port_tb;
     // core reset in mid-traffic
     link_marker_every = 0;
     fork
-      link_run(1000);
       begin
+        seed_process(3);
+        link_run(1000);
+      end
+      begin
+        seed_process(4);
         wait_cycles(600 + $urandom_range(0, 31));
         core_reset_pulse(80);
         link_stop = 1'b1;
@@ -1248,7 +1266,10 @@ module cfm_port_tb;
     wait_quiet();
     wait_reset_slot(TX);
     fork
-      link_run(8);
+      begin
+        seed_process(5);
+        link_run(8);
+      end
       dir_reset_pulse(TX, 16);
     join
     wait_quiet();
@@ -1795,7 +1816,7 @@ module cfm_port_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "protocol";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if ($value$plusargs("period_ns=%f", period_arg)) core_period = period_arg;
-    void'($urandom(seed));
+    seed_process(0);
     model = new(VC, core_period);
     model.trace = $test$plusargs("trace_model");
     for (int dir = 0; dir < 2; dir++) begin
