@@ -17,7 +17,7 @@ module cfm_port_tb;
   // Constants
   // ----------------------------------------------------------------
   localparam int  VC       = `CFM_VC_COUNT;
-  localparam real RCK_NOM  = 1.2797;
+  localparam real RCK_NOM  = 1.28;
   localparam real RCK_FAST = 1.279744;
   localparam real RCK_SLOW = 1.280256;
 
@@ -124,15 +124,19 @@ module cfm_port_tb;
   real cur_duty   [2];
   real rise_time  [2];
 
+  // Edges are scheduled from their planned times, so rounding to the time
+  // precision never accumulates into a drift against the model's edge times.
   initial begin : core_clock
+    real next_rise;
     clk_core = 1'b0;
     wait (clocks_go);
-    #(core_period / 2.0);
+    next_rise = $realtime + core_period / 2.0;
     forever begin
+      #(next_rise - $realtime);
       clk_core = 1'b1;
-      #(core_period / 2.0);
+      #(next_rise + core_period / 2.0 - $realtime);
       clk_core = 1'b0;
-      #(core_period / 2.0);
+      next_rise += core_period;
     end
   end
 
@@ -168,8 +172,8 @@ module cfm_port_tb;
   function automatic void next_word(int dir, output bit valid, output bit [71:0] data);
     bit  pair      = 1'b0;
     bit  hidden    = 1'b0;
-    real t_capture = $realtime + cur_period[dir] * cur_duty[dir];
-    real t_write   = $realtime + cur_period[dir];
+    real t_capture = rise_time[dir] + cur_period[dir] * cur_duty[dir];
+    real t_write   = rise_time[dir] + cur_period[dir];
     if (stream_q[dir].size() != 0 && stream_q[dir][0].cap_min <= t_capture) begin
       item_t item = stream_q[dir].pop_front();
       last_capture[dir] = t_capture;
@@ -195,19 +199,21 @@ module cfm_port_tb;
     bit seeded = 1'b0;
 
     initial begin
+      real next_rise;
       rck_line[dir]  = 1'b0;
       mir_valid[dir] = 1'b0;
       mir_data[dir]  = '0;
       wait (clocks_go);
-      #(rck_start[dir]);
+      next_rise = $realtime + rck_start[dir];
       forever begin
+        #(next_rise - $realtime);
         cur_period[dir] = rck_period[dir];
         cur_duty[dir]   = rck_duty[dir];
-        rise_time[dir]  = $realtime;
+        rise_time[dir]  = next_rise;
         rck_line[dir]   = 1'b1;
-        #(cur_period[dir] * cur_duty[dir]);
+        #(next_rise + cur_period[dir] * cur_duty[dir] - $realtime);
         rck_line[dir]   = 1'b0;
-        #(cur_period[dir] * (1.0 - cur_duty[dir]));
+        next_rise += cur_period[dir];
       end
     end
 
@@ -538,12 +544,12 @@ module cfm_port_tb;
 
   // Waits until a direction reset asserted now keeps clear of the samples.
   task automatic wait_reset_slot(int dir);
-    real span = 3.0 * rck_period[dir] + 8.0;
-    bit  ok;
+    int span = $rtoi($ceil((3.0 * rck_period[dir] + 8.0) / core_period));
+    bit ok;
     do begin
       @(negedge clk_core);
       ok = 1'b1;
-      for (longint e = cycle - 2; e <= cycle + $rtoi(span) + 4; e++)
+      for (longint e = cycle - 2; e <= cycle + span + 4; e++)
         if (slot_offset(e) >= 26 || slot_offset(e) <= 2) ok = 1'b0;
     end while (!ok);
   endtask
@@ -556,6 +562,16 @@ module cfm_port_tb;
     rck_duty[dir]   = duty;
     rck_start[dir]  = start;
   endtask
+
+  // The core clock starts at time 0. A release that falls within a fifth of
+  // a cycle of a core edge is moved 0.4 cycles later, so that the pin and
+  // the edge that samples it never tie at some core period.
+  function automatic real clear_of_core_edge(real t);
+    real offset = t - core_period / 2.0;
+    offset -= core_period * $floor(offset / core_period);
+    if (offset < 0.2 * core_period || offset > 0.8 * core_period) return t + 0.4 * core_period;
+    return t;
+  endfunction
 
   // Holds every reset past its minimum length and releases them, in a
   // random order and at random times with random_start.
@@ -573,6 +589,7 @@ module cfm_port_tb;
       fill_idle[RX] = 1'b1;
     end
     for (int i = 0; i < 3; i++) when[i] = 100.0 + (random_start ? $urandom_range(0, 40) : 0) + 0.1 * i;
+    when[2] = clear_of_core_edge(when[2]);
     dir_release_at[TX] = when[0];
     dir_release_at[RX] = when[1];
     clocks_go = 1'b1;
@@ -1292,20 +1309,32 @@ module cfm_port_tb;
   // ----------------------------------------------------------------
   // Marker pairs at exact core edges
   // ----------------------------------------------------------------
-  // At 0 ppm, 25 recovered cycles last exactly 32 core cycles, so a word
-  // captured one frame (32 ns) later pops exactly 32 edges later. A
-  // pair is judged at the pop of its second marker, and the bench finds
-  // that edge from the change of d on an in-range pair whose second
-  // marker uses the same capture phase.
-  localparam real RCK_EXACT  = 1.28;
-  localparam real FRAME_NS   = 32.0;
+  // Both recovered clocks are locked to a period within 150 ppm of 1.28 ns
+  // at which lock_words of their cycles last exactly lock_cycles core
+  // cycles (25 and 32 at 1.0 ns), so that a word captured one lock frame
+  // later pops exactly lock_cycles edges later. A pair is judged at the pop
+  // of its second marker, and the bench finds that edge from the change of
+  // d on an in-range pair whose second marker uses the same capture phase.
+  // Pairs that must not meet are spaced by whole lock frames of at least
+  // 32 ns.
+  localparam real LOCK_PPM   = 150.0;
+  localparam int  LOCK_LIMIT = 512;
 
-  // Leads of a pair in recovered cycles, for results of 0 to 2, 3 to 5,
-  // 7 to 9 and 10 to 13 core cycles
+  // Leads of a pair in recovered cycles, for results of 0 to 3, 3 to 5 and
+  // 7 to 10 core cycles. The lead of an out-of-range pair is worked out
+  // from the bound.
   localparam int  AHEAD_DOWN = 1;
   localparam int  AHEAD_NEAR = 3;
   localparam int  AHEAD_FAR  = 6;
-  localparam int  AHEAD_OUT  = 9;
+
+  real    lock_period;
+  int     lock_words;
+  int     lock_cycles;
+  real    lock_frame;
+  real    lock_grid;
+  int     space_cycles;
+  real    space_ns;
+  int     ahead_out;
 
   int     hand_faults = 0;
   int     marker_id   = 1000;
@@ -1315,37 +1344,84 @@ module cfm_port_tb;
   real    cal_fall     [2][$];
   longint cal_edge     [2][$];
 
+  // Smallest lock frame for the core period, and the lead that puts a
+  // pair more than a cycle and a quarter beyond the bound.
+  function automatic void choose_lock();
+    real words;
+    lock_words = 0;
+    for (int n = 1; n <= LOCK_LIMIT && lock_words == 0; n++) begin
+      int  m      = $rtoi(real'(n) * RCK_NOM / core_period + 0.5);
+      real period = real'(m) * core_period / real'(n);
+      if (period > RCK_NOM * (1.0 - LOCK_PPM * 1.0e-6) && period < RCK_NOM * (1.0 + LOCK_PPM * 1.0e-6)) begin
+        lock_words  = n;
+        lock_cycles = m;
+        lock_period = period;
+      end
+    end
+    if (lock_words == 0) begin
+      error($sformatf("bench: no recovered period locks to a core period of %.4f ns", core_period));
+      lock_words  = 25;
+      lock_cycles = 32;
+      lock_period = RCK_NOM;
+    end
+    lock_frame   = real'(lock_cycles) * core_period;
+    lock_grid    = core_period / real'(lock_words);
+    space_cycles = lock_cycles * $rtoi($ceil(32.0 / lock_frame - 1.0e-9));
+    space_ns     = real'(space_cycles) * core_period;
+    words        = (real'(SKEW_BOUND) + 1.25) * core_period / lock_period + 0.5;
+    ahead_out    = $rtoi($ceil(words));
+    $display("lock: %0d recovered cycles of %.6f ns in %0d core cycles, out-of-range lead %0d words",
+             lock_words, lock_period, lock_cycles, ahead_out);
+  endfunction
+
+  // Distance of t from the nearest point of the lock grid, which holds
+  // every core edge.
+  function automatic real grid_distance(real t);
+    real offset = t - core_rise;
+    offset -= lock_grid * $floor(offset / lock_grid);
+    return (offset < lock_grid - offset) ? offset : lock_grid - offset;
+  endfunction
+
   task automatic wait_rise(int dir);
     if (dir == TX) @(posedge rck_line[TX]);
     else @(posedge rck_line[RX]);
   endtask
 
-  // Moves a recovered clock to exactly 1.28 ns with every edge 15 to 25 ps
-  // off the grid of core edges, so that no edge ties with a core edge.
+  // Moves a recovered clock to the lock period with its rising and falling
+  // edges as far from the grid of core edges as they can both be, within an
+  // eighth of the grid step. Falls lie half a grid step off the rises when
+  // lock_cycles is odd.
   task automatic lock_clock(int dir);
     real next_rise;
+    real half;
+    real target;
     real offset;
     int  tries = 0;
+    half   = 0.5 * lock_period - lock_grid * $floor(0.5 * lock_period / lock_grid + 1.0e-6);
+    target = 0.5 * (lock_grid - half);
     forever begin
       wait_rise(dir);
-      next_rise = $realtime + cur_period[dir];
+      next_rise = rise_time[dir] + cur_period[dir];
       offset    = next_rise - core_rise;
-      offset    = offset - 0.04 * $floor(offset / 0.04);
-      if (offset > 0.015 && offset < 0.025) break;
+      offset    = offset - lock_grid * $floor(offset / lock_grid);
+      if (offset > target - 0.125 * lock_grid && offset < target + 0.125 * lock_grid) break;
       tries++;
       if (tries > 1000) begin
         error("bench: no recovered edge fell between the core edges");
         break;
       end
     end
-    rck_period[dir] = RCK_EXACT;
+    rck_period[dir] = lock_period;
     rck_duty[dir]   = 0.5;
     repeat (2) wait_rise(dir);
   endtask
 
+  // First fall at or after t, with the clock's present settings
   function automatic real next_fall(int dir, real t);
-    real fall = rise_time[dir] + 0.5 * RCK_EXACT;
-    if (fall < t) fall += RCK_EXACT * $ceil((t - fall) / RCK_EXACT - 1.0e-6);
+    real fall = rise_time[dir] + cur_duty[dir] * cur_period[dir];
+    if (fall >= t - 1.0e-6) return fall;
+    fall = rise_time[dir] + cur_period[dir] + rck_duty[dir] * rck_period[dir];
+    if (fall < t) fall += rck_period[dir] * $ceil((t - fall) / rck_period[dir] - 1.0e-6);
     return fall;
   endfunction
 
@@ -1361,7 +1437,7 @@ module cfm_port_tb;
 
   task automatic queue_marker(int dir, int id, real fall);
     item_t item;
-    if (fall - 0.5 * RCK_EXACT < $realtime + 0.05)
+    if (fall - 0.5 * lock_period < $realtime + 0.05)
       error($sformatf("bench: marker capture at %.3f ns has passed", fall));
     item.data    = w_marker(id);
     item.cap_min = fall - 0.3;
@@ -1377,7 +1453,7 @@ module cfm_port_tb;
   task automatic queue_pair(int second, real fall, int ahead);
     int first = 1 - second;
     marker_id++;
-    queue_marker(first, marker_id, next_fall(first, fall - (real'(ahead) + 0.5) * RCK_EXACT));
+    queue_marker(first, marker_id, next_fall(first, fall - (real'(ahead) + 0.5) * lock_period));
     queue_marker(second, marker_id, fall);
   endtask
 
@@ -1388,7 +1464,7 @@ module cfm_port_tb;
   // second marker, which never waits.
   task automatic pair_edge(int second, real fall, output longint at);
     bit [4:0] skew_was;
-    queue_pair(second, fall - FRAME_NS, AHEAD_DOWN);
+    queue_pair(second, fall - space_ns, AHEAD_DOWN);
     queue_pair(second, fall, AHEAD_FAR);
     while ($realtime < fall - 12.0) @(negedge clk_core);
     skew_was = sts_skew;
@@ -1406,28 +1482,40 @@ module cfm_port_tb;
 
   function automatic longint table_edge(int second, real fall);
     foreach (cal_fall[second][i]) begin
-      real    frames = (fall - cal_fall[second][i]) / FRAME_NS;
+      real    frames = (fall - cal_fall[second][i]) / lock_frame;
       longint n      = longint'($floor(frames + 0.5));
       if (frames - real'(n) < 1.0e-4 && real'(n) - frames < 1.0e-4)
-        return cal_edge[second][i] + 32 * n;
+        return cal_edge[second][i] + lock_cycles * n;
     end
     return -1;
   endfunction
 
-  // Judgement edges of all 25 capture phases of the second marker.
+  // Judgement edges of all lock_words capture phases of the second marker.
+  // The step between phases is prime to lock_words, so it visits them all.
   task automatic calibrate(int second);
-    real fall = next_fall(second, $realtime + 40.0);
+    real fall = next_fall(second, $realtime + space_ns + 8.0);
+    int  step = 14;
+    while (greatest_divisor(step, lock_words) != 1) step++;
     cal_fall[second].delete();
     cal_edge[second].delete();
-    for (int i = 0; i < 25; i++) begin
+    for (int i = 0; i < lock_words; i++) begin
       longint at;
       pair_edge(second, fall, at);
       cal_fall[second].push_back(fall);
       cal_edge[second].push_back(at);
-      fall += 14.0 * RCK_EXACT;
-      while (fall - FRAME_NS - 3.0 * RCK_EXACT < $realtime + 2.0) fall += FRAME_NS;
+      fall += real'(step) * lock_period;
+      while (fall - space_ns - 3.0 * lock_period < $realtime + 2.0) fall += lock_frame;
     end
   endtask
+
+  function automatic int greatest_divisor(int a, int b);
+    while (b != 0) begin
+      int r = a % b;
+      a = b;
+      b = r;
+    end
+    return a;
+  endfunction
 
   // An in-range pair that disarms the pending condition and leaves d at 3
   // to 5 towards the second marker, so that a reset is seen to clear it
@@ -1441,17 +1529,17 @@ module cfm_port_tb;
   endtask
 
   function automatic real fall_for_edge(int second, longint x, real not_before);
-    real fall = next_fall(second, edge_at(x) - 16.0);
-    for (int k = 0; k < 14; k++) begin
+    real fall = next_fall(second, edge_at(x) - 40.0);
+    while (fall < edge_at(x)) begin
       if (fall >= not_before && table_edge(second, fall) == x) return fall;
-      fall += RCK_EXACT;
+      fall += lock_period;
     end
     return -1.0;
   endfunction
 
   function automatic bit reachable(int second, longint x);
     foreach (cal_edge[second][i])
-      if (((cal_edge[second][i] - x) % 32 + 32) % 32 == 0) return 1'b1;
+      if (((cal_edge[second][i] - x) % lock_cycles + lock_cycles) % lock_cycles == 0) return 1'b1;
     return 1'b0;
   endfunction
 
@@ -1528,10 +1616,10 @@ module cfm_port_tb;
     real    fall = next_fall(second, $realtime + 20.0);
     longint x;
     longint rise;
-    for (int k = 0; k < 25 && table_edge(second, fall) < 0; k++) fall += RCK_EXACT;
+    for (int k = 0; k < lock_words && table_edge(second, fall) < 0; k++) fall += lock_period;
     x = table_edge(second, fall);
     if (x < 0) error("bench: no calibrated capture phase");
-    queue_pair(second, fall, AHEAD_OUT);
+    queue_pair(second, fall, ahead_out);
     watch_error(x + 4, rise);
     armed_seen = (rise >= 0);
     if (armed_expected && rise != x + 1)
@@ -1565,15 +1653,15 @@ module cfm_port_tb;
     tracking_before   = sts_flags[0];
     tracking_expected = (load || tracking_before) && !error_expected;
 
-    // the same capture phase two frames apart
-    fall = next_fall(RX, $realtime + 40.0);
+    // the same capture phase two spacings apart
+    fall = next_fall(RX, $realtime + space_ns + 8.0);
     pair_edge(RX, fall, found);
     cal_fall[RX].push_back(fall);
     cal_edge[RX].push_back(found);
     skew_before = sts_skew;
-    if (armed) queue_pair(RX, fall + FRAME_NS, AHEAD_OUT);
-    queue_pair(RX, fall + 2.0 * FRAME_NS, AHEAD_OUT);
-    judged     = found + 64;
+    if (armed) queue_pair(RX, fall + space_ns, ahead_out);
+    queue_pair(RX, fall + 2.0 * space_ns, ahead_out);
+    judged     = found + 2 * space_cycles;
     event_edge = judged - delta;
     t          = load ? event_edge - 2 : event_edge - 1;
     cfg_write_at(C_CTRL, load ? 16'h0001 : 16'h0002, t);
@@ -1618,8 +1706,8 @@ module cfm_port_tb;
     #(t_assert - $realtime);
     if (dir == TX) rst_tx_n = 1'b0;
     else rst_rx_n = 1'b0;
-    model.dir_reset(0, dir, t_assert, t_assert + RCK_EXACT * length, RCK_EXACT);
-    #(RCK_EXACT * length);
+    model.dir_reset(0, dir, t_assert, t_assert + lock_period * length, lock_period);
+    #(lock_period * length);
     if (dir == TX) rst_tx_n = 1'b1;
     else rst_rx_n = 1'b1;
     dir_reset_busy = 1'b0;
@@ -1676,17 +1764,17 @@ module cfm_port_tb;
     if (sts_flags[6:1] !== 6'd0) clear_exact();
     small_skew(second);
     if (sts_flags[0] !== 1'b1) enable_exact();
-    m        = longint'($ceil(($realtime + 80.0 - t_probe) / FRAME_NS));
-    t_assert = t_probe + FRAME_NS * m;
-    z_plan   = z_probe + 32 * m;
+    m        = longint'($ceil(($realtime + space_ns + 48.0 - t_probe) / lock_frame));
+    t_assert = t_probe + lock_frame * m;
+    z_plan   = z_probe + lock_cycles * m;
     judged   = z_plan + delta;
-    fall     = fall_for_edge(second, judged, $realtime + 48.0);
+    fall     = fall_for_edge(second, judged, $realtime + space_ns + 16.0);
     if (fall < 0.0) begin
       error($sformatf("bench: %s: no capture phase is judged at edge %0d", name, judged));
       return;
     end
-    if (armed) queue_pair(second, fall - FRAME_NS, AHEAD_OUT);
-    queue_pair(second, fall, AHEAD_OUT);
+    if (armed) queue_pair(second, fall - space_ns, ahead_out);
+    queue_pair(second, fall, ahead_out);
     dir_reset_busy = 1'b1;
     fork
       dir_reset_at(dir, t_assert, 16);
@@ -1719,12 +1807,15 @@ module cfm_port_tb;
 
     // A reset phase whose edge Z has Z-1, Z and Z+1 among the judgement
     // edges. Each try asserts the reset one recovered cycle later in the
-    // frame, a quarter cycle after a rising edge.
+    // frame, a quarter cycle after a rising edge. Where that instant lies
+    // within a quarter grid step of a core edge, it is moved half a step
+    // later, so that the pin never ties with a core edge.
     t_probe = $realtime;
-    for (int shift = 0; shift < 4 && !found; shift++) begin
+    for (int shift = 0; shift < lock_words && !found; shift++) begin
       small_skew(second);
-      t_probe = next_fall(dir, t_probe + FRAME_NS * $ceil(($realtime + 4.0 - t_probe) / FRAME_NS))
-                - 0.25 * RCK_EXACT + shift * RCK_EXACT;
+      t_probe = next_fall(dir, t_probe + lock_frame * $ceil(($realtime + 4.0 - t_probe) / lock_frame))
+                - 0.25 * lock_period + shift * lock_period;
+      if (grid_distance(t_probe) < 0.25 * lock_grid) t_probe += 0.5 * lock_grid;
       dir_reset_probe(dir, t_probe, z_probe);
       found = reachable(second, z_probe - 1) && reachable(second, z_probe) &&
               reachable(second, z_probe + 1);
@@ -1764,11 +1855,11 @@ module cfm_port_tb;
     bit     armed_after;
 
     small_skew(RX);
-    fall = next_fall(RX, $realtime + 56.0);
-    for (int k = 0; k < 25 && table_edge(RX, fall) < 0; k++) fall += RCK_EXACT;
+    fall = next_fall(RX, $realtime + space_ns + 24.0);
+    for (int k = 0; k < lock_words && table_edge(RX, fall) < 0; k++) fall += lock_period;
     judged = table_edge(RX, fall);
-    if (armed) queue_pair(RX, fall - FRAME_NS, AHEAD_OUT);
-    queue_pair(RX, fall, AHEAD_OUT);
+    if (armed) queue_pair(RX, fall - space_ns, ahead_out);
+    queue_pair(RX, fall, ahead_out);
     core_reset_at(judged - delta - latency, cleared, rise);
 
     if (cleared != judged - delta)
@@ -1818,6 +1909,7 @@ module cfm_port_tb;
     if ($value$plusargs("period_ns=%f", period_arg)) core_period = period_arg;
     seed_process(0);
     model = new(VC, core_period);
+    choose_lock();
     model.trace = $test$plusargs("trace_model");
     for (int dir = 0; dir < 2; dir++) begin
       set_clock(dir, RCK_NOM, 0.5, 0.11 + 0.23 * dir);
