@@ -786,9 +786,162 @@ module cfm_port_tb;
                       signed5(skew_before)));
   endtask
 
-  // Pairs of ten words, with one disarm between them each time.
+  // ----------------------------------------------------------------
+  // Widest legal skew
+  // ----------------------------------------------------------------
+  // Six words at 1.28 ns plus the differences of Gray-bus delay (0.80 ns)
+  // and of recovered-clock insertion (0.35 ns). Simulation has neither
+  // difference, so the bench puts them between the two recovered clocks.
+  localparam real SKEW_WIDEST = 8.83;
+  localparam real WIDEST_TOL  = 0.005;
+  localparam int  PHASES      = 8;
+
+  // Receive clock offset at which a receive word trails a transmit word
+  // some whole words earlier by exactly the widest skew
+  function automatic real widest_lag(real period);
+    return SKEW_WIDEST - period * $floor(SKEW_WIDEST / period);
+  endfunction
+
+  // Smallest gap between the copies of a pair that lies a cycle and a
+  // quarter beyond the bound at the present core period
+  function automatic real beyond_ns();
+    return (real'(SKEW_BOUND) + 1.25) * core_period;
+  endfunction
+
+  // Runs a recovered clock slower or faster, inside its range, for whole
+  // cycles until its edges lie delay (modulo one cycle) later against the
+  // other clock. It goes the way in which the range leaves more room.
+  task automatic slip_clock(int dir, real delay);
+    real base = rck_period[dir];
+    real step;
+    int  count;
+    delay -= base * $floor(delay / base);
+    if (RCK_SLOW - base >= base - RCK_FAST) begin
+      count = $rtoi($ceil(delay / (RCK_SLOW - base) - 1.0e-9));
+      step  = delay / real'(count);
+    end else begin
+      count = $rtoi($ceil((base - delay) / (base - RCK_FAST) - 1.0e-9));
+      step  = -(base - delay) / real'(count);
+    end
+    wait_rise(dir);
+    rck_period[dir] = base + step;
+    repeat (count) wait_rise(dir);
+    rck_period[dir] = base;
+  endtask
+
+  // Markers id on both directions, the second captured gap_lo to gap_hi ns
+  // after the first and both inside the capture windows of one frame. Of
+  // the next eight frames, the pair whose second capture lies nearest to
+  // phase (a fraction of a core cycle after an edge) is taken.
+  task automatic place_pair(int first, real gap_lo, real gap_hi, real phase, int id,
+                            output bit found, output longint n, output real gap, output real at);
+    int     second = 1 - first;
+    longint start;
+    real    best_miss = 1.0;
+    real    best_first;
+    real    best_second;
+    item_t  item;
+    found = 1'b0;
+    while (stream_q[TX].size() != 0 || stream_q[RX].size() != 0) @(negedge clk_core);
+    start = next_window($realtime + 2.0 * RCK_SLOW + 1.0);
+    for (longint k = start; k < start + 8; k++) begin
+      real f1 = next_fall(first, model.capture_lo(0, first, k));
+      while (f1 <= model.capture_hi(0, first, k)) begin
+        real f2     = next_fall(second, f1 + gap_lo - 1.0e-6);
+        real offset = (f2 - model.edge_time(model.edge_floor(f2))) / core_period;
+        real miss   = offset - phase;
+        miss -= $floor(miss + 0.5);
+        if (miss < 0.0) miss = -miss;
+        if (f2 - f1 <= gap_hi && f2 >= model.capture_lo(0, second, k) &&
+            f2 <= model.capture_hi(0, second, k) && miss < best_miss) begin
+          found       = 1'b1;
+          best_miss   = miss;
+          best_first  = f1;
+          best_second = f2;
+          n           = k;
+        end
+        f1 += rck_period[first];
+      end
+    end
+    if (!found) return;
+    gap          = best_second - best_first;
+    at           = best_second;
+    item.data    = w_marker(id);
+    item.cap_min = best_first - 0.3;
+    item.cap_max = best_first + 0.3;
+    item.pair    = 1'b0;
+    item.hidden  = 1'b0;
+    stream_q[first].push_back(item);
+    item.cap_min = best_second - 0.3;
+    item.cap_max = best_second + 0.3;
+    stream_q[second].push_back(item);
+  endtask
+
+  // The widest legal skew with first ahead. It must be taken into d, with
+  // no skew error, whatever the phase of the captures.
+  task automatic widest_pair(int first, real phase, int id);
+    bit     found;
+    longint n;
+    real    gap;
+    real    at;
+    real    offset;
+    int     lo;
+    int     hi;
+    bit     tracking = sts_flags[0];
+    place_pair(first, SKEW_WIDEST, SKEW_WIDEST + WIDEST_TOL, phase, id, found, n, gap, at);
+    if (!found) begin
+      error($sformatf("bench: no pair %.2f ns apart fits a window", SKEW_WIDEST));
+      return;
+    end
+    wait_edge(model.sample_edge(0, n) + 1);
+    wait_quiet();
+    lo = $rtoi($floor(gap / core_period));
+    hi = $rtoi($ceil(gap / core_period));
+    if (first == TX) expect_skew(lo, hi);
+    else expect_skew(-hi, -lo);
+    expect_port(tracking, 1'b0);
+    offset = (at - model.edge_time(model.edge_floor(at))) / core_period;
+    $display("widest: %s ahead by %.3f ns, second copy %.2f of a cycle after an edge, d %0d",
+             first == TX ? "tx" : "rx", gap, offset, signed5(sts_skew));
+  endtask
+
+  // A pair less than half a core cycle apart, which brings d to 0 or 1
+  // towards the later copy.
+  task automatic near_pair(int id);
+    bit     found;
+    longint n;
+    real    gap;
+    real    at;
+    place_pair(TX, 0.0, 0.5 * core_period, 0.5, id, found, n, gap, at);
+    if (found) begin
+      wait_edge(model.sample_edge(0, n) + 1);
+      wait_quiet();
+      expect_skew(0, 1);
+      return;
+    end
+    place_pair(RX, 0.0, 0.5 * core_period, 0.5, id, found, n, gap, at);
+    if (!found) begin
+      error("bench: no pair less than half a core cycle apart fits a window");
+      return;
+    end
+    wait_edge(model.sample_edge(0, n) + 1);
+    wait_quiet();
+    expect_skew(-1, 0);
+  endtask
+
+  // The widest skew at PHASES phases of the second capture across a core
+  // cycle. Each pair starts from d near 0, so the whole skew is judged
+  // against the bound.
+  task automatic widest_sweep(int first, int id);
+    for (int phase = 0; phase < PHASES; phase++) begin
+      widest_pair(first, (real'(phase) + 0.5) / real'(PHASES), id + 2 * phase);
+      near_pair(id + 2 * phase + 1);
+    end
+  endtask
+
+  // Out-of-range pairs, with one disarm between them each time.
   task automatic pending_cases();
-    real      out = 10.0 * RCK_NOM;
+    real      out = beyond_ns();
     bit [4:0] skew_before;
 
     // one pair: tracking goes on and records follow
@@ -1133,46 +1286,47 @@ module cfm_port_tb;
   // Skew, direction resets and overflow
   // ----------------------------------------------------------------
   task automatic test_skew();
-    real       t0 = 0.313;
+    real       t0  = 0.313;
+    real       lag = widest_lag(RCK_FAST);
     bit [71:0] tx[$];
     bit [71:0] rx[$];
-    // the receive clock lags 0.0421 ns, so 7 words make exactly 9 ns
-    set_clock(TX, RCK_NOM, 0.5, t0);
-    set_clock(RX, RCK_NOM, 0.5, t0 + 0.0421);
+    set_clock(TX, RCK_FAST, 0.5, t0);
+    set_clock(RX, RCK_FAST, 0.5, t0 + lag);
     power_up(1'b0);
     fill_idle[TX] = 1'b1;
     fill_idle[RX] = 1'b1;
 
-    // +9 and -9 cycles are accepted. The receive copy seven words less the
-    // lag ahead gives -9 or -8.
-    align(0, 7.0 * RCK_NOM + 0.0421);
-    expect_skew(9, 9);
+    // widest legal skew with the receive copy behind, on a tracking port
     enable_port();
+    widest_sweep(TX, 200);
+    widest_pair(TX, 0.5, 1);
     skewed_exchange(2, 1, 3.0);
-    align(1, -(7.0 * RCK_NOM - 0.0421));
-    expect_skew(-9, -8);
+
+    // The receive clock slips until rx leads by the widest skew, and the
+    // next pair swings d from one end of the range to the other.
+    slip_clock(RX, RCK_FAST - 2.0 * lag);
+    widest_pair(RX, 0.5, 7);
     skewed_exchange(3, 1, 3.0);
     fill_idle[RX] = 1'b0;
     skewed_exchange(4, 1, 4.0);
     fill_idle[RX] = 1'b1;
+    near_pair(8);
+    widest_sweep(RX, 220);
 
-    // Back to zero, then eight words twice on a tracking port. The first
-    // pair is forgiven and the second sets the error.
-    align(2, 0.0421);
-    expect_skew(0, 1);
+    // Out of range twice on a tracking port. The first pair is forgiven
+    // and the second sets the error.
     tx = {w_frame(5, 1)};
     rx = {};
     send_wait(tx, rx);
-    forgiven_pair(3, 8.0 * RCK_NOM + 0.0421, 1'b1);
+    forgiven_pair(3, beyond_ns(), 1'b1);
     wait_next_sample(5);
-    align(40, 8.0 * RCK_NOM + 0.0421);
+    align(40, beyond_ns());
     expect_port(1'b0, 1'b1);
     wait_rotation();
     clear_status();
 
-    // six words the other way, with a frame outstanding
-    align(4, -6.0 * RCK_NOM);
-    expect_skew(-9, -7);
+    // widest skew the other way, with a frame outstanding
+    widest_pair(RX, 0.25, 4);
     enable_port();
     skewed_exchange(6, 1, 4.0);
     tx = {w_frame(7, 1), w_frame(7, 2)};
@@ -1187,7 +1341,7 @@ module cfm_port_tb;
     wait_rotation();
 
     // enable on the tracking edge of a sample, which gives no record
-    align(5, 0.0421);
+    near_pair(5);
     enable_at_sample();
     tx = {w_frame(7, 3)};
     rx = {w_credit(7, 1)};
@@ -1208,12 +1362,12 @@ module cfm_port_tb;
     send_wait(tx, rx);
     wait_rotation();
 
-    // ten words twice on a tracking port
+    // out of range twice the other way on a tracking port
     tx = {w_frame(2, 1)};
     rx = {};
     send_wait(tx, rx);
-    forgiven_pair(6, 10.0 * RCK_NOM, 1'b1);
-    align(41, -10.0 * RCK_NOM);
+    forgiven_pair(6, beyond_ns(), 1'b1);
+    align(41, -beyond_ns());
     expect_port(1'b0, 1'b1);
     wait_rotation();
     clear_status();
@@ -1226,11 +1380,12 @@ module cfm_port_tb;
     // receive overflow from a clock far above its range
     begin
       real t_from = $realtime;
+      real period = rck_period[RX];
       status_hold_until = cycle + 400;
       model.expect_overflow(0, RX, t_from, t_from + 400.0);
       rck_period[RX] = 0.5;
       wait_cycles(120);
-      rck_period[RX] = RCK_NOM;
+      rck_period[RX] = period;
       wait_cycles(300);
       wait_rotation();
       clear_status();
@@ -1374,6 +1529,14 @@ module cfm_port_tb;
              lock_words, lock_period, lock_cycles, ahead_out);
   endfunction
 
+  // Distance of t from the nearest edge of a locked recovered clock
+  function automatic real own_distance(int dir, real t);
+    real offset = t - rise_time[dir];
+    real half   = 0.5 * lock_period;
+    offset -= half * $floor(offset / half);
+    return (offset < half - offset) ? offset : half - offset;
+  endfunction
+
   // Distance of t from the nearest point of the lock grid, which holds
   // every core edge.
   function automatic real grid_distance(real t);
@@ -1390,15 +1553,23 @@ module cfm_port_tb;
   // Moves a recovered clock to the lock period with its rising and falling
   // edges as far from the grid of core edges as they can both be, within an
   // eighth of the grid step. Falls lie half a grid step off the rises when
-  // lock_cycles is odd.
+  // lock_cycles is odd. While it searches, the clock runs slightly off the
+  // lock period, inside its range, so that its edges drift across the grid
+  // by less than the width of the target.
   task automatic lock_clock(int dir);
     real next_rise;
     real half;
     real target;
     real offset;
+    real drift;
     int  tries = 0;
     half   = 0.5 * lock_period - lock_grid * $floor(0.5 * lock_period / lock_grid + 1.0e-6);
     target = 0.5 * (lock_grid - half);
+    if (RCK_SLOW - lock_period >= lock_period - RCK_FAST) drift = 0.9 * (RCK_SLOW - lock_period);
+    else drift = -0.9 * (lock_period - RCK_FAST);
+    if (drift > 0.1 * lock_grid) drift = 0.1 * lock_grid;
+    if (drift < -0.1 * lock_grid) drift = -0.1 * lock_grid;
+    rck_period[dir] = lock_period + drift;
     forever begin
       wait_rise(dir);
       next_rise = rise_time[dir] + cur_period[dir];
@@ -1801,20 +1972,24 @@ module cfm_port_tb;
 
   task automatic exact_dir_reset_cases(int dir);
     int     second = 1 - dir;
+    real    base;
     real    t_probe;
     longint z_probe;
     bit     found = 1'b0;
 
     // A reset phase whose edge Z has Z-1, Z and Z+1 among the judgement
-    // edges. Each try asserts the reset one recovered cycle later in the
-    // frame, a quarter cycle after a rising edge. Where that instant lies
-    // within a quarter grid step of a core edge, it is moved half a step
-    // later, so that the pin never ties with a core edge.
+    // edges. The first try asserts the reset a quarter cycle after a rising
+    // edge and each later one a core cycle later in the frame, a step finer
+    // than a recovered cycle, so the tries meet every rising edge of the
+    // lock frame. An instant within a fifth of a cycle of its own clock's
+    // edges is moved a quarter cycle, and one within a quarter grid step of
+    // a core edge half a step, so that the pin never ties with either clock.
     t_probe = $realtime;
-    for (int shift = 0; shift < lock_words && !found; shift++) begin
+    base    = next_fall(dir, $realtime + 4.0) - 0.25 * lock_period;
+    for (int shift = 0; shift < 2 * lock_cycles && !found; shift++) begin
       small_skew(second);
-      t_probe = next_fall(dir, t_probe + lock_frame * $ceil(($realtime + 4.0 - t_probe) / lock_frame))
-                - 0.25 * lock_period + shift * lock_period;
+      t_probe = base + lock_frame * $ceil(($realtime + 4.0 - base) / lock_frame) + shift * core_period;
+      if (own_distance(dir, t_probe) < 0.2 * lock_period) t_probe += 0.25 * lock_period;
       if (grid_distance(t_probe) < 0.25 * lock_grid) t_probe += 0.5 * lock_grid;
       dir_reset_probe(dir, t_probe, z_probe);
       found = reachable(second, z_probe - 1) && reachable(second, z_probe) &&
@@ -1910,6 +2085,8 @@ module cfm_port_tb;
     seed_process(0);
     model = new(VC, core_period);
     choose_lock();
+    // calibration grows with the lock frame
+    watchdog_ns += 4.0 * real'(lock_words) * (space_ns + 24.0);
     model.trace = $test$plusargs("trace_model");
     for (int dir = 0; dir < 2; dir++) begin
       set_clock(dir, RCK_NOM, 0.5, 0.11 + 0.23 * dir);
