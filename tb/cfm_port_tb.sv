@@ -2071,7 +2071,65 @@ module cfm_port_tb;
     $display("exact: core reset asserted after edge %0d: d cleared at edge %0d", assert_edge, cleared);
     for (int delta = -1; delta <= 1; delta++) exact_core_reset(latency, delta, 1'b1);
     exact_core_reset(latency, 0, 1'b0);
+    error_at_sample();
     hand_end();
+  endtask
+
+  // ----------------------------------------------------------------
+  // Tracking that falls at a sample edge
+  // ----------------------------------------------------------------
+  // A skew error stops tracking at the sample edge E, so the record taken
+  // at E leaves with rec_valid at 0, and rec_data must still hold the last
+  // record. The error is set at judged + 1, so the pair is judged at E - 1.
+  // Where no calibrated phase is judged one edge before a sample, a core
+  // reset one cycle longer moves the samples against the judgement edges.
+  task automatic error_at_sample();
+    longint e;
+    longint rise;
+    real    fall = -1.0;
+    bit [79:0] held;
+
+    for (int tries = 0; tries < 4 && fall < 0.0; tries++) begin
+      if (tries > 0) begin
+        core_reset_pulse(80 + tries);
+        wait_cycles(100);
+      end
+      if (sts_flags[6:1] !== 6'd0) clear_exact();
+      if (sts_flags[0] !== 1'b1) enable_exact();
+      wait_cycles(40);
+      e = next_sample_after(cycle + space_cycles + 40);
+      for (int k = 0; k < lock_cycles && fall < 0.0; k++) begin
+        fall = fall_for_edge(RX, e - 1, $realtime + space_ns + 16.0);
+        if (fall < 0.0) e += 32;
+      end
+    end
+    if (fall < 0.0) begin
+      error("bench: no calibrated phase is judged one edge before a sample");
+      return;
+    end
+    if (rec_held === 80'd0) error("bench: no record held before the error at a sample");
+
+    queue_pair(RX, fall - space_ns, ahead_out);
+    queue_pair(RX, fall, ahead_out);
+    watch_error(e - 1, rise);
+    held = rec_held;
+    if (sts_flags[3] !== 1'b0 || sts_flags[0] !== 1'b1)
+      error($sformatf("bench: sts_flags %b before the error at the sample edge %0d", sts_flags, e));
+    @(negedge clk_core);
+    if (sts_flags[3] !== 1'b1 || sts_flags[0] !== 1'b0)
+      error($sformatf("bench: sts_flags %b after edge %0d, planned the skew error there", sts_flags, e));
+    @(negedge clk_core);
+    if (rec_valid !== 1'b0)
+      error($sformatf("rec_valid %b after the sample at edge %0d, where tracking fell", rec_valid, e));
+    if (rec_data !== held)
+      error($sformatf("rec_data %h after the sample at edge %0d, where tracking fell, the last record was %h",
+                      rec_data, e, held));
+    $display("exact: skew error at the sample edge %0d: rec_valid %b, rec_data %0s", e, rec_valid,
+             rec_data === held ? "held" : "changed");
+    rec_held = rec_data;
+    wait_cycles(40);
+    clear_exact();
+    exact_cases++;
   endtask
 
   // ----------------------------------------------------------------
