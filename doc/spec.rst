@@ -1330,6 +1330,39 @@ every edge at which a core or direction reset is in force, ``d``, the
 pending condition and the error event are 0, and after a core reset edge
 ``skew_error`` and tracking are 0 too. It is proved by PDR.
 
+The partition's testbench holds at any core period from 0.909 to 1.0 ns,
+with the recovered clocks anywhere within 200 ppm. It works out its
+schedules and expectations from ``+period_ns`` and from the clocks that it
+generates. For the exact-edge cases both recovered clocks are locked to the
+period within 150 ppm of 1.28 ns at which a whole number of their cycles
+lasts a whole number of core cycles, and every capture phase of that lock
+frame is calibrated. The lock frames of the three sign-off periods are
+listed below. The lead of an out-of-range pair puts it at least 1.25 cycles
+beyond the bound of 10.
+
+==========  ================  ===========  ===============  =================
+Period      Recovered cycles  Core cycles  Recovered clock  Out-of-range lead
+==========  ================  ===========  ===============  =================
+1.0 ns      25                32           1.280000 ns      10 words
+0.952 ns    90                121          1.279911 ns      9 words
+0.909 ns    49                69           1.280020 ns      9 words
+==========  ================  ===========  ===============  =================
+
+Its ``+test=skew`` run places the largest legal skew of section 3.3, 8.83
+ns, in each direction with the later copy at eight phases of the core
+cycle, each pair starting from a skew near 0. Simulation has no Gray-bus or
+insertion difference, so the testbench puts their 1.15 ns between the two
+recovered clocks. Every pair must give ``d`` of 8.83 ns over the period,
+rounded either way, with no skew error, and the first pair of the second
+direction swings ``d`` from one end of the range to the other. Its
+``+test=reset`` run ends with a skew error that stops tracking at a sample
+edge, after which ``rec_valid`` must stay 0 and ``rec_data`` must keep the
+last record (Interface, section 2.2). The RTL fails that case, because the
+record output register takes every captured record whatever the tracking,
+and the case stays in the run as a listed miss. Every process of the
+testbench seeds its own generator from ``+seed`` and a fixed index, so a
+run does not depend on the simulator's seed.
+
 The partition's mutant 6 (the record capture's clock gate enabled while not
 in reset) changes ``rec_data`` only between record pulses and during a core
 reset, which the top never reads, so only the partition's own testbench
