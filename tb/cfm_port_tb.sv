@@ -17,7 +17,7 @@ module cfm_port_tb;
   // Constants
   // ----------------------------------------------------------------
   localparam int  VC       = `CFM_VC_COUNT;
-  localparam real RCK_NOM  = 1.2797;
+  localparam real RCK_NOM  = 1.28;
   localparam real RCK_FAST = 1.279744;
   localparam real RCK_SLOW = 1.280256;
 
@@ -51,6 +51,14 @@ module cfm_port_tb;
     errors++;
     if (errors <= 20) $error("%.3f ns  %s", $realtime, text);
   endfunction
+
+  // Every process that draws seeds its own generator from +seed and a
+  // fixed index, so the stimulus does not follow the simulator's seed.
+  // A seeded $urandom is used because process::self() inside a task fails
+  // to compile in the simulator.
+  task automatic seed_process(int index);
+    void'($urandom(seed * 16 + index));
+  endtask
 
   // ----------------------------------------------------------------
   // Design under test
@@ -116,15 +124,19 @@ module cfm_port_tb;
   real cur_duty   [2];
   real rise_time  [2];
 
+  // Edges are scheduled from their planned times, so rounding to the time
+  // precision never accumulates into a drift against the model's edge times.
   initial begin : core_clock
+    real next_rise;
     clk_core = 1'b0;
     wait (clocks_go);
-    #(core_period / 2.0);
+    next_rise = $realtime + core_period / 2.0;
     forever begin
+      #(next_rise - $realtime);
       clk_core = 1'b1;
-      #(core_period / 2.0);
+      #(next_rise + core_period / 2.0 - $realtime);
       clk_core = 1'b0;
-      #(core_period / 2.0);
+      next_rise += core_period;
     end
   end
 
@@ -160,8 +172,8 @@ module cfm_port_tb;
   function automatic void next_word(int dir, output bit valid, output bit [71:0] data);
     bit  pair      = 1'b0;
     bit  hidden    = 1'b0;
-    real t_capture = $realtime + cur_period[dir] * cur_duty[dir];
-    real t_write   = $realtime + cur_period[dir];
+    real t_capture = rise_time[dir] + cur_period[dir] * cur_duty[dir];
+    real t_write   = rise_time[dir] + cur_period[dir];
     if (stream_q[dir].size() != 0 && stream_q[dir][0].cap_min <= t_capture) begin
       item_t item = stream_q[dir].pop_front();
       last_capture[dir] = t_capture;
@@ -184,20 +196,24 @@ module cfm_port_tb;
   endfunction
 
   for (genvar dir = 0; dir < 2; dir++) begin : g_stream
+    bit seeded = 1'b0;
+
     initial begin
+      real next_rise;
       rck_line[dir]  = 1'b0;
       mir_valid[dir] = 1'b0;
       mir_data[dir]  = '0;
       wait (clocks_go);
-      #(rck_start[dir]);
+      next_rise = $realtime + rck_start[dir];
       forever begin
+        #(next_rise - $realtime);
         cur_period[dir] = rck_period[dir];
         cur_duty[dir]   = rck_duty[dir];
-        rise_time[dir]  = $realtime;
+        rise_time[dir]  = next_rise;
         rck_line[dir]   = 1'b1;
-        #(cur_period[dir] * cur_duty[dir]);
+        #(next_rise + cur_period[dir] * cur_duty[dir] - $realtime);
         rck_line[dir]   = 1'b0;
-        #(cur_period[dir] * (1.0 - cur_duty[dir]));
+        next_rise += cur_period[dir];
       end
     end
 
@@ -205,6 +221,10 @@ module cfm_port_tb;
     always @(posedge rck_line[dir]) begin
       bit        valid;
       bit [71:0] data;
+      if (!seeded) begin
+        seed_process(1 + dir);
+        seeded = 1'b1;
+      end
       next_word(dir, valid, data);
       mir_valid[dir] = valid;
       mir_data[dir]  = data;
@@ -524,12 +544,12 @@ module cfm_port_tb;
 
   // Waits until a direction reset asserted now keeps clear of the samples.
   task automatic wait_reset_slot(int dir);
-    real span = 3.0 * rck_period[dir] + 8.0;
-    bit  ok;
+    int span = $rtoi($ceil((3.0 * rck_period[dir] + 8.0) / core_period));
+    bit ok;
     do begin
       @(negedge clk_core);
       ok = 1'b1;
-      for (longint e = cycle - 2; e <= cycle + $rtoi(span) + 4; e++)
+      for (longint e = cycle - 2; e <= cycle + span + 4; e++)
         if (slot_offset(e) >= 26 || slot_offset(e) <= 2) ok = 1'b0;
     end while (!ok);
   endtask
@@ -542,6 +562,16 @@ module cfm_port_tb;
     rck_duty[dir]   = duty;
     rck_start[dir]  = start;
   endtask
+
+  // The core clock starts at time 0. A release that falls within a fifth of
+  // a cycle of a core edge is moved 0.4 cycles later, so that the pin and
+  // the edge that samples it never tie at some core period.
+  function automatic real clear_of_core_edge(real t);
+    real offset = t - core_period / 2.0;
+    offset -= core_period * $floor(offset / core_period);
+    if (offset < 0.2 * core_period || offset > 0.8 * core_period) return t + 0.4 * core_period;
+    return t;
+  endfunction
 
   // Holds every reset past its minimum length and releases them, in a
   // random order and at random times with random_start.
@@ -559,6 +589,7 @@ module cfm_port_tb;
       fill_idle[RX] = 1'b1;
     end
     for (int i = 0; i < 3; i++) when[i] = 100.0 + (random_start ? $urandom_range(0, 40) : 0) + 0.1 * i;
+    when[2] = clear_of_core_edge(when[2]);
     dir_release_at[TX] = when[0];
     dir_release_at[RX] = when[1];
     clocks_go = 1'b1;
@@ -755,9 +786,162 @@ module cfm_port_tb;
                       signed5(skew_before)));
   endtask
 
-  // Pairs of ten words, with one disarm between them each time.
+  // ----------------------------------------------------------------
+  // Widest legal skew
+  // ----------------------------------------------------------------
+  // Six words at 1.28 ns plus the differences of Gray-bus delay (0.80 ns)
+  // and of recovered-clock insertion (0.35 ns). Simulation has neither
+  // difference, so the bench puts them between the two recovered clocks.
+  localparam real SKEW_WIDEST = 8.83;
+  localparam real WIDEST_TOL  = 0.005;
+  localparam int  PHASES      = 8;
+
+  // Receive clock offset at which a receive word trails a transmit word
+  // some whole words earlier by exactly the widest skew
+  function automatic real widest_lag(real period);
+    return SKEW_WIDEST - period * $floor(SKEW_WIDEST / period);
+  endfunction
+
+  // Smallest gap between the copies of a pair that lies a cycle and a
+  // quarter beyond the bound at the present core period
+  function automatic real beyond_ns();
+    return (real'(SKEW_BOUND) + 1.25) * core_period;
+  endfunction
+
+  // Runs a recovered clock slower or faster, inside its range, for whole
+  // cycles until its edges lie delay (modulo one cycle) later against the
+  // other clock. It goes the way in which the range leaves more room.
+  task automatic slip_clock(int dir, real delay);
+    real base = rck_period[dir];
+    real step;
+    int  count;
+    delay -= base * $floor(delay / base);
+    if (RCK_SLOW - base >= base - RCK_FAST) begin
+      count = $rtoi($ceil(delay / (RCK_SLOW - base) - 1.0e-9));
+      step  = delay / real'(count);
+    end else begin
+      count = $rtoi($ceil((base - delay) / (base - RCK_FAST) - 1.0e-9));
+      step  = -(base - delay) / real'(count);
+    end
+    wait_rise(dir);
+    rck_period[dir] = base + step;
+    repeat (count) wait_rise(dir);
+    rck_period[dir] = base;
+  endtask
+
+  // Markers id on both directions, the second captured gap_lo to gap_hi ns
+  // after the first and both inside the capture windows of one frame. Of
+  // the next eight frames, the pair whose second capture lies nearest to
+  // phase (a fraction of a core cycle after an edge) is taken.
+  task automatic place_pair(int first, real gap_lo, real gap_hi, real phase, int id,
+                            output bit found, output longint n, output real gap, output real at);
+    int     second = 1 - first;
+    longint start;
+    real    best_miss = 1.0;
+    real    best_first;
+    real    best_second;
+    item_t  item;
+    found = 1'b0;
+    while (stream_q[TX].size() != 0 || stream_q[RX].size() != 0) @(negedge clk_core);
+    start = next_window($realtime + 2.0 * RCK_SLOW + 1.0);
+    for (longint k = start; k < start + 8; k++) begin
+      real f1 = next_fall(first, model.capture_lo(0, first, k));
+      while (f1 <= model.capture_hi(0, first, k)) begin
+        real f2     = next_fall(second, f1 + gap_lo - 1.0e-6);
+        real offset = (f2 - model.edge_time(model.edge_floor(f2))) / core_period;
+        real miss   = offset - phase;
+        miss -= $floor(miss + 0.5);
+        if (miss < 0.0) miss = -miss;
+        if (f2 - f1 <= gap_hi && f2 >= model.capture_lo(0, second, k) &&
+            f2 <= model.capture_hi(0, second, k) && miss < best_miss) begin
+          found       = 1'b1;
+          best_miss   = miss;
+          best_first  = f1;
+          best_second = f2;
+          n           = k;
+        end
+        f1 += rck_period[first];
+      end
+    end
+    if (!found) return;
+    gap          = best_second - best_first;
+    at           = best_second;
+    item.data    = w_marker(id);
+    item.cap_min = best_first - 0.3;
+    item.cap_max = best_first + 0.3;
+    item.pair    = 1'b0;
+    item.hidden  = 1'b0;
+    stream_q[first].push_back(item);
+    item.cap_min = best_second - 0.3;
+    item.cap_max = best_second + 0.3;
+    stream_q[second].push_back(item);
+  endtask
+
+  // The widest legal skew with first ahead. It must be taken into d, with
+  // no skew error, whatever the phase of the captures.
+  task automatic widest_pair(int first, real phase, int id);
+    bit     found;
+    longint n;
+    real    gap;
+    real    at;
+    real    offset;
+    int     lo;
+    int     hi;
+    bit     tracking = sts_flags[0];
+    place_pair(first, SKEW_WIDEST, SKEW_WIDEST + WIDEST_TOL, phase, id, found, n, gap, at);
+    if (!found) begin
+      error($sformatf("bench: no pair %.2f ns apart fits a window", SKEW_WIDEST));
+      return;
+    end
+    wait_edge(model.sample_edge(0, n) + 1);
+    wait_quiet();
+    lo = $rtoi($floor(gap / core_period));
+    hi = $rtoi($ceil(gap / core_period));
+    if (first == TX) expect_skew(lo, hi);
+    else expect_skew(-hi, -lo);
+    expect_port(tracking, 1'b0);
+    offset = (at - model.edge_time(model.edge_floor(at))) / core_period;
+    $display("widest: %s ahead by %.3f ns, second copy %.2f of a cycle after an edge, d %0d",
+             first == TX ? "tx" : "rx", gap, offset, signed5(sts_skew));
+  endtask
+
+  // A pair less than half a core cycle apart, which brings d to 0 or 1
+  // towards the later copy.
+  task automatic near_pair(int id);
+    bit     found;
+    longint n;
+    real    gap;
+    real    at;
+    place_pair(TX, 0.0, 0.5 * core_period, 0.5, id, found, n, gap, at);
+    if (found) begin
+      wait_edge(model.sample_edge(0, n) + 1);
+      wait_quiet();
+      expect_skew(0, 1);
+      return;
+    end
+    place_pair(RX, 0.0, 0.5 * core_period, 0.5, id, found, n, gap, at);
+    if (!found) begin
+      error("bench: no pair less than half a core cycle apart fits a window");
+      return;
+    end
+    wait_edge(model.sample_edge(0, n) + 1);
+    wait_quiet();
+    expect_skew(-1, 0);
+  endtask
+
+  // The widest skew at PHASES phases of the second capture across a core
+  // cycle. Each pair starts from d near 0, so the whole skew is judged
+  // against the bound.
+  task automatic widest_sweep(int first, int id);
+    for (int phase = 0; phase < PHASES; phase++) begin
+      widest_pair(first, (real'(phase) + 0.5) / real'(PHASES), id + 2 * phase);
+      near_pair(id + 2 * phase + 1);
+    end
+  endtask
+
+  // Out-of-range pairs, with one disarm between them each time.
   task automatic pending_cases();
-    real      out = 10.0 * RCK_NOM;
+    real      out = beyond_ns();
     bit [4:0] skew_before;
 
     // one pair: tracking goes on and records follow
@@ -1102,46 +1286,47 @@ module cfm_port_tb;
   // Skew, direction resets and overflow
   // ----------------------------------------------------------------
   task automatic test_skew();
-    real       t0 = 0.313;
+    real       t0  = 0.313;
+    real       lag = widest_lag(RCK_FAST);
     bit [71:0] tx[$];
     bit [71:0] rx[$];
-    // the receive clock lags 0.0421 ns, so 7 words make exactly 9 ns
-    set_clock(TX, RCK_NOM, 0.5, t0);
-    set_clock(RX, RCK_NOM, 0.5, t0 + 0.0421);
+    set_clock(TX, RCK_FAST, 0.5, t0);
+    set_clock(RX, RCK_FAST, 0.5, t0 + lag);
     power_up(1'b0);
     fill_idle[TX] = 1'b1;
     fill_idle[RX] = 1'b1;
 
-    // +9 and -9 cycles are accepted. The receive copy seven words less the
-    // lag ahead gives -9 or -8.
-    align(0, 7.0 * RCK_NOM + 0.0421);
-    expect_skew(9, 9);
+    // widest legal skew with the receive copy behind, on a tracking port
     enable_port();
+    widest_sweep(TX, 200);
+    widest_pair(TX, 0.5, 1);
     skewed_exchange(2, 1, 3.0);
-    align(1, -(7.0 * RCK_NOM - 0.0421));
-    expect_skew(-9, -8);
+
+    // The receive clock slips until rx leads by the widest skew, and the
+    // next pair swings d from one end of the range to the other.
+    slip_clock(RX, RCK_FAST - 2.0 * lag);
+    widest_pair(RX, 0.5, 7);
     skewed_exchange(3, 1, 3.0);
     fill_idle[RX] = 1'b0;
     skewed_exchange(4, 1, 4.0);
     fill_idle[RX] = 1'b1;
+    near_pair(8);
+    widest_sweep(RX, 220);
 
-    // Back to zero, then eight words twice on a tracking port. The first
-    // pair is forgiven and the second sets the error.
-    align(2, 0.0421);
-    expect_skew(0, 1);
+    // Out of range twice on a tracking port. The first pair is forgiven
+    // and the second sets the error.
     tx = {w_frame(5, 1)};
     rx = {};
     send_wait(tx, rx);
-    forgiven_pair(3, 8.0 * RCK_NOM + 0.0421, 1'b1);
+    forgiven_pair(3, beyond_ns(), 1'b1);
     wait_next_sample(5);
-    align(40, 8.0 * RCK_NOM + 0.0421);
+    align(40, beyond_ns());
     expect_port(1'b0, 1'b1);
     wait_rotation();
     clear_status();
 
-    // six words the other way, with a frame outstanding
-    align(4, -6.0 * RCK_NOM);
-    expect_skew(-9, -7);
+    // widest skew the other way, with a frame outstanding
+    widest_pair(RX, 0.25, 4);
     enable_port();
     skewed_exchange(6, 1, 4.0);
     tx = {w_frame(7, 1), w_frame(7, 2)};
@@ -1156,7 +1341,7 @@ module cfm_port_tb;
     wait_rotation();
 
     // enable on the tracking edge of a sample, which gives no record
-    align(5, 0.0421);
+    near_pair(5);
     enable_at_sample();
     tx = {w_frame(7, 3)};
     rx = {w_credit(7, 1)};
@@ -1177,12 +1362,12 @@ module cfm_port_tb;
     send_wait(tx, rx);
     wait_rotation();
 
-    // ten words twice on a tracking port
+    // out of range twice the other way on a tracking port
     tx = {w_frame(2, 1)};
     rx = {};
     send_wait(tx, rx);
-    forgiven_pair(6, 10.0 * RCK_NOM, 1'b1);
-    align(41, -10.0 * RCK_NOM);
+    forgiven_pair(6, beyond_ns(), 1'b1);
+    align(41, -beyond_ns());
     expect_port(1'b0, 1'b1);
     wait_rotation();
     clear_status();
@@ -1195,11 +1380,12 @@ module cfm_port_tb;
     // receive overflow from a clock far above its range
     begin
       real t_from = $realtime;
+      real period = rck_period[RX];
       status_hold_until = cycle + 400;
       model.expect_overflow(0, RX, t_from, t_from + 400.0);
       rck_period[RX] = 0.5;
       wait_cycles(120);
-      rck_period[RX] = RCK_NOM;
+      rck_period[RX] = period;
       wait_cycles(300);
       wait_rotation();
       clear_status();
@@ -1229,8 +1415,12 @@ module cfm_port_tb;
     // core reset in mid-traffic
     link_marker_every = 0;
     fork
-      link_run(1000);
       begin
+        seed_process(3);
+        link_run(1000);
+      end
+      begin
+        seed_process(4);
         wait_cycles(600 + $urandom_range(0, 31));
         core_reset_pulse(80);
         link_stop = 1'b1;
@@ -1248,7 +1438,10 @@ module cfm_port_tb;
     wait_quiet();
     wait_reset_slot(TX);
     fork
-      link_run(8);
+      begin
+        seed_process(5);
+        link_run(8);
+      end
       dir_reset_pulse(TX, 16);
     join
     wait_quiet();
@@ -1271,20 +1464,32 @@ module cfm_port_tb;
   // ----------------------------------------------------------------
   // Marker pairs at exact core edges
   // ----------------------------------------------------------------
-  // At 0 ppm, 25 recovered cycles last exactly 32 core cycles, so a word
-  // captured one frame (32 ns) later pops exactly 32 edges later. A
-  // pair is judged at the pop of its second marker, and the bench finds
-  // that edge from the change of d on an in-range pair whose second
-  // marker uses the same capture phase.
-  localparam real RCK_EXACT  = 1.28;
-  localparam real FRAME_NS   = 32.0;
+  // Both recovered clocks are locked to a period within 150 ppm of 1.28 ns
+  // at which lock_words of their cycles last exactly lock_cycles core
+  // cycles (25 and 32 at 1.0 ns), so that a word captured one lock frame
+  // later pops exactly lock_cycles edges later. A pair is judged at the pop
+  // of its second marker, and the bench finds that edge from the change of
+  // d on an in-range pair whose second marker uses the same capture phase.
+  // Pairs that must not meet are spaced by whole lock frames of at least
+  // 32 ns.
+  localparam real LOCK_PPM   = 150.0;
+  localparam int  LOCK_LIMIT = 512;
 
-  // Leads of a pair in recovered cycles, for results of 0 to 2, 3 to 5,
-  // 7 to 9 and 10 to 13 core cycles
+  // Leads of a pair in recovered cycles, for results of 0 to 3, 3 to 5 and
+  // 7 to 10 core cycles. The lead of an out-of-range pair is worked out
+  // from the bound.
   localparam int  AHEAD_DOWN = 1;
   localparam int  AHEAD_NEAR = 3;
   localparam int  AHEAD_FAR  = 6;
-  localparam int  AHEAD_OUT  = 9;
+
+  real    lock_period;
+  int     lock_words;
+  int     lock_cycles;
+  real    lock_frame;
+  real    lock_grid;
+  int     space_cycles;
+  real    space_ns;
+  int     ahead_out;
 
   int     hand_faults = 0;
   int     marker_id   = 1000;
@@ -1294,37 +1499,100 @@ module cfm_port_tb;
   real    cal_fall     [2][$];
   longint cal_edge     [2][$];
 
+  // Smallest lock frame for the core period, and the lead that puts a
+  // pair more than a cycle and a quarter beyond the bound.
+  function automatic void choose_lock();
+    real words;
+    lock_words = 0;
+    for (int n = 1; n <= LOCK_LIMIT && lock_words == 0; n++) begin
+      int  m      = $rtoi(real'(n) * RCK_NOM / core_period + 0.5);
+      real period = real'(m) * core_period / real'(n);
+      if (period > RCK_NOM * (1.0 - LOCK_PPM * 1.0e-6) && period < RCK_NOM * (1.0 + LOCK_PPM * 1.0e-6)) begin
+        lock_words  = n;
+        lock_cycles = m;
+        lock_period = period;
+      end
+    end
+    if (lock_words == 0) begin
+      error($sformatf("bench: no recovered period locks to a core period of %.4f ns", core_period));
+      lock_words  = 25;
+      lock_cycles = 32;
+      lock_period = RCK_NOM;
+    end
+    lock_frame   = real'(lock_cycles) * core_period;
+    lock_grid    = core_period / real'(lock_words);
+    space_cycles = lock_cycles * $rtoi($ceil(32.0 / lock_frame - 1.0e-9));
+    space_ns     = real'(space_cycles) * core_period;
+    words        = (real'(SKEW_BOUND) + 1.25) * core_period / lock_period + 0.5;
+    ahead_out    = $rtoi($ceil(words));
+    $display("lock: %0d recovered cycles of %.6f ns in %0d core cycles, out-of-range lead %0d words",
+             lock_words, lock_period, lock_cycles, ahead_out);
+  endfunction
+
+  // Distance of t from the nearest edge of a locked recovered clock
+  function automatic real own_distance(int dir, real t);
+    real offset = t - rise_time[dir];
+    real half   = 0.5 * lock_period;
+    offset -= half * $floor(offset / half);
+    return (offset < half - offset) ? offset : half - offset;
+  endfunction
+
+  // Distance of t from the nearest point of the lock grid, which holds
+  // every core edge.
+  function automatic real grid_distance(real t);
+    real offset = t - core_rise;
+    offset -= lock_grid * $floor(offset / lock_grid);
+    return (offset < lock_grid - offset) ? offset : lock_grid - offset;
+  endfunction
+
   task automatic wait_rise(int dir);
     if (dir == TX) @(posedge rck_line[TX]);
     else @(posedge rck_line[RX]);
   endtask
 
-  // Moves a recovered clock to exactly 1.28 ns with every edge 15 to 25 ps
-  // off the grid of core edges, so that no edge ties with a core edge.
+  // Moves a recovered clock to the lock period with its rising and falling
+  // edges as far from the grid of core edges as they can both be, within an
+  // eighth of the grid step. Falls lie half a grid step off the rises when
+  // lock_cycles is odd. While it searches, the clock runs slightly off the
+  // lock period, inside its range, so that its edges drift across the grid
+  // by less than the width of the target.
   task automatic lock_clock(int dir);
     real next_rise;
+    real half;
+    real target;
     real offset;
+    real drift;
     int  tries = 0;
+    half   = 0.5 * lock_period - lock_grid * $floor(0.5 * lock_period / lock_grid + 1.0e-6);
+    target = 0.5 * (lock_grid - half);
+    if (RCK_SLOW - lock_period >= lock_period - RCK_FAST) drift = 0.9 * (RCK_SLOW - lock_period);
+    else drift = -0.9 * (lock_period - RCK_FAST);
+    if (drift > 0.1 * lock_grid) drift = 0.1 * lock_grid;
+    if (drift < -0.1 * lock_grid) drift = -0.1 * lock_grid;
+    rck_period[dir] = lock_period + drift;
     forever begin
       wait_rise(dir);
-      next_rise = $realtime + cur_period[dir];
+      next_rise = rise_time[dir] + cur_period[dir];
       offset    = next_rise - core_rise;
-      offset    = offset - 0.04 * $floor(offset / 0.04);
-      if (offset > 0.015 && offset < 0.025) break;
+      offset    = offset - lock_grid * $floor(offset / lock_grid);
+      if (offset > target - 0.125 * lock_grid && offset < target + 0.125 * lock_grid) break;
       tries++;
       if (tries > 1000) begin
         error("bench: no recovered edge fell between the core edges");
         break;
       end
     end
-    rck_period[dir] = RCK_EXACT;
+    rck_period[dir] = lock_period;
     rck_duty[dir]   = 0.5;
     repeat (2) wait_rise(dir);
   endtask
 
+  // First fall at or after t, with the clock's present settings
   function automatic real next_fall(int dir, real t);
-    real fall = rise_time[dir] + 0.5 * RCK_EXACT;
-    if (fall < t) fall += RCK_EXACT * $ceil((t - fall) / RCK_EXACT - 1.0e-6);
+    real fall = rise_time[dir] + cur_duty[dir] * cur_period[dir];
+    if (fall >= t - 1.0e-6) return fall;
+    fall = rise_time[dir] + cur_period[dir] + rck_duty[dir] * rck_period[dir];
+    if (fall < t) fall += rck_period[dir] * $ceil((t - fall) / rck_period[dir] - 1.0e-6);
     return fall;
   endfunction
 
@@ -1340,7 +1608,7 @@ module cfm_port_tb;
 
   task automatic queue_marker(int dir, int id, real fall);
     item_t item;
-    if (fall - 0.5 * RCK_EXACT < $realtime + 0.05)
+    if (fall - 0.5 * lock_period < $realtime + 0.05)
       error($sformatf("bench: marker capture at %.3f ns has passed", fall));
     item.data    = w_marker(id);
     item.cap_min = fall - 0.3;
@@ -1356,7 +1624,7 @@ module cfm_port_tb;
   task automatic queue_pair(int second, real fall, int ahead);
     int first = 1 - second;
     marker_id++;
-    queue_marker(first, marker_id, next_fall(first, fall - (real'(ahead) + 0.5) * RCK_EXACT));
+    queue_marker(first, marker_id, next_fall(first, fall - (real'(ahead) + 0.5) * lock_period));
     queue_marker(second, marker_id, fall);
   endtask
 
@@ -1367,7 +1635,7 @@ module cfm_port_tb;
   // second marker, which never waits.
   task automatic pair_edge(int second, real fall, output longint at);
     bit [4:0] skew_was;
-    queue_pair(second, fall - FRAME_NS, AHEAD_DOWN);
+    queue_pair(second, fall - space_ns, AHEAD_DOWN);
     queue_pair(second, fall, AHEAD_FAR);
     while ($realtime < fall - 12.0) @(negedge clk_core);
     skew_was = sts_skew;
@@ -1385,28 +1653,40 @@ module cfm_port_tb;
 
   function automatic longint table_edge(int second, real fall);
     foreach (cal_fall[second][i]) begin
-      real    frames = (fall - cal_fall[second][i]) / FRAME_NS;
+      real    frames = (fall - cal_fall[second][i]) / lock_frame;
       longint n      = longint'($floor(frames + 0.5));
       if (frames - real'(n) < 1.0e-4 && real'(n) - frames < 1.0e-4)
-        return cal_edge[second][i] + 32 * n;
+        return cal_edge[second][i] + lock_cycles * n;
     end
     return -1;
   endfunction
 
-  // Judgement edges of all 25 capture phases of the second marker.
+  // Judgement edges of all lock_words capture phases of the second marker.
+  // The step between phases is prime to lock_words, so it visits them all.
   task automatic calibrate(int second);
-    real fall = next_fall(second, $realtime + 40.0);
+    real fall = next_fall(second, $realtime + space_ns + 8.0);
+    int  step = 14;
+    while (greatest_divisor(step, lock_words) != 1) step++;
     cal_fall[second].delete();
     cal_edge[second].delete();
-    for (int i = 0; i < 25; i++) begin
+    for (int i = 0; i < lock_words; i++) begin
       longint at;
       pair_edge(second, fall, at);
       cal_fall[second].push_back(fall);
       cal_edge[second].push_back(at);
-      fall += 14.0 * RCK_EXACT;
-      while (fall - FRAME_NS - 3.0 * RCK_EXACT < $realtime + 2.0) fall += FRAME_NS;
+      fall += real'(step) * lock_period;
+      while (fall - space_ns - 3.0 * lock_period < $realtime + 2.0) fall += lock_frame;
     end
   endtask
+
+  function automatic int greatest_divisor(int a, int b);
+    while (b != 0) begin
+      int r = a % b;
+      a = b;
+      b = r;
+    end
+    return a;
+  endfunction
 
   // An in-range pair that disarms the pending condition and leaves d at 3
   // to 5 towards the second marker, so that a reset is seen to clear it
@@ -1420,17 +1700,17 @@ module cfm_port_tb;
   endtask
 
   function automatic real fall_for_edge(int second, longint x, real not_before);
-    real fall = next_fall(second, edge_at(x) - 16.0);
-    for (int k = 0; k < 14; k++) begin
+    real fall = next_fall(second, edge_at(x) - 40.0);
+    while (fall < edge_at(x)) begin
       if (fall >= not_before && table_edge(second, fall) == x) return fall;
-      fall += RCK_EXACT;
+      fall += lock_period;
     end
     return -1.0;
   endfunction
 
   function automatic bit reachable(int second, longint x);
     foreach (cal_edge[second][i])
-      if (((cal_edge[second][i] - x) % 32 + 32) % 32 == 0) return 1'b1;
+      if (((cal_edge[second][i] - x) % lock_cycles + lock_cycles) % lock_cycles == 0) return 1'b1;
     return 1'b0;
   endfunction
 
@@ -1507,10 +1787,10 @@ module cfm_port_tb;
     real    fall = next_fall(second, $realtime + 20.0);
     longint x;
     longint rise;
-    for (int k = 0; k < 25 && table_edge(second, fall) < 0; k++) fall += RCK_EXACT;
+    for (int k = 0; k < lock_words && table_edge(second, fall) < 0; k++) fall += lock_period;
     x = table_edge(second, fall);
     if (x < 0) error("bench: no calibrated capture phase");
-    queue_pair(second, fall, AHEAD_OUT);
+    queue_pair(second, fall, ahead_out);
     watch_error(x + 4, rise);
     armed_seen = (rise >= 0);
     if (armed_expected && rise != x + 1)
@@ -1544,15 +1824,15 @@ module cfm_port_tb;
     tracking_before   = sts_flags[0];
     tracking_expected = (load || tracking_before) && !error_expected;
 
-    // the same capture phase two frames apart
-    fall = next_fall(RX, $realtime + 40.0);
+    // the same capture phase two spacings apart
+    fall = next_fall(RX, $realtime + space_ns + 8.0);
     pair_edge(RX, fall, found);
     cal_fall[RX].push_back(fall);
     cal_edge[RX].push_back(found);
     skew_before = sts_skew;
-    if (armed) queue_pair(RX, fall + FRAME_NS, AHEAD_OUT);
-    queue_pair(RX, fall + 2.0 * FRAME_NS, AHEAD_OUT);
-    judged     = found + 64;
+    if (armed) queue_pair(RX, fall + space_ns, ahead_out);
+    queue_pair(RX, fall + 2.0 * space_ns, ahead_out);
+    judged     = found + 2 * space_cycles;
     event_edge = judged - delta;
     t          = load ? event_edge - 2 : event_edge - 1;
     cfg_write_at(C_CTRL, load ? 16'h0001 : 16'h0002, t);
@@ -1597,8 +1877,8 @@ module cfm_port_tb;
     #(t_assert - $realtime);
     if (dir == TX) rst_tx_n = 1'b0;
     else rst_rx_n = 1'b0;
-    model.dir_reset(0, dir, t_assert, t_assert + RCK_EXACT * length, RCK_EXACT);
-    #(RCK_EXACT * length);
+    model.dir_reset(0, dir, t_assert, t_assert + lock_period * length, lock_period);
+    #(lock_period * length);
     if (dir == TX) rst_tx_n = 1'b1;
     else rst_rx_n = 1'b1;
     dir_reset_busy = 1'b0;
@@ -1655,17 +1935,17 @@ module cfm_port_tb;
     if (sts_flags[6:1] !== 6'd0) clear_exact();
     small_skew(second);
     if (sts_flags[0] !== 1'b1) enable_exact();
-    m        = longint'($ceil(($realtime + 80.0 - t_probe) / FRAME_NS));
-    t_assert = t_probe + FRAME_NS * m;
-    z_plan   = z_probe + 32 * m;
+    m        = longint'($ceil(($realtime + space_ns + 48.0 - t_probe) / lock_frame));
+    t_assert = t_probe + lock_frame * m;
+    z_plan   = z_probe + lock_cycles * m;
     judged   = z_plan + delta;
-    fall     = fall_for_edge(second, judged, $realtime + 48.0);
+    fall     = fall_for_edge(second, judged, $realtime + space_ns + 16.0);
     if (fall < 0.0) begin
       error($sformatf("bench: %s: no capture phase is judged at edge %0d", name, judged));
       return;
     end
-    if (armed) queue_pair(second, fall - FRAME_NS, AHEAD_OUT);
-    queue_pair(second, fall, AHEAD_OUT);
+    if (armed) queue_pair(second, fall - space_ns, ahead_out);
+    queue_pair(second, fall, ahead_out);
     dir_reset_busy = 1'b1;
     fork
       dir_reset_at(dir, t_assert, 16);
@@ -1692,18 +1972,25 @@ module cfm_port_tb;
 
   task automatic exact_dir_reset_cases(int dir);
     int     second = 1 - dir;
+    real    base;
     real    t_probe;
     longint z_probe;
     bit     found = 1'b0;
 
     // A reset phase whose edge Z has Z-1, Z and Z+1 among the judgement
-    // edges. Each try asserts the reset one recovered cycle later in the
-    // frame, a quarter cycle after a rising edge.
+    // edges. The first try asserts the reset a quarter cycle after a rising
+    // edge and each later one a core cycle later in the frame, a step finer
+    // than a recovered cycle, so the tries meet every rising edge of the
+    // lock frame. An instant within a fifth of a cycle of its own clock's
+    // edges is moved a quarter cycle, and one within a quarter grid step of
+    // a core edge half a step, so that the pin never ties with either clock.
     t_probe = $realtime;
-    for (int shift = 0; shift < 4 && !found; shift++) begin
+    base    = next_fall(dir, $realtime + 4.0) - 0.25 * lock_period;
+    for (int shift = 0; shift < 2 * lock_cycles && !found; shift++) begin
       small_skew(second);
-      t_probe = next_fall(dir, t_probe + FRAME_NS * $ceil(($realtime + 4.0 - t_probe) / FRAME_NS))
-                - 0.25 * RCK_EXACT + shift * RCK_EXACT;
+      t_probe = base + lock_frame * $ceil(($realtime + 4.0 - base) / lock_frame) + shift * core_period;
+      if (own_distance(dir, t_probe) < 0.2 * lock_period) t_probe += 0.25 * lock_period;
+      if (grid_distance(t_probe) < 0.25 * lock_grid) t_probe += 0.5 * lock_grid;
       dir_reset_probe(dir, t_probe, z_probe);
       found = reachable(second, z_probe - 1) && reachable(second, z_probe) &&
               reachable(second, z_probe + 1);
@@ -1743,11 +2030,11 @@ module cfm_port_tb;
     bit     armed_after;
 
     small_skew(RX);
-    fall = next_fall(RX, $realtime + 56.0);
-    for (int k = 0; k < 25 && table_edge(RX, fall) < 0; k++) fall += RCK_EXACT;
+    fall = next_fall(RX, $realtime + space_ns + 24.0);
+    for (int k = 0; k < lock_words && table_edge(RX, fall) < 0; k++) fall += lock_period;
     judged = table_edge(RX, fall);
-    if (armed) queue_pair(RX, fall - FRAME_NS, AHEAD_OUT);
-    queue_pair(RX, fall, AHEAD_OUT);
+    if (armed) queue_pair(RX, fall - space_ns, ahead_out);
+    queue_pair(RX, fall, ahead_out);
     core_reset_at(judged - delta - latency, cleared, rise);
 
     if (cleared != judged - delta)
@@ -1784,7 +2071,65 @@ module cfm_port_tb;
     $display("exact: core reset asserted after edge %0d: d cleared at edge %0d", assert_edge, cleared);
     for (int delta = -1; delta <= 1; delta++) exact_core_reset(latency, delta, 1'b1);
     exact_core_reset(latency, 0, 1'b0);
+    error_at_sample();
     hand_end();
+  endtask
+
+  // ----------------------------------------------------------------
+  // Tracking that falls at a sample edge
+  // ----------------------------------------------------------------
+  // A skew error stops tracking at the sample edge E, so the record taken
+  // at E leaves with rec_valid at 0, and rec_data must still hold the last
+  // record. The error is set at judged + 1, so the pair is judged at E - 1.
+  // Where no calibrated phase is judged one edge before a sample, a core
+  // reset one cycle longer moves the samples against the judgement edges.
+  task automatic error_at_sample();
+    longint e;
+    longint rise;
+    real    fall = -1.0;
+    bit [79:0] held;
+
+    for (int tries = 0; tries < 4 && fall < 0.0; tries++) begin
+      if (tries > 0) begin
+        core_reset_pulse(80 + tries);
+        wait_cycles(100);
+      end
+      if (sts_flags[6:1] !== 6'd0) clear_exact();
+      if (sts_flags[0] !== 1'b1) enable_exact();
+      wait_cycles(40);
+      e = next_sample_after(cycle + space_cycles + 40);
+      for (int k = 0; k < lock_cycles && fall < 0.0; k++) begin
+        fall = fall_for_edge(RX, e - 1, $realtime + space_ns + 16.0);
+        if (fall < 0.0) e += 32;
+      end
+    end
+    if (fall < 0.0) begin
+      error("bench: no calibrated phase is judged one edge before a sample");
+      return;
+    end
+    if (rec_held === 80'd0) error("bench: no record held before the error at a sample");
+
+    queue_pair(RX, fall - space_ns, ahead_out);
+    queue_pair(RX, fall, ahead_out);
+    watch_error(e - 1, rise);
+    held = rec_held;
+    if (sts_flags[3] !== 1'b0 || sts_flags[0] !== 1'b1)
+      error($sformatf("bench: sts_flags %b before the error at the sample edge %0d", sts_flags, e));
+    @(negedge clk_core);
+    if (sts_flags[3] !== 1'b1 || sts_flags[0] !== 1'b0)
+      error($sformatf("bench: sts_flags %b after edge %0d, planned the skew error there", sts_flags, e));
+    @(negedge clk_core);
+    if (rec_valid !== 1'b0)
+      error($sformatf("rec_valid %b after the sample at edge %0d, where tracking fell", rec_valid, e));
+    if (rec_data !== held)
+      error($sformatf("rec_data %h after the sample at edge %0d, where tracking fell, the last record was %h",
+                      rec_data, e, held));
+    $display("exact: skew error at the sample edge %0d: rec_valid %b, rec_data %0s", e, rec_valid,
+             rec_data === held ? "held" : "changed");
+    rec_held = rec_data;
+    wait_cycles(40);
+    clear_exact();
+    exact_cases++;
   endtask
 
   // ----------------------------------------------------------------
@@ -1795,8 +2140,11 @@ module cfm_port_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "protocol";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if ($value$plusargs("period_ns=%f", period_arg)) core_period = period_arg;
-    void'($urandom(seed));
+    seed_process(0);
     model = new(VC, core_period);
+    choose_lock();
+    // calibration grows with the lock frame
+    watchdog_ns += 4.0 * real'(lock_words) * (space_ns + 24.0);
     model.trace = $test$plusargs("trace_model");
     for (int dir = 0; dir < 2; dir++) begin
       set_clock(dir, RCK_NOM, 0.5, 0.11 + 0.23 * dir);
