@@ -38,7 +38,9 @@ def four_state_command(template, file_list, simulator_seed, plusargs):
 def run(command, log):
     try:
         result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True, timeout=900)
-        text = result.stdout + result.stderr
+        # The four-state simulator prints its compile warnings on stderr,
+        # after the bench's own last line.
+        text = result.stderr + result.stdout
     except (OSError, subprocess.TimeoutExpired) as failure:
         text = f"could not run: {failure}\n"
     log.write_text(text)
