@@ -131,8 +131,12 @@ module cfm_record #(
     end
   end
 
+  // A record that leaves without rec_valid, because tracking fell after
+  // its capture, must not replace the last one presented.
   always @(posedge clk) begin
-    rec_data_q <= capture_data_q;
+    if (!rst_n || (capture_valid_q && tracking)) begin
+      rec_data_q <= capture_data_q;
+    end
   end
 
   assign rec_valid = rec_valid_q;
