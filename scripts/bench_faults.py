@@ -77,6 +77,7 @@ def main():
 
     missed = 0
     broken = 0
+    clean_runs = {}
     for patch in patches:
         header, missing = read_header(patch)
         if missing:
@@ -114,7 +115,10 @@ def main():
                       f"expected one with '{header['fails']}'")
                 missed += 1
 
-        status, text = run_bench(header["bench"], header["run"], periods, ROOT / "rtl", work / "clean")
+        key = (header["bench"], header["run"], header["periods"])
+        if key not in clean_runs:
+            clean_runs[key] = run_bench(header["bench"], header["run"], periods, ROOT / "rtl", work / "clean")
+        status, text = clean_runs[key]
         if status != 0:
             print(f"MISS   {patch.stem}: the same run fails on rtl/ as it stands")
             print(text)
