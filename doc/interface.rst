@@ -100,7 +100,9 @@ partition, being in reset, ignores it. The partition captures a record at
 each edge that samples ``rec_sample`` high while the port is tracking, and
 presents it with ``rec_valid`` at 1 for one cycle from the next edge. If
 tracking has fallen by that edge, ``rec_valid`` stays 0. ``rec_data`` holds
-the last record between pulses and is 0 after a core reset.
+the record of the last pulse of ``rec_valid`` until the next pulse, so a
+record that leaves with ``rec_valid`` at 0 does not replace it, and it is
+0 after a core reset.
 
 
 ---------------------
@@ -927,4 +929,8 @@ Release    Change                                                          Secti
            grade too. A bound of 9 covered the 8.83 ns of the largest
            legal skew only at core periods of 0.981 ns or more. ``ID``
            still reads 0xCF401002.
+1.4        ``rec_data`` of a partition changes only with a pulse of        2.2
+           ``rec_valid``. In 1.3 a record whose tracking fell after its
+           capture replaced it with ``rec_valid`` at 0. The top never
+           reads ``rec_data`` without ``rec_valid``.
 =========  ==============================================================  ==============

@@ -458,7 +458,9 @@ edge of an enable. On each ``rec_sample`` strobe it captures the state of the
 VC at the pointer, together with the port's replay counts, skew and sticky
 errors, and then advances the pointer modulo ``VC_COUNT``. The record leaves
 one cycle later from a register at the east edge, which holds it until the
-next record. The format is in Interface, section 7.1.
+next record that leaves with ``rec_valid``. A record whose tracking fell
+after its capture is not loaded, so the register always holds the last
+record presented. The format is in Interface, section 7.1.
 
 
 ----------
