@@ -1082,7 +1082,9 @@ up unknown. The kit's model ORs a write into the old word and drives X when
 not enabled.
 
 The runs of the testbench are listed below. Each is selected with
-``+test=NAME``, and ``protocol`` is the default.
+``+test=NAME``, and ``protocol`` is the default. Every run holds at each
+core period from 0.909 to 1.0 ns, and ``make bench-periods`` runs both
+testbenches at 1.0, 0.952 and 0.909 ns (section 12.3).
 
 =========================  ======================================================================
 Run                        Covers
@@ -1141,14 +1143,15 @@ Run                        Covers
                            out-of-order starts, ``CLEAR`` alone and with ``ENABLE``, stall flags,
                            an enable while tracking, an enable whose load edge meets the sample,
                            a core reset with a record held
-``+test=skew``             skew of +9 and -9 cycles and beyond, a paused stream, receive and
-                           transmit resets with frames outstanding, an enable whose tracking
-                           edge meets the sample, a skew error on a tracking port, a receive
-                           overflow
+``+test=skew``             the largest legal skew either way and beyond the bound, a paused
+                           stream, receive and transmit resets with frames outstanding, an
+                           enable whose tracking edge meets the sample, a skew error on a
+                           tracking port, a receive overflow
 ``+test=reset``            resets released in random order at power-up, link traffic with naks
                            and markers at +200 and -200 ppm and random duty cycles, a core
                            reset and a transmit reset in mid-traffic, enables at the sample
-                           before and while tracking
+                           before and while tracking, a skew error that stops tracking at a
+                           sample edge while ``rec_data`` holds the last record presented
 =========================  ======================================================================
 
 10.2 Protocol models
@@ -1383,39 +1386,6 @@ every edge at which a core or direction reset is in force, ``d``, the
 pending condition and the error event are 0, and after a core reset edge
 ``skew_error`` and tracking are 0 too. It is proved by PDR.
 
-The partition's testbench holds at any core period from 0.909 to 1.0 ns,
-with the recovered clocks anywhere within 200 ppm. It works out its
-schedules and expectations from ``+period_ns`` and from the clocks that it
-generates. For the exact-edge cases both recovered clocks are locked to the
-period within 150 ppm of 1.28 ns at which a whole number of their cycles
-lasts a whole number of core cycles, and every capture phase of that lock
-frame is calibrated. The lock frames of the three sign-off periods are
-listed below. The lead of an out-of-range pair puts it at least 1.25 cycles
-beyond the bound of 10.
-
-==========  ================  ===========  ===============  =================
-Period      Recovered cycles  Core cycles  Recovered clock  Out-of-range lead
-==========  ================  ===========  ===============  =================
-1.0 ns      25                32           1.280000 ns      10 words
-0.952 ns    90                121          1.279911 ns      9 words
-0.909 ns    49                69           1.280020 ns      9 words
-==========  ================  ===========  ===============  =================
-
-Its ``+test=skew`` run places the largest legal skew of section 3.3, 8.83
-ns, in each direction with the later copy at eight phases of the core
-cycle, each pair starting from a skew near 0. Simulation has no Gray-bus or
-insertion difference, so the testbench puts their 1.15 ns between the two
-recovered clocks. Every pair must give ``d`` of 8.83 ns over the period,
-rounded either way, with no skew error, and the first pair of the second
-direction swings ``d`` from one end of the range to the other. Its
-``+test=reset`` run ends with a skew error that stops tracking at a sample
-edge, after which ``rec_valid`` must stay 0 and ``rec_data`` must keep the
-last record (Interface, section 2.2). The RTL fails that case, because the
-record output register takes every captured record whatever the tracking,
-and the case stays in the run as a listed miss. Every process of the
-testbench seeds its own generator from ``+seed`` and a fixed index, so a
-run does not depend on the simulator's seed.
-
 The partition's mutant 6 (the record capture's clock gate enabled while not
 in reset) changes ``rec_data`` only between record pulses and during a core
 reset, which the top never reads, so only the partition's own testbench
@@ -1429,6 +1399,64 @@ second marker is captured exactly ten words after the first for any phase
 of the core clock, and the run passes with seeds 1 to 10. Port 1 returns
 to zero skew before them, because a ten-word pair against a skew of -10
 does not fit one frame window at 0.909 ns.
+
+-------------------------------------------
+12 Release 1.4 and the 1.1 GHz grade
+-------------------------------------------
+
+12.1 Grades
+===========
+
+Release 1.4 is sold in two grades from one layout and one mask set, the
+1.0 GHz part of the sections above and a 1.1 GHz grade with ``clk_core`` at
+0.909 ns in ``func``. Every other clock, budget in ns, target and the event
+latency in core cycles are the same. The grade's own settings are listed
+below.
+
+===================================  ==============================================================
+Item                                 1.1 GHz grade
+===================================  ==============================================================
+Functional constraints               ``constraints/g1100``, ``clk_core`` at 0.909 ns (section 9.4)
+Sign-off configurations              ``signoff/cfm_port_g1100.toml``, ``signoff/cfm_top_g1100.toml``
+Locked limits                        those of the 1.0 GHz part with ``clk_core`` at 0.909 ns, and
+                                     2.75 mW per SRAM at the top, since an SRAM's accesses are
+                                     fixed per frame of 32 core cycles
+Design files                         ``designs/cfm_port_g1100.json``, ``designs/cfm_top_g1100.json``,
+                                     with ``clk_core`` at 0.909 ns, so that the testbenches run at
+                                     the grade's period
+Partition verdict and power at the   taken from the ``cfm_port_g1100`` run
+top
+===================================  ==============================================================
+
+Both grades judge the same layout, and the testbenches, their runs and
+plusargs are the same.
+
+12.2 Changes from release 1.3
+=============================
+
+The RTL of release 1.4 differs from that of release 1.3 (commit 582f378)
+in the two changes of function below. The layout of release 1.3 carries
+neither, and the next layout carries both.
+
+=========================================  ===================================================
+Change                                     Reason
+=========================================  ===================================================
+Deskew bound of 10 core cycles in place    A bound of 9 covers the 8.83 ns of the largest
+of 9 (``CFM_SKEW_LIMIT``, section 3.3)     legal skew only at core periods of 0.981 ns or
+                                           more, so at 0.909 ns a legal six-word skew could
+                                           stop tracking.
+``rec_data`` loaded only with              Release 1.3 loaded every captured record, so a
+``rec_valid`` (``cfm_record``)             record whose tracking fell after its capture
+                                           replaced the last one presented (Interface,
+                                           section 2.2). Found by the partition testbench.
+=========================================  ===================================================
+
+The reference model's bound follows the RTL. The testbenches were changed
+to hold at every core period of both grades (section 12.3), and no check of
+theirs was dropped or widened.
+
+12.3 Testbenches at core periods of 0.909 to 1.0 ns
+===================================================
 
 The top testbench holds at every core period from 0.909 to 1.0 ns
 (``+period_ns``), with the recovered clocks anywhere within ±200 ppm. It
@@ -1473,9 +1501,44 @@ on ``+seed`` alone in the compiled and in the four-state simulator.
 register access, and two simulator seeds give the same trace for one
 ``+seed``.
 
-The fault copies of the top's cases are patches in
+The partition's testbench holds at any core period from 0.909 to 1.0 ns,
+with the recovered clocks anywhere within 200 ppm. It works out its
+schedules and expectations from ``+period_ns`` and from the clocks that it
+generates. For the exact-edge cases both recovered clocks are locked to the
+period within 150 ppm of 1.28 ns at which a whole number of their cycles
+lasts a whole number of core cycles, and every capture phase of that lock
+frame is calibrated. The lock frames of the three sign-off periods are
+listed below. The lead of an out-of-range pair puts it at least 1.25 cycles
+beyond the bound of 10.
+
+==========  ================  ===========  ===============  =================
+Period      Recovered cycles  Core cycles  Recovered clock  Out-of-range lead
+==========  ================  ===========  ===============  =================
+1.0 ns      25                32           1.280000 ns      10 words
+0.952 ns    90                121          1.279911 ns      9 words
+0.909 ns    49                69           1.280020 ns      9 words
+==========  ================  ===========  ===============  =================
+
+Its ``+test=skew`` run places the largest legal skew of section 3.3, 8.83
+ns, in each direction with the later copy at eight phases of the core
+cycle, each pair starting from a skew near 0. Simulation has no Gray-bus or
+insertion difference, so the testbench puts their 1.15 ns between the two
+recovered clocks. Every pair must give ``d`` of 8.83 ns over the period,
+rounded either way, with no skew error, and the first pair of the second
+direction swings ``d`` from one end of the range to the other. Its
+``+test=reset`` run ends with a skew error that stops tracking at a sample
+edge, after which ``rec_valid`` must stay 0 and ``rec_data`` must keep the
+last record (Interface, section 2.2). Release 1.3's RTL fails that case,
+because its record output register took every captured record whatever the
+tracking (section 12.2). Every process of the
+testbench seeds its own generator from ``+seed`` and a fixed index, so a
+run does not depend on the simulator's seed.
+
+The fault copies of both testbenches' cases are patches in
 ``tests/cases/bench_faults``, each naming its run, its core periods and
-the line that the run must fail with. They are listed below.
+the line that the run must fail with (``make bench-faults``). They are
+listed below. The partition's copies are those of release 1.3 (section
+11.3), and the last is the record output register of release 1.3.
 
 =============================  ====================================================  ==============
 Patch                          Fault                                                 Core periods
@@ -1486,4 +1549,27 @@ Patch                          Fault                                            
 ``lost_clear_late``            lost-event clear one edge later                       1.0, 0.909 ns
 ``lost_clear_early``           lost-event clear one edge earlier                     1.0, 0.909 ns
 ``skew_bound_9``               deskew bound of 9 cycles                              0.909 ns
+``port_disarm_meets_pair``     pending condition kept when its clear meets an        1.0, 0.909 ns
+                               out-of-range result
+``port_clear_drops_error``     error not set when ``CLEAR`` meets an armed pair      1.0, 0.909 ns
+``port_reset_meets_error``     error kept when a direction reset meets an armed      1.0, 0.909 ns
+                               pair
+``port_receive_reset_only``    as above, for a receive reset alone                   1.0, 0.909 ns
+``port_disarm_early``          enable disarms the condition one edge early           1.0, 0.909 ns
+``port_rec_data_release_13``   ``rec_data`` loaded at every sample                   1.0, 0.909 ns
 =============================  ====================================================  ==============
+
+12.4 Trial of the grade
+=======================
+
+Both levels were built to the top's clock trees at 0.909 ns and, beside
+it, at 1.0 ns, with propagated clocks (Run 22). Built for 0.909 ns, every
+class of ``clk_core`` paths meets at that stage, the worst being the
+partition's register-to-register paths (+26.7 ps) and the top's (+41.7 ps),
+with 16.1% SLVT cells against 10.7%. The layout of the 1.0 GHz part timed
+at 0.909 ns is 34.7 ps short in the partition and 26.9 ps at the top, about
+18 and 26 ps by the routed slack of Run 18 less 91 ps. The reset pin
+``rst_core_n`` of the grade's synthesis misses its 0.8 ns bound in the flat
+check by 173.9 ps, through a merged test bypass of the core reset
+synchronizer. These are the classes that closing the grade must mend, and
+no change for speed was made in release 1.4.
