@@ -10,10 +10,13 @@
 # ----------------------------------------------------------------
 
 # The record builder's outputs drive the partition's ports and
-# nothing else, so every other port is outside its cone.
+# nothing else, so every other port is outside its cone. The output
+# register holds its record through its own enable, which opt folds
+# into the flop so that the hold is not counted as a reader.
 read_slang -I rtl -f port_files.f --top cfm_port
 hierarchy -top cfm_port
 proc
+opt -nosdff
 opt_clean
 select -assert-count 1 w:u_record.rec_data_q
 select -assert-count 1 w:u_record.rec_valid_q
@@ -30,6 +33,7 @@ design -reset
 read_slang -I rtl -f top_files.f --top cfm_top
 hierarchy -top cfm_top
 proc
+opt -nosdff
 opt_clean
 
 # port 3, where the mutant sits
