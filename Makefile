@@ -312,25 +312,29 @@ $(TOP)/views/cfm_top_%.lib: $(TOP)/views.sha
 # tree built and both corners loaded, so that the chip gets plain port
 # budgets and needs neither the sign-off helpers nor the tree flag. The
 # functional mode's file equals final.sdc.
-MODES          := func shift
+# The 1.1 GHz grade's functional mode is written as func-g1100, from its
+# own constraints.
+MODES          := func shift func-g1100
 MODE_SCRIPT    := scripts/routed_level.tcl
 PORT_MODES     := $(foreach mode,$(MODES),$(PORT)/modes/cfm_port.$(mode).sdc)
 TOP_MODES      := $(foreach mode,$(MODES),$(TOP)/modes/cfm_top.$(mode).sdc)
+GRADE_SDC      := $(wildcard constraints/g1100/*.sdc)
+mode_sdc        = $(if $(filter func-g1100,$(2)),constraints/g1100/$(1).func.sdc,constraints/$(1).$(2).sdc)
 
 .PHONY: modes-port modes-top
 
 modes-port: $(PORT_MODES)
 modes-top: $(TOP_MODES)
 
-$(PORT)/modes.sha: $(PORT)/final.odb $(PORT_SDC_ALL) $(MODE_SCRIPT) FORCE
+$(PORT)/modes.sha: $(PORT)/final.odb $(PORT_SDC_ALL) $(GRADE_SDC) $(MODE_SCRIPT) FORCE
 	$(call stamp,$(PNR_VERSION) $(LIBS_SS) $(LIBS_FF))
-$(TOP)/modes.sha: $(TOP)/final.odb $(PORT_VIEWS) $(TOP_SDC_ALL) $(MODE_SCRIPT) FORCE
+$(TOP)/modes.sha: $(TOP)/final.odb $(PORT_VIEWS) $(TOP_SDC_ALL) $(GRADE_SDC) $(MODE_SCRIPT) FORCE
 	$(call stamp,$(PNR_VERSION) $(LIBS_SS) $(LIBS_FF) $(SRAM_LIB))
 
 $(PORT)/modes/cfm_port.%.sdc: $(PORT)/modes.sha
 	@mkdir -p $(@D)
 	@echo "constraints cfm_port $*: $(PORT)/logs/modes_$*.log"
-	@DATABASE=$(PORT)/final.odb SDC_FILE=constraints/cfm_port.$*.sdc OUTPUT_SDC=$@ \
+	@DATABASE=$(PORT)/final.odb SDC_FILE=$(call mode_sdc,cfm_port,$*) OUTPUT_SDC=$@ \
 	  LIB_FILES='$(LIBS_SS)' LIB_FILES_FF='$(LIBS_FF)' \
 	  $(pnr_run) $(MODE_SCRIPT) > $(PORT)/logs/modes_$*.log 2>&1 \
 	  || { tail -20 $(PORT)/logs/modes_$*.log; rm -f $@; exit 1; }
@@ -339,7 +343,7 @@ $(PORT)/modes/cfm_port.%.sdc: $(PORT)/modes.sha
 $(TOP)/modes/cfm_top.%.sdc: $(TOP)/modes.sha
 	@mkdir -p $(@D)
 	@echo "constraints cfm_top $*: $(TOP)/logs/modes_$*.log"
-	@DATABASE=$(TOP)/final.odb SDC_FILE=constraints/cfm_top.$*.sdc OUTPUT_SDC=$@ \
+	@DATABASE=$(TOP)/final.odb SDC_FILE=$(call mode_sdc,cfm_top,$*) OUTPUT_SDC=$@ \
 	  LIB_FILES='$(LIBS_SS) $(TOP_MACRO_LIBS)' LIB_FILES_FF='$(LIBS_FF) $(TOP_MACRO_FF)' \
 	  $(pnr_run) $(MODE_SCRIPT) > $(TOP)/logs/modes_$*.log 2>&1 \
 	  || { tail -20 $(TOP)/logs/modes_$*.log; rm -f $@; exit 1; }
@@ -357,7 +361,8 @@ $(TOP)/modes/cfm_top.%.sdc: $(TOP)/modes.sha
 HANDOFF        := $(BUILD)/handoff
 MANIFEST       := scripts/write_manifest.py
 
-# The hand-off is that of the current release, 1.3, built from RTL.
+# The hand-off is that of the release in the sources, 1.4, built from RTL.
+RELEASE        := 1.4
 HANDOFF_PORT   := $(PORT)
 HANDOFF_TOP    := $(TOP)
 HANDOFF_PORT_VIEWS := $(HANDOFF_PORT)/views/cfm_port.lef $(foreach corner,SS TT FF,$(HANDOFF_PORT)/views/cfm_port_$(corner).lib)
@@ -368,15 +373,17 @@ layout: final-port views-port final-top
 
 handoff: layout
 	$(MAKE) $(HANDOFF_TOP_VIEWS) $(HANDOFF_MODES)
-	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/cfm_port/sdc $(HANDOFF)/cfm_top/sdc
+	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/cfm_port/sdc/g1100 $(HANDOFF)/cfm_top/sdc/g1100
 	cp $(HANDOFF_PORT)/final.gds $(HANDOFF_PORT)/final.v $(HANDOFF_PORT)/final.spef $(HANDOFF_PORT_VIEWS) $(HANDOFF_PORT)/modes/*.sdc $(HANDOFF)/cfm_port/
 	cp $(sort $(PORT_SDC_ALL)) $(HANDOFF)/cfm_port/sdc/
+	cp $(filter constraints/g1100/cfm_port.%,$(GRADE_SDC)) $(HANDOFF)/cfm_port/sdc/g1100/
 	cp $(HANDOFF_TOP)/final.gds $(HANDOFF_TOP)/final.v $(HANDOFF_TOP)/final.spef $(HANDOFF_TOP_VIEWS) $(HANDOFF_TOP)/modes/*.sdc $(HANDOFF)/cfm_top/
 	cp $(HANDOFF_TOP)/final.lef $(HANDOFF)/cfm_top/cfm_top.lef
 	cp $(sort $(TOP_SDC_ALL)) $(HANDOFF)/cfm_top/sdc/
+	cp $(filter constraints/g1100/cfm_top.%,$(GRADE_SDC)) $(HANDOFF)/cfm_top/sdc/g1100/
 	@cd $(HANDOFF) && for level in cfm_port cfm_top; do \
 	  for file in final.gds final.v final.spef; do mv $$level/$$file $$level/$$level.$${file#final.}; done; done
-	python3 $(MANIFEST) --handoff $(HANDOFF) --build $(BUILD) --release 1.3 --out $(HANDOFF)/MANIFEST.txt
+	python3 $(MANIFEST) --handoff $(HANDOFF) --build $(BUILD) --release $(RELEASE) --out $(HANDOFF)/MANIFEST.txt
 	@find $(HANDOFF) -type f | sort
 
 # ----------------------------------------------------------------

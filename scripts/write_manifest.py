@@ -24,7 +24,7 @@ VIEWS = [
     (r"{level}_(SS|TT|FF)\.lib",   "Liberty",        1,     "views"),
     (r"{level}\.v",                "netlist",        None,  "final"),
     (r"{level}\.spef",             "SPEF",           None,  "final"),
-    (r"{level}\.(func|shift)\.sdc", "SDC written",   1,     "modes"),
+    (r"{level}\.(func|shift|func-g1100)\.sdc", "SDC written", 1, "modes"),
     (r"sdc/(.+)\.sdc",             "SDC source",     1,     None),
 ]
 
@@ -32,9 +32,11 @@ VIEWS = [
 # them is refused.
 REQUIRED = {
     "cfm_port": ["cfm_port.gds", "cfm_port.lef", "cfm_port_SS.lib", "cfm_port_TT.lib", "cfm_port_FF.lib",
-                 "cfm_port.v", "cfm_port.spef", "cfm_port.func.sdc", "cfm_port.shift.sdc"],
+                 "cfm_port.v", "cfm_port.spef", "cfm_port.func.sdc", "cfm_port.shift.sdc",
+                 "cfm_port.func-g1100.sdc"],
     "cfm_top":  ["cfm_top.gds", "cfm_top.lef", "cfm_top_SS.lib", "cfm_top_FF.lib",
-                 "cfm_top.v", "cfm_top.spef", "cfm_top.func.sdc", "cfm_top.shift.sdc"],
+                 "cfm_top.v", "cfm_top.spef", "cfm_top.func.sdc", "cfm_top.shift.sdc",
+                 "cfm_top.func-g1100.sdc"],
 }
 
 NOTES = [
