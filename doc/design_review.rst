@@ -476,3 +476,66 @@ run has not yet been made says so.
        edge ``Q``.
      - ``+test=backpressure`` of the top testbench (Run 17)
 
+
+-----------------------------------
+5 The 1.1 GHz grade
+-----------------------------------
+
+The findings on the plan of the 1.1 GHz grade and of the work that prepares
+it are listed below. The plan was corrected for each, and no requirement was
+relaxed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 32 20
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - R27
+     - serious
+     - The deskew bound of 9 cycles was derived at 1.0 ns from 8.83 ns, so
+       at 0.909 ns (9.71 cycles) a legal six-word skew could be judged out
+       of range and stop tracking.
+     - The bound is 10 cycles in the one netlist of both grades (Interface,
+       section 5.1). It covers 8.83 ns with 0.26 ns to spare at 0.909 ns,
+       and the worst occupancy stays 12 of 16 at 1.0 ns.
+     - The 8.83 ns skew at several phases at 1.0 and 0.909 ns, never
+       judged out of range, a skew beyond the bound judged, and the case
+       failing at 0.909 ns on a copy with the bound at 9 (Run 23)
+   * - R28
+     - serious
+     - Two ``+seed`` values giving different schedules would not show the
+       seeding mended, since ``+seed`` already moves the core clock
+       against the stream clocks.
+     - Every process of the testbench draws from ``+seed`` alone. One
+       ``+seed`` gives the same stimulus trace under two seeds of each
+       simulator.
+     - Trace comparison in both simulators, and ``+test=skew`` with seeds
+       1 to 10 in both (Run 23)
+   * - R29
+     - serious
+     - The grade's top limits kept 2.5 mW per SRAM, and its top would have
+       taken the partition's power from the 1.0 GHz run.
+     - The grade's limits count 2.75 mW per SRAM, and its top takes the
+       partition's verdict and power from the grade's partition run.
+     - ``cfm_top_g1100`` configuration; its power and IR-drop checks wait
+       for the layout of the next release
+   * - R30
+     - serious
+     - Locking the testbenches after RTL runs alone would leave a
+       gate-level failure unmendable.
+     - Gate-level simulation of all four configurations on netlists built
+       from the head, before the lock.
+     - ``gatesim`` of ``cfm_port``, ``cfm_top``, ``cfm_port_g1100`` and
+       ``cfm_top_g1100`` (Run 23)
+   * - R31
+     - serious
+     - A placement trial with ideal clocks cannot give the shortfall of a
+       class of paths.
+     - The trial runs through the clock tree with propagated clocks and
+       states each class's shortfall from the trial and as run 18's routed
+       slack less 91 ps.
+     - Grade trial (Run 22)
