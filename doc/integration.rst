@@ -32,8 +32,9 @@ Netlist                      final, after routing and ECOs   final, after routin
 SPEF                         one                             one
 GDS                          one                             one, partitions merged, SRAMs
                                                              as abstract cells
-SDC                          ``func`` and ``shift``          ``func`` and ``shift``, with
-                                                             the pin budgets of section 3.2
+SDC                          ``func``, ``shift`` and         ``func``, ``shift`` and
+                             ``func-g1100``                  ``func-g1100``, with the pin
+                                                             budgets of section 3.2
 ===========================  ==============================  ==============================
 
 Each Liberty model is written in a session of its own corner, from the
@@ -57,6 +58,10 @@ Each level's constraints come twice. ``<level>.func.sdc`` and
 ``<level>.shift.sdc`` are written by the router from the routed level, with
 the clock tree built, and hold plain port budgets that need no other file.
 The folder ``sdc/`` holds the constraint files that they were written from.
+``<level>.func-g1100.sdc`` is the functional mode of the 1.1 GHz grade,
+with ``clk_core`` at 0.909 ns and every other setting of ``func``, written
+the same way from ``sdc/g1100``. The two grades share one layout, so the
+other views serve both.
 
 The hand-off folder also holds ``MANIFEST.txt``, written by
 ``scripts/write_manifest.py``. It lists each view with its level, its corner
@@ -126,8 +131,11 @@ between them.
 3.1 Clocks
 ==========
 
-``clk_core`` runs at 1.0 GHz from the switch's clock spine and ``clk_reg``
-at 100 MHz from the management domain. Each recovered clock runs at
+``clk_core`` runs at 1.0 GHz, or at 1.1 GHz (0.909 ns) in the faster grade,
+from the switch's clock spine, and ``clk_reg`` at 100 MHz from the
+management domain. The function and throughput hold at every core period
+from 0.909 to 1.0 ns, but the grade is not yet closed in timing
+(Specification, section 12.4). Each recovered clock runs at
 781.25 MHz ±200 ppm with a duty cycle of 45% to 55% and is forwarded by the
 PHY beside its mirror words. All clocks are asynchronous to each other and
 must keep running while any reset of their domain is asserted or released.
@@ -808,8 +816,9 @@ The spare plan is that of section 5.3 of the specification: 20 modules in
 each partition and 22 at the top, every flop within 22 um and 35 um of a
 spare of each kind, and the event output region within the plan again.
 
-The hand-off of release 1.3 (``make handoff``) is built from these layouts,
-and its manifest names release 1.3. Its abstracts equal those of release
+The hand-off of release 1.3 (``make handoff`` at commit 582f378) is built
+from these layouts, and its manifest names release 1.3. At the later
+commits the manifest names release 1.4, the release of their sources. Its abstracts equal those of release
 1.2 in outline and pins (``make compare-abstracts``, Run 18). The
 recovered-clock skew inside the partition is 61.1 ps (``rck_tx``) and
 55.4 ps (``rck_rx``) at SS, within the 80 ps budget.
