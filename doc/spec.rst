@@ -1501,6 +1501,18 @@ on ``+seed`` alone in the compiled and in the four-state simulator.
 register access, and two simulator seeds give the same trace for one
 ``+seed``.
 
+One case of ``+test=reset_phase`` was reworked and one added, so that the
+mutant check of the partition with the top testbench alone catches at
+0.909 ns what it catches at 1.0 ns. The enables whose load edge meets the
+sample were placed by pairs of slots, and at 0.909 ns every load edge fell
+beside the sample, so mutant 91 (a sample of ``cfm_record`` not skipped on
+the load edge) survived. Each enable is now placed by its edge ``Q``, with
+the load at ``Q+6`` one edge before, on and after the sample. Mutant 5
+(``START_INFLIGHT`` of VC 14 kept through a core reset) was caught at
+1.0 ns only by a random nak of the first frame of that VC. The run now
+writes 4095 to every start value of port 0 before a core reset, and after
+the enable a nak of the first frame of each VC must lie inside its window.
+
 The partition's testbench holds at any core period from 0.909 to 1.0 ns,
 with the recovered clocks anywhere within 200 ppm. It works out its
 schedules and expectations from ``+period_ns`` and from the clocks that it

@@ -58,6 +58,9 @@ module cfm_tb;
   localparam int PLACE_SLOT = 4;
   localparam int PLACE_Q    = 5;
 
+  // start values of an enable load at this edge after its Q
+  localparam int ENABLE_LOAD_Q = 6;
+
   function automatic bit [11:0] port_addr(int p, int offset);
     return 12'h100 + 12'h040 * p[1:0] + offset[5:0];
   endfunction
@@ -1540,6 +1543,29 @@ module cfm_tb;
     rq_pending = 1'b0;
   endtask
 
+  // Edge Q of a request that clk_reg samples ahead cycles after its next
+  // rising edge. Called at a falling edge of clk_reg, with no phase step
+  // under way.
+  function automatic longint request_q_ahead(int ahead);
+    real rise = reg_next_rise;
+    for (int i = 0; i < ahead; i++) rise = reg_clear(rise + REG_PERIOD);
+    return model.edge_floor(reg_clear(rise + REG_PERIOD) + 0.05) + 1;
+  endfunction
+
+  // Steps clk_reg against the core until the register master's search will
+  // meet an edge Q at slot offset q_slot of port p. At some core periods Q
+  // visits few slots otherwise (three at 0.9375 ns, one parity at 1.0 ns).
+  task automatic reach_q_slot(int p, int q_slot);
+    for (int step = 0; step < 32; step++) begin
+      while (rq_pending) @(posedge clk_core);
+      @(negedge clk_reg);
+      for (int ahead = 1; ahead <= 48; ahead++)
+        if (slot_offset(request_q_ahead(ahead), p) == q_slot) return;
+      step_reg_phase();
+    end
+    error($sformatf("bench: no clk_reg phase gives edge Q at slot offset %0d of port %0d", q_slot, p));
+  endtask
+
   // An EVENT_STATUS write with its clearing edge Q+4 placed so that an event
   // is lost at Q+offset, and the count read back afterwards. Port 0 queues
   // its events at slot 6, and the other ports 8, 16 and 24 slots later.
@@ -2537,19 +2563,27 @@ module cfm_tb;
       reg_check(A_STORM);
     end
 
-    // Enables of untracked port 0 at stepped slots, so that one load edge
-    // meets its sample. clk_reg steps 10 core cycles, so each placement
-    // takes a pair of offsets. The model is left out of them, because it only
-    // knows the enable's edge to a few cycles, and the RING register is
-    // checked directly instead.
-    for (int offset = 26; offset <= 30; offset += 2) begin
+    // Enables of untracked port 0 with the load edge one edge before, on and
+    // one edge after its sample. Each is placed by its exact edge Q, since a
+    // range of slots lands on other edges when Q moves 11 edges per clk_reg
+    // cycle (0.909 ns) rather than 10. The model is left out of them,
+    // because it only knows the enable's edge to a few cycles, and the RING
+    // register is checked directly instead.
+    for (int lead = -1; lead <= 1; lead++) begin
+      int        load_slot = (32 + lead) % 32;
+      int        q_slot    = (load_slot - ENABLE_LOAD_Q + 32) % 32;
       bit [31:0] ring_old;
       bit [31:0] ring_new;
       bit [31:0] unused;
       reg_access(1'b0, port_addr(0, O_RING), 32'd0, ring_old, PLACE_ANY, 0, 1'b0);
-      place_slot_lo = offset;
-      place_slot_hi = offset + 1;
+
+      reach_q_slot(0, q_slot);
+      place_slot_lo = (q_slot + cal_lo) % 32;
+      place_slot_hi = place_slot_lo;
       reg_access(1'b1, A_ENABLE, 32'h1, unused, PLACE_SLOT, 0, 1'b0);
+      if (slot_offset(request_q, 0) != q_slot)
+        error($sformatf("bench: enable placed with Q at slot offset %0d, not %0d",
+                        slot_offset(request_q, 0), q_slot));
       wait_cycles(3 * 32);
       reg_access(1'b0, port_addr(0, O_RING), 32'd0, ring_new, PLACE_ANY, 0, 1'b0);
 
@@ -2557,16 +2591,32 @@ module cfm_tb;
       // count equals the records written since the enable.
       if (ring_old[16:8] != 0 || ring_new[16:8] != 9'((ring_new[7:0] - ring_old[7:0]) & 8'hFF) ||
           ring_new[16:8] == 0)
-        error($sformatf("enable near slot offset %0d: RING %h before and %h after, fill and write pointer disagree",
-                        offset, ring_old, ring_new));
+        error($sformatf("enable with its load edge at slot offset %0d: RING %h before and %h after, fill and write pointer disagree",
+                        load_slot, ring_old, ring_new));
       wait_reset_slot(0, TX);
       dir_reset_pulse(0, TX, 16);
       wait_cycles(40);
     end
+
+    // enable after a core reset that cleared the start values
+    for (int v = 0; v < VC; v++) set_start(0, v, 4095, 4095, 4095);
     core_reset_pulse(80);
+    configure(1, 0, 5, 6, 4'hF);
+    enable_port(0);
+
+    // A first frame and a nak of it on every VC. A VC left at 4095 frames
+    // in flight would take the nak as outside its window.
+    for (int half = 0; half <= (VC + 7) / 8; half++) begin
+      bit [71:0] tx[$];
+      bit [71:0] rx[$];
+      for (int v = 8 * half; v < 8 * half + 8 && v < VC; v++) tx.push_back(w_frame(v, 1));
+      for (int v = 8 * half - 8; v < 8 * half && v < VC; v++)
+        if (v >= 0) rx.push_back(w_nak(v, 1));
+      send_wait(0, tx, rx);
+    end
+    check_status(0);
 
     // every reset together in mid-traffic
-    configure(1, 0, 5, 6, 4'hF);
     for (int p = 0; p < 4; p++) restart_link(p);
     fork
       link_run(0, 40);
