@@ -62,10 +62,16 @@ without macros or partitions).
    22      1.1 GHz grade trial, 0.909 ns      cfm_top      CTS        +23.0       0            +14.8 (FF)  not run    not run      30,043 [#top]_
    22      1.1 GHz grade trial, 1.0 ns        cfm_port     CTS        +56.3       0            +15.0 (FF)  not run    not run      3,265
    22      1.1 GHz grade trial, 1.0 ns        cfm_top      CTS        +64.1       0            +15.0 (FF)  not run    not run      30,083 [#top]_
+   23      Release 1.4 sources, gate level    cfm_port     GDS        +9.4 (FF)   0            +12.5 (FF)  31 [#g]_   0            3,313
+   23      Release 1.4 sources, gate level    cfm_top      GDS        +35.3 (FF)  0            +6.0 (FF)   0          0            30,383 [#top]_
    ======  =================================  ===========  =========  ==========  ===========  ==========  =========  ===========  ============
 
 .. [#top] The top's figure counts the core's whole cell area, partitions and
    SRAMs included, as the placer reports it.
+
+.. [#g] Tracks over capacity on 29 gcell edges after global routing,
+   which the router reported as having free tracks; detailed routing left
+   no marker.
 
 .. [#ovf] Global routing ended without overflow. After the repair's
    incremental pass 28 gcell edges (partition) and 6 (top) were one or two
@@ -113,7 +119,12 @@ both levels from RTL to the top's clock trees with ``clk_core`` at
 0.909 ns and, beside it, at 1.0 ns. Its rows are the flow's own figures at
 the clock-tree stage (CTS), with parasitics estimated from the placement,
 and not sign-off figures. The flat check failed at 0.909 ns on a reset
-bound, by 173.9 ps.
+bound, by 173.9 ps. Run 23 changed the deskew bound and the record output
+register in the RTL, made both testbenches hold at core periods of 0.909
+to 1.0 ns and ran the function checks and gate-level simulation of all
+four configurations. Its rows are the flow's own figures of the layout
+built from the head for gate-level simulation, at four threads, and not a
+sign-off or a release.
 
 The file runs/signoff.csv is written by the sign-off command's
 ``--record`` option in ``make signoff``, and holds the figures of run 18,

@@ -10,8 +10,8 @@
 The credit-flow monitor watches four ports of a switch ASIC for the
 telemetry partition. Each port partition (`cfm_port`, placed four times)
 takes the mirrored transmit and receive descriptor streams of one switch
-port on their recovered clocks, moves them into the 1.0 GHz core clock
-through elastic buffers, deskews the two directions by their alignment
+port on their recovered clocks, moves them into the core clock (1.0 GHz,
+or 1.1 GHz in the faster grade) through elastic buffers, deskews the two directions by their alignment
 markers and tracks, per virtual channel, the credits outstanding, the
 frames in flight and the time since last progress, together with nak and
 retransmission counts. The top (`cfm_top`) samples one record per port
@@ -29,23 +29,51 @@ runs/.
 
 ## Status
 
-Both levels are signed off, and this is release 1.3: the function of
-release 1.2, carried in the sources and laid out again from them, with
-every mask new and the ports, pins and outlines of release 1.2
-(specification, section 11.2). `make signoff` from a clean clone of commit
-582f378, placed beside the checkout that holds the locked limits, rebuilt
-both levels from RTL to GDS and the hand-off, and the sign-off command gave
-SIGNOFF PASS for `cfm_port` and `cfm_top` with the lock compared. Every own
-check passed, and `signoff run --release` passed on both levels (run 18).
-Release 1.2 stays buildable from commit 1110ce4, whose `make signoff`
-passes from commit 5aa429d on (run 16), release 1.1 from 949607b (run 14)
-and release 1.0 from 9a3e0c8 (run 11). signoff/pending is empty. After
-run 18 only the top testbench changed (run 20), and its bench, coverage
-and mutant checks pass on the head in continuous integration.
+The head holds the sources of release 1.4, which are not laid out yet.
+Release 1.3 stands at commit 582f378: there `make signoff` from a clean
+clone beside the locked limits gave SIGNOFF PASS for `cfm_port` and
+`cfm_top`, every own check passed and `signoff run --release` passed on
+both levels (run 18). The layout figures below are release 1.3's. Release
+1.2 stays buildable from commit 1110ce4 (run 16), release 1.1 from 949607b
+(run 14) and release 1.0 from 9a3e0c8 (run 11). signoff/pending is empty.
+
+Release 1.4 is sold in two grades from one layout, the 1.0 GHz part and a
+1.1 GHz grade with `clk_core` at 0.909 ns (specification, section 12).
+The head's RTL differs from release 1.3 in two changes of function, and
+the next release lays both out:
+
+- The deskew bound on `|d|` is 10 core cycles in place of 9, in the one
+  netlist of both grades. The bound of 9 was derived at 1.0 ns from the
+  8.83 ns of the largest legal skew, and covers it only at core periods of
+  0.981 ns or more, so at 0.909 ns a legal six-word skew could stop
+  tracking. Ten cycles cover 8.83 ns with 0.26 ns to spare at 0.909 ns,
+  and the worst buffer occupancy stays 12 of 16 at 1.0 ns (Interface,
+  section 5.1).
+- A partition's `rec_data` changes only with a pulse of `rec_valid`. In
+  release 1.3 a record whose tracking fell after its capture replaced the
+  last one presented, against Interface, section 2.2. The partition's
+  testbench found it at the new core periods, and its reset run fails on
+  release 1.3's RTL (fault copy `port_rec_data_release_13`). The top never
+  reads `rec_data` without `rec_valid`.
+
+The reference model follows the bound. Both testbenches now hold at every
+core period from 0.909 to 1.0 ns with the recovered clocks anywhere within
+±200 ppm: their register, burst, reset and exact-edge schedules and their
+expected skew are computed from the clocks that they generate, the largest
+legal skew is placed in ns at several phases of the core cycle, and every
+process draws from `+seed` alone, so the stimulus no longer depends on the
+simulator's seed. No check was dropped or widened (specification, section
+12.3). The head's testbenches and reference model are the ones to be locked
+for closing the 1.1 GHz grade. The grade's trial to the clock trees is run
+22, and run 23 records the sources and tests of release 1.4.
 
 The items below are open, and the run records, the specification and the
 integration notes list them too.
 
+- The 1.1 GHz grade is not closed: the layout of the 1.0 GHz part, timed at
+  0.909 ns at the clock-tree stage, is 34.7 ps short in the partition and
+  26.9 ps at the top, and the grade's own synthesis leaves the reset pin
+  `rst_core_n` 173.9 ps over its 0.8 ns bound in the flat check (run 22).
 - DRC runs on a sample of windows in each run, and no single run covers a
   whole die. On the layout of release 1.3 every window has been checked,
   the partition's 66 over four runs and the top's 600 over 43, with no
@@ -58,11 +86,6 @@ integration notes list them too.
   since it changes `rec_data` only where the top never reads it; at the
   top the same change (mutant 13) is proved equivalent. Survivors 7, 9,
   13 and 98 are proved equivalent (`make proofs`).
-- The top testbench seeds only its main process from `+seed`. Under the
-  compiled simulator of the sign-off command that seed reaches every
-  process, but under the four-state simulator of the own checks the
-  stream processes draw from the simulator's own seed, so a change of
-  `+seed` alone does not vary them there (run 20).
 - The top's timing goes through the partition's views and the SRAM's
   typical-only view, so its figures are estimates.
 
@@ -99,7 +122,9 @@ Its RTL, testbench, constraints and targets are those of release 1.0.
 ## Targets and results
 
 Each target of the specification is listed with the figure measured and
-the run that measured it. Slack is the sign-off command's, with extracted
+the run that measured it. The layout figures are those of release 1.3
+(run 18), and the rows that name run 23 were measured on the head's
+sources. Slack is the sign-off command's, with extracted
 parasitics and 5% OCV; the figures of the own checks come from the scripts
 in scripts/ (`make checks`).
 
@@ -108,7 +133,8 @@ in scripts/ (`make checks`).
 | Clock, clk_core, 1.0 GHz | setup slack >= 0 at SS and FF | +72.8 / +11.2 ps (partition), +65.2 / +35.5 ps (top) | 18 |
 | Hold at FF | >= 0 | +7.2 ps (partition), +6.0 ps (top) | 18 |
 | Flat timing across the hierarchy | >= 0 | setup +56.1 ps (SS), +36.1 ps (FF); hold +6.9 ps (FF) | 18 |
-| Throughput | >= 1.0 accepted word per cycle | 1.0000 | 18 |
+| Throughput | >= 1.0 accepted word per cycle | 1.0000; 1.0 at 1.0 and 0.909 ns on the head | 18, 23 |
+| Testbenches at core periods of 0.909 to 1.0 ns | every run passes | all 11 top and 3 partition runs at 1.0, 0.952 and 0.909 ns | 23 |
 | Event latency | equal for all ports, <= 12 cycles | 11 on every port | 18 |
 | Gray-bus spread, SS / FF | <= 150 ps | 36.7 / 17.7 ps | 18 |
 | Gray-bus delay, SS / FF | <= 800 ps | 167.2 / 75.1 ps | 18 |
@@ -122,8 +148,9 @@ in scripts/ (`make checks`).
 | Channels between partitions | <= 12 um | 10.8 um | 18 |
 | Static IR drop | 1.0% partition, 2.0% top | 0.13% (partition), 1.56% (top) | 18 |
 | DRC, LVS | no error beyond a stock block's | 0 beyond stock rules, LVS pass, at both levels; every window checked, 66 of 66 (partition) and 600 of 600 (top) | 18, 21 |
-| Coverage, lines / branches | >= 90% | 100 / 99.4% (partition), 100 / 99.7% (top), on the head's RTL | 17 |
-| Mutants caught, all / control | >= 85% / 70% | 90.0 / 100% (partition at a release, where only the top's testbench counts; 93.3% with the partition's own), 96.7 / 95% (top), on the head's RTL | 17 |
+| Coverage, lines / branches | >= 90% | 100 / 99.4% (partition), 100 / 99.7% (top), at 1.0 and 0.909 ns on the head | 23 |
+| Mutants caught, all / control | >= 85% / 70% | 90.0 / 100% (partition with the top's testbench alone, as at a release; 93.3% with the partition's own), 96.7 / 95% (top), at 1.0 and 0.909 ns on the head | 23 |
+| Gate-level simulation | every run passes on both netlists | `cfm_port`, `cfm_top`, `cfm_port_g1100` and `cfm_top_g1100` on the head's netlists | 23 |
 | Scan shift, one bit per flop | every chain | 29 chains at the top, 6 in the partition, no mismatch; every flop but the synchronizers in a chain | 18 |
 | Size | about 111,000 placed cells | 105,148 placed standard cells (4 x 20,787 + 22,000) and 1,632 spare cells, 106,780 in all, without fill, decap, taps and end caps | 18 |
 | Spare cells | 1% to 2% of each level, within reach of every flop | 1.54% and 1.60%; farthest flop 18.3 um (plan 22 um) and 30.6 um (plan 35 um); none in use | 18 |
@@ -143,13 +170,16 @@ and the synthesis, layout, simulation and equivalence tools named in
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutants checks at both levels, the partition flow through global placement with its equivalence proof and floorplan check, and sign-off's early check at both levels |
+| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutants checks at both levels, the lock, design and bench checks of both levels at the 1.1 GHz grade, the partition flow through global placement with its equivalence proof and floorplan check, and sign-off's early check at both levels |
 | `make layout` | both levels from RTL to GDS |
-| `make handoff` | GDS, LEF, Liberty (partition SS, TT, FF; top SS, FF), netlist, SPEF and the constraints of each mode of both levels in build/handoff/, with MANIFEST.txt naming release 1.3 |
+| `make handoff` | GDS, LEF, Liberty (partition SS, TT, FF; top SS, FF), netlist, SPEF and the constraints of each mode of both levels in build/handoff/, and the 1.1 GHz grade's functional constraints (`func-g1100`), with MANIFEST.txt naming release 1.4 |
 | `make checks` | the project's own checks on the final layouts, the timing views' and the spare cells' checks among them |
 | `make checks-faults` | each own check on its bad input, where it must fail |
 | `make proofs` | the equivalence proofs of the surviving mutants and the deskew's reset property (outside CI, about two minutes) |
 | `make model` | the two protocol models (outside CI, about five minutes) |
+| `make bench-periods` | every run of both testbenches at core periods of 1.0, 0.952 and 0.909 ns (`BENCH_PERIODS`), outside CI |
+| `make bench-faults` | each fault copy of the RTL in tests/cases/bench_faults on the run that must catch it, at its core periods, and the same run on the RTL as it stands |
+| `make bench-traces` | the top testbench's stimulus traces under two seeds of each simulator, and its skew run with `+seed` 1 to 10 in both |
 | `make metal-eco` | a metal-only change on the spare cells of both routed levels, from the patches in eco/ (`PORT_PATCH`, `TOP_PATCH`), into build/metal_eco (`METAL_ECO`), judged by `signoff run signoff/<level>_eco.toml`; `make check-masks` and `make changed-paths` then list the masks it changes and the slack through the nets it rerouted |
 | `make path-classes` | the worst setup path at SS of each path class of both levels on the clock-tree stage (`PATH_STAGE`), timed with `PORT_SDC` and `TOP_SDC`; the 1.1 GHz grade's constraints are in constraints/g1100 and its trial is run 22 |
 | `make images` | the layout pictures in doc/images, the spare cells' among them |
