@@ -1480,6 +1480,15 @@ Expected skew              a pair ``t`` ns apart leaves ``d`` at ``t`` over the 
                            rounded down or up
 =========================  ======================================================================
 
+At some core periods edge ``Q`` reaches only a few slots of a frame (three
+at 0.9375 ns, where three ``clk_reg`` periods last exactly one frame). When
+no ``clk_reg`` edge within a request's search suits its placement, the
+testbench moves ``clk_reg`` one core period later against the core and
+searches again. Each ``FRAME`` read of the calibration starts only where a
+frame boundary lies inside the latencies still possible, so every read
+narrows them. A pair of words less than 2.5 ns apart is placed from the
+capture of its first word rather than from the start of its window.
+
 The largest legal skew of section 3.3 is placed in ns. Simulation has
 neither the Gray-bus nor the insertion difference, so the testbench puts
 all 8.83 ns between the two directions. The receive clock of port 0 and

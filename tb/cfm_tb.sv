@@ -486,6 +486,16 @@ module cfm_tb;
     return 1'b1;
   endfunction
 
+  // True when a request raised at one of the next few clk_reg edges suits
+  // the placement.
+  function automatic bit placement_ahead(int place, int p, int edges);
+    for (int ahead = 1; ahead <= edges; ahead++) begin
+      longint q = request_q_ahead(ahead);
+      if (placement_ok(q + cal_lo, q, place, p)) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
   task automatic wait_reg_ack(bit level, int limit, output bit ok);
     int n = 0;
     ok = 1'b1;
@@ -533,11 +543,13 @@ module cfm_tb;
     read_check rc;
     bit        ok;
     int        tries;
+    int        steps;
     string     text;
     forever begin
       wait (rq_asked != rq_served);
       rq_rdata = 32'd0;
       tries    = 0;
+      steps    = 0;
       @(negedge clk_reg);
       wait_reg_ack(1'b0, 400, ok);
       if (ok) begin
@@ -546,9 +558,19 @@ module cfm_tb;
           x = q + cal_lo;
           if (!calibrated || placement_ok(x, q, rq_place, rq_port)) break;
           tries++;
-          if (tries > 64) begin
+          if (tries > 64 || steps > 32) begin
             error($sformatf("no clk_reg edge suits placement %0d of port %0d", rq_place, rq_port));
             break;
+          end
+
+          // Q visits only a few slots at some core periods (three at
+          // 0.9375 ns). When no edge left in the search suits, clk_reg is
+          // moved one core period against the core and the search restarts.
+          if (!placement_ahead(rq_place, rq_port, 65 - tries)) begin
+            tries = 0;
+            steps++;
+            @(posedge clk_reg);
+            reg_step = core_period;
           end
           @(negedge clk_reg);
         end
@@ -617,20 +639,40 @@ module cfm_tb;
 
   // The core acts on a request a fixed number of edges after its edge Q, which
   // the bench knows from its own clocks. Each FRAME read is started where a
-  // frame boundary splits the remaining candidates, so a few reads pin that
-  // number down to at most two edges.
-  task automatic frame_read(longint target, output longint q, output bit [31:0] value);
+  // frame boundary lies inside the remaining candidates lo..hi and within an
+  // edge of their middle, so a few reads pin that number down to at most two
+  // edges.
+  function automatic bit frame_splits(longint q, int lo, int hi);
+    int mid = (lo + hi + 1) / 2;
+    for (int b = mid - 1; b <= mid + 1; b++)
+      if (b > lo && b <= hi && (((q + b - r_edge - 1) % 32) + 32) % 32 == 0) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // At 0.9375 ns three clk_reg periods last exactly one frame, so Q visits
+  // only three slots of it. When no clk_reg edge within the search splits,
+  // clk_reg is moved one core period against the core.
+  task automatic frame_read(int lo, int hi, output longint q, output bit [31:0] value);
     bit ok;
-    int tries = 0;
+    bit reachable;
+    int steps = 0;
     @(negedge clk_reg);
     wait_reg_ack(1'b0, 400, ok);
     forever begin
       q = next_request_q();
-      if (target < 0 || tries > 40) break;
-      if ((((q + target - r_edge - 1) % 32) + 32) % 32 <= 1) break;
-      tries++;
+      if (hi <= lo || frame_splits(q, lo, hi)) break;
+      reachable = 1'b0;
+      for (int ahead = 1; ahead <= 48 && !reachable; ahead++)
+        reachable = frame_splits(request_q_ahead(ahead), lo, hi);
+      if (!reachable) begin
+        if (steps == 32) break;
+        steps++;
+        @(posedge clk_reg);
+        reg_step = core_period;
+      end
       @(negedge clk_reg);
     end
+
     reg_write = 1'b0;
     reg_addr  = A_FRAME;
     reg_wdata = 32'd0;
@@ -649,15 +691,14 @@ module cfm_tb;
     calibrated = 1'b0;
     while (rq_pending) @(posedge clk_core);
     rq_pending = 1'b1;
-    frame_read(-1, q, value);
+    frame_read(lo, lo, q, value);
     for (int c = lo; c <= hi; c++) begin
       if (model.frame_of_edge(q + c) != value[23:0]) begin
         if (c == lo) lo++;
       end
     end
     for (int i = 0; i < 24 && hi - lo > 1; i++) begin
-      int mid = (lo + hi + 1) / 2;
-      frame_read(mid, q, value);
+      frame_read(lo, hi, q, value);
       for (int c = hi; c >= lo; c--)
         if (model.frame_of_edge(q + c) != value[23:0]) begin
           if (c == hi) hi--;
@@ -1068,6 +1109,13 @@ module cfm_tb;
     end
   endtask
 
+  // First capture of stream s at or after t, from its running clock.
+  function automatic real next_capture(int s, real t);
+    int k = 0;
+    while (rise_time[s] + rck_period[s] * (real'(k) + rck_duty[s]) < t) k++;
+    return rise_time[s] + rck_period[s] * (real'(k) + rck_duty[s]);
+  endfunction
+
   // Sends first on one direction and second on the other, captured gap ns later.
   task automatic send_pair(int p, int first_dir, bit [71:0] first, bit [71:0] second,
                            real gap, output longint n, input bit pair = 1'b0);
@@ -1095,7 +1143,10 @@ module cfm_tb;
       item.cap_min = lo1;
       stream_q[s2].push_back(item);
     end else if (gap < 2.5) begin
-      item.cap_min = lo1 + gap - 0.005;
+      // Counted from the first word's own capture rather than from lo1.
+      // Otherwise a first capture less than 5 ps before lo1 slips a word
+      // while the second does not, and the pair lands the wrong way round.
+      item.cap_min = next_capture(s1, lo1) + gap - 0.005;
       stream_q[s2].push_back(item);
     end else begin
       while (captured[s1] == seen_before) @(posedge clk_core);
