@@ -639,12 +639,12 @@ module cfm_tb;
 
   // The core acts on a request a fixed number of edges after its edge Q, which
   // the bench knows from its own clocks. Each FRAME read is started where a
-  // frame boundary lies inside the remaining candidates lo..hi and within an
-  // edge of their middle, so a few reads pin that number down to at most two
-  // edges.
+  // frame boundary lies inside the remaining candidates lo..hi, at their
+  // middle or one edge below, so a few reads pin that number down to at most
+  // two edges.
   function automatic bit frame_splits(longint q, int lo, int hi);
     int mid = (lo + hi + 1) / 2;
-    for (int b = mid - 1; b <= mid + 1; b++)
+    for (int b = mid - 1; b <= mid; b++)
       if (b > lo && b <= hi && (((q + b - r_edge - 1) % 32) + 32) % 32 == 0) return 1'b1;
     return 1'b0;
   endfunction
