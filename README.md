@@ -134,7 +134,7 @@ in scripts/ (`make checks`).
 | Hold at FF | >= 0 | +7.2 ps (partition), +6.0 ps (top) | 18 |
 | Flat timing across the hierarchy | >= 0 | setup +56.1 ps (SS), +36.1 ps (FF); hold +6.9 ps (FF) | 18 |
 | Throughput | >= 1.0 accepted word per cycle | 1.0000; 1.0 at 1.0 and 0.909 ns on the head | 18, 23 |
-| Testbenches at core periods of 0.909 to 1.0 ns | every run passes | all 11 top and 3 partition runs at 1.0, 0.952 and 0.909 ns | 23 |
+| Testbenches at core periods of 0.909 to 1.0 ns | every run passes | all 11 top and 3 partition runs at 13 periods from 1.0 to 0.909 ns, 1.0, 0.952 and 0.909 ns among them | 23 |
 | Event latency | equal for all ports, <= 12 cycles | 11 on every port | 18 |
 | Gray-bus spread, SS / FF | <= 150 ps | 36.7 / 17.7 ps | 18 |
 | Gray-bus delay, SS / FF | <= 800 ps | 167.2 / 75.1 ps | 18 |
