@@ -316,11 +316,15 @@ module cfm_elastic (
 
   assign ovf_event = rd_rst_n && !wr_in_reset_rd && !wr_reset_seen_q && (ovf_toggle_rd != ovf_seen_q);
 
+  // The core side counts as in reset until its echo has fallen. A
+  // recovered clock that stops during a core reset leaves the write side
+  // in that reset, and it would drop words once it runs again.
+  assign wr_reset_seen = wr_reset_seen_q || rd_in_reset_q || rd_echo;
+
   assign rd_ptr        = rd_ptr_q;
   assign wr_ptr_view   = rd_blocked ? rd_ptr_q : wr_ptr_rd;
   assign pop_valid     = pop_valid_q;
   assign pop_data      = pop_data_q;
   assign words         = words_q;
-  assign wr_reset_seen = wr_reset_seen_q;
 
 endmodule
