@@ -137,8 +137,10 @@ management domain. The function and throughput hold at every core period
 from 0.909 to 1.0 ns, but the grade is not yet closed in timing
 (Specification, section 12.4). Each recovered clock runs at
 781.25 MHz ±200 ppm with a duty cycle of 45% to 55% and is forwarded by the
-PHY beside its mirror words. All clocks are asynchronous to each other and
-must keep running while any reset of their domain is asserted or released.
+PHY beside its mirror words. All clocks are asynchronous to each other.
+``clk_core`` and ``clk_reg`` must keep running while any reset of their
+domain is asserted or released, and a recovered clock that stops during a
+reset has the outcome of section 9.3.
 
 The arrival of each clock from its top pin is listed below (run 14). The
 budgets of ``clk_core`` and the recovered clocks are 595 ps and 350 ps of
@@ -262,7 +264,7 @@ reset all ports must be enabled again.
 4.2 Freezing and reading a timeline
 ===================================
 
-A frozen timeline can be read whole without tearing, as follows:
+A frozen timeline can be read without tearing, as follows:
 
 #. Set bit p of ``FREEZE`` by reading, modifying and writing it. Once the
    write is acknowledged, no later sample of the port is written.
@@ -272,6 +274,12 @@ A frozen timeline can be read whole without tearing, as follows:
    mod 256`` and the ring in ``TL_SELECT``, then read ``TL_DATA_LO`` and
    ``TL_DATA_HI``.
 #. Clear bit p of ``FREEZE``.
+
+``f`` counts the samples written since tracking last started, the freeze was
+last released or the VC rotation restarted (Interface, sections 7.1 and
+8.2). It is 0 after a skew error, an overflow or a direction reset, and
+after an enable during the freeze, although the ring still holds the older
+samples. Those are read by entry index and told apart by their frame field.
 
 The port keeps tracking while frozen, and its stall flags stay live, but it
 gives no events. After the release, compares resume once ``W`` new samples

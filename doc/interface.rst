@@ -116,10 +116,12 @@ record that leaves with ``rec_valid`` at 0 does not replace it, and it is
 0.909 ns) in the 1.1 GHz grade, and ``clk_reg`` runs at 100 MHz. Both are used
 on their rising edge. Both grades are the same design, and its function and
 throughput hold at every core period from 0.909 to 1.0 ns. A value given in
-core cycles below holds at both grades. Each recovered clock runs at 781.25 MHz ±200 ppm with a
-duty cycle from 45% to 55%. All clocks are asynchronous to each other, and
-each clock must keep running while any reset of its domain is asserted or
-released.
+core cycles below holds at both grades. Each recovered clock runs at
+781.25 MHz ±200 ppm with a duty cycle from 45% to 55%. All clocks are
+asynchronous to each other. ``clk_core`` and ``clk_reg`` must keep running
+while any reset of their domain is asserted or released. A recovered clock
+may stop during a reset of its direction or of the core, with the outcome
+of Integration Notes, section 9.3.
 
 3.2 Edge numbering
 ==================
@@ -148,8 +150,8 @@ Reset                               Minimum length
 ``rst_reg_n``                       8 ``clk_reg`` cycles (80 ns)
 ==================================  ============================================
 
-``rst_core_n`` must also be held low for at least its minimum length from
-power-up.
+``rst_core_n`` and ``rst_reg_n`` must also be held low for at least their
+minimum lengths from power-up.
 
 3.4 Each reset alone
 ====================
@@ -171,18 +173,25 @@ transfer while the logic behind it is in reset.
        values), tracking, sticky status, start values, word counters and the
        skew ``d``. The core side of each elastic buffer and of the register
        crossing goes through its reset handshake. SRAM contents and the
-       timeline holding register are kept.
-     - ``evt_tvalid``, ``vc_stall`` and ``rec_valid`` are 0 and
-       ``evt_tready`` is ignored. Mirror words are dropped without being
-       counted. A register request waits with ``reg_ack`` at 0 and is served
-       after the reset. A mirror word captured after edge ``R+8`` is
+       timeline holding register are kept. The logic is in reset from the
+       second core edge after the first edge that samples ``rst_core_n``
+       low.
+     - ``evt_tvalid``, ``vc_stall`` and ``rec_valid`` are 0 after that
+       edge, and ``evt_tready`` is ignored. Mirror words are dropped without
+       being counted. A register request waits with ``reg_ack`` at 0 and is
+       served after the reset. A mirror word captured after edge ``R+8`` is
        always accepted, and earlier ones may be dropped.
    * - ``rst_tx_n[p]`` or ``rst_rx_n[p]``
      - That direction's write side. In the core: the buffer's read pointer,
        that direction's word counter and ``ovf`` bit, the skew ``d`` of port
-       p and the tracking of port p, and with it the port's fill count.
+       p and the tracking of port p, and with it the port's fill count. The
+       write side's in-reset level rises at the second edge of its recovered
+       clock after the first edge that samples the pin low. Pops stop, and
+       the read pointer and word counter clear, at the second core edge
+       after the first core edge that follows that level, and ``d`` and
+       tracking clear one edge later.
      - That direction's mirror words are dropped without being counted.
-       Words captured on falling edges after ``Rd+1`` are accepted. Port p
+       Words captured on falling edges after ``Rd+2`` are accepted. Port p
        stays untracked until the next enable. Other directions and ports are
        not affected.
    * - ``rst_reg_n``
@@ -191,7 +200,8 @@ transfer while the logic behind it is in reset.
        the core is completed there. After the reset a request is taken once
        the front end has seen the core's acknowledge level low, which the
        minimum length ensures. A request raised in the first cycle after the
-       reset is served. Core state is not affected.
+       reset is served, at the edge that section 9.1 gives. Core state is
+       not affected.
 
 
 ---------------------
@@ -229,25 +239,32 @@ identifier sequence in both directions. Types 6 to 15 change no state.
 Each port holds a signed skew ``d`` in core cycles, shown on ``sts_skew``.
 Words of tx wait ``max(d, 0)`` core cycles after they become visible in the
 core, and words of rx wait ``max(-d, 0)`` cycles, so an idle stream drains.
+With a wait of 0, a word is popped at the second core edge after the first
+core edge that follows its write into the buffer. A write that meets that
+first edge within the setup and hold window of the synchronizer may be seen
+one core edge later.
 
 When one direction pops a marker, the port holds its identifier and pop
 time. When the other direction pops a marker with the same identifier, the
 residual ``r = t_rx - t_tx`` is formed modulo 64 as a signed value and both
 holds are cleared. Markers matched in the same cycle give ``r = 0``. If
 ``|r|`` is more than 1, ``d`` becomes ``d + r``, unless the result lies
-outside -10..10. A pair whose result lies outside -10..10 is out of range
-and leaves ``d`` unchanged. A marker that arrives while its own direction
-already holds an unmatched marker replaces it. A reset of the core or of
-either direction clears ``d``. Markers are matched whether or not the port
-is tracking.
+outside -10..10. ``d`` changes at the second core edge after the pop of the
+marker that completes the pair. A pair whose result lies outside -10..10 is
+out of range and leaves ``d`` unchanged. A marker that arrives while its own
+direction already holds an unmatched marker replaces it. A reset of the core
+or of either direction clears ``d`` and both held markers. Markers are
+matched whether or not the port is tracking.
 
 A single out-of-range pair is forgiven, since a link can slip once while it
 retrains. The first out-of-range pair only arms a pending condition, and an
 out-of-range pair that finds the condition armed sets the sticky
 ``skew_error``, which stops tracking (section 5.4). The error is thus set by
-the second of two successive out-of-range pairs, one edge after that pair's
-result, as a single out-of-range pair set it in release 1.1. The condition
-stays armed, also after the error, until one of the following disarms it:
+the second of two successive out-of-range pairs, as a single out-of-range
+pair set it in release 1.1. ``skew_error`` is set, and tracking falls, one
+edge after the edge at which such a pair would have changed ``d``. The
+condition stays armed, also after the error, until one of the following
+disarms it:
 
 * a matched pair whose result lies inside -10..10, including a pair with
   ``|r|`` of 1 or less that leaves ``d`` as it is;
@@ -346,14 +363,18 @@ is out of range.
 
 While a VC has credits outstanding or frames in flight, ``idle`` counts in
 units of 16 core cycles, taken from a free-running divider, and saturates at
-4095. Progress sets it to 0, and it stays 0 while both are zero.
+4095. Progress sets it to 0, and it stays 0 while both are zero. A tick of
+the divider counts at the edge at which the VC's credits or frames in flight
+become nonzero, and at the first edge after a load of start values. The
+divider's phase is free, and a core reset restarts it.
 
 The stall flag of a VC is a register that is updated at the same edges as
-the VC's state. After edge ``X`` it is 1 when the port is tracking,
-``STALL_THRESH`` is not 0, ``credits`` after ``X`` is not 0 and ``idle``
-after ``X`` has reached ``STALL_THRESH``. The partition drives it on
-``vc_stall`` after ``X``, and the top registers it once more, so it reaches
-the top pins after ``X+1``. ``sts_flags[7]`` (``stall_any``) is the OR of
+the VC's state. After edge ``X`` it is 1 when the port is tracking after
+``X-1``, ``STALL_THRESH`` after ``X-1`` is not 0, ``credits`` after ``X`` is
+not 0 and ``idle`` after ``X`` has reached ``STALL_THRESH`` after ``X-1``.
+A write of ``STALL_THRESH`` changes the register at ``T+1`` (section 6).
+The partition drives the flag on ``vc_stall`` after ``X``, and the top
+registers it once more, so it reaches the top pins after ``X+1``. ``sts_flags[7]`` (``stall_any``) is the OR of
 the port's stall flags, registered one cycle after them.
 
 5.4 Tracking and start values
@@ -361,9 +382,8 @@ the port's stall flags, registered one cycle after them.
 
 A port tracks from an enable command until a stop condition. The stop
 conditions are a reset of the core or of either direction, an overflow in
-either direction and a skew error. While the port is not tracking, all
-per-VC state and the replay counts hold 0, the stall flags are 0, no record
-is sent and the VC rotation holds at VC 0.
+either direction and a skew error. While the port is not tracking, no record is sent and
+the VC rotation holds at VC 0.
 
 An enable command is a configuration write of ``CTRL`` with ``ENABLE`` set
 (section 6). For the write that the partition samples at edge ``T``:
@@ -373,13 +393,17 @@ An enable command is a configuration write of ``CTRL`` with ``ENABLE`` set
   START_NEWEST - START_INFLIGHT``, ``credits = START_CREDITS`` and ``idle
   = 0``, and the VC rotation restarts at VC 0.
 * Frames in flight, as the records show them, follow the start values after
-  ``T+3``.
+  ``T+3``. In a record captured at ``T+3`` they may show either the start
+  values or 0.
 
 Words whose pop is registered at edge ``T+1`` or later act on the start
 values. The word popped at ``T``, whose sequence check falls on ``T+2``, is
-dropped with no change to any table, credit, count or sticky bit. A stop
-condition in the same cycle as the enable wins, and tracking stays 0 with no
-start values loaded.
+dropped with no change to any table, credit, count or sticky bit. For an
+enable of a port that is not tracking, words popped before ``T`` change
+nothing. A stop condition that takes effect at ``T+1`` wins, and tracking
+stays 0 with no start values loaded. An overflow or a skew error that
+dropped tracking at ``T`` does not prevent the enable, which sets tracking at
+``T+1`` and loads the start values at ``T+2``.
 
 An enable while the port is already tracking reloads the start values in the
 same way. The word popped at ``T-1`` completes, its credit change is then
@@ -390,7 +414,8 @@ When tracking falls at edge ``X``, the pair of messages whose tracker update
 falls on ``X`` still sets its sticky bits. The pair one stage behind it
 still sets ``seq_error`` or ``underflow`` for a sequence error or for an ack
 or nak outside its window, while a credit return in it sets nothing. All
-per-VC state and the replay counts are 0 after ``X+1``.
+per-VC state, the stall flags and the replay counts are 0 after ``X+1``, and
+they hold 0 while the port is not tracking.
 
 The start values must describe the link as it stands when the enable takes
 effect. Integration Notes, section 4.1, gives the procedure that software
@@ -471,9 +496,11 @@ reset and after the load edge of an enable, and it advances by one modulo
 gives no record, so the next record holds VC 0. The top restarts a port's
 fill count whenever a record's VC does not follow the VC of the port's
 previous record, and that record then counts as the first of the window, so
-a compare never pairs two different VCs after an enable while tracking. A record captured at edge ``E`` holds the
-state after ``E-1``. Its fields are listed below. Bits [79:40] form the
-occupancy half and bits [39:0] the retry half.
+a compare never pairs two different VCs after an enable while tracking. Such
+a record restarts the fill count also when it is not written because the
+port is frozen, and the fill count is then 0. A record captured at edge
+``E`` holds the state after ``E-1``. Its fields are listed below. Bits
+[79:40] form the occupancy half and bits [39:0] the retry half.
 
 =========  ====================================================
 Bits       Field
@@ -571,10 +598,12 @@ freeze bit from ``FREEZE``. Each valid record of a port whose freeze bit is 0
 in slot 8p+4 is written at ``wp`` in both rings, and ``wp`` and the fill
 count then advance.
 
-The fill count is held at 0 in every cycle in which the port's tracking
-status is 0 and by a core reset. It is also cleared in the first cycle in
-which a released freeze bit reads 0. If a record is written in that cycle,
-the clear comes first and the fill count becomes 1.
+The port's tracking status is the top's register of the partition's
+tracking, one edge behind it. The fill count is held at 0 in every cycle in
+which that status is 0 and by a core reset, so a fall of tracking at edge
+``X`` clears it from edge ``X+2``. It is also cleared in the first cycle in
+which a released freeze bit reads 0. If a record is written at the edge of
+either clear, the clear comes first and the fill count becomes 1.
 
 8.3 Window compare
 ==================
@@ -584,8 +613,9 @@ register. ``W`` is latched in slot 8p+1 together with the prefetch of entry
 ``wp - W``, and the sample uses it for both its prefetch and its compare. No
 prefetch is made, and the latched ``W`` is 0, while ``k`` is 0 or the port
 is frozen in that slot. A new record is compared when it is written, the
-latched ``W`` is not 0, the port is tracking and the fill count before the
-write is at least ``W``.
+latched ``W`` is not 0, the port's tracking status is 1 and the fill count
+before the write is at least ``W``. For the compare at ``E+4`` that status
+is the partition's tracking after ``E+2``.
 
 A compare of the new record ``N`` with the old record ``O`` raises the flags
 below, each turned off by a threshold of 0.
@@ -651,8 +681,9 @@ The register port uses a four-phase handshake in the ``clk_reg`` domain:
 
 ``reg_ack`` comes from a register. While the core is out of reset, a read
 takes about 6 to 7 ``clk_reg`` cycles, and ``reg_ack`` rises within 8
-``clk_reg`` cycles of ``reg_req``. A write has taken effect in the core when
-``reg_ack`` rises, so a later access sees it. ``reg_rdata`` changes only when
+``clk_reg`` cycles of ``reg_req``, or within 9 after a register reset (see
+below). A write has taken effect in the core when ``reg_ack`` rises, so a
+later access sees it. ``reg_rdata`` changes only when
 ``reg_ack`` rises, to the value read or to 0 after a write, and holds until
 the next access. A request waits while the core is in reset. ``reg_addr`` is
 a word address.
@@ -673,19 +704,30 @@ Request taken, payload held                 ``clk_reg`` edge ``K``
 Request level rises towards the core        ``clk_reg`` edge ``K+1``
 First core edge that samples the request    ``Q``
 Write applied to a register of the top      ``Q+3``
+Configuration write sampled by the          ``Q+4``
+partition (``T`` of sections 5.4 and 6)
 Lost-event counter cleared by a write of    ``Q+4``
 ``EVENT_STATUS``
-Read: values sampled                        held after ``Q+3``
+Read: values                                after ``Q+2``, sampled at ``Q+3``
 ``reg_ack`` rises after a write             20 to 30 ns after ``Q+4``, the
                                             third ``clk_reg`` edge after it
-``reg_ack`` rises after a read              20 to 30 ns after ``Q+5``, except
-                                            for ``TL_DATA_LO``, which waits
-                                            for a free SRAM slot
+``reg_ack`` rises after a read              20 to 30 ns after ``Q+5``
+``reg_ack`` rises after a read of           20 to 30 ns after ``Q+9``, or
+``TL_DATA_LO``                              after ``Q+10`` when the read waits
+                                            for its SRAM slot
 ==========================================  ===================================
 
 ``reg_ack`` therefore cannot mark a core edge. It rises two to three
 ``clk_reg`` periods after the core has acted, by the phase of the two
 clocks.
+
+After a register reset, ``K`` comes no earlier than the fourth ``clk_reg``
+edge after the first edge that samples ``rst_reg_n`` at 1, and a request
+raised before that edge is taken there. ``reg_ack`` then rises within 9
+``clk_reg`` cycles of the later of ``reg_req`` and that first edge. After a
+core reset, the front end takes a request at the earliest at the third
+``clk_reg`` edge after core edge ``R+3``, at which the core's in-reset level
+falls.
 
 9.2 Register map
 ================
@@ -933,4 +975,7 @@ Release    Change                                                          Secti
            ``rec_valid``. In 1.3 a record whose tracking fell after its
            capture replaced it with ``rec_valid`` at 0. The top never
            reads ``rec_data`` without ``rec_valid``.
+1.4        ``rst_reg_n`` must also be held from power-up. The edges at     3.3, 3.4, 5,
+           which resets, the deskew, the stall flags, the fill count and   7.1, 8.2, 8.3,
+           a register access act are given where they were open.           9.1
 =========  ==============================================================  ==============

@@ -146,9 +146,11 @@ Clock                  Period       Source and entry                     Content
 The recovered clocks run at 781.25 MHz ±200 ppm, and 1.2797 ns is the fast
 end. All clocks are asynchronous to each other. The recovered clocks are
 assumed to have a duty cycle from 45% to 55%, because the mirror words are
-captured on their falling edge (section 6.3). All clocks keep running while
-their domain is in reset, since a PHY holds its recovered clock on its
-reference while the link is down.
+captured on their falling edge (section 6.3). ``clk_core`` and ``clk_reg``
+keep running while their domain is in reset. A PHY normally holds its
+recovered clock on its reference while the link is down, and a recovered
+clock that stops during a reset holds that buffer's reset handshake until it
+runs again (Integration Notes, section 9.3).
 
 2.2 Resets
 ==========
