@@ -633,7 +633,9 @@ The limits below are part of the design.
   or ``FREEZE``, and only a reset stops its tracking.
 * A recovered clock that stops during a reset of its direction or of the
   core holds that buffer's reset handshake until it runs again, and the port
-  stays untracked.
+  stays untracked. An enable written meanwhile does not take effect, so
+  ``ENABLE`` bit p reads 0 at step 6 of section 4.1, and the port is enabled
+  again once the clock runs.
 * A register access that meets a core reset may be performed again after
   the reset, or lost with it.
 * The SRAMs are not reset, and entries not yet written since power-up read

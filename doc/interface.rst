@@ -382,7 +382,10 @@ the port's stall flags, registered one cycle after them.
 
 A port tracks from an enable command until a stop condition. The stop
 conditions are a reset of the core or of either direction, an overflow in
-either direction and a skew error. While the port is not tracking, no record is sent and
+either direction and a skew error. A reset stops tracking until the write
+side of each of the port's elastic buffers has seen its release, so an
+enable does not take effect while a recovered clock that stopped during the
+reset stays stopped. While the port is not tracking, no record is sent and
 the VC rotation holds at VC 0.
 
 An enable command is a configuration write of ``CTRL`` with ``ENABLE`` set
@@ -975,6 +978,10 @@ Release    Change                                                          Secti
            ``rec_valid``. In 1.3 a record whose tracking fell after its
            capture replaced it with ``rec_valid`` at 0. The top never
            reads ``rec_data`` without ``rec_valid``.
+1.4        A reset stops tracking until the write side of each of the      3.1, 5.4
+           port's buffers has seen its release. In 1.3 an enable took
+           effect while a recovered clock that stopped during a core
+           reset stayed stopped, and tracked words were lost once it ran.
 1.4        ``rst_reg_n`` must also be held from power-up. The edges at     3.3, 3.4, 5,
            which resets, the deskew, the stall flags, the fill count and   7.1, 8.2, 8.3,
            a register access act are given where they were open.           9.1

@@ -150,7 +150,7 @@ captured on their falling edge (section 6.3). ``clk_core`` and ``clk_reg``
 keep running while their domain is in reset. A PHY normally holds its
 recovered clock on its reference while the link is down, and a recovered
 clock that stops during a reset holds that buffer's reset handshake until it
-runs again (Integration Notes, section 9.3).
+runs again (section 3.2).
 
 2.2 Resets
 ==========
@@ -308,6 +308,15 @@ released. The other side, while it sees the level, holds its pointer at zero
 that refuses drops words without counting them or flagging an overflow, and
 a read side pops nothing. A reset of the write side also clears the word
 counter and the overflow bit of that direction.
+
+The buffer's reset-seen output stops the port's tracking and clears its
+skew. It is 1 one edge after the core side sees the write side's level, and
+also while the core side's own level (``rd_in_reset_q``) or the echo of it
+from the write side is 1. The core side leaves a core reset before the write
+side has seen the release, and a recovered clock that stopped during the
+reset keeps the write side in it. A port enabled in that window would track
+while the write side still drops words, so the enable is refused until the
+echo has fallen.
 
 3.3 Deskew
 ==========
@@ -1437,8 +1446,7 @@ plusargs are the same.
 =============================
 
 The RTL of release 1.4 differs from that of release 1.3 (commit 582f378)
-in the two changes of function below. The layout of release 1.3 carries
-neither, and the next layout carries both.
+in the three changes of function below.
 
 =========================================  ===================================================
 Change                                     Reason
@@ -1451,6 +1459,10 @@ of 9 (``CFM_SKEW_LIMIT``, section 3.3)     legal skew only at core periods of 0.
 ``rec_valid`` (``cfm_record``)             record whose tracking fell after its capture
                                            replaced the last one presented (Interface,
                                            section 2.2). Found by the partition testbench.
+A buffer counts as in reset towards the    A recovered clock that stopped during a core reset
+port's tracking until the echo of the      let an enable take effect while the write side
+core's release has fallen                  still dropped words (Interface, section 5.4).
+(``cfm_elastic``, section 3.2)
 =========================================  ===================================================
 
 The reference model's bound follows the RTL. The testbenches were changed
