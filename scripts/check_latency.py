@@ -21,6 +21,11 @@ SCAN_PINS = {"SI", "SE"}
 # flags) would otherwise give shorter paths that carry no record.
 RECORD_PINS = {"rec_data"}
 
+# Tracking reaches the record registers only as their load enable and as
+# bit 79, which is 1 in every record that the top uses, so it carries no
+# record either and its paths are not followed.
+NO_RECORD = re.compile(r"u_port_regs\.tracking_q")
+
 START = re.compile(r"^u_elastic_(tx|rx)\.pop_data_q\[\d+\]")
 END = re.compile(r"^u_event_queue\.tdata_q\[\d+\]")
 
@@ -72,6 +77,8 @@ def add_module(graph, module, prefix, cells, partition_module=None):
             continue
         if cell["kind"] in ("ff", "latch"):
             graph.registers[name] = (inputs, outputs)
+            if NO_RECORD.search(instance):
+                continue
             for source in inputs:
                 for target in outputs:
                     graph.add(source, target, 1, name)
