@@ -650,10 +650,10 @@ The weaknesses below stand in the run records of runs 10 to 21.
 ===============================  ==============================================================
 Item                             State
 ===============================  ==============================================================
-Surviving mutants                7 and 9 in the partition, 13 and 98 at the top, all four
-                                 proved equivalent under the documented rules (``make
-                                 proofs``, run 17). Partition mutant 6 is caught by the
-                                 partition's own bench, which does not count at a release.
+Surviving mutants                7 in the partition, 13 and 98 at the top, all three proved
+                                 equivalent under the documented rules (``make proofs``,
+                                 run 24). Partition mutant 6 is caught by the partition's
+                                 own bench, which does not count at a release.
 Top DRC                          all 600 of the top's windows checked on the layout of release
                                  1.3 over 43 draws, and all 66 of the partition's over 4,
                                  no marker beyond the stock rules (runs 18 and 21); no

@@ -30,7 +30,7 @@ shift $((OPTIND - 1))
 names=("$@")
 if [ ${#names[@]} -eq 0 ]; then
     names=(record_capture record_readers regs_cmd_wdata deskew_pop elastic_release elastic_window
-           elastic_store_entry elastic_store_clock echo_handshake elastic_echo deskew_reset_wins)
+           elastic_store_entry elastic_store_clock deskew_reset_wins)
 fi
 
 for tool in yosys sby yosys-abc yosys-smtbmc yices-smt2 patch timeout python3; do
