@@ -51,6 +51,13 @@ package cfm_ref;
   localparam real RELEASE_MARGIN = 16.0;
   // Largest |d| in core cycles that a marker pair may leave.
   localparam int  SKEW_BOUND     = 10;
+  // A buffer's reset handshake held by a stopped recovered clock ends within
+  // these cycles of that clock and of the core once it runs again. Counted as
+  // in Specification, section 2.3, the in-reset level and its echo, then
+  // their fall, take at most 8 and 10, and the bound doubles that.
+  localparam int  HANDSHAKE_RCK  = 16;
+  localparam int  HANDSHAKE_CORE = 20;
+  localparam longint CLOCK_STOPPED = 64'h7FFF_FFFF_FFFF_FFFF;
 
   // ----------------------------------------------------------------
   // Types
@@ -290,6 +297,7 @@ package cfm_ref;
     int      match_count     [PORTS];
     int      skew_errors_seen[PORTS];
     bit      skew_pending    [PORTS];
+    longint  handshake_until [PORTS];
 
     // Words
     longint  words_sure      [PORTS][2];
@@ -342,6 +350,7 @@ package cfm_ref;
         for (int r = 0; r < 2; r++)
           for (int e = 0; e < RING_SIZE; e++)
             ring[p][r][e].known = 1'b0;
+      for (int p = 0; p < PORTS; p++) handshake_until[p] = -1;
       core_in_reset = 1'b1;
       now = 0;
     endfunction
@@ -486,6 +495,22 @@ package cfm_ref;
       track_unsure_until[p] = last;
       unsure_cap_from[p][dir]  = t_assert - LAT_MAX;
       unsure_cap_until[p][dir] = t_release + 4.0 * rck_period + RELEASE_MARGIN;
+    endfunction
+
+    // A recovered clock of port p that stops during a reset of the core holds
+    // its buffer's reset handshake, and the port refuses every enable until
+    // the handshake has ended (Integration Notes, section 9.3). A core reset
+    // leaves the hold in place.
+    function void clock_stopped(int p);
+      handshake_until[p] = CLOCK_STOPPED;
+    endfunction
+
+    // The clock runs again from t_run. Words captured until the handshake
+    // has ended may be dropped.
+    function void clock_restarted(int p, int dir, real t_run, real rck_period);
+      handshake_until[p]       = edge_ceil(t_run + HANDSHAKE_RCK * rck_period) + HANDSHAKE_CORE;
+      unsure_cap_from[p][dir]  = t_run - LAT_MAX;
+      unsure_cap_until[p][dir] = edge_time(handshake_until[p]) + RELEASE_MARGIN;
     endfunction
 
     function void apply_dir_reset(int p, int dir);
@@ -863,12 +888,31 @@ package cfm_ref;
     // ----------------------------------------------------------------
     // Records
     // ----------------------------------------------------------------
+    // True when pending word i of port p is a new frame of a VC other than
+    // the one the next record samples, with only new frames of that VC
+    // ahead of it. Such words change nothing but that VC's credits, newest
+    // and idle, so they may straddle the sample.
+    function bit new_frame_elsewhere(int p, int i);
+      int vc   = pending[p][i].data[67:64];
+      int next = newest[p][vc];
+      if (pending[p][i].dir != TX || pending[p][i].data[71:68] != KIND_FRAME || vc == vc_ptr[p])
+        return 1'b0;
+      for (int j = 0; j <= i; j++)
+        if (pending[p][j].data[67:64] == vc && pending[p][j].data[71:68] != KIND_MARKER) begin
+          if (pending[p][j].dir != TX || pending[p][j].data[71:68] != KIND_FRAME ||
+              pending[p][j].data[63:52] != ((next + 1) & 4095))
+            return 1'b0;
+          next = pending[p][j].data[63:52];
+        end
+      return 1'b1;
+    endfunction
+
     function void take_snapshot(int p, longint e);
       longint cut = e - 4;
       int     v;
       record_t r;
       for (int i = 0; i < pending[p].size(); i++)
-        if (pending[p][i].pop_min <= cut &&
+        if (pending[p][i].pop_min <= cut && !new_frame_elsewhere(p, i) &&
             (tracking[p] || pending[p][i].data[71:68] == KIND_MARKER))
           fault($sformatf("port %0d word %h straddles the sample at edge %0d (pop %0d..%0d)",
                           p, pending[p][i].data, e, pending[p][i].pop_min, pending[p][i].pop_max));
@@ -1060,6 +1104,14 @@ package cfm_ref;
         -1: apply_dir_reset(p, TX);
         -2: apply_dir_reset(p, RX);
         ACT_ENABLE: begin
+          // The partition samples the write within PART_WRITE_LO before and
+          // PART_WRITE_HI after the access edge.
+          longint x = a.at_edge - PART_WRITE_LO;
+          if (handshake_until[p] >= x - PART_WRITE_LO) begin
+            if (handshake_until[p] != CLOCK_STOPPED)
+              fault($sformatf("port %0d enable before its held reset handshake can have ended", p));
+            return;
+          end
           tracking[p] = 1'b1;
           vc_ptr[p]   = 0;
           for (int v = 0; v < MAX_VC; v++) begin
