@@ -175,6 +175,7 @@ module cfm_tb;
   real rck_duty   [STREAMS];
   real rck_start  [STREAMS];
   real rck_extra  [STREAMS];
+  bit  rck_stop   [STREAMS] = '{default: 1'b0};
   real cur_period [STREAMS];
   real cur_duty   [STREAMS];
   real cur_extra  [STREAMS];
@@ -292,6 +293,7 @@ module cfm_tb;
   endfunction
 
   for (genvar s = 0; s < STREAMS; s++) begin : g_stream
+    // A stopped clock holds its level, and its next edge comes when it runs again.
     initial begin
       rck_line[s]  = 1'b0;
       mir_valid[s] = 1'b0;
@@ -306,8 +308,10 @@ module cfm_tb;
         rise_time[s]  = $realtime;
         rck_line[s]   = 1'b1;
         #(cur_period[s] * cur_duty[s]);
+        if (rck_stop[s]) wait (!rck_stop[s]);
         rck_line[s]   = 1'b0;
         #(cur_period[s] * (1.0 - cur_duty[s]) + cur_extra[s]);
+        if (rck_stop[s]) wait (!rck_stop[s]);
       end
     end
 
