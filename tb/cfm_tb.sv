@@ -2492,6 +2492,134 @@ module cfm_tb;
     send_wait(1, tx, rx);
     check_sample(1, 3);
     check_status(1);
+
+    // transmit clock of port 0 stopped across a core reset
+    stopped_clock_case(0.0, 1'b1, 1'b1);
+    stopped_clock_case(50.0, 1'b0, 1'b1);
+    stopped_clock_case(0.0, 1'b0, 1'b0);
+    stopped_clock_case(50.0, 1'b1, 1'b0);
+  endtask
+
+  // ----------------------------------------------------------------
+  // Recovered clock stopped across a core reset
+  // ----------------------------------------------------------------
+  task automatic expect_read(bit [11:0] addr, bit [31:0] mask, bit [31:0] expected, string step);
+    bit [31:0] value;
+    reg_rd(addr, value);
+    if ((value & mask) !== expected)
+      error($sformatf("%s: read of %h returned %h, expected %h in bits %h", step, addr, value,
+                      expected, mask));
+  endtask
+
+  // Credits and frames in flight of VC v in the next record of port p.
+  task automatic expect_record(int p, int v, int credits, int inflight, string step);
+    bit [31:0] low;
+    bit [31:0] high;
+    wait_next_sample(p, v);
+    reg_wr(A_TL_SELECT, (model.last_sample_entry[p][v] << 8) | p);
+    reg_rd(A_TL_LO, low);
+    reg_rd(A_TL_HI, high);
+    if ({high[2:0], low[31:23]} != credits || low[22:11] != inflight)
+      error($sformatf("%s: record of port %0d vc %0d holds %0d credits and %0d in flight, expected %0d and %0d",
+                      step, p, v, {high[2:0], low[31:23]}, low[22:11], credits, inflight));
+  endtask
+
+  // Waits a quarter period into the next phase of stream s at the level.
+  task automatic wait_level(int s, bit level);
+    if (level) @(posedge rck_line[s]);
+    else @(negedge rck_line[s]);
+    #(0.25 * rck_period[s]);
+  endtask
+
+  // New frames 1 to 20 on VC 0 of port 0, one per transmit clock cycle from t.
+  task automatic frame_burst(real t);
+    item_t item;
+    for (int i = 1; i <= 20; i++) begin
+      item.data    = w_frame(0, i);
+      item.cap_min = t;
+      item.cap_max = t + 24.0 * RCK_SLOW;
+      item.pair    = 1'b0;
+      stream_q[0].push_back(item);
+    end
+    while (stream_q[0].size() != 0) @(posedge clk_core);
+    wait_quiet(0);
+    wait_cycles(20);
+  endtask
+
+  // The transmit clock of port 0 stops at the given level, delay ns into a
+  // core reset, and an enable written while it is stopped must be refused.
+  // With enable_again the port is enabled once the handshake has ended and
+  // must track and count a burst. Otherwise the burst starts with the clock
+  // and the port must stay untracked.
+  task automatic stopped_clock_case(real delay, bit level, bit enable_again);
+    string     name = $sformatf("clock stopped %0.f ns into the core reset", delay);
+    bit [31:0] value;
+    real       t_fall;
+    real       t_release;
+    real       t_run;
+
+    // port 0 transmit idle, no access under way
+    fill_idle[0] = 1'b0;
+    wait_quiet(0);
+    while (rq_pending) @(posedge clk_core);
+
+    // core reset of 100 ns or more, the clock stopped at its level
+    if (delay == 0.0) begin
+      wait_level(0, level);
+      rst_core_n = 1'b0;
+      rck_stop[0] = 1'b1;
+      model.clock_stopped(0);
+      t_fall = $realtime;
+    end else begin
+      @(negedge clk_core);
+      rst_core_n = 1'b0;
+      t_fall = $realtime;
+      #(delay);
+      wait_level(0, level);
+      rck_stop[0] = 1'b1;
+      model.clock_stopped(0);
+    end
+    #((t_fall + 100.0 > $realtime + 50.0) ? t_fall + 100.0 - $realtime : 50.0);
+    @(negedge clk_core);
+    rst_core_n = 1'b1;
+    t_release  = $realtime;
+    while (model.core_in_reset) @(posedge clk_core);
+
+    // clear and enable 300 ns after the release, refused
+    reg_wr(A_STALL, 2);
+    #(t_release + 300.0 - $realtime);
+    clear_status(0);
+    enable_port(0);
+    expect_read(A_ENABLE, 32'h1, 32'h0, {name, ", enable while stopped"});
+    expect_read(port_addr(0, O_STATUS), 32'hFF, 32'h0, {name, ", enable while stopped"});
+    reg_check(port_addr(0, O_RING));
+
+    // the clock runs again 500 ns later
+    #(500.0);
+    rck_stop[0] = 1'b0;
+    t_run = $realtime;
+    model.clock_restarted(0, TX, t_run, rck_period[0]);
+
+    if (enable_again) begin
+      wait_edge(model.handshake_until[0] + 1);
+      enable_port(0);
+      expect_read(A_ENABLE, 32'h1, 32'h1, {name, ", enable after the restart"});
+
+      // The burst straddles one or two records, which must not sample VC 0.
+      while (model.vc_ptr[0] == 0 || model.vc_ptr[0] == VC - 1) @(posedge clk_core);
+      frame_burst($realtime);
+      expect_read(A_ENABLE, 32'h1, 32'h1, {name, ", after the burst"});
+      expect_read(port_addr(0, O_STATUS), 32'h7F, 32'h01, {name, ", after the burst"});
+      expect_read(port_addr(0, O_WORDS_TX), 32'hFFFF_FFFF, 32'd20, {name, ", after the burst"});
+      expect_record(0, 0, 20, 20, {name, ", after the burst"});
+    end else begin
+      frame_burst(t_run);
+      expect_read(A_ENABLE, 32'h1, 32'h0, {name, ", burst from the restart"});
+      expect_read(port_addr(0, O_STATUS), 32'hFF, 32'h00, {name, ", burst from the restart"});
+      reg_rd(port_addr(0, O_WORDS_TX), value);
+      $display("%.1f ns  %s: %0d of 20 words from the restart counted, port untracked",
+               $realtime, name, value);
+    end
   endtask
 
   // ----------------------------------------------------------------
