@@ -64,14 +64,16 @@ without macros or partitions).
    22      1.1 GHz grade trial, 1.0 ns        cfm_top      CTS        +64.1       0            +15.0 (FF)  not run    not run      30,083 [#top]_
    23      Release 1.4 sources, gate level    cfm_port     GDS        +9.4 (FF)   0            +12.5 (FF)  31 [#g]_   0            3,313
    23      Release 1.4 sources, gate level    cfm_top      GDS        +35.3 (FF)  0            +6.0 (FF)   0          0            30,383 [#top]_
+   24      Stopped clock, make signoff        cfm_port     sign-off   +11.8 (FF)  0            +8.3 (FF)   57 [#g]_   0            3,260
+   24      Stopped clock, make signoff        cfm_top      sign-off   +39.0 (FF)  0            +9.7 (FF)   9 [#g]_    0            30,356 [#top]_
    ======  =================================  ===========  =========  ==========  ===========  ==========  =========  ===========  ============
 
 .. [#top] The top's figure counts the core's whole cell area, partitions and
    SRAMs included, as the placer reports it.
 
-.. [#g] Tracks over capacity on 29 gcell edges after global routing,
-   which the router reported as having free tracks; detailed routing left
-   no marker.
+.. [#g] Tracks over capacity after global routing, on 29 gcell edges in
+   run 23 and on 54 (partition) and 9 (top) in run 24, which the router
+   reported as having free tracks; detailed routing left no marker.
 
 .. [#ovf] Global routing ended without overflow. After the repair's
    incremental pass 28 gcell edges (partition) and 6 (top) were one or two
@@ -125,7 +127,13 @@ to 1.0 ns and ran the function checks and gate-level simulation of all
 four configurations. Its rows are the flow's own figures of the layout
 built from the head for gate-level simulation, at four threads, and not a
 sign-off or a release.
+Run 24 mended the elastic buffer's reset towards the port's tracking, for
+a recovered clock that stops during a core reset, added its test, and laid
+out the sources of release 1.4 at 1.0 GHz: ``make signoff`` from a clean
+clone beside the locked limits passed at both levels with every own check.
+Its rows are that run's, and not a release, since the 1.1 GHz grade is
+not closed.
 
 The file runs/signoff.csv is written by the sign-off command's
-``--record`` option in ``make signoff``, and holds the figures of run 18,
+``--record`` option in ``make signoff``, and holds the figures of run 24,
 which later whole runs are compared with.
