@@ -656,13 +656,17 @@ Surviving mutants                7 in the partition, 13 and 98 at the top, all t
                                  own bench, which does not count at a release.
 Top DRC                          all 600 of the top's windows checked on the layout of release
                                  1.3 over 43 draws, and all 66 of the partition's over 4,
-                                 no marker beyond the stock rules (runs 18 and 21); no
-                                 single run covers a whole die
-Recovered-clock skew             ``rck_tx`` 61.1 ps at SS against release 1.0's 58.2 ps, after
-                                 three attempts (run 18); ``rck_rx`` 55.4 ps; limit 80 ps
-Testbench seeds                  ``+seed`` seeds the main process only, so the four-state
-                                 simulator of the own checks varies the stream processes by
-                                 its own seed (run 20)
+                                 no marker beyond the stock rules (runs 18 and 21); on the
+                                 head's layout 120 of 600 and 36 of 66 (run 24); no single
+                                 run covers a whole die
+Recovered-clock skew             66.0 ps (``rck_tx``) and 73.3 ps (``rck_rx``) at SS on the
+                                 head's layout (run 24), above release 1.0's 58.2 and 66.3 ps
+                                 and within the 80 ps limit; release 1.3 had 61.1 and 55.4 ps
+                                 (run 18)
+Stopped recovered clock          tested with ``rck_tx[0]`` stopped across a core reset only. A
+                                 clock stopped across a direction reset, and an enable inside
+                                 the handshake's bound after the clock runs again, are not
+                                 tested (run 24).
 Crossing checks                  structure only. Gray coding and the stability of store words,
                                  payload and read data rest on the design, not on a check.
 LVS                              metal and vias traced to the cells' pins, no device

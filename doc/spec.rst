@@ -777,9 +777,13 @@ Record receive and detector column, a port  1 x 2             8        ``clk_cor
 Channel between a port's SRAMs              1 x 1             4        ``clk_core``
 Event output at the east edge               1 x 3             3        ``clk_core``
 Register block                              2 x 1             2        ``clk_reg``
-Other logic, outside these regions          4 x 6, 16 flops   5        ``clk_core``
+Other logic, outside these regions          4 x 6, 16 flops   5 or 6   ``clk_core``
                                             at least
 ==========================================  ================  =======  ====================
+
+The number of squares outside the regions that hold 16 flops follows the
+placement. It is 5 in release 1.3 (run 18) and 6 on the head's layout
+(run 24).
 
 The plan's share, reach and size are given below. The share counts the
 placed standard cells without the spares, taps and fillers. The reach is the
@@ -793,8 +797,8 @@ square's module. The top's squares are 14 x 26 um in the columns and up to
 ===========================================  =================  =================
 Figure                                       ``cfm_port``       ``cfm_top``
 ===========================================  =================  =================
-Modules                                      20                 22
-Spare cells                                  320                352
+Modules                                      20                 22 or 23
+Spare cells                                  320                352 or 368
 Share of the placed standard cells           1% to 2%           1% to 2%
 Reach, every kind and ``clk_core``           22 um              35 um
 Reach, ``rck_tx`` and ``rck_rx``             18 um              --
@@ -1123,7 +1127,10 @@ Run                        Covers
                            activity feeds the power analysis.
 ``+test=reset_alone``      each reset alone at its minimum length in mid-traffic, direction
                            and core resets with credits outstanding, a register reset during
-                           a read
+                           a read, and ``rck_tx[0]`` stopped at either level across a core
+                           reset (from its start and 50 ns in), with an enable refused while
+                           it is stopped and a burst of 20 frames counted whole after an
+                           enable once it runs
 ``+test=reset_phase``      resets released in random order with a request held across them,
                            a register reset in each cycle of a handshake, direction resets at
                            stepped phases, a core reset in each phase of a register write, a

@@ -29,63 +29,71 @@ runs/.
 
 ## Status
 
-The head holds the sources of release 1.4, which are not laid out yet.
-Release 1.3 stands at commit 582f378: there `make signoff` from a clean
-clone beside the locked limits gave SIGNOFF PASS for `cfm_port` and
-`cfm_top`, every own check passed and `signoff run --release` passed on
-both levels (run 18). The layout figures below are release 1.3's. Release
-1.2 stays buildable from commit 1110ce4 (run 16), release 1.1 from 949607b
-(run 14) and release 1.0 from 9a3e0c8 (run 11). signoff/pending is empty.
+The head holds the sources of release 1.4 and their layout at 1.0 GHz.
+`make signoff` from a clean clone of commit c3df8a6 beside the locked
+limits gave SIGNOFF PASS for `cfm_port` and `cfm_top`, and every own check
+passed (run 24). The layout figures below are that run's. Release 1.4 is
+not made yet, because its 1.1 GHz grade is not closed. Release 1.3 stands
+at commit 582f378 (run 18), release 1.2 stays buildable from commit
+1110ce4 (run 16), release 1.1 from 949607b (run 14) and release 1.0 from
+9a3e0c8 (run 11). signoff/pending is empty.
 
 Release 1.4 is sold in two grades from one layout, the 1.0 GHz part and a
 1.1 GHz grade with `clk_core` at 0.909 ns (specification, section 12).
-The head's RTL differs from release 1.3 in two changes of function, and
-the next release lays both out:
+The head's RTL differs from release 1.3 in three changes of function:
 
 - The deskew bound on `|d|` is 10 core cycles in place of 9, in the one
-  netlist of both grades. The bound of 9 was derived at 1.0 ns from the
-  8.83 ns of the largest legal skew, and covers it only at core periods of
-  0.981 ns or more, so at 0.909 ns a legal six-word skew could stop
-  tracking. Ten cycles cover 8.83 ns with 0.26 ns to spare at 0.909 ns,
-  and the worst buffer occupancy stays 12 of 16 at 1.0 ns (Interface,
-  section 5.1).
-- A partition's `rec_data` changes only with a pulse of `rec_valid`. In
-  release 1.3 a record whose tracking fell after its capture replaced the
-  last one presented, against Interface, section 2.2. The partition's
-  testbench found it at the new core periods, and its reset run fails on
-  release 1.3's RTL (fault copy `port_rec_data_release_13`). The top never
-  reads `rec_data` without `rec_valid`.
+  netlist of both grades. The bound of 9 covers the 8.83 ns of the largest
+  legal skew only at core periods of 0.981 ns or more, and ten cycles
+  cover it with 0.26 ns to spare at 0.909 ns (Interface, section 5.1).
+- A partition's `rec_data` changes only with a pulse of `rec_valid`
+  (Interface, section 2.2).
+- A reset stops a port's tracking until the write side of each of its
+  elastic buffers has seen the release. A recovered clock that stops
+  during a core reset holds its buffer's handshake, and an enable written
+  meanwhile does not take effect (Interface, section 5.4). The top
+  testbench's `reset_alone` run stops `rck_tx[0]` across core resets and
+  fails on release 1.3's buffer (fault copy
+  `elastic_stopped_clock_enable`).
 
-The reference model follows the bound. Both testbenches now hold at every
-core period from 0.909 to 1.0 ns with the recovered clocks anywhere within
-±200 ppm: their register, burst, reset and exact-edge schedules and their
-expected skew are computed from the clocks that they generate, the largest
-legal skew is placed in ns at several phases of the core cycle, and every
-process draws from `+seed` alone, so the stimulus no longer depends on the
-simulator's seed. No check was dropped or widened (specification, section
-12.3). The head's testbenches and reference model are the ones to be locked
-for closing the 1.1 GHz grade. The grade's trial to the clock trees is run
-22, and run 23 records the sources and tests of release 1.4.
+Both testbenches hold at every core period from 0.909 to 1.0 ns with the
+recovered clocks anywhere within ±200 ppm, and every process draws from
+`+seed` alone (specification, section 12.3). The grade's trial to the
+clock trees is run 22.
 
 The items below are open, and the run records, the specification and the
 integration notes list them too.
 
-- The 1.1 GHz grade is not closed: the layout of the 1.0 GHz part, timed at
-  0.909 ns at the clock-tree stage, is 34.7 ps short in the partition and
-  26.9 ps at the top, and the grade's own synthesis leaves the reset pin
+- The 1.1 GHz grade is not closed. The layout of the 1.0 GHz part, timed
+  at 0.909 ns at the clock-tree stage, was 34.7 ps short in the partition and
+  26.9 ps at the top, and the grade's own synthesis left the reset pin
   `rst_core_n` 173.9 ps over its 0.8 ns bound in the flat check (run 22).
+  `make signoff` runs the 1.0 GHz configurations only.
 - DRC runs on a sample of windows in each run, and no single run covers a
-  whole die. On the layout of release 1.3 every window has been checked,
-  the partition's 66 over four runs and the top's 600 over 43, with no
-  marker beyond the stock rules (runs 18 and 21).
-- Recovered-clock skew in the partition: 55.4 ps on `rck_rx`, within
-  release 1.0's 66.3 ps, and 61.1 ps on `rck_tx`, 2.9 ps above release
-  1.0's 58.2 ps after three attempts; both within the 80 ps limit and
-  below release 1.2's 70.3 and 75.9 ps (run 18).
+  whole die. On the head's layout `make signoff` checked 36 of the
+  partition's 66 windows and 120 of the top's 600, with no marker beyond
+  the stock rules (run 24). On the layout of release 1.3 every window was
+  checked (runs 18 and 21).
+- Recovered-clock skew in the partition is 66.0 ps on `rck_tx` and
+  73.3 ps on `rck_rx` at SS on the head's layout, within the 80 ps limit
+  but above release 1.0's 58.2 and 66.3 ps, which release 1.3 met on
+  `rck_rx` only (61.1 and 55.4 ps, run 18). The rise has not been
+  analysed (run 24).
+- The stopped-clock test covers `rck_tx[0]` across a core reset. A clock
+  stopped across a direction reset, and an enable that meets the end of
+  the handshake, are not tested.
+- The change-stage trial patches in eco/ and the move case in tests/cases
+  name nets and cells of release 1.3's netlists. They run at commit
+  5ba9a9f, whose `make layout` builds release 1.3's levels (run 19). In
+  the head's partition netlist the tick register's input is `_17974_`,
+  not the patch's `_17740_`, so `make metal-eco` at the head would not
+  keep the partition's function. The top's patch still names the right
+  net (4 nets rerouted, no marker, run 24). The trial on the layout of
+  release 1.4 is not run.
 - Partition mutant 6 is caught only by the partition's own testbench,
   since it changes `rec_data` only where the top never reads it; at the
-  top the same change (mutant 13) is proved equivalent. Survivors 7, 9,
-  13 and 98 are proved equivalent (`make proofs`).
+  top the same change (mutant 13) is proved equivalent. Survivors 7, 13
+  and 98 are proved equivalent (`make proofs`).
 - The top's timing goes through the partition's views and the SRAM's
   typical-only view, so its figures are estimates.
 
@@ -122,38 +130,38 @@ Its RTL, testbench, constraints and targets are those of release 1.0.
 ## Targets and results
 
 Each target of the specification is listed with the figure measured and
-the run that measured it. The layout figures are those of release 1.3
-(run 18), and the rows that name run 23 were measured on the head's
-sources. Slack is the sign-off command's, with extracted
-parasitics and 5% OCV; the figures of the own checks come from the scripts
-in scripts/ (`make checks`).
+the run that measured it. The layout figures are those of the head's
+layout (run 24), and the rows that name run 23 were measured on the
+sources at core periods down to 0.909 ns. Slack is the sign-off command's,
+with extracted parasitics and 5% OCV; the figures of the own checks come
+from the scripts in scripts/ (`make checks`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, clk_core, 1.0 GHz | setup slack >= 0 at SS and FF | +72.8 / +11.2 ps (partition), +65.2 / +35.5 ps (top) | 18 |
-| Hold at FF | >= 0 | +7.2 ps (partition), +6.0 ps (top) | 18 |
-| Flat timing across the hierarchy | >= 0 | setup +56.1 ps (SS), +36.1 ps (FF); hold +6.9 ps (FF) | 18 |
-| Throughput | >= 1.0 accepted word per cycle | 1.0000; 1.0 at 1.0 and 0.909 ns on the head | 18, 23 |
-| Testbenches at core periods of 0.909 to 1.0 ns | every run passes | all 11 top and 3 partition runs at 13 periods from 1.0 to 0.909 ns, 1.0, 0.952 and 0.909 ns among them | 23 |
-| Event latency | equal for all ports, <= 12 cycles | 11 on every port | 18 |
-| Gray-bus spread, SS / FF | <= 150 ps | 36.7 / 17.7 ps | 18 |
-| Gray-bus delay, SS / FF | <= 800 ps | 167.2 / 75.1 ps | 18 |
-| clk_core insertion from the top pin | <= 595 ps | 418.1 ps (SS) | 18 |
-| Recovered-clock insertion from the top pin | <= 350 ps | 271.2 ps (SS) | 18 |
-| Skew within a partition, per domain | <= 80 ps | 61.1 ps (rck_tx, SS), 55.4 ps (rck_rx, SS) | 18 |
-| clk_core skew across the hierarchy | <= 100 ps | 54.6 ps (SS), 47.1 ps (FF) | 18 |
-| SLVT share | <= 28% of instances | 10.9% (12.7% partition, 4.4% top) | 18 |
-| Starting utilization | 58% partition, 52% top | 58.2%, 52.0% | 18 |
-| Outline | <= 5,400 um2 partition, <= 58,300 um2 top | 5,341.2 um2, 57,730 um2 | 18 |
-| Channels between partitions | <= 12 um | 10.8 um | 18 |
-| Static IR drop | 1.0% partition, 2.0% top | 0.13% (partition), 1.56% (top) | 18 |
-| DRC, LVS | no error beyond a stock block's | 0 beyond stock rules, LVS pass, at both levels; every window checked, 66 of 66 (partition) and 600 of 600 (top) | 18, 21 |
-| Coverage, lines / branches | >= 90% | 100 / 99.4% (partition), 100 / 99.7% (top), at 1.0 and 0.909 ns on the head | 23 |
-| Mutants caught, all / control | >= 85% / 70% | 90.0 / 100% (partition with the top's testbench alone, as at a release; 93.3% with the partition's own), 96.7 / 95% (top), at 1.0 and 0.909 ns on the head | 23 |
-| Gate-level simulation | every run passes on both netlists | `cfm_port`, `cfm_top`, `cfm_port_g1100` and `cfm_top_g1100` on the head's netlists | 23 |
-| Scan shift, one bit per flop | every chain | 29 chains at the top, 6 in the partition, no mismatch; every flop but the synchronizers in a chain | 18 |
-| Size | about 111,000 placed cells | 105,148 placed standard cells (4 x 20,787 + 22,000) and 1,632 spare cells, 106,780 in all, without fill, decap, taps and end caps | 18 |
-| Spare cells | 1% to 2% of each level, within reach of every flop | 1.54% and 1.60%; farthest flop 18.3 um (plan 22 um) and 30.6 um (plan 35 um); none in use | 18 |
+| Clock, clk_core, 1.0 GHz | setup slack >= 0 at SS and FF | +44.9 / +11.8 ps (partition), +74.2 / +39.0 ps (top) | 24 |
+| Hold at FF | >= 0 | +8.3 ps (partition), +9.7 ps (top) | 24 |
+| Flat timing across the hierarchy | >= 0 | setup +34.1 ps (SS), +39.2 ps (FF); hold +8.9 ps (FF) | 24 |
+| Throughput | >= 1.0 accepted word per cycle | 1.0; 1.0 at 1.0 and 0.909 ns | 24, 23 |
+| Testbenches at core periods of 0.909 to 1.0 ns | every run passes | all 11 top and 3 partition runs at 1.0, 0.952 and 0.909 ns (13 periods in run 23) | 24, 23 |
+| Event latency | equal for all ports, <= 12 cycles | 11 on every port | 24 |
+| Gray-bus spread, SS / FF | <= 150 ps | 42.9 / 18.5 ps | 24 |
+| Gray-bus delay, SS / FF | <= 800 ps | 168.3 / 75.3 ps | 24 |
+| clk_core insertion from the top pin | <= 595 ps | 416.0 ps (SS) | 24 |
+| Recovered-clock insertion from the top pin | <= 350 ps | 270.5 ps (SS) | 24 |
+| Skew within a partition, per domain | <= 80 ps | 66.0 ps (rck_tx, SS), 73.3 ps (rck_rx, SS) | 24 |
+| clk_core skew across the hierarchy | <= 100 ps | 53.6 ps (SS), 40.7 ps (FF) | 24 |
+| SLVT share | <= 28% of instances | 8.5% (9.5% partition, 5.1% top) | 24 |
+| Starting utilization | 58% partition, 52% top | 58.6%, 52.0% | 24 |
+| Outline | <= 5,400 um2 partition, <= 58,300 um2 top | 5,341.2 um2, 57,730 um2 | 24 |
+| Channels between partitions | <= 12 um | 10.8 um | 24 |
+| Static IR drop | 1.0% partition, 2.0% top | 0.14% (partition), 1.56% (top) | 24 |
+| DRC, LVS | no error beyond a stock block's | 0 beyond stock rules, LVS pass, at both levels; 36 of 66 windows (partition) and 120 of 600 (top) checked on this layout | 24 |
+| Coverage, lines / branches | >= 90% | 100 / 99.4% (partition), 100 / 99.7% (top) | 24 |
+| Mutants caught, all / control | >= 85% / 70% | 93.3 / 100% (partition with the top's testbench alone, as at a release; 96.7% with the partition's own), 96.7 / 95% (top) | 24 |
+| Gate-level simulation | every run passes on both netlists | `cfm_port` and `cfm_top` (22 of 22 each); the grade's configurations on the netlists of run 23 | 24, 23 |
+| Scan shift, one bit per flop | every chain | 29 chains at the top, 6 in the partition, no mismatch; every flop but the synchronizers in a chain | 24 |
+| Size | about 111,000 placed cells | 105,120 placed standard cells (4 x 20,822 + 21,832) and 1,648 spare cells, 106,768 in all, without fill, decap, taps and end caps | 24 |
+| Spare cells | 1% to 2% of each level, within reach of every flop | 1.54% and 1.69%; farthest flop 18.2 um (plan 22 um) and 30.6 um (plan 35 um); none in use | 24 |
 
 The top's slack is timed through the partition's timing views, and its
 paths into the SRAMs rest on the SRAM's typical-only view, so the top's
