@@ -99,10 +99,11 @@ During a core reset the top holds ``rec_sample`` of port 0 high, and the
 partition, being in reset, ignores it. The partition captures a record at
 each edge that samples ``rec_sample`` high while the port is tracking, and
 presents it with ``rec_valid`` at 1 for one cycle from the next edge. If
-tracking has fallen by that edge, ``rec_valid`` stays 0. ``rec_data`` holds
-the record of the last pulse of ``rec_valid`` until the next pulse, so a
-record that leaves with ``rec_valid`` at 0 does not replace it, and it is
-0 after a core reset.
+tracking is 0 after the capture edge, ``rec_valid`` stays 0. A fall of
+tracking at the next edge still presents the record. ``rec_data`` holds the
+record of the last pulse of ``rec_valid`` until the next pulse, so a record
+that leaves with ``rec_valid`` at 0 does not replace it, and it is 0 after a
+core reset.
 
 
 ---------------------
@@ -385,8 +386,8 @@ conditions are a reset of the core or of either direction, an overflow in
 either direction and a skew error. A reset stops tracking until the write
 side of each of the port's elastic buffers has seen its release, so an
 enable does not take effect while a recovered clock that stopped during the
-reset stays stopped. While the port is not tracking, no record is sent and
-the VC rotation holds at VC 0.
+reset stays stopped. While the port is not tracking, no record is captured
+and the VC rotation holds at VC 0.
 
 An enable command is a configuration write of ``CTRL`` with ``ENABLE`` set
 (section 6). For the write that the partition samples at edge ``T``:
@@ -975,14 +976,15 @@ Release    Change                                                          Secti
            legal skew only at core periods of 0.981 ns or more. ``ID``
            still reads 0xCF401002.
 1.4        ``rec_data`` of a partition changes only with a pulse of        2.2
-           ``rec_valid``. In 1.3 a record whose tracking fell after its
-           capture replaced it with ``rec_valid`` at 0. The top never
-           reads ``rec_data`` without ``rec_valid``.
+           ``rec_valid``. In 1.3 a record whose tracking fell at its
+           capture edge replaced it with ``rec_valid`` at 0. The top
+           never reads ``rec_data`` without ``rec_valid``.
 1.4        A reset stops tracking until the write side of each of the      3.1, 5.4
            port's buffers has seen its release. In 1.3 an enable took
            effect while a recovered clock that stopped during a core
            reset stayed stopped, and tracked words were lost once it ran.
-1.4        ``rst_reg_n`` must also be held from power-up. The edges at     3.3, 3.4, 5,
-           which resets, the deskew, the stall flags, the fill count and   7.1, 8.2, 8.3,
-           a register access act are given where they were open.           9.1
+1.4        ``rst_reg_n`` must also be held from power-up. The edges at     2.2, 3.3, 3.4,
+           which resets, the deskew, the stall flags, the fill count, a    5, 7.1, 8.2,
+           record and a register access act are given where they were      8.3, 9.1
+           open.
 =========  ==============================================================  ==============

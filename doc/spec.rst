@@ -470,8 +470,7 @@ VC at the pointer, together with the port's replay counts, skew and sticky
 errors, and then advances the pointer modulo ``VC_COUNT``. The record leaves
 one cycle later from a register at the east edge, which holds it until the
 next record that leaves with ``rec_valid``. A record whose tracking fell
-after its capture is not loaded, so the register always holds the last
-record presented. The format is in Interface, section 7.1.
+at its capture edge is not loaded. The format is in Interface, section 7.1.
 
 
 ----------
@@ -1463,7 +1462,7 @@ of 9 (``CFM_SKEW_LIMIT``, section 3.3)     legal skew only at core periods of 0.
                                            more, so at 0.909 ns a legal six-word skew could
                                            stop tracking.
 ``rec_data`` loaded only with              Release 1.3 loaded every captured record, so a
-``rec_valid`` (``cfm_record``)             record whose tracking fell after its capture
+``rec_valid`` (``cfm_record``)             record whose tracking fell at its capture edge
                                            replaced the last one presented (Interface,
                                            section 2.2). Found by the partition testbench.
 A buffer counts as in reset towards the    A recovered clock that stopped during a core reset
